@@ -1,0 +1,148 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by reviewers who worked
+concrete cases through it. Each row below is a fault they could show, with the fix that is now in
+the plan and the test or run that covers it. The bench runs are those of ``tb/tfm_tb.sv``
+(see :doc:`verification`); the flow runs are recorded under ``runs/``.
+
+Rows DR-1 to DR-12 come from the review of the plan. Rows DR-13 to DR-15 come from the solver's
+model, which was checked against a brute-force minimum of the flight time before the RTL was
+written; each changed the solver's algorithm, so each is kept here with its failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Flat surface at 20.5 rows: columns up to 31 peak at row 20 and the rest at row 21, so the
+       spline gets second derivatives of +0.137 and -0.137 around x = 32. For probe z = 10,
+       s_p = s_w/4, element x = 30 and node (36, 40), T'' is negative at the start point, the step
+       is -40.9 pixels and the solve cycles; the written delay is 36.15 s_w against a minimum of
+       35.60 s_w. On a 7 degree slope 1,722 of 2,592 solves see T'' <= 0.
+     - high
+     - Each column peak is refined to 1/16 row by a parabola through the peak and its two
+       neighbours (``surface_extract``).
+     - Bench runs ``workload`` (flat surface at 20.5 rows) and ``slope7``, compared bit-exactly
+       with the model; the solver unit test compares the model's delays with a brute-force
+       minimum of the flight time.
+   * - DR-2
+     - Same surface, element x = 28, node (28, 48), probe z = -10: at x = 32, T'' = -0.064 s_w.
+       A floored divisor gives steps of hundreds of pixels and a correction of T'^2/(2 f); 298 of
+       1,280 delays were off by more than one water pixel-time, the worst 68 low, which wraps the
+       unsigned field.
+     - high
+     - Divisor max(T'', G) with G the non-negative part of T'' without z''; steps limited to
+       STEP_MAX = 4 pixels; the written delay is the quadratic model at the applied step,
+       saturated to 16 bits.
+     - Bench runs ``workload``, ``slope02`` and ``slope03``; model unit tests of the clamp and
+       saturation cases; mutants on the solver.
+   * - DR-3
+     - A toggle handshake across the APB crossing: a core reset returns the acknowledge toggle to
+       0, which the APB side reads as an acknowledge, so a START write completes with OKAY and is
+       lost; an APB reset alone flips the request and the core performs an access nobody issued.
+     - high
+     - Four-phase level handshake with both signals reset to 0, issue only while the acknowledge
+       is low, completion on acknowledge high while request is high, and the core-in-reset state
+       taking priority.
+     - Bench runs ``reset_core`` and ``reset_apb`` (each reset alone in mid-access and mid-frame,
+       an access in the first cycle after it ends); ``tests/unit/control_tb.sv``.
+   * - DR-4
+     - The unit enables reset on the third clock edge and then close every idle unit's clock gate
+       for the rest of reset, so counters, queue pointers, valid bits, extractor state and spline
+       coefficients keep their power-up values, and the first frame captures from a random beat
+       count.
+     - high
+     - Every clock gate enable is ORed with its domain's synchronized reset.
+     - The four-state simulation from power-up with every unit idle (``make xcheck``); gate-level
+       simulation from random and all-ones starts in sign-off's gatesim.
+   * - DR-5
+     - Plane z = 25 + 0.2 x, probe z = -10, element x = 20, node (28, 50): the minimum is at
+       x = 18.1, outside [20, 28], so clamping to the element-node span gives a delay 0.06 s_w
+       late (0.30 for the node below the element, 0.68 at slope 0.3). An element outside the
+       image puts the span where the spline has no segment.
+     - high
+     - x is clamped to the spline's domain [0, 64] and each step is limited.
+     - Bench runs ``slope02`` (with elements outside the image) and ``slope03``.
+   * - DR-6
+     - A registered image_tready cannot sustain one beat a cycle: with the pattern 1, 1, 0 either
+       a beat is dropped or each beat is sent twice, and half rate makes image out 8,192 cycles.
+     - medium
+     - A two-entry skid buffer at the east pins whose load enables take image_tready directly.
+     - Bench run ``backpressure`` (patterns 1, 1, 0 and random; every pixel once; image-out cycle
+       count); ``tests/unit/stream_tb.sv``.
+   * - DR-7
+     - The macro stack is taller than the die: 46.8 + 166.6 + 84.0 = 297.4 um against 267 um, and
+       no macro can turn because every pin is on M4.
+     - high
+     - The image banks stand one above the other in the east column; the A-scan columns hold
+       213.4 um of macros with room for the corner registers and the south band.
+     - The floorplan check script in CI (column stacks, pin-edge channels, orientation) and the
+       placed layout picture in ``runs/``.
+   * - DR-8
+     - Pin edges facing another macro: an image bank beside the other puts 512 pins against its
+       blockage; a row of delay banks with no gaps does the same to 518 pins each.
+     - medium
+     - Delay banks in two facing pairs around pin channels; image banks stacked with pins facing
+       the logic.
+     - The floorplan check script and global-route congestion at the channel mouths.
+   * - DR-9
+     - SRAM hold buffers were missing from the size: the typical-only SRAM views ask 50 ps of hold
+       on each of 1,796 inputs at every corner, which takes 2 to 5 buffers an input.
+     - medium
+     - Hold buffers in the size table, delay cells allowed for hold repair, SRAM clock pins
+       tapped early within the 80 ps skew target.
+     - The first synthesis and placement cell counts, and the hold buffer count in the run
+       record.
+   * - DR-10
+     - A node just below the surface given the water delay: knot 23, node (32, 24), element
+       x = 30, probe z = 10 gives 34.06 s_w against a refracted minimum of 33.30 s_w.
+     - medium
+     - Such nodes are solved normally, with d2 clamped to at least D_MIN.
+     - Bench run ``workload`` (a node on the surface) and the solver unit test.
+   * - DR-11
+     - Taking column 63 as the last knot at x = 64: on a slope of 0.25 knot 16 sits 0.25 row low,
+       the spline is 0.17 row shallow at x = 63, and rays crossing between 60 and 64 move by
+       about 0.13 s_w.
+     - low
+     - y16 = y(63) + (y(63) - y(60))/3.
+     - Bench runs ``slope02`` and ``slope03`` compared with the model; the surface unit test
+       against a real-arithmetic spline.
+   * - DR-12
+     - A four-deep capture write queue overflows on the last beat: beat 2047 produces eight writes
+       for bank 3 while a write from beat 2043 may still wait.
+     - low
+     - An eight-deep write queue per bank.
+     - The queue-overflow assertion in ``capture`` during every bench run at full stream rate,
+       and the bit-exact image.
+   * - DR-13
+     - A straight-ray start far to the side of the refraction point: for elements well outside the
+       node's column, six steps of at most 4 pixels cannot reach the minimum, and the model's
+       delay was up to 1,040/16 sample late.
+     - high
+     - The start offset is also limited to the critical cone of a flat interface,
+       abs(x0 - x_e) <= (y_i - z_e) s_p / s_w, with the ratio s_p / s_w formed once per refill by
+       the sequencer's divider.
+     - ``tests/unit/solver_model_tb.sv`` (brute-force comparison, worst 0.714/16 sample on the
+       plan's surfaces); bench runs ``slope02`` and ``slope03``.
+   * - DR-14
+     - A node 0.8 pixel below a surface of slope 0.3: the Newton step swung between two points
+       for all six iterations and the written delay was up to 111/16 sample off.
+     - high
+     - The step limit starts at 4 pixels and halves each time T' changes sign within a solve, down
+       to 0.5 pixel.
+     - ``tests/unit/solver_model_tb.sv``; bench run ``slope03``.
+   * - DR-15
+     - A plain clamp of d2 at D_MIN for a node on the surface leaves T, T' and T'' inconsistent
+       (the derivative of a clamped distance is zero), so the step is wrong there.
+     - medium
+     - Below low = min(max(D_MIN, 0.5), 16) pixels, d2 is replaced by (d2^2 + low^2) / (2 low),
+       which meets d2 with the same slope at low; the cost is at most s_p low / 2 against the
+       true minimum.
+     - ``tests/unit/solver_tb.sv`` (D_MIN of 0 and 40); bench run ``workload`` (a node on the
+       surface).
