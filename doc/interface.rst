@@ -1,0 +1,295 @@
+Interface
+=========
+
+``tfm_engine`` is seen from outside through four groups of pins: the A-scan stream on the west
+edge, the image stream on the east edge, an APB slave with its interrupt on the north edge, and the
+clocks, resets and scan pins. The streams and all of the datapath run on the core clock ``clk``.
+The APB slave runs on ``pclk``, which is asynchronous to ``clk``. A thin bridge in the ``pclk``
+domain passes each access to the register file in the ``clk`` domain and waits for it to be done.
+
+The data formats carried by the streams, the imaging arithmetic, the surface extraction and the
+solver are specified in doc/streams.rst, doc/imaging.rst, doc/surface.rst, doc/solver.rst and
+doc/arithmetic.rst. This document covers what a user of the block sees at its ports and registers.
+
+Ports
+-----
+
+The parameter ``LANES`` (2 or 4, default 4) sets the number of receive lanes. It changes the frame
+length, and nothing else at the ports.
+
+=================  ====  =====  =========  ==========================================================
+port               dir   width  clock      function
+=================  ====  =====  =========  ==========================================================
+``clk``            in    1                 core clock, 889 ps
+``pclk``           in    1                 APB clock, 5 ns, asynchronous to ``clk``
+``rst_n``          in    1      async      core reset, active low
+``presetn``        in    1      async      APB reset, active low
+``ascan_tdata``    in    64     ``clk``    A-scan samples, four channels of one sample each
+``ascan_tvalid``   in    1      ``clk``    A-scan beat valid
+``ascan_tlast``    in    1      ``clk``    last beat of a firing (beat 2047)
+``ascan_tready``   out   1      ``clk``    A-scan beat accepted, from a flop
+``image_tdata``    out   32     ``clk``    pixel value, signed, from a flop
+``image_tvalid``   out   1      ``clk``    image beat valid, from a flop
+``image_tlast``    out   1      ``clk``    last pixel of an image row, from a flop
+``image_tuser``    out   1      ``clk``    first pixel of the image, from a flop
+``image_tready``   in    1      ``clk``    image beat taken by the display path
+``psel``           in    1      ``pclk``   APB select
+``penable``        in    1      ``pclk``   APB enable
+``pwrite``         in    1      ``pclk``   APB write
+``paddr``          in    12     ``pclk``   byte address, bits 1:0 are ignored
+``pwdata``         in    32     ``pclk``   write data
+``prdata``         out   32     ``pclk``   read data, from a flop
+``pready``         out   1      ``pclk``   access done, from a flop
+``pslverr``        out   1      ``pclk``   access failed, from a flop
+``irq``            out   1      ``pclk``   interrupt, active high, from a flop
+``scan_en``        in    1                 scan shift enable, opens every clock gate
+``scan_in``        in    16     ``clk``    scan chain inputs of the core domain
+``scan_out``       out   16     ``clk``    scan chain outputs, 0 in the RTL
+``scan_apb_in``    in    1      ``pclk``   scan chain input of the APB domain
+``scan_apb_out``   out   1      ``pclk``   scan chain output, 0 in the RTL
+=================  ====  =====  =========  ==========================================================
+
+Both streams follow AXI4-Stream: a beat is transferred on a rising ``clk`` edge at which
+``tvalid`` and ``tready`` are both 1. The APB slave follows APB3 (no ``pprot`` or ``pstrb``),
+with wait states through ``pready``. The scan chains are stitched after synthesis and
+``scan_en`` must be 0 in functional mode.
+
+Registers
+---------
+
+Registers are 32 bits wide at word addresses. Every access is a full word. Bits not listed read 0
+and ignore writes. An address not in the table reads 0 and ignores writes, and the access ends
+with ``pslverr`` 0. Reset values apply after a core reset. An APB reset alone leaves every
+register as it is.
+
+==========  ============  =========  ============  ===============================================
+offset      name          access     reset value   fields
+==========  ============  =========  ============  ===============================================
+0x000       ID            RO         0x54464D01    block identifier
+0x004       CTRL          RW         0x00000000    [0] START, [1] CONTINUOUS
+0x008       STATUS        RO         0x00000000    [0] busy, [3:1] phase, [7:4] firing, [8] core
+                                                   in reset
+0x00C       IRQ_STATUS    RW1C       0x00000000    [0] frame done, [1] tlast error,
+                                                   [2] ECC double error
+0x010       IRQ_ENABLE    RW         0x00000000    [2:0], same bits as IRQ_STATUS
+0x014       ELEM_X0       RW         0x00000180    [15:0] x of element 0, s8.8 pixels
+0x018       ELEM_PITCH    RW         0x00000400    [15:0] element pitch, s8.8 pixels
+0x01C       PROBE_Z       RW         0x0000F600    [15:0] depth of every element, s8.8 pixels
+0x020       SLOW_WATER    RW         0x00002000    [15:0] water slowness, u4.12 samples per pixel
+0x024       SLOW_PART     RW         0x00000800    [15:0] part slowness, u4.12 samples per pixel
+0x028       SURF_GATE     RW         0x01FF0000    [8:0] start, [24:16] end, samples, surface pass
+0x02C       FLAW_GATE     RW         0x01FF0000    [8:0] start, [24:16] end, samples, flaw pass
+0x030       SURF_WINDOW   RW         0x00033F00    [5:0] row min, [13:8] row max, [18:16] track
+                                                   window
+0x034       D_MIN         RW         0x00000200    [15:0] least part path, u8.8 pixels
+0x038       ECC_INJECT    RW         0x00000000    [5:0] bit a, [13:8] bit b, [16] two bits,
+                                                   [21:20] bank, [31] arm
+0x03C       ECC_SINGLE    RO, WC     0x00000000    [15:0] corrected reads, saturating
+0x040       ECC_DOUBLE    RO, WC     0x00000000    [15:0] uncorrectable reads, saturating
+0x044       FRAME_COUNT   RO         0x00000000    [31:0] frames completed, wrapping
+0x048       FRAME_CYCLES  RO         0x00000000    [31:0] cycles between the last two frame
+                                                   starts, saturating
+0x04C       TURNAROUND    RO         0x00000000    [31:0] cycles of the last surface turnaround,
+                                                   saturating
+0x050       TLAST_ERRORS  RO, WC     0x00000000    [15:0] misplaced ``ascan_tlast`` count,
+                                                   saturating
+0x080       KNOT_0        RO         0x00000000    knot 0 depth, s8.8, sign-extended to 32 bits
+0x084 ..    KNOT_1 ..     RO         0x00000000    knot k at 0x080 + 4k, as KNOT_0
+0x0C0       KNOT_16
+==========  ============  =========  ============  ===============================================
+
+RW1C bits are cleared by writing 1 and left alone by writing 0. A WC register is cleared by any
+write, whatever the data. The reset values of the geometry registers describe a 16-element probe
+10 pixels above the image with a 4 pixel pitch, centred on the image, with a part slowness of a
+quarter of the water slowness. They give a complete frame, but a real probe must be programmed.
+
+Control and status
+~~~~~~~~~~~~~~~~~~
+
+Writing CTRL with START set starts one frame when the block is idle (STATUS.busy 0). START always
+reads 0. CONTINUOUS is an ordinary bit. While it is 1, each frame is followed at once by the next,
+so a host sets CONTINUOUS and START together to run frames back to back
+and clears CONTINUOUS to stop after the frame in progress.
+
+STATUS.phase gives the frame phase and STATUS.firing the firing being captured or imaged in a pass.
+STATUS.busy is 1 whenever the phase is not 0.
+
+=====  ==========================================  ==================================================
+phase  work                                        activity at the ports
+=====  ==========================================  ==================================================
+0      idle                                        none
+1      water fill of the delay banks               none
+2      surface pass, 16 firings                    ``ascan_tready`` 1 while each firing is captured
+3      surface extraction and spline fit           none
+4      refraction refill of the delay banks        none
+5      flaw pass, 16 firings                       as phase 2
+6      image out                                   4096 image beats
+=====  ==========================================  ==================================================
+
+STATUS.firing counts 0 to 15 in phases 2 and 5 and is 0 in the other phases. STATUS bit 8 is the
+bridge's own view of the core reset. A read while the bridge sees the core in reset ends with an
+error, so bit 8 reads 0 in every read that succeeds.
+
+Geometry and the working set
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The registers from ELEM_X0 to D_MIN are copied into a working set in the cycle that starts a frame,
+and the datapath reads only the working set. A write to them during a frame is therefore kept and
+read back at once, but takes effect at the next frame. A write performed in the same cycle as the
+copy goes to the next frame too, because the copy takes the value from before the write. The
+fields are defined in doc/solver.rst (element positions, slowness and D_MIN), doc/imaging.rst
+(the gates) and doc/surface.rst (the row window and track window). Track window values of 0 are
+not supported.
+
+Counters and interrupts
+~~~~~~~~~~~~~~~~~~~~~~~
+
+FRAME_COUNT increments when a frame ends. FRAME_CYCLES is loaded at every frame start with the
+number of ``clk`` cycles since the frame start before it, so in continuous mode it holds the length
+of the last complete frame. It reads 0 until the second frame start after reset. TURNAROUND holds
+the number of cycles from the last pixel write of the surface pass to the acceptance of the first
+beat of the flaw pass. The capture reports a beat two cycles after it is taken at the pins, so if
+the last write is at the image bank pins in cycle A and the first flaw beat is taken on the edge
+that ends cycle B, TURNAROUND reads B - A + 2. It is loaded two cycles after that beat.
+
+ECC_SINGLE and ECC_DOUBLE count the A-scan reads in which a lane corrected one bit or found two
+bits in error. Several lanes can report in one cycle and each report counts. TLAST_ERRORS counts
+the firings with a misplaced ``ascan_tlast``, as doc/streams.rst defines it.
+
+IRQ_STATUS bit 0 is set when a frame ends, bit 1 with each misplaced ``ascan_tlast`` and bit 2 with
+each uncorrectable A-scan read. ``irq`` is 1 while any bit of IRQ_STATUS is set together with the
+same bit of IRQ_ENABLE. It follows a change in IRQ_STATUS or IRQ_ENABLE with a delay of 3 to 4
+``pclk`` cycles and one ``clk`` cycle. A host that clears IRQ_STATUS can therefore still see ``irq``
+high in the next few ``pclk`` cycles after its write ends.
+
+Error injection
+~~~~~~~~~~~~~~~
+
+Writing ECC_INJECT with arm set makes the capture flip bit a (and bit b when two bits is set) of
+the next 39-bit word that it writes into A-scan bank ``bank``. Arm clears itself after that
+write, and the flipped word stays in the bank until the next firing overwrites it. Bit a and
+bit b must be below 39, and must differ when two bits is set. The other fields must be written
+only while arm is 0, because the capture reads them live. Reads of a flipped word are counted in
+ECC_SINGLE or ECC_DOUBLE each time a lane reads it, as doc/imaging.rst describes.
+
+Frame sequence at the ports
+---------------------------
+
+A frame starts when START is written while idle, or, while CONTINUOUS is 1, as soon as the
+previous frame ends. During the water fill nothing happens at the ports. The surface pass then
+takes 16 firings from the A-scan stream. For each firing ``ascan_tready`` rises, the block takes
+exactly 2048 beats, and ``ascan_tready`` falls after the last one. The firing is then imaged, which
+takes 4096 x 16 / ``LANES`` cycles plus a short pipeline tail, and ``ascan_tready`` stays 0 until
+the next firing. The beat layout is given in doc/streams.rst.
+
+After the 16th firing has been imaged, the block extracts the surface and solves the refracted
+delays with no port activity. This is the surface turnaround, about 26,400 cycles. The flaw pass
+then takes 16 more firings exactly as the surface pass did. The source sends the same probe
+sequence again for it. Finally the image is sent on the image stream as 4096 beats, row z = 0 to
+63 and within a row x = 0 to 63. ``image_tuser`` is 1 on the first beat and ``image_tlast`` on the
+last beat of each row. The frame ends three cycles after the edge on which the last beat is
+taken. FRAME_COUNT and IRQ_STATUS bit 0 change on the edge that ends that cycle, and in
+continuous mode the next frame starts in that cycle.
+
+With four lanes and no back-pressure a frame takes about 625,500 cycles, and about 1,149,500 with
+two lanes. Back-pressure on either stream only stretches the phase that uses it: a low
+``ascan_tvalid`` delays the capture and a low ``image_tready`` holds the image beat on the pins,
+with no beat lost or repeated. ``image_tready`` may fall and rise in any cycle.
+
+Requests that meet
+------------------
+
+The table gives the outcome wherever two requests meet on one register or resource. Where it says
+the order is free, either outcome can happen and both are correct.
+
+=============================================  =====================================================
+case                                           outcome
+=============================================  =====================================================
+APB read or write during a frame               performed at once, the frame is not disturbed
+geometry write during a frame                  read back at once, used from the next frame
+geometry write in the cycle of a frame start   used from the frame after
+START while busy                               ignored, also in the cycle in which the frame
+                                               ends; the host can tell from FRAME_COUNT
+START while CONTINUOUS restarts a frame        ignored, only one frame starts
+START in the first idle cycle                  starts a frame
+CONTINUOUS cleared during a frame              the frame completes, and no frame follows
+CONTINUOUS set during a frame                  the next frame starts when this one ends
+IRQ_STATUS write of 1 with a new event         the event wins, the bit stays 1
+in the same cycle
+counter write with an increment in the         the counter is cleared and the increment counted,
+same cycle                                     so it reads 1 (or the number of reports)
+ECC_INJECT write with the injected write       the new ECC_INJECT value is kept, arm included
+in the same cycle
+KNOT read during phase 3                       may return the old or the new knot; stable outside
+                                               phase 3
+IRQ_STATUS bit set while already set           stays 1, no count is kept
+two APB accesses                               performed in order, one at a time
+=============================================  =====================================================
+
+Clocks and resets
+-----------------
+
+Each reset is asserted asynchronously by the system and is sampled by a two-flop synchronizer in
+its own domain. The block then uses it as a synchronous reset. A reset takes effect on the third
+rising edge of its clock after the pin falls, and the domain leaves reset on the second or third
+edge after the pin rises. Each reset pin must be held low for at least 8 ``pclk`` cycles (40 ns),
+so that the other domain sees every reset and the bridge can withdraw a request before the core
+leaves its reset. Each domain also passes its reset state to the other domain through a second
+synchronizer, so each domain sees the other's reset 2 to 3 of its own cycles late. Every clock
+gate is held open while its domain is in reset, so idle units are reset too. No port takes a
+transfer while the logic behind it is in reset: the streams are stopped during a core reset, and
+``pready`` stays 0 during an APB reset.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+A core reset aborts the frame in progress and returns every register of the ``clk`` domain to its
+reset value, the working set and the knots included. The memories keep their contents, but they
+are overwritten before use by the next frame. While the core is in reset:
+
+* ``ascan_tready`` is 0, so no A-scan beat is accepted, and a firing cut off by the reset is not
+  resumed. The source must restart its probe sequence with the next frame.
+* ``image_tvalid`` is 0. A beat that was on the pins is withdrawn without being taken.
+* every APB access that the bridge starts or waits on while it sees the core in reset ends at once,
+  on the next ``pclk`` edge, with ``pready`` 1, ``pslverr`` 1 and ``prdata`` 0. A write in such an
+  access may or may not have been performed before the reset, and the reset undoes it in either
+  case. This state takes priority over an acknowledge from the core.
+* ``irq`` falls within 4 ``pclk`` cycles, because IRQ_STATUS and IRQ_ENABLE are 0.
+
+The first access after a core reset ends with an error while the bridge still sees the core in
+reset, up to 3 ``pclk`` cycles after the core has left it. From then on accesses complete
+normally, and the first one is performed on the reset values.
+
+APB reset alone
+~~~~~~~~~~~~~~~
+
+An APB reset clears the bridge. It drops its request to the core and holds ``pready``,
+``pslverr``, ``prdata`` and ``irq`` at 0. An access cut off by the APB reset is ended without a
+response. If the core had already seen its request, the core completes that register access
+(a write is performed and a read has no effect) and then lowers its acknowledge. The frame in
+progress, the registers and the interrupt state in the core are not touched by an APB reset.
+
+After the APB reset, the bridge issues nothing new until it sees the core's acknowledge low. An
+access in the first cycle after the APB reset ends therefore completes normally. If the
+acknowledge is still seen high at that time, the access waits in its access phase, with ``pready``
+0, until it falls. Once the APB reset has ended, ``irq`` again shows the core's interrupt state
+within 4 ``pclk`` cycles.
+
+Both resets
+~~~~~~~~~~~
+
+When both resets are asserted, the block behaves as after a core reset and an APB reset together.
+Either may end first. An access made after the APB reset ends and before the core reset has ended,
+as seen by the bridge, ends with an error.
+
+Access latency
+~~~~~~~~~~~~~~
+
+The bridge passes an access to the register file through a four-phase handshake. Request and
+acknowledge are both 0 at reset, the bridge issues a request only while it sees the acknowledge
+low, and the access completes when it sees the acknowledge high while its request is high. Each
+direction crosses through a two-flop synchronizer, and the address, write data and read data are
+held stable while their qualifying signal is high. A toggle handshake is not used because a reset
+of one side alone would make a false edge. With both clocks at their nominal periods an access
+has 4 wait states, or 5 where a synchronizer takes an extra cycle to resolve. Reads have no side
+effects, so a host can poll STATUS freely.

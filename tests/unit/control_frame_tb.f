@@ -1,0 +1,3 @@
+rtl/tfm_pkg.sv
+rtl/frame_control.sv
+tests/unit/control_frame_tb.sv

@@ -1,0 +1,449 @@
+// Unit bench of frame_control against units that answer with random busy times
+`timescale 1ps/1ps
+
+module control_frame_tb;
+  import tfm_pkg::*;
+
+  localparam int LANES = 4;
+
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+  int   seed = 1;
+
+  initial begin
+    forever begin
+      #444 clk = 1'b1;
+      #445 clk = 1'b0;
+    end
+  end
+
+  logic             start_request = 1'b0;
+  logic             continuous = 1'b0;
+  logic             frame_start;
+  logic             frame_done;
+  logic [2:0]       phase;
+  logic [3:0]       firing;
+  logic             pass;
+  logic             refract_mode;
+  logic             water_start;
+  logic             refill_start;
+  logic             capture_start;
+  logic             image_start;
+  logic             extract_start;
+  logic             out_start;
+  logic             sequencer_busy = 1'b0;
+  logic             capture_busy = 1'b0;
+  logic             first_beat = 1'b0;
+  logic             accumulate_busy = 1'b0;
+  logic             last_write = 1'b0;
+  logic [LANES-1:0] lane_busy = '0;
+  logic             extract_busy = 1'b0;
+  logic             spline_busy = 1'b0;
+  logic             out_busy = 1'b0;
+  logic             solver_enable;
+  logic             capture_enable;
+  logic             accumulate_enable;
+  logic [LANES-1:0] lane_enable;
+  logic             extract_enable;
+  logic             spline_enable;
+  logic [31:0]      frame_cycles;
+  logic [31:0]      turnaround_cycles;
+
+  frame_control #(.LANES(LANES)) dut (
+    .clk                   (clk),
+    .rst                   (rst),
+    .start_request         (start_request),
+    .continuous            (continuous),
+    .frame_start           (frame_start),
+    .frame_done            (frame_done),
+    .phase                 (phase),
+    .firing                (firing),
+    .pass                  (pass),
+    .refract_mode          (refract_mode),
+    .water_start           (water_start),
+    .refill_start          (refill_start),
+    .capture_start         (capture_start),
+    .image_start           (image_start),
+    .extract_start         (extract_start),
+    .out_start             (out_start),
+    .sequencer_busy        (sequencer_busy),
+    .capture_busy          (capture_busy),
+    .capture_first_beat    (first_beat),
+    .accumulate_busy       (accumulate_busy),
+    .accumulate_last_write (last_write),
+    .lane_busy             (lane_busy),
+    .extract_busy          (extract_busy),
+    .spline_busy           (spline_busy),
+    .out_busy              (out_busy),
+    .solver_enable         (solver_enable),
+    .capture_enable        (capture_enable),
+    .accumulate_enable     (accumulate_enable),
+    .lane_enable           (lane_enable),
+    .extract_enable        (extract_enable),
+    .spline_enable         (spline_enable),
+    .frame_cycles          (frame_cycles),
+    .turnaround_cycles     (turnaround_cycles)
+  );
+
+  int errors = 0;
+
+  task automatic fail(input string what);
+    errors++;
+    if (errors < 30) begin
+      $display("ERROR at cycle %0d: %s", cycle, what);
+    end
+  endtask
+
+  int cycle = 0;
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // Unit stand-ins: busy rises on the edge that samples start and stays for a random time
+  int sequencer_left = 0;
+  int capture_left = 0;
+  int accumulate_left = 0;
+  int extract_left = 0;
+  int spline_left = 0;
+  int out_left = 0;
+  int last_write_cycle = 0;
+  int first_beat_cycle = 0;
+  int expected_turnaround = -1;
+
+  function automatic int span(input int low, input int high);
+    return low + int'($urandom_range(high - low));
+  endfunction
+
+  always @(posedge clk) begin
+    first_beat <= 1'b0;
+    last_write <= 1'b0;
+    if (rst) begin
+      sequencer_busy <= 1'b0;
+      capture_busy <= 1'b0;
+      accumulate_busy <= 1'b0;
+      lane_busy <= '0;
+      extract_busy <= 1'b0;
+      spline_busy <= 1'b0;
+      out_busy <= 1'b0;
+      sequencer_left = 0;
+      capture_left = 0;
+      accumulate_left = 0;
+      extract_left = 0;
+      spline_left = 0;
+      out_left = 0;
+    end
+    else begin
+      if (water_start || refill_start) begin
+        sequencer_left = span(1, 40);
+      end
+      else if (sequencer_left > 0) begin
+        sequencer_left--;
+      end
+      sequencer_busy <= sequencer_left > 0;
+
+      if (capture_start) begin
+        capture_left = span(3, 30);
+      end
+      else if (capture_left > 0) begin
+        capture_left--;
+        if (capture_left == 1) begin
+          first_beat <= 1'b1;
+          first_beat_cycle = cycle + 1;
+          if (phase == PHASE_FLAW && firing == 4'd0) begin
+            expected_turnaround = first_beat_cycle - last_write_cycle;
+          end
+        end
+      end
+      capture_busy <= capture_left > 0;
+
+      if (image_start) begin
+        accumulate_left = span(3, 30);
+      end
+      else if (accumulate_left > 0) begin
+        accumulate_left--;
+        if (accumulate_left == 2) begin
+          last_write <= 1'b1;
+          last_write_cycle = cycle + 1;
+        end
+      end
+      accumulate_busy <= accumulate_left > 0;
+      lane_busy <= {LANES{accumulate_left > 1}};
+
+      if (extract_start) begin
+        extract_left = span(2, 20);
+      end
+      else if (extract_left > 0) begin
+        extract_left--;
+        if (extract_left == 1) begin
+          spline_left = span(2, 20);
+        end
+      end
+      else if (spline_left > 0) begin
+        spline_left--;
+      end
+      extract_busy <= extract_left > 0;
+      spline_busy <= spline_left > 0;
+
+      if (out_start) begin
+        out_left = span(1, 30);
+      end
+      else if (out_left > 0) begin
+        out_left--;
+      end
+      out_busy <= out_left > 0;
+    end
+  end
+
+  // Expected order of steps within a frame
+  typedef enum int {
+    STEP_WATER, STEP_CAPTURE_S, STEP_IMAGE_S, STEP_EXTRACT, STEP_REFILL, STEP_CAPTURE_F,
+    STEP_IMAGE_F, STEP_OUT, STEP_END
+  } step_t;
+
+  step_t expected_step = STEP_END;
+  int    expected_firing = 0;
+  int    frames_done = 0;
+  int    frames_started = 0;
+  int    last_frame_start = -1;
+  int    expected_frame_cycles = 0;
+  logic  frame_start_seen = 1'b0;
+  logic  check_frame_cycles = 1'b0;
+
+  task automatic expect_step(input step_t step, input string what);
+    if (expected_step != step) begin
+      fail($sformatf("%s while %s was expected", what, expected_step.name()));
+    end
+  endtask
+
+  always @(posedge clk) begin
+    if (rst) begin
+      frame_start_seen = 1'b0;
+      check_frame_cycles = 1'b0;
+    end
+    else begin
+      // One pulse at a time, and every enable is start or busy
+      if (int'(frame_start) + int'(water_start) + int'(refill_start) + int'(capture_start)
+          + int'(image_start) + int'(extract_start) + int'(out_start) > 1
+          && !(frame_start && frame_done)) begin
+        fail("two start pulses in one cycle");
+      end
+      if (solver_enable !== (water_start | refill_start | sequencer_busy)) begin
+        fail("solver enable");
+      end
+      if (capture_enable !== (capture_start | capture_busy)) begin
+        fail("capture enable");
+      end
+      if (accumulate_enable !== (image_start | accumulate_busy)) begin
+        fail("accumulate enable");
+      end
+      if (lane_enable !== ({LANES{image_start}} | lane_busy)) begin
+        fail("lane enable");
+      end
+      if (extract_enable !== (extract_start | extract_busy)) begin
+        fail("extract enable");
+      end
+      if (spline_enable !== (extract_start | extract_busy | spline_busy)) begin
+        fail("spline enable");
+      end
+
+      if (frame_done) begin
+        if (expected_step != STEP_END || out_busy) begin
+          fail("frame done early");
+        end
+        frames_done++;
+      end
+      if (check_frame_cycles && frame_cycles !== 32'(expected_frame_cycles)) begin
+        fail($sformatf("FRAME_CYCLES %0d, expected %0d", frame_cycles, expected_frame_cycles));
+      end
+      check_frame_cycles = frame_start && frame_start_seen;
+      if (frame_start) begin
+        if (frame_start_seen) begin
+          expected_frame_cycles = cycle - last_frame_start;
+        end
+        frame_start_seen = 1'b1;
+        last_frame_start = cycle;
+        frames_started++;
+        if (!(expected_step == STEP_END)) begin
+          fail("frame start inside a frame");
+        end
+        expected_step = STEP_WATER;
+      end
+      if (water_start) begin
+        expect_step(STEP_WATER, "water start");
+        if (cycle != last_frame_start + 1) begin
+          fail("water start not in the cycle after frame start");
+        end
+        if (sequencer_busy || phase != PHASE_WATER) begin
+          fail("water start with the solver busy or in the wrong phase");
+        end
+        expected_step = STEP_CAPTURE_S;
+        expected_firing = 0;
+      end
+      if (capture_start) begin
+        if (capture_busy || accumulate_busy || sequencer_busy || extract_busy || spline_busy) begin
+          fail("capture start while a unit is busy");
+        end
+        if (firing != 4'(expected_firing)) begin
+          fail($sformatf("capture of firing %0d, expected %0d", firing, expected_firing));
+        end
+        if (expected_step == STEP_CAPTURE_S && phase == PHASE_SURFACE && !pass) begin
+          expected_step = STEP_IMAGE_S;
+        end
+        else if (expected_step == STEP_CAPTURE_F && phase == PHASE_FLAW && pass) begin
+          expected_step = STEP_IMAGE_F;
+        end
+        else begin
+          fail("capture start out of order");
+        end
+      end
+      if (image_start) begin
+        if (capture_busy || accumulate_busy) begin
+          fail("image start while capture or accumulate is busy");
+        end
+        if (firing != 4'(expected_firing)) begin
+          fail($sformatf("imaging of firing %0d, expected %0d", firing, expected_firing));
+        end
+        if (expected_step == STEP_IMAGE_S && !pass) begin
+          expected_step = (expected_firing == 15) ? STEP_EXTRACT : STEP_CAPTURE_S;
+        end
+        else if (expected_step == STEP_IMAGE_F && pass) begin
+          expected_step = (expected_firing == 15) ? STEP_OUT : STEP_CAPTURE_F;
+        end
+        else begin
+          fail("image start out of order");
+        end
+        expected_firing = (expected_firing + 1) % 16;
+      end
+      if (extract_start) begin
+        expect_step(STEP_EXTRACT, "extract start");
+        if (accumulate_busy || phase != PHASE_EXTRACT) begin
+          fail("extract start too early");
+        end
+        expected_step = STEP_REFILL;
+      end
+      if (refill_start) begin
+        expect_step(STEP_REFILL, "refill start");
+        if (extract_busy || spline_busy || phase != PHASE_REFILL) begin
+          fail("refill start before the spline is done");
+        end
+        expected_step = STEP_CAPTURE_F;
+      end
+      if (out_start) begin
+        expect_step(STEP_OUT, "image out start");
+        if (accumulate_busy || phase != PHASE_OUT) begin
+          fail("image out start too early");
+        end
+        expected_step = STEP_END;
+      end
+    end
+  end
+
+  task automatic request_start();
+    @(negedge clk);
+    start_request = 1'b1;
+    @(negedge clk);
+    start_request = 1'b0;
+  endtask
+
+  task automatic wait_frames(input int count);
+    int target;
+    target = frames_done + count;
+    while (frames_done < target) begin
+      @(posedge clk);
+      if (cycle > 2_000_000) begin
+        fail("frames never finished");
+        break;
+      end
+    end
+  endtask
+
+  initial begin
+    #(200_000_000);
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+  initial begin
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    repeat (3) @(posedge clk);
+    if (solver_enable !== 1'b1 || capture_enable !== 1'b1 || accumulate_enable !== 1'b1
+        || lane_enable !== '1 || extract_enable !== 1'b1 || spline_enable !== 1'b1) begin
+      fail("a clock gate closed during reset");
+    end
+    @(negedge clk);
+    rst = 1'b0;
+    repeat (5) @(posedge clk);
+    if (phase != PHASE_IDLE || frame_cycles != 0 || turnaround_cycles != 0) begin
+      fail("not idle after reset");
+    end
+
+    // Single frame, then the figures
+    request_start();
+    wait_frames(1);
+    @(posedge clk);
+    if (phase != PHASE_IDLE) begin
+      fail("not idle after a single frame");
+    end
+    if (turnaround_cycles !== 32'(expected_turnaround)) begin
+      fail($sformatf("TURNAROUND %0d, expected %0d", turnaround_cycles, expected_turnaround));
+    end
+
+    // START while busy is ignored
+    request_start();
+    repeat (50) @(posedge clk);
+    request_start();
+    wait_frames(1);
+    repeat (5) @(posedge clk);
+    if (frames_started != 2 || phase != PHASE_IDLE) begin
+      fail("START while busy was not ignored");
+    end
+
+    // Continuous frames back to back, then stop
+    @(negedge clk);
+    continuous = 1'b1;
+    request_start();
+    wait_frames(2);
+    if (frame_cycles == 0) begin
+      fail("no frame length in continuous mode");
+    end
+    repeat (100) @(posedge clk);
+    @(negedge clk);
+    continuous = 1'b0;
+    wait_frames(1);
+    repeat (50) @(posedge clk);
+    if (phase != PHASE_IDLE) begin
+      fail("frames went on after CONTINUOUS was cleared");
+    end
+
+    // Reset in mid-frame
+    request_start();
+    repeat (300) @(posedge clk);
+    @(negedge clk);
+    rst = 1'b1;
+    expected_step = STEP_END;
+    @(negedge clk);
+    if (phase != PHASE_IDLE || pass || firing != 0 || !solver_enable || !capture_enable) begin
+      fail("reset did not abort the frame");
+    end
+    @(negedge clk);
+    rst = 1'b0;
+    repeat (60) @(posedge clk);
+    if (phase != PHASE_IDLE || frame_cycles != 0) begin
+      fail("frame went on after reset");
+    end
+    request_start();
+    wait_frames(1);
+
+    $display("frames started %0d, done %0d, last FRAME_CYCLES %0d, TURNAROUND %0d", frames_started,
+             frames_done, frame_cycles, turnaround_cycles);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end
+    else begin
+      $display("BENCH FAIL %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
