@@ -1,0 +1,142 @@
+Checks beside sign-off
+======================
+
+Three checks of our own sit beside the sign-off command. The equivalence job proves that each
+netlist the flow makes still computes what the RTL does. The four-state reset check shows that
+the block comes out of reset with no unknown value on a port or a unit control. The scan shift
+simulation pushes a pattern through every scan chain of the stitched netlist. Each runs from the
+Makefile, writes only under ``build/checks/`` and fails on anything but a clean pass. The
+commands and options of the tools behind them are kept in ``tools/``.
+
+=================  ==============================================  ============================
+target             what runs                                        passes when
+=================  ==============================================  ============================
+``equiv-synth``    synthesized netlist against the RTL              the proof ends equivalent
+``equiv-placed``   placed, scan-stitched netlist against the RTL    the proof ends equivalent
+``equiv``          both of the above
+``xcheck``         four-state power-up and reset of the RTL top     all four runs print PASS
+``scanshift``      shift simulation of the placed netlist           every chain matches
+=================  ==============================================  ============================
+
+Equivalence
+-----------
+
+The reference is the RTL read as a flat word-level design, with the ten SRAMs as black boxes
+that are compared at their pins. The netlist is proved against it with registers free to be
+merged or recoded, both clocks listed, and ``scan_en`` held at 0. Synthesis keeps every register
+under its own name and polarity, so the proof mostly pairs registers by name. It is guided by the
+inner stages that synthesis writes beside the netlist in the same run. A netlist older than any
+RTL file is refused before the proof, because it was made from other RTL and its proof would only
+end without an answer.
+
+The placed netlist is written from the placement's DEF without taps and fill. The scan outputs are
+taken off the reference and off a copy of the netlist, because the RTL ties them to 0 while the
+stitched netlist drives them from the last flop of each chain. Scan inputs stay, and with
+``scan_en`` at 0 every scan flop must behave as the plain flop it replaced.
+
+What a pass does not cover:
+
+* Glitches and clock domain crossings. With two clocks the checker's pulse rule must be off, so
+  the crossings rest on the crossing check of the sign-off command.
+* Scan mode itself, which the scan shift simulation covers.
+* Power-up state. The netlist may power up in any state that the RTL can also take.
+* Values that the RTL leaves unknown. The RTL holds a few reads that can pass the end of an array
+  (the register file's knot read, the refill sequencer's lane tables, the corner fetch's transmit
+  field and the spline fit's reduced rows). There the reference holds x, which may match any
+  value of the netlist, so the job is run with unknown reference values as don't-care. The job
+  prints the findings that caused this on every run.
+
+The whole synthesized design (about 120,000 cells) is proved in one job of 60 to 80 seconds on
+four threads, and the placed netlist takes as long. Taking the design unit by unit was not needed.
+
+The check was seen to fail on a copy of the synthesized netlist in which the AO21 gate in front of
+the ``pready`` flop of the APB bridge was replaced by an OA21 gate. The proof ended not equivalent
+after 4 minutes 20 seconds, with the difference at ``pready`` and that gate named as the suspect.
+A proof guided by the stages of a synthesis run older than the netlist, after the refill sequencer
+and the product unit had changed, ended with no answer (453 registers without a partner). That is
+a failure too. So is a proof of a netlist older than the RTL, which is why ``equiv-stages``
+refuses such a netlist before any proof.
+
+Four-state reset check
+----------------------
+
+``tests/xcheck/xcheck_tb.sv`` powers up the RTL top with every register and memory unknown. Both
+resets are held low for 10 ``pclk`` cycles with both clocks running, every stream idle and the
+APB bus quiet, and are then released together. The testbench then runs 400 ``clk`` cycles idle and
+reads every register of the map, two unused offsets included. From the release on it fails on an
+unknown value at any of these:
+
+* every output port (``ascan_tready``, ``image_t*``, ``prdata``, ``pready``, ``pslverr``, ``irq``,
+  ``scan_out`` and ``scan_apb_out``), sampled on each falling edge of both clocks and during
+  each register read,
+* inside the top, the synchronized resets, every unit's start and busy, every clock gate enable,
+  the phase and firing, the bridge handshake, and the chip enable and write enable of all ten
+  SRAMs.
+
+The ports are judged at the ports alone. The internal signals are read by their names in the top,
+so renaming one of them there stops the testbench from compiling, which fails the check.
+
+The kit's clock gate model passes an unknown enable on as an unknown clock, and the simulator takes
+a rise from 0 to x as a rising edge. A unit whose gate is closed during reset is then reset anyway
+in simulation, while in silicon it keeps its power-up state. For that reason every case also runs
+with ``tests/xcheck/clock_gate_closed_on_x.sv``, a gate model of the kit's cell name that keeps the
+clock low while its enable is unknown. Each of the two models runs once with the idle data inputs
+at 0 and once with them unknown (``+x_data``), which shows that no control depends on idle data.
+
+The check was seen to fail once, on a copy of ``frame_control`` in which the surface extractor's
+gate enable was ``extract_start | extract_busy`` without ``rst``. With the closed-on-x gate model the
+extractor was never clocked during reset. Its busy, the extractor and spline gate enables and the
+image bank chip and write enables stayed unknown after reset, and the run failed with 2,020 unknown
+samples. With the kit's gate model alone the same copy passed, which is why both models run.
+
+What it does not cover: only the idle state after a reset from power-up is checked. A reset in the
+middle of a frame and each reset on its own are left to the top-level testbench.
+
+Scan shift simulation
+---------------------
+
+``tests/scan/scan_shift_tb.sv`` runs the placed netlist with the kit's cell models and our SRAM
+models, with ``scan_en`` at 1 and both clocks at the shift rate of 100 MHz. It drives a random
+pattern of its own into each of the 16 ``clk`` chains and the ``pclk`` chain for the longest chain
+plus 64 cycles, and compares each output from the cycle in which the first bit can arrive. After
+rising edge m a chain of length L shows bit m - L + 1 of its pattern. The scan flops have only an
+inverted output, and the stitcher connects it to the next scan input, so a chain inverts once per
+flop and a chain of odd length delivers the pattern inverted.
+
+The chain lengths and their inversion come from ``tests/scan/scan_chains.py``, which traces each
+chain in the netlist from its scan input port through the scan inputs and inverted outputs, and
+through any buffer or inverter on the way, to its scan output port. It fails if a chain forks or
+stops, if a scan flop is on no chain, if a plain flop is left, or if a length differs from the
+stitcher's report in the placement log. The kit models only its regular threshold cells, so the
+low and super-low threshold names are copies of those models under ``build/checks/scan/cells/``.
+
+The check was seen to fail once, on a copy of a stitched netlist in which one scan flop of chain 2
+(``u_regs.access_addr[0]``) had its ``SE`` pin tied to 0, as if the ``scan_en`` tree had lost a
+load. The tracer still found the chain whole, and the simulation failed with every one of the 65
+compared bits of ``scan_out[2]`` unknown, because the flop loaded its functional input.
+
+What it does not cover: capture and the shift timing of the routed design. The simulation has no
+delays, so hold on the chains rests on the timing of the shift mode in sign-off. A race between a
+gated and an ungated flop in the zero-delay simulation would show as a mismatch, so it cannot
+make a chain pass.
+
+Results
+-------
+
+The flow's own synthesized and placed design was checked with the targets below after its
+placement, with no RTL file newer than its netlist.
+
+=====================  ===================================  ====================  ===========
+check                  design                               result                proof or run
+=====================  ===================================  ====================  ===========
+``equiv-synth``        synthesized, 112,800 cells           equivalent            54 s
+``equiv-placed``       placed, 23,570 scan flops            equivalent            53 s
+``scanshift``          16 chains of 1,467 to 1,468 flops    all 17 chains match   6 s
+                       and a ``pclk`` chain of 83
+``xcheck``             RTL, four runs                       4 of 4 pass           a few s
+=====================  ===================================  ====================  ===========
+
+The same checks also passed in one call from a clean folder, on a copy of the RTL synthesized and
+placed with the flow's scripts into ``build/checks/flow/``, in 3 minutes 51 seconds. The
+four-state runs also pass with ``LANES=2``. The first compile of these runs took about a minute,
+and later runs reuse it.
