@@ -1,0 +1,27 @@
+#!/usr/bin/env bash
+# CI checks: sign-off's function group, the flow through placement with its own checks,
+# equivalence of the synthesized netlist, and early sign-off on the placed DEF.
+set -uo pipefail
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  echo "== $name: $*"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "== $name: passed"
+  else
+    failed=$((failed + 1))
+    echo "== $name: FAILED"
+  fi
+}
+
+step function signoff run signoff/tfm_engine.toml --only lock,design,bench,mutants --out build/ci/function
+step flow make place report check
+step equiv make equiv
+step early signoff run signoff/tfm_engine.toml --early build/flow/3_place.def --out build/ci/early
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
