@@ -69,10 +69,14 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 34,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=backpressure"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/tfm_model_pkg.sv",
