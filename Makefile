@@ -1,0 +1,131 @@
+# Build of tfm_engine: synthesis, floorplan, placement and the placed timing report.
+# Each stage keeps its database in build/flow and reruns only when its inputs or settings change.
+
+include tools/tools.mk
+
+TOP := tfm_engine
+THREADS ?= 8
+export TOP THREADS
+
+RESULTS_DIR ?= build/flow
+SYNTH_DIR := $(RESULTS_DIR)/synth
+REPORT_DIR := $(RESULTS_DIR)/reports
+export RESULTS_DIR SYNTH_DIR REPORT_DIR
+
+# Kit
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VT_TAGS := R L SL
+slow_libs = $(foreach g,AO_$(1)VT_SS_nldm_211120.lib.gz INVBUF_$(1)VT_SS_nldm_220122.lib.gz \
+  OA_$(1)VT_SS_nldm_211120.lib.gz SEQ_$(1)VT_SS_nldm_220123.lib SIMPLE_$(1)VT_SS_nldm_211120.lib.gz,$(LIB_DIR)/asap7sc7p5t_$(g))
+MACROS := fakeram7_2048x39 fakeram7_64x256 fakeram7_256x256
+export PLATFORM_DIR
+export SLOW_LIBS := $(foreach vt,$(VT_TAGS),$(call slow_libs,$(vt)))
+export MACRO_LIBS := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export MACRO_LEFS := $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+export PLACE_SITE := asap7sc7p5t
+export TAP_CELL := TAPCELL_ASAP7_75t_R
+
+# DFFHQx4 has no scan twin, so it is barred with the kit's own list.
+export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Design
+RTL_FILES ?= $(shell python3 scripts/rtl_files.py)
+export RTL_FILES
+export LANES ?= 4
+export SDC_FILE := constraints/func.sdc
+export NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+# Synthesis settings
+export SYNTH_THREADS := $(THREADS)
+SYNTH_VARS := LANES DONT_USE_CELLS
+
+# Floorplan settings
+export CORE_UTILIZATION := 0.53
+export ASPECT_RATIO := 1.1
+# Outline of the first full synthesis: 17,191 um2 of cells and 25,358 um2 of macros at 53%.
+# Empty values derive the outline from the current netlist.
+export CORE_WIDTH ?= 270.0
+export CORE_HEIGHT ?= 298.08
+export WEST_BAND := 19.44
+export ASCAN_CHANNEL := 21.6
+export DELAY_CHANNEL := 15.12
+export PAIR_GAP := 4.32
+export CORNER_BAND := 12.96
+export IMAGE_GAP := 4.32
+export MACRO_HALO := 2.0
+export TAP_DISTANCE := 25
+FLOORPLAN_VARS := SCAN_CHAINS CORE_UTILIZATION ASPECT_RATIO CORE_WIDTH CORE_HEIGHT WEST_BAND ASCAN_CHANNEL \
+  DELAY_CHANNEL PAIR_GAP CORNER_BAND IMAGE_GAP MACRO_HALO TAP_DISTANCE
+
+# Placement settings
+# Cells gather at 75% around their nets although the core holds them at about a third, because
+# the solver's paths are short of time on wire at lower densities.
+export PLACE_DENSITY := 0.75
+export SCAN_CHAINS := 16
+export SCAN_ENABLE_FANOUT := 20
+PLACE_VARS := PLACE_DENSITY SCAN_CHAINS SCAN_ENABLE_FANOUT
+
+.PHONY: all synth floorplan place report check clean env FORCE
+.DELETE_ON_ERROR:
+all: report check
+
+# The router only warns of a constraint that names nothing, so each stage's log is searched for it
+unmatched_gate = if grep -E "STA-[0-9]+\] .* not found" $(1); then echo "$(1): a constraint names nothing"; exit 1; fi
+
+# Settings files change only when a stage's settings do
+$(RESULTS_DIR)/%.vars: FORCE
+	@mkdir -p $(@D)
+	@echo '$(foreach v,$($(shell echo $* | tr a-z A-Z)_VARS),$(v)=$($(v)))' | cmp -s - $@ \
+	  || echo '$(foreach v,$($(shell echo $* | tr a-z A-Z)_VARS),$(v)=$($(v)))' > $@
+
+# Synthesis
+synth: $(NETLIST)
+$(NETLIST): $(RTL_FILES) $(wildcard design.json) tools/synth.tcl tools/tools.mk $(SDC_FILE) $(RESULTS_DIR)/synth.vars
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	python3 scripts/cell_counts.py --max-slvt 28 $(NETLIST) > $(SYNTH_DIR)/cell_summary.txt || (cat $(SYNTH_DIR)/cell_summary.txt; exit 1)
+	@cat $(SYNTH_DIR)/cell_summary.txt
+
+# Floorplan, pins, taps, power grid and scan swap
+FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pins_west.txt \
+  flow/taps.tcl flow/pdn.tcl flow/scan_swap.tcl
+floorplan: $(RESULTS_DIR)/2_floorplan.odb
+$(RESULTS_DIR)/2_floorplan.odb: $(NETLIST) $(SDC_FILE) $(FLOORPLAN_SCRIPTS) $(RESULTS_DIR)/floorplan.vars
+	$(ROUTER_RUN) -log $(RESULTS_DIR)/2_floorplan.log flow/floorplan.tcl > /dev/null
+	@$(call unmatched_gate,$(RESULTS_DIR)/2_floorplan.log)
+
+# Global placement, scan stitching, repair and detailed placement
+PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/detail_place.tcl
+place: $(RESULTS_DIR)/3_place.odb
+$(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/2_floorplan.odb $(SDC_FILE) $(PLACE_SCRIPTS) $(RESULTS_DIR)/place.vars
+	$(ROUTER_RUN) -log $(RESULTS_DIR)/3_place.log flow/place.tcl > /dev/null
+	@$(call unmatched_gate,$(RESULTS_DIR)/3_place.log)
+
+# Placed timing, congestion and picture
+report: $(REPORT_DIR)/placed_timing.rpt $(RESULTS_DIR)/placed.png
+$(REPORT_DIR)/placed_timing.rpt: $(RESULTS_DIR)/3_place.odb $(SDC_FILE) flow/report.tcl tools/report_hooks.tcl
+	@mkdir -p $(REPORT_DIR)
+	$(ROUTER_RUN) -log $(RESULTS_DIR)/4_report.log flow/report.tcl > /dev/null
+$(RESULTS_DIR)/placed.png: $(RESULTS_DIR)/3_place.odb flow/picture.tcl
+	$(VIEWER_RUN) flow/picture.tcl > $(RESULTS_DIR)/picture.log 2>&1
+
+# Own checks on the placed design
+check: $(RESULTS_DIR)/3_place.odb
+	@mkdir -p $(REPORT_DIR)
+	$(ROUTER_RUN) -log $(REPORT_DIR)/check_floorplan.log scripts/check_floorplan.tcl > /dev/null
+	python3 scripts/cell_counts.py --max-slvt 28 $(RESULTS_DIR)/3_place.def
+
+clean:
+	rm -rf $(RESULTS_DIR)
+
+FORCE:
+
+# Clock tree, routing and hand-off views
+include flow/backend.mk
+
+# Environment of the stages, for a shell of one's own: eval $(make -s env)
+env:
+	@$(foreach v,PLATFORM_DIR SLOW_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS PLACE_SITE TAP_CELL DONT_USE_CELLS SDC_FILE NETLIST RESULTS_DIR REPORT_DIR TOP REPORT_HOOKS $(FLOORPLAN_VARS) $(PLACE_VARS),echo "export $(v)='$($(v))';";)

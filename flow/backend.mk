@@ -1,0 +1,106 @@
+# Back end of tfm_engine: clock tree, routing, ECO, final database, GDS and hand-off views.
+# Included by the Makefile after tools/tools.mk. Each stage keeps its database in its own folder
+# under the results folder and reruns only when its input, scripts or settings change.
+
+# Fast corner views, for hold
+fast_libs = $(foreach g,AO_$(1)VT_FF_nldm_211120.lib.gz INVBUF_$(1)VT_FF_nldm_220122.lib.gz \
+  OA_$(1)VT_FF_nldm_211120.lib.gz SEQ_$(1)VT_FF_nldm_220123.lib SIMPLE_$(1)VT_FF_nldm_211120.lib.gz,$(LIB_DIR)/asap7sc7p5t_$(g))
+export FAST_LIBS := $(foreach vt,$(VT_TAGS),$(call fast_libs,$(vt)))
+
+export SHIFT_SDC_FILE := constraints/shift.sdc
+
+# Stage databases
+PLACED_DB ?= $(RESULTS_DIR)/3_place.odb
+CTS_DB := $(RESULTS_DIR)/cts/4_cts.odb
+ROUTE_DB := $(RESULTS_DIR)/route/5_route.odb
+ECO_DB := $(RESULTS_DIR)/eco/6_eco.odb
+FINAL_DIR := $(RESULTS_DIR)/final
+FINAL_DB := $(FINAL_DIR)/$(TOP).odb
+FINAL_GDS := $(FINAL_DIR)/$(TOP).gds
+VIEWS_DIR := $(RESULTS_DIR)/views
+export PLACED_DB CTS_DB ROUTE_DB ECO_DB FINAL_DIR FINAL_DB FINAL_GDS VIEWS_DIR
+
+# Clock tree settings
+# The tree is built of super-low threshold buffers, whose count stays near 1% of the cells.
+export CTS_BUFFERS := BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CTS_ROOT_BUFFER := BUFx24_ASAP7_75t_SL
+export CTS_GATE_CELLS := ICG*_ASAP7_75t_*
+export CTS_CLUSTER_SIZE := 24
+export CTS_CLUSTER_DIAMETER := 40
+export CTS_MAX_SKEW := 50
+export CTS_MAX_SLEW := 45
+export SRAM_CLOCK_BUFFER := BUFx12f_ASAP7_75t_SL
+# Placement estimates put the SRAM clock buffers' wires about 25 ps later, against the registers,
+# than extraction of the routed design does, so aiming them at the registers' mean here lands
+# them about 25 ps early in the end.
+export SRAM_CLOCK_ADVANCE := 0
+export SRAM_TAP_REACH := 80
+export SRAM_TAP_TOLERANCE := 10
+export SRAM_TAP_ROUNDS := 4
+export SRAM_BUFFER_DELAY := 35
+export SRAM_WIRE_DELAY := 0.05
+export SRAM_WIRE_RC := 0.0016
+export SETUP_MARGIN := 5
+export HOLD_MARGIN := 10
+export HOLD_CELLS := HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
+CTS_VARS := CTS_BUFFERS CTS_ROOT_BUFFER CTS_GATE_CELLS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW \
+  CTS_MAX_SLEW SRAM_CLOCK_BUFFER SRAM_CLOCK_ADVANCE SRAM_TAP_REACH SRAM_TAP_TOLERANCE SRAM_TAP_ROUNDS SRAM_BUFFER_DELAY SRAM_WIRE_DELAY \
+  SRAM_WIRE_RC SETUP_MARGIN HOLD_MARGIN HOLD_CELLS
+
+# Routing settings
+export ROUTE_ITERATIONS := 64
+export CELL_GDS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export FILL_CELLS := $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+ROUTE_VARS := ROUTE_ITERATIONS FILL_CELLS
+
+# ECO settings
+export ECO_SETUP_MARGIN := 0
+export ECO_HOLD_MARGIN := 0
+ECO_VARS := ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+
+.PHONY: cts route eco final gds views
+
+# Clock tree, SRAM clock taps, setup and hold repair
+cts: $(CTS_DB)
+$(CTS_DB): $(PLACED_DB) flow/corners.tcl flow/cts.tcl scripts/clock_report.tcl $(SDC_FILE) $(RESULTS_DIR)/cts.vars
+	@mkdir -p $(@D)
+	$(ROUTER_RUN) -log $(@D)/cts.log flow/cts.tcl > /dev/null
+	@$(call unmatched_gate,$(@D)/cts.log)
+
+# Global route, antenna repair, detailed route and fill
+route: $(ROUTE_DB)
+$(ROUTE_DB): $(CTS_DB) flow/corners.tcl flow/route.tcl scripts/clock_report.tcl $(RESULTS_DIR)/route.vars
+	@mkdir -p $(@D)
+	$(ROUTER_RUN) -log $(@D)/route.log flow/route.tcl > /dev/null
+	@$(call unmatched_gate,$(@D)/route.log)
+
+# Last repairs on the routed database
+eco: $(ECO_DB)
+$(ECO_DB): $(ROUTE_DB) flow/corners.tcl flow/eco.tcl $(RESULTS_DIR)/route.vars $(RESULTS_DIR)/eco.vars
+	@mkdir -p $(@D)
+	$(ROUTER_RUN) -log $(@D)/eco.log flow/eco.tcl > /dev/null
+	@$(call unmatched_gate,$(@D)/eco.log)
+
+# Final database, DEF, netlist, SDC and SPEF of each corner
+final: $(FINAL_DB)
+$(FINAL_DB): $(ECO_DB) flow/corners.tcl flow/final.tcl scripts/clock_report.tcl $(SHIFT_SDC_FILE)
+	@mkdir -p $(@D)
+	$(ROUTER_RUN) -log $(@D)/final.log flow/final.tcl > /dev/null
+	@$(call unmatched_gate,$(@D)/final.log)
+	FINAL_MODE=shift $(ROUTER_RUN) -log $(@D)/final_shift.log flow/final.tcl > /dev/null || (rm -f $@; exit 1)
+	@$(call unmatched_gate,$(@D)/final_shift.log) || (rm -f $@; exit 1)
+
+# GDS: the final DEF streamed with the platform's layer map and merged with the cells' GDS
+gds: $(FINAL_GDS)
+$(FINAL_GDS): $(FINAL_DB) flow/gds.py
+	$(PYTHON_EXE) flow/gds.py > $(FINAL_DIR)/gds.log 2>&1 || (tail -20 $(FINAL_DIR)/gds.log; exit 1)
+
+# Abstract and timing views for integration, one corner a session
+VIEW_FILES := $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib
+views: $(VIEW_FILES)
+$(VIEWS_DIR)/$(TOP)_%.lib: $(FINAL_DB) $(SDC_FILE) flow/views.tcl
+	@mkdir -p $(@D)
+	VIEW=$* $(ROUTER_RUN) -log $(VIEWS_DIR)/views_$*.log flow/views.tcl > /dev/null
+$(VIEWS_DIR)/$(TOP).lef: $(FINAL_DB) flow/views.tcl
+	@mkdir -p $(@D)
+	VIEW=abstract $(ROUTER_RUN) -log $(VIEWS_DIR)/views_abstract.log flow/views.tcl > /dev/null
