@@ -33,6 +33,7 @@ reciprocal      DIVISOR_WIDTH     20       operand width, at most POWER + 1
 reciprocal      POWER             32       K, the dividend is 2^K, at least QUOTIENT_WIDTH
 reciprocal      QUOTIENT_WIDTH    22       result width
 reciprocal      STAGES            8        register ranks and latency in cycles
+reciprocal      COPIES            1        equal copies of the result register
 divider         DIVIDEND_WIDTH    28       dividend width
 divider         DIVISOR_WIDTH     31       divisor width
 divider         FRACTION          16       F, the quotient is scaled by 2^F
@@ -40,7 +41,10 @@ divider         QUOTIENT_WIDTH    19       result width
 divider         STAGES            10       register ranks and latency in cycles
 ==============  ================  =======  ==================================================
 
-STAGES may be anything from 1 to the number of steps of the core (given in each section below).
+STAGES may be anything from 1 to the number of steps of the core (given in each section below),
+and for the divider at most QUOTIENT_WIDTH - 1. The solver keeps its reciprocals with COPIES of 2
+(water) and 3 (part), one result register for each multiplier that reads it, so that no single
+register is pulled between distant readers.
 
 ==============  =========  ===================  ===============================================
 core            port       direction, width     value
@@ -49,7 +53,8 @@ all             clk        in, 1                core clock
 square_root     radicand   in, RADICAND_WIDTH   A
 square_root     root       out, ROOT_WIDTH      RNE(sqrt(A * 4^F)), saturated
 reciprocal      divisor    in, DIVISOR_WIDTH    d
-reciprocal      quotient   out, QUOTIENT_WIDTH  RNE(2^K / d), saturated, all ones for d = 0
+reciprocal      quotient   out, COPIES x        RNE(2^K / d), saturated, all ones for d = 0,
+                           QUOTIENT_WIDTH       in each copy
 divider         dividend   in, DIVIDEND_WIDTH   n
 divider         divisor    in, DIVISOR_WIDTH    d
 divider         quotient   out, QUOTIENT_WIDTH  RNE(n * 2^F / d), saturated, all ones for d = 0
@@ -120,6 +125,19 @@ the increment carries out of QUOTIENT_WIDTH bits. There are QUOTIENT_WIDTH + 1 s
 solver's instance. As with the floating-point divider in section 7 of the same paper, we check the
 rounding step apart from the loop, against the invariant that the loop leaves behind.
 
+Two adjacent steps are merged into one radix-4 step wherever the stages allow it, starting from
+the last, until one stage is left for two radix-2 steps. The solver's instance has two radix-2
+steps in its first stage and nine radix-4 steps after them, one per stage, and STAGES must be at
+most QUOTIENT_WIDTH - 1. A radix-4 step brings in two bits of N and compares 4 R_i plus those
+bits with d, 2d and 3d in three subtractors side by side, as the reciprocal does. By the
+invariant the value lies below 4d, so the digit lies in 0..3 and it equals the two bits that two
+radix-2 steps would give, with the same remainder. The value 3d is formed beside the first steps
+and carried along (a radix-4 first step, which only a core with many steps per stage has,
+subtracts d and 2d as two operands instead). The last step develops the lowest quotient bit q
+and the round bit together. After it, 2R = d means that the step's input equals (2q + 1) d, and
+only q = 0 needs that flag, because a tie with q odd rounds up anyway. So the exact half is a
+comparison of the step's input with d.
+
 For example, with F = 16 a dividend of 3 and a divisor of 2^17 give 3 * 2^16 / 2^17 = 1.5, which
 rounds to 2, and a dividend of 1 gives 0.5, which rounds to 0.
 
@@ -148,9 +166,9 @@ Pipeline stages
 ---------------
 
 Each step is given a relative delay, and the steps are cut into STAGES groups of about equal
-delay. A square root step costs 2 + ceil(log2(j + 4)), because its subtractor grows. A divider step
-costs 4, a radix-4 reciprocal step 5 and its radix-2 first step 3. The last step of each core also
-carries the increment and the saturation. Every stage keeps at least one step, so the latency is
+delay. A square root step costs 2 + ceil(log2(j + 4)), because its subtractor grows. A radix-2
+divider step costs 4 and a radix-4 one 6, a radix-4 reciprocal step 5 and its radix-2 first
+step 3. The last step of each core also carries the increment and the saturation. Every stage keeps at least one step, so the latency is
 exactly STAGES whenever STAGES does not exceed the number of steps. The solver's instances are cut
 as follows.
 
@@ -159,7 +177,7 @@ core                       steps per stage            bits of the widest step
 =========================  ========================  ==========================
 square_root, 8 stages      4 3 2 3 3 2 2 2            23
 reciprocal, 8 stages       2 1 2 1 2 2 1 1            22 (three in parallel)
-divider, 10 stages         2 2 2 2 2 2 2 2 2 2        32
+divider, 10 stages         2 1 1 1 1 1 1 1 1 1        33 (three in parallel)
 =========================  ========================  ==========================
 
 Rounding of products and shifts
@@ -248,4 +266,6 @@ divider 28 and 31 to 19, 10 stages   5,804       671      674 ps           160 p
 Two square roots, two reciprocals and the divider come to about 18,800 cells. The divider is the
 largest because it carries its 31-bit divisor and remainder through ten ranks and has twenty
 subtractors of 32 bits. A radix-2 reciprocal needed three steps in most stages and missed the 740 ps
-clock by about 120 ps in the same trial, which is why it is radix-4.
+clock by about 120 ps in the same trial, which is why it is radix-4. The divider's figures are
+those of its radix-2 form. Its steps were merged into radix-4 steps later, because two radix-2
+steps per stage missed the clock in the placed block, and it was not synthesized alone again.

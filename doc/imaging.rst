@@ -40,6 +40,15 @@ odd column in one node row, and u_z the z weight of the even node row::
     A = 4 B1 + u_x (B0 - B1)            (one per node row, s21)
     S = u_z A_even + (4 - u_z) A_odd
 
+These multiplies need no multiplier array. Each 4-bit weight u is split one stage ahead into two
+radix-4 digits, u = 4 h + l with h and l in -2..2, so a product is the sum of two terms that are
+each 0, once or twice the other operand. A negative digit inverts its term and adds 1 at bit 0
+of the sum. A and S are kept as carry-save pairs (a sum and a carry vector, exact modulo 2^24),
+and the only carry-propagate add of the bilinear is done together with the rounding. That add
+wraps at 24 bits after the rounding bias instead of before it, which gives the same d as long as
+S stays below 2^23 - 8. With the weights that occur (-3 to 7, the extrapolated ones included) the
+magnitude of S is at most 58 x 65535.
+
 The transmit delay tx of firing f is the bilinear value of element f's field, and the receive
 delay rx(c) of channel c is that of element c's field.
 
@@ -56,7 +65,9 @@ The word is decoded with the (39,32) SEC-DED code of doc/streams.rst, which give
     v = s[n] + RNE((s[n+1] - s[n]) * frac / 16)
 
 Note that the rounding belongs to the correction term, so its tie goes to the even correction and
-not to an even v. The value v always lies between s[n] and s[n+1], so it fits s16.
+not to an even v. The value v always lies between s[n] and s[n+1], so it fits s16. The lane forms
+the correction as radix-4 digit terms of both samples (frac = 4 h + l + 16 frac[3], with the
+digits of s[n] negated) in a carry-save pair, and adds the pair in the stage that rounds it.
 
 A decoded word with a single error is used corrected and counted as one ``sec_event``. A double
 error is counted as one ``ded_event`` and the data are used as read. Channels out of gate never
@@ -114,19 +125,19 @@ step                              cycle                      register loaded at 
 issue, cell and weights           1 + pC + j                 delay-bank ce and address
 delay-bank read                   2 + pC + j
 read data                         3 + pC + j                 corner registers, straight from rdata
-row differences (S0)              4 + pC + j                 B0 - B1 and B1 of both rows
-rows along x (S1)                 5 + pC + j                 A of both rows
+row differences (S0)              4 + pC + j                 B0 - B1 and B1 of both rows, digits of u_x
+rows along x (S1)                 5 + pC + j                 A of both rows, digits of u_z and 4 - u_z
 along z (S2)                      6 + pC + j                 S
 round and clamp (S3)              7 + pC + j                 rx, tx (one copy per lane)
 add tx, gate (S4)                 8 + pC + j                 A-scan ce and address, frac
 A-scan read (S5)                  9 + pC + j
 read data (S6)                    10 + pC + j                A-scan word, straight from rdata
 decode (S7)                       11 + pC + j                s[n], s[n+1], event flags
-correction product (S8)           12 + pC + j                (s[n+1] - s[n]) x frac
+correction product (S8)           12 + pC + j                (s[n+1] - s[n]) x frac, carry-save
 sample value (S9)                 13 + pC + j                v, or 0 out of gate
 lane sum (S10)                    14 + pC + j                lane_sum, at j = C - 1
-pixel sum                         14 + (p + 1)C              pixel sum, image ce and address (slot 0)
-image read (slot 0)               15 + (p + 1)C
+lane sums                         14 + (p + 1)C              lane sums held, image ce and address (slot 0)
+image read (slot 0), pixel sum    15 + (p + 1)C              pixel sum
 image read data (slot 0)          16 + (p + 1)C              word register, from rdata
 word update                       17 + (p + 1)C              word register, rotated by one slot
 image write (last pixel of word)  18 + (p + 1)C
@@ -144,8 +155,11 @@ the pixel sum of slot 0 is added one cycle later. Each update adds the pixel sum
 slot and rotates the word down by one slot, so the slot being updated needs no select and the
 word is back in order after its eighth pixel.
 
-Each lane sum is held for C cycles after it is loaded, and the pixel sum is formed from the held
-value. That is why CPP must be at least 4 (LANES of 2 or 4).
+``image_accumulate`` registers the lane sums in the cycle after they are loaded and adds them in
+the next cycle, so the wires from the lanes and the adder are timed apart. The pixel sum is ready
+a cycle before the word update and holds until the next pixel's. CPP must be at least 4 (LANES
+of 2 or 4), so that the read of a word comes at least one cycle after the write of the previous
+one.
 
 Units
 -----
@@ -248,10 +262,10 @@ Timing
 The clock period is 889 ps at SS. Both SRAM read data paths end in a register with at most a
 two-way select in front of it: the corner registers and the lane's A-scan word register take the
 read data directly (two lanes add the bank select), and the image word register takes it through
-the bank select and its load select. The deepest stages are the z step of the bilinear (two 21 x 4
-multiplies and their sum), the 17-bit add of tx followed by the gate compares, the correction
-product, and the image slot update (a 32-bit add and the load select). The corner registers feed only their own
-lane. The transmit delay, the weights and the pass controls are the values that fan out to all
+the bank select and its load select. The deepest stages are the rounding of the bilinear (the
+carry-propagate add of S with the bias, then the clamp), the 17-bit add of tx followed by the
+gate compares, the rounding of the sample value, and the image slot update (a 32-bit add and the
+load select). The corner registers feed only their own lane. The transmit delay, the weights and the pass controls are the values that fan out to all
 lanes, and they have one register copy per lane.
 
 Verification

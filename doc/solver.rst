@@ -197,7 +197,10 @@ Pipeline
 
 Stage n holds the values of an iteration n cycles after its issue. A two-stage product forms the
 partial products of each multiplier split at the middle of one operand, then adds them with the
-aligned addend and rounds (``product_sum``).
+aligned addend and rounds (``product_sum``). A value that two or more multipliers read is kept in
+one register per reader: the slownesses, the cosines (``COPIES`` of ``product_sum``), the
+reciprocals (``COPIES`` of ``reciprocal``) and the applied step of the bend product. The probe
+depth is registered inside the solver, next to the slownesses.
 
 ======  ======================================================================
 stages  work
@@ -263,7 +266,10 @@ six rounds (one in water mode) and frees itself after element 15 of the last rou
 a node word therefore come out in 16 consecutive cycles, in element order, and are shifted into
 a word register. The node address waits in a small queue filled when the last round of a node is
 issued, and the finished word goes to bank {k[0], i[0]} at address {k[3:1], i[3:1]} from
-registered ports. Each bank's ce, we, address and data are zero in every cycle in which that bank
+registered ports. The head of the address queue is copied into a register every cycle, so the
+bank select starts from a flop. The copy is current when a word completes, because the entry
+was written at least 48 cycles earlier and the head moves at most once in 16 cycles, and an
+assertion checks this at every word. Each bank's ce, we, address and data are zero in every cycle in which that bank
 is not written.
 
 A setup unit fills the node queue in node order (n = 16k + i). In refraction mode it first divides

@@ -34,16 +34,20 @@ module corner_fetch #(
 
   logic                    issuing;
   logic [11:0]             pixel;
+  logic [11:0]             cell_pixel;
   logic [CHANNEL_BITS-1:0] phase;
   logic [2:0]              drain;
-  logic [3:0]              element;
+  logic [15:0]             element_select [4];
 
   // pixel and channel counters
+  // The counter has a copy (cell_pixel) for the cell, weight and address logic, so that each
+  // copy drives few loads and the counter's own carry chain stays short.
   always_ff @(posedge clk) begin
     if (rst) begin
       busy <= 1'b0;
       issuing <= 1'b0;
       pixel <= '0;
+      cell_pixel <= '0;
       phase <= '0;
       drain <= '0;
     end
@@ -51,6 +55,7 @@ module corner_fetch #(
       busy <= 1'b1;
       issuing <= 1'b1;
       pixel <= '0;
+      cell_pixel <= '0;
       phase <= '0;
       drain <= '0;
     end
@@ -58,6 +63,7 @@ module corner_fetch #(
       phase <= phase + 1'b1;
       if (phase == CHANNEL_BITS'(CHANNELS - 1)) begin
         pixel <= pixel + 1'b1;
+        cell_pixel <= cell_pixel + 1'b1;
         if (pixel == 12'd4095) begin
           issuing <= 1'b0;
         end
@@ -72,9 +78,17 @@ module corner_fetch #(
     end
   end
 
+  // firing element, one-hot, with one copy for each bank's field select
   always_ff @(posedge clk) begin
-    if (start) begin
-      element <= firing;
+    if (rst) begin
+      for (int b = 0; b < 4; b++) begin
+        element_select[b] <= 16'd1;
+      end
+    end
+    else if (start) begin
+      for (int b = 0; b < 4; b++) begin
+        element_select[b] <= 16'd1 << firing;
+      end
     end
   end
 
@@ -85,10 +99,10 @@ module corner_fetch #(
   logic [2:0] offset_z;
 
   always_comb begin
-    cell_x = (pixel[5:2] == 4'd15) ? 4'd14 : pixel[5:2];
-    cell_z = (pixel[11:8] == 4'd15) ? 4'd14 : pixel[11:8];
-    offset_x = {pixel[5:2] == 4'd15, pixel[1:0]};
-    offset_z = {pixel[11:8] == 4'd15, pixel[7:6]};
+    cell_x = (cell_pixel[5:2] == 4'd15) ? 4'd14 : cell_pixel[5:2];
+    cell_z = (cell_pixel[11:8] == 4'd15) ? 4'd14 : cell_pixel[11:8];
+    offset_x = {cell_pixel[5:2] == 4'd15, cell_pixel[1:0]};
+    offset_z = {cell_pixel[11:8] == 4'd15, cell_pixel[7:6]};
   end
 
   // weights of the even bank column and row, and addresses by bank
@@ -199,55 +213,140 @@ module corner_fetch #(
   end
 
   // transmit delay fields of the firing element
+  // The field is picked by the registered one-hot select, so no decoder of the element sits in
+  // front of the select and every index is a constant.
   logic [15:0] transmit_field [4];
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      transmit_field[b] = lane_corner[SLICE*(int'(element) / CHANNELS)
-                                      + 16*CHANNELS*b
-                                      + 16*(int'(element) % CHANNELS) +: 16];
+      transmit_field[b] = '0;
+      for (int e = 0; e < 16; e++) begin
+        transmit_field[b] = transmit_field[b]
+                          | ({16{element_select[b][e]}}
+                             & lane_corner[SLICE*(e / CHANNELS) + 16*CHANNELS*b
+                                           + 16*(e % CHANNELS) +: 16]);
+      end
     end
   end
 
   // transmit bilinear, as in the lanes
+  // Weights enter the products as two radix-4 digits each (weight = 4 * high + low), decoded a
+  // stage ahead. A negative digit inverts its term and adds one at bit 0 of the sum.
+  function automatic logic [5:0] weight_digits(input logic [3:0] factor);
+    weight_digits[5] = factor[3:1] == 3'b011 || factor[3:1] == 3'b100;
+    weight_digits[4] = factor[2] ^ factor[1];
+    weight_digits[3] = factor[3] && !(factor[2] && factor[1]);
+    weight_digits[2] = factor[1] && !factor[0];
+    weight_digits[1] = factor[0];
+    weight_digits[0] = factor[1];
+  endfunction
+
+  function automatic logic [23:0] digit_term(input logic [2:0] digit, input logic [23:0] value);
+    logic [23:0] magnitude;
+    magnitude = ({24{digit[2]}} & (value << 1)) | ({24{digit[1]}} & value);
+    return magnitude ^ {24{digit[0]}};
+  endfunction
+
+  function automatic logic [23:0] save_sum(input logic [23:0] a, input logic [23:0] b,
+                                           input logic [23:0] c);
+    return a ^ b ^ c;
+  endfunction
+
+  function automatic logic [23:0] save_carry(input logic [23:0] a, input logic [23:0] b,
+                                             input logic [23:0] c);
+    return ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
   logic signed [16:0] transmit_difference [2];
   logic [15:0]        transmit_base [2];
-  logic signed [3:0]  transmit_weight_x;
+  logic [5:0]         transmit_digits_x;
+  logic [1:0]         transmit_carry_x;
   logic signed [3:0]  transmit_weight_z;
-  logic signed [3:0]  transmit_weight_z_2;
-  logic signed [3:0]  transmit_weight_z_odd_2;
-  logic signed [20:0] transmit_row [2];
-  logic signed [23:0] transmit_sum;
+  logic [5:0]         transmit_digits_z [2];
+  logic [3:0]         transmit_carry_z;
+  logic [3:0]         transmit_bias_z;
+  logic [23:0]        transmit_row_sum [2];
+  logic [23:0]        transmit_row_carry [2];
+  logic [23:0]        transmit_sum;
+  logic [23:0]        transmit_carry;
+  logic [3:0]         transmit_carry_count;
+  logic [3:0]         transmit_bias;
+  logic [4:0]         transmit_low;
   logic signed [24:0] transmit_biased;
   logic signed [20:0] transmit_rounded;
   logic [15:0]        transmit_delay;
 
   always_ff @(posedge clk) begin
+    logic [5:0] digits;
     for (int row = 0; row < 2; row++) begin
       transmit_difference[row] <= $signed({1'b0, transmit_field[2*row]})
                                 - $signed({1'b0, transmit_field[2*row + 1]});
       transmit_base[row] <= transmit_field[2*row + 1];
     end
-    transmit_weight_x <= weight_3[3:0];
+    digits = weight_digits(weight_3[3:0]);
+    transmit_digits_x <= digits;
+    transmit_carry_x <= {digits[3] & digits[0], digits[3] ^ digits[0]};
     transmit_weight_z <= weight_3[7:4];
   end
 
+  // The rows and the z step are left as carry-save pairs, and the carry-propagate add moves to
+  // the rounding, exact for the weights sent here (-3 to 7) as in the lanes.
   always_ff @(posedge clk) begin
+    logic [5:0] digits_even;
+    logic [5:0] digits_odd;
+    logic [3:0] carries;
     for (int row = 0; row < 2; row++) begin
-      transmit_row[row] <= $signed({3'd0, transmit_base[row], 2'd0})
-                         + 21'(transmit_difference[row]) * 21'(transmit_weight_x);
+      logic [23:0] difference;
+      logic [23:0] base;
+      logic [23:0] high;
+      logic [23:0] low;
+      difference = 24'(transmit_difference[row]);
+      base = {6'd0, transmit_base[row], transmit_carry_x};
+      high = digit_term(transmit_digits_x[5:3], difference << 2);
+      low = digit_term(transmit_digits_x[2:0], difference);
+      transmit_row_sum[row] <= save_sum(base, high, low);
+      transmit_row_carry[row] <= save_carry(base, high, low);
     end
-    transmit_weight_z_2 <= transmit_weight_z;
-    transmit_weight_z_odd_2 <= 4'sd4 - transmit_weight_z;
+    digits_even = weight_digits(transmit_weight_z);
+    digits_odd = weight_digits(4'sd4 - transmit_weight_z);
+    transmit_digits_z[0] <= digits_even;
+    transmit_digits_z[1] <= digits_odd;
+    carries = 4'(digits_even[3]) + 4'(digits_even[0]) + 4'(digits_odd[3]) + 4'(digits_odd[0]);
+    transmit_carry_z <= carries << 1;
+    transmit_bias_z <= (carries << 1) + 4'd7;
   end
 
   always_ff @(posedge clk) begin
-    transmit_sum <= 24'(transmit_row[0]) * 24'(transmit_weight_z_2)
-                  + 24'(transmit_row[1]) * 24'(transmit_weight_z_odd_2);
+    logic [23:0] term [8];
+    logic [23:0] first [4];
+    logic [23:0] second [4];
+    logic [23:0] third [2];
+    for (int row = 0; row < 2; row++) begin
+      term[4*row] = digit_term(transmit_digits_z[row][5:3], transmit_row_sum[row] << 2);
+      term[4*row + 1] = digit_term(transmit_digits_z[row][5:3], transmit_row_carry[row] << 2);
+      term[4*row + 2] = digit_term(transmit_digits_z[row][2:0], transmit_row_sum[row]);
+      term[4*row + 3] = digit_term(transmit_digits_z[row][2:0], transmit_row_carry[row]);
+    end
+    first[0] = save_sum(term[0], term[1], term[2]);
+    first[1] = save_carry(term[0], term[1], term[2]);
+    first[2] = save_sum(term[3], term[4], term[5]);
+    first[3] = save_carry(term[3], term[4], term[5]);
+    second[0] = save_sum(first[0], first[1], first[2]);
+    second[1] = save_carry(first[0], first[1], first[2]);
+    second[2] = save_sum(first[3], term[6], term[7]);
+    second[3] = save_carry(first[3], term[6], term[7]);
+    third[0] = save_sum(second[0], second[1], second[2]);
+    third[1] = save_carry(second[0], second[1], second[2]);
+    transmit_sum <= save_sum(third[0], third[1], second[3]);
+    transmit_carry <= save_carry(third[0], third[1], second[3]);
+    transmit_carry_count <= transmit_carry_z;
+    transmit_bias <= transmit_bias_z;
   end
 
   always_comb begin
-    transmit_biased = 25'(transmit_sum) + 25'sd7 + $signed({24'd0, transmit_sum[4]});
+    transmit_low = transmit_sum[4:0] + transmit_carry[4:0] + 5'(transmit_carry_count);
+    transmit_biased = 25'($signed(transmit_sum + transmit_carry + 24'(transmit_bias)
+                                  + 24'(transmit_low[4])));
     transmit_rounded = 21'(transmit_biased >>> 4);
     if (transmit_rounded < 0) begin
       transmit_delay = 16'd0;

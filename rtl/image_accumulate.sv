@@ -50,21 +50,6 @@ module image_accumulate #(
     end
   end
 
-  // pixel sum
-  // It is used three cycles later and holds until the next pixel, at least four cycles on.
-  logic signed [19:0] pixel_sum;
-
-  always_ff @(posedge clk) begin
-    if (sum_valid) begin
-      logic signed [19:0] total;
-      total = '0;
-      for (int l = 0; l < LANES; l++) begin
-        total = total + 20'($signed(lane_sum[19*l +: 19]));
-      end
-      pixel_sum <= total;
-    end
-  end
-
   // word position through the update stages
   logic       read_now;
   logic       read_1;
@@ -117,6 +102,30 @@ module image_accumulate #(
     last_1 <= (pixel == 12'd4095);
     last_2 <= last_1;
     last_3 <= last_2;
+  end
+
+  // pixel sum
+  // The lane sums are registered here before they are added, so the wires from the lanes and the
+  // adder fall in separate cycles. The sum is ready a cycle before the word update needs it and
+  // holds until the next pixel, at least four cycles on.
+  logic [LANES*19-1:0] lane_sum_held;
+  logic signed [19:0]  pixel_sum;
+
+  always_ff @(posedge clk) begin
+    if (sum_valid) begin
+      lane_sum_held <= lane_sum;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (valid_1) begin
+      logic signed [19:0] total;
+      total = '0;
+      for (int l = 0; l < LANES; l++) begin
+        total = total + 20'($signed(lane_sum_held[19*l +: 19]));
+      end
+      pixel_sum <= total;
+    end
   end
 
   // word register, rotated by one slot per pixel

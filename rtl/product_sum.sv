@@ -2,7 +2,8 @@
 // Each multiplier is split at the middle of its second operand: the first stage registers the
 // partial products and the addend, the second adds them and rounds. With SQUARE set, b and d
 // are ignored and the products are a*a and c*c, split into the squares of both halves and their
-// cross product. The caller sizes RESULT_WIDTH so that the rounded value fits.
+// cross product. The caller sizes RESULT_WIDTH so that the rounded value fits. With COPIES above
+// one, result holds that many equal copies side by side, one per consumer, to split the fanout.
 module product_sum #(
   parameter int A_WIDTH = 16,
   parameter int B_WIDTH = 16,
@@ -12,15 +13,16 @@ module product_sum #(
   parameter int SHIFT = 0,
   parameter bit SUBTRACT = 1'b0,
   parameter bit SQUARE = 1'b0,
-  parameter int RESULT_WIDTH = 32
+  parameter int RESULT_WIDTH = 32,
+  parameter int COPIES = 1
 ) (
-  input  logic                           clk,
-  input  logic signed [A_WIDTH-1:0]      a,
-  input  logic signed [B_WIDTH-1:0]      b,
-  input  logic signed [C_WIDTH-1:0]      c,
-  input  logic signed [D_WIDTH-1:0]      d,
-  input  logic signed [ADDEND_WIDTH-1:0] addend,
-  output logic signed [RESULT_WIDTH-1:0] result
+  input  logic                                  clk,
+  input  logic signed [A_WIDTH-1:0]             a,
+  input  logic signed [B_WIDTH-1:0]             b,
+  input  logic signed [C_WIDTH-1:0]             c,
+  input  logic signed [D_WIDTH-1:0]             d,
+  input  logic signed [ADDEND_WIDTH-1:0]        addend,
+  output logic signed [COPIES*RESULT_WIDTH-1:0] result
 );
 
   localparam int B_LOW = B_WIDTH / 2;
@@ -112,7 +114,9 @@ module product_sum #(
   generate
     if (SHIFT == 0) begin : exact
       always_ff @(posedge clk) begin
-        result <= RESULT_WIDTH'(sum);
+        for (int k = 0; k < COPIES; k++) begin
+          result[RESULT_WIDTH*k +: RESULT_WIDTH] <= RESULT_WIDTH'(sum);
+        end
       end
     end else begin : rounded
       logic signed [SUM_WIDTH-1:0] biased;
@@ -124,7 +128,10 @@ module product_sum #(
       assign tie = biased[SHIFT-1:0] == '0;
 
       always_ff @(posedge clk) begin
-        result <= RESULT_WIDTH'({shifted[SUM_WIDTH-1:1], shifted[0] & ~tie});
+        for (int k = 0; k < COPIES; k++) begin
+          result[RESULT_WIDTH*k +: RESULT_WIDTH] <= RESULT_WIDTH'({shifted[SUM_WIDTH-1:1],
+                                                                  shifted[0] & ~tie});
+        end
       end
     end
   endgenerate

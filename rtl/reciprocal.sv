@@ -3,16 +3,18 @@
 // three divisors in parallel and keeps the largest multiple that fits, which halves the chain of
 // carry-propagate subtractions against a radix-2 divider. An odd bit count starts with one
 // radix-2 step. One bit beyond the result is developed and added in, because a tie would need
-// 2^(POWER+1) to be an odd multiple of the divisor, and none below 2^(POWER+1) is.
+// 2^(POWER+1) to be an odd multiple of the divisor, and none below 2^(POWER+1) is. With COPIES
+// above one, quotient holds that many equal copies side by side, one per consumer.
 module reciprocal #(
   parameter int DIVISOR_WIDTH = 20,
   parameter int POWER = 32,
   parameter int QUOTIENT_WIDTH = 22,
-  parameter int STAGES = 8
+  parameter int STAGES = 8,
+  parameter int COPIES = 1
 ) (
-  input  logic                      clk,
-  input  logic [DIVISOR_WIDTH-1:0]  divisor,
-  output logic [QUOTIENT_WIDTH-1:0] quotient
+  input  logic                             clk,
+  input  logic [DIVISOR_WIDTH-1:0]         divisor,
+  output logic [COPIES*QUOTIENT_WIDTH-1:0] quotient
 );
 
   // Bits developed, the round bit included, and how they group into steps
@@ -187,7 +189,10 @@ module reciprocal #(
       assign saturate = overflow_in || rounded[QUOTIENT_WIDTH];
 
       always_ff @(posedge clk) begin
-        quotient <= saturate ? '1 : rounded[QUOTIENT_WIDTH-1:0];
+        for (int k = 0; k < COPIES; k++) begin
+          quotient[QUOTIENT_WIDTH*k +: QUOTIENT_WIDTH] <= saturate ? '1
+                                                                   : rounded[QUOTIENT_WIDTH-1:0];
+        end
       end
     end
   end

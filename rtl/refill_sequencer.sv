@@ -432,14 +432,27 @@ module refill_sequencer (
   end
 
   // word assembly and bank write
+  // The head entry is read into a register a cycle ahead, so the bank select and address leave
+  // a flop on their way to the banks. The entry was written at least 48 cycles before its word
+  // completes, and the head moves at most once in 16 cycles, so the copy is current whenever
+  // word_done is 1.
   logic [239:0] word;
   logic [8:0]   words_written;
+  logic [7:0]   head_address;
   logic [3:0]   node_i;
   logic [3:0]   node_k;
   logic [1:0]   bank;
 
-  assign node_k = address_queue[address_head][7:4];
-  assign node_i = address_queue[address_head][3:0];
+  always_ff @(posedge clk) begin
+    head_address <= address_queue[address_head];
+    if (!rst && word_done) begin
+      assert (head_address == address_queue[address_head])
+      else $error("node address of word %0d taken before its queue entry settled", words_written);
+    end
+  end
+
+  assign node_k = head_address[7:4];
+  assign node_i = head_address[3:0];
   assign bank = {node_k[0], node_i[0]};
 
   always_ff @(posedge clk) begin

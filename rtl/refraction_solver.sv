@@ -64,8 +64,10 @@ module refraction_solver (
   endfunction
 
   // Constants of the refill. Each slowness has one copy per use to keep the fanout low. The
-  // copies only help where synthesis is told to keep equal registers apart.
+  // copies only help where synthesis is told to keep equal registers apart. The probe depth is
+  // registered here as well, because it comes from the register file across the block.
   logic signed [17:0] low;
+  logic signed [15:0] probe_depth;
   logic signed [16:0] water_weight;
   logic signed [16:0] water_slope;
   logic signed [16:0] water_time;
@@ -81,6 +83,7 @@ module refraction_solver (
     part_weight <= $signed({1'b0, slow_part});
     part_slope <= $signed({1'b0, slow_part});
     part_time <= $signed({1'b0, slow_part});
+    probe_depth <= $signed(probe_z);
   end
 
   // control and carried operands
@@ -249,7 +252,7 @@ module refraction_solver (
   always_ff @(posedge clk) begin
     slope_6 <= 15'(limit(64'(slope_5), -(64'sd1 <<< 14), (64'sd1 <<< 14) - 1));
     curvature_6 <= 14'(limit(64'(curvature_5), -(64'sd1 <<< 13), (64'sd1 <<< 13) - 1));
-    depth_6 <= surface_z - (30'($signed(probe_z)) <<< 8);
+    depth_6 <= surface_z - (30'(probe_depth) <<< 8);
     depth_part_6 <= node_z - 30'(z_5);
   end
 
@@ -358,36 +361,66 @@ module refraction_solver (
   end
 
   // stages 19-26: reciprocals
+  // Each reciprocal leaves one copy per multiplier that reads it, so no copy is pulled across
+  // the block between them.
+  logic [43:0] r1_copies_26;
+  logic [65:0] r2_copies_26;
   logic [21:0] r1_26;
+  logic [21:0] r1_weight_26;
   logic [21:0] r2_26;
+  logic [21:0] r2_weight_26;
+  logic [21:0] r2_leg_26;
 
-  reciprocal #(.DIVISOR_WIDTH(20), .POWER(32), .QUOTIENT_WIDTH(22), .STAGES(8)) water_reciprocal (
-    .clk(clk), .divisor(d1_floor_18), .quotient(r1_26));
+  reciprocal #(.DIVISOR_WIDTH(20), .POWER(32), .QUOTIENT_WIDTH(22), .STAGES(8),
+               .COPIES(2)) water_reciprocal (
+    .clk(clk), .divisor(d1_floor_18), .quotient(r1_copies_26));
 
-  reciprocal #(.DIVISOR_WIDTH(20), .POWER(32), .QUOTIENT_WIDTH(22), .STAGES(8)) part_reciprocal (
-    .clk(clk), .divisor(d2_floor_18), .quotient(r2_26));
+  reciprocal #(.DIVISOR_WIDTH(20), .POWER(32), .QUOTIENT_WIDTH(22), .STAGES(8),
+               .COPIES(3)) part_reciprocal (
+    .clk(clk), .divisor(d2_floor_18), .quotient(r2_copies_26));
+
+  assign r1_26 = r1_copies_26[21:0];
+  assign r1_weight_26 = r1_copies_26[43:22];
+  assign r2_26 = r2_copies_26[21:0];
+  assign r2_weight_26 = r2_copies_26[43:22];
+  assign r2_leg_26 = r2_copies_26[65:44];
 
   // stages 27-28: cosines, weights and the part leg below D_MIN
+  // Each cosine leaves its product in two copies, one for the square and one for the slope
+  // product, because one register per bit was too slow for both multipliers behind it.
+  logic [35:0]        v1_copies_28;
+  logic [35:0]        v2_copies_28;
   logic signed [17:0] v1_28;
   logic signed [17:0] v2_28;
+  logic signed [17:0] v1_slope_28;
+  logic signed [17:0] v2_slope_28;
   logic signed [20:0] rho1_28;
   logic signed [20:0] rho2_28;
   logic signed [22:0] leg_near_28;
 
-  product_sum #(.A_WIDTH(19), .B_WIDTH(23), .SHIFT(14), .RESULT_WIDTH(18)) v1_product (
-    .clk(clk), .a(u1[26]), .b($signed({1'b0, r1_26})), .c(2'sd0), .d(2'sd0), .addend(2'sd0), .result(v1_28));
+  product_sum #(.A_WIDTH(19), .B_WIDTH(23), .SHIFT(14), .RESULT_WIDTH(18), .COPIES(2)) v1_product (
+    .clk(clk), .a(u1[26]), .b($signed({1'b0, r1_26})), .c(2'sd0), .d(2'sd0), .addend(2'sd0),
+    .result(v1_copies_28));
 
-  product_sum #(.A_WIDTH(19), .B_WIDTH(23), .SHIFT(14), .RESULT_WIDTH(18)) v2_product (
-    .clk(clk), .a(u2[26]), .b($signed({1'b0, r2_26})), .c(2'sd0), .d(2'sd0), .addend(2'sd0), .result(v2_28));
+  product_sum #(.A_WIDTH(19), .B_WIDTH(23), .SHIFT(14), .RESULT_WIDTH(18), .COPIES(2)) v2_product (
+    .clk(clk), .a(u2[26]), .b($signed({1'b0, r2_26})), .c(2'sd0), .d(2'sd0), .addend(2'sd0),
+    .result(v2_copies_28));
+
+  assign v1_28 = $signed(v1_copies_28[17:0]);
+  assign v2_28 = $signed(v2_copies_28[17:0]);
+  assign v1_slope_28 = $signed(v1_copies_28[35:18]);
+  assign v2_slope_28 = $signed(v2_copies_28[35:18]);
 
   product_sum #(.A_WIDTH(17), .B_WIDTH(23), .SHIFT(18), .RESULT_WIDTH(21)) rho1_product (
-    .clk(clk), .a(water_weight), .b($signed({1'b0, r1_26})), .c(2'sd0), .d(2'sd0), .addend(2'sd0), .result(rho1_28));
+    .clk(clk), .a(water_weight), .b($signed({1'b0, r1_weight_26})), .c(2'sd0), .d(2'sd0), .addend(2'sd0),
+    .result(rho1_28));
 
   product_sum #(.A_WIDTH(17), .B_WIDTH(23), .SHIFT(18), .RESULT_WIDTH(21)) rho2_product (
-    .clk(clk), .a(part_weight), .b($signed({1'b0, r2_26})), .c(2'sd0), .d(2'sd0), .addend(2'sd0), .result(rho2_28));
+    .clk(clk), .a(part_weight), .b($signed({1'b0, r2_weight_26})), .c(2'sd0), .d(2'sd0), .addend(2'sd0),
+    .result(rho2_28));
 
   product_sum #(.A_WIDTH(23), .B_WIDTH(23), .ADDEND_WIDTH(39), .SHIFT(21), .RESULT_WIDTH(23)) leg_product (
-    .clk(clk), .a($signed({1'b0, part_square[26]})), .b($signed({1'b0, r2_26})), .c(2'sd0), .d(2'sd0),
+    .clk(clk), .a($signed({1'b0, part_square[26]})), .b($signed({1'b0, r2_leg_26})), .c(2'sd0), .d(2'sd0),
     .addend(39'(low) <<< 20), .result(leg_near_28));
 
   // stage 29: part leg
@@ -421,7 +454,8 @@ module refraction_solver (
 
   product_sum #(.A_WIDTH(17), .B_WIDTH(18), .C_WIDTH(17), .D_WIDTH(18), .SHIFT(6), .SUBTRACT(1'b1),
                 .RESULT_WIDTH(29)) first_product (
-    .clk(clk), .a(water_slope), .b(v1_28), .c(part_slope), .d(v2_28), .addend(2'sd0), .result(first_30));
+    .clk(clk), .a(water_slope), .b(v1_slope_28), .c(part_slope), .d(v2_slope_28), .addend(2'sd0),
+    .result(first_30));
 
   logic signed [20:0] rho1 [29:31];
   logic signed [20:0] rho2 [29:31];
@@ -541,7 +575,9 @@ module refraction_solver (
   assign next_negative = negative[47];
 
   // stages 48-53: delay of the quadratic model at the applied step, T - Delta (T' - T'' Delta / 2)
+  // The bend product reads its own copy of the applied step, apart from the one carried along.
   logic signed [19:0] applied [48:50];
+  logic signed [19:0] applied_bend_48;
   logic signed [26:0] total [32:50];
   logic signed [28:0] first [31:48];
   logic signed [30:0] bend_50;
@@ -550,6 +586,7 @@ module refraction_solver (
 
   always_ff @(posedge clk) begin
     applied[48] <= 20'($signed({1'b0, x[47]}) - $signed({1'b0, x_47}));
+    applied_bend_48 <= 20'($signed({1'b0, x[47]}) - $signed({1'b0, x_47}));
     for (int s = 49; s <= 50; s++) begin
       applied[s] <= applied[s-1];
     end
@@ -565,7 +602,8 @@ module refraction_solver (
 
   product_sum #(.A_WIDTH(2), .B_WIDTH(2), .C_WIDTH(21), .D_WIDTH(20), .ADDEND_WIDTH(38), .SHIFT(9), .SUBTRACT(1'b1),
                 .RESULT_WIDTH(31)) bend_product (
-    .clk(clk), .a(2'sd0), .b(2'sd0), .c(curve[48]), .d(applied[48]), .addend(38'(first[48]) <<< 9), .result(bend_50));
+    .clk(clk), .a(2'sd0), .b(2'sd0), .c(curve[48]), .d(applied_bend_48), .addend(38'(first[48]) <<< 9),
+    .result(bend_50));
 
   product_sum #(.A_WIDTH(2), .B_WIDTH(2), .C_WIDTH(20), .D_WIDTH(31), .ADDEND_WIDTH(51), .SHIFT(32), .SUBTRACT(1'b1),
                 .RESULT_WIDTH(22)) delay_product (

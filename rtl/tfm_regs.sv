@@ -92,8 +92,9 @@ module tfm_regs
   logic [2:0]       sec_reports;
   logic [2:0]       ded_reports;
 
-  logic [31:0] read_value;
-  logic [4:0]  knot_index;
+  logic [31:0]      read_value;
+  logic [4:0]       knot_index;
+  logic [32*16-1:0] knot_table;
 
   sync_2ff u_req_sync (
     .clk (clk),
@@ -144,7 +145,9 @@ module tfm_regs
   end
 
   // Read multiplexer
+  // The knot table is padded to 32 entries, so every 5-bit index reads a defined value.
   assign knot_index = access_addr[6:2];
+  assign knot_table = {{15*16{1'b0}}, knot_y};
 
   always_comb begin
     read_value = '0;
@@ -172,7 +175,7 @@ module tfm_regs
       REG_TLAST_ERRORS: read_value = {16'd0, tlast_errors};
       default: begin
         if (access_addr >= REG_KNOT_0 && access_addr <= REG_KNOT_0 + 12'd64) begin
-          read_value = {{16{knot_y[16*knot_index+15]}}, knot_y[16*knot_index +: 16]};
+          read_value = {{16{knot_table[16*knot_index+15]}}, knot_table[16*knot_index +: 16]};
         end
       end
     endcase
