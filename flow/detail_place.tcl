@@ -1,4 +1,14 @@
+# Port buffers
+# Every switching port gets its own buffer, the scan ports too, so this waits for the chains.
+# scan_en stays under case analysis and keeps the tree that the stitcher built.
+buffer_ports
+
 # Repair and detailed placement
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# Legalizing stretches some repaired nets past the slew limit again, so they get a second pass.
 estimate_parasitics -placement
 repair_design
 detailed_placement
