@@ -125,6 +125,19 @@ FORCE:
 
 # Clock tree, routing and hand-off views
 include flow/backend.mk
+include tools/checks.mk
+
+# Continuous integration: sign-off's function group, the flow through placement with its own
+# checks, equivalence of the synthesized and placed netlists, and early sign-off on the placed DEF
+.PHONY: ci signoff
+ci:
+	scripts/ci.sh
+
+# The whole sign-off from a clean checkout: every stage to GDS and the views, the own checks, then
+# the sign-off command on the final layout
+signoff: gds views report check
+	$(MAKE) equiv xcheck scanshift PLACED_DEF=$(FINAL_DIR)/$(TOP).def
+	signoff run signoff/tfm_engine.toml -j 4
 
 # Environment of the stages, for a shell of one's own: eval $(make -s env)
 env:

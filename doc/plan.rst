@@ -1,0 +1,307 @@
+Waccamaw-TFM plan
+=================
+
+Waccamaw-TFM forms one 64 x 64 pixel total focusing method (TFM) image per frame from a
+16-element probe. It first images the part surface with straight water delays, fits a cubic spline
+to that surface, solves the refracted delay of every element to every node of a 16 x 16 grid, and
+then images the flaw region through the surface. The block is one flat level, ``tfm_engine``,
+closed on ASAP7 at 1.125 GHz. It is placed twice in the SoC, once per probe port.
+
+This document is the specification's top page: the frame, the units, the memories, the clocks and
+the floorplan, with the main sizes and margins derived. The detail lives beside it:
+
+* :doc:`interface` gives every port and register, the reset behaviour and the ordering rules.
+* :doc:`streams` gives the A-scan capture, the SEC-DED code and the image stream.
+* :doc:`imaging` gives the delay interpolation, the lanes and the image accumulation.
+* :doc:`surface` gives the surface extraction and the spline fit.
+* :doc:`solver` and :doc:`arithmetic` give the refraction solver and its correctly rounded cores.
+* :doc:`verification` gives the testbench runs, and :doc:`design_review` the review table.
+
+Frame
+-----
+
+A frame runs five phases in order, then streams the image out. The next frame starts after the
+last image beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Work
+     - Cycles, 4 lanes
+     - Cycles, 2 lanes
+   * - water fill
+     - 4,096 straight-ray solves, one a cycle
+     - 4,150
+     - 4,150
+   * - surface pass
+     - 16 firings, each 2,048 capture beats then 4,096 pixels x 16/L cycles
+     - 295,400
+     - 557,400
+   * - extraction and spline
+     - peak tracking, refinement, spline solve
+     - 1,700
+     - 1,700
+   * - refraction refill
+     - 4,096 solves x 6 Newton iterations, one iteration a cycle
+     - 24,650
+     - 24,650
+   * - flaw pass
+     - as the surface pass, with refracted delays
+     - 295,400
+     - 557,400
+   * - image out
+     - 4,096 beats of 32 bits
+     - 4,100
+     - 4,100
+   * - frame
+     -
+     - about 625,500
+     - about 1,149,500
+
+The budget is 16 firings at the 10 kHz pulse rate, 1.6 ms or 1,800,000 cycles, so four lanes leave
+65% of the frame idle and two lanes 36%. The surface turnaround, from the last surface-image pixel
+to the first flaw-pass beat accepted, is extraction plus refill plus a few cycles of sequencing,
+about 26,400 cycles against the limit of 28,000, a margin of 1,600 cycles (6%). The refill is
+24,576 issue cycles by construction (4,096 solves x 6 iterations, one a cycle), so that margin
+belongs to the extractor, the spline and the sequencing between phases.
+
+Each A-scan bank holds exactly one firing, so capture and imaging of one firing never overlap. The
+capture block on the SoC side replays the 16 firings of a frame for the flaw pass, so a frame
+takes 32 firings from the A-scan stream.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``capture``
+     - AXI4-Stream slave on the west edge, pair writes with SEC-DED into the A-scan banks
+   * - ``corner_fetch``
+     - reads the four corner node words of each pixel, forms the transmit delay, feeds the lanes
+   * - ``lane`` x L
+     - one channel a cycle: bilinear receive delay, gate, A-scan read, decode, sample interpolation
+   * - ``image_accumulate``
+     - sums the lanes and accumulates 32-bit pixels in the image banks by read-modify-write
+   * - ``surface_extract``
+     - tracked peak of the surface image per column, refined to 1/16 row
+   * - ``spline_fit``
+     - natural cubic spline on 17 knots, coefficients in flops
+   * - ``refill_sequencer``
+     - water fill and refraction refill, three node words (48 solves) in flight
+   * - ``refraction_solver``
+     - one Newton iteration issued a cycle, at most 48 cycles from issue to write-back
+   * - ``image_out``
+     - 32-bit AXI4-Stream on the east edge behind a two-entry skid buffer
+   * - ``apb_bridge``, ``tfm_regs``, ``frame_control``
+     - APB slave in ``pclk``, register file and frame sequencing in ``clk``
+
+SRAMs, clock gates and synchronizers sit behind the wrappers ``sram_2048x39``, ``sram_64x256``,
+``sram_256x256``, ``clock_gate`` and ``sync_2ff``. Every SRAM input is registered in the unit that
+drives it and is 0 whenever that unit does not access the SRAM, so the top ORs the drivers of each
+SRAM together without a select.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Banks
+     - Macro
+     - Size (um)
+     - Content
+   * - 4 A-scan
+     - ``fakeram7_2048x39``
+     - 20.33 x 166.60
+     - bank g: channels 4g..4g+3, word (c, n) = {check, s[n+1], s[n]}
+   * - 4 delay
+     - ``fakeram7_64x256``
+     - 33.25 x 46.80
+     - node (i, k) in bank {k[0], i[0]}, 16 one-way delays a word
+   * - 2 image
+     - ``fakeram7_256x256``
+     - 33.25 x 84.00
+     - rows 0..31 and 32..63, eight 32-bit pixels of one row a word
+
+The macros add up to 25,358 um2. The four corners of any grid cell lie in four different delay
+banks, so one cycle reads them all. The A-scan word holds an adjacent-sample pair, so a fractional
+delay reads both neighbours at once, and the 39-bit width carries a (39,32) SEC-DED code.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - 889 ps (1.125 GHz)
+     - 10 ns
+   * - ``pclk``
+     - 5 ns, asynchronous to ``clk``
+     - 10 ns
+
+Setup is signed off at SS (0.63 V, 100 C) and hold at FF, with 5% on-chip variation, 25 ps of setup
+and 8 ps of hold uncertainty. The SRAM views are typical-only, so they carry a 10% derate instead.
+In ``shift`` mode ``scan_en`` is 1 by case analysis and every clock gate is open through its test
+enable.
+
+Both resets are active low and asserted asynchronously by the SoC. Each is synchronized in its own
+domain and used as a synchronous reset, and each domain's reset state is synchronized into the
+other. Every clock gate enable is ORed with its domain's synchronized reset, so an idle unit still
+sees the reset. The APB crossing is a four-phase level handshake whose request and acknowledge both
+reset to 0. :doc:`interface` states what each reset alone does.
+
+The ``clk`` tree targets at most 350 ps of insertion delay and 80 ps of skew at SS. The capture block
+and the display path exchange streams with this block without resynchronizers, on trees balanced to
+that latency at the top, so the port budgets count from the mean clock arrival at the registers.
+The SRAM clock pins hang on the register tree, tapped slightly early within the skew target,
+because the SRAM views ask 50 ps of hold on every input at every corner.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Clock
+     - Outside budget
+     - Left inside the block
+   * - ``ascan_*``
+     - west
+     - ``clk``
+     - 320 ps in and out
+     - 544 ps less clock-to-output or setup
+   * - ``image_*``
+     - east
+     - ``clk``
+     - 445 ps in and out
+     - 419 ps
+   * - APB, ``irq``
+     - north
+     - ``pclk``
+     - 2.0 ns
+     - 2.975 ns
+   * - clocks, resets, scan
+     - north
+     -
+     - 2.0 ns
+     - bounded by set_max_delay
+
+The figure left inside is the period less the outside budget and the 25 ps setup uncertainty.
+Every stream input lands in a flop next to its pin and every stream output leaves from one, so the
+inside path is a flop, a short wire and the port buffer. ``ascan_tready`` is registered, so the
+capture lowers it one beat ahead of the end of a firing. ``image_tready`` drives only the load
+enables of the skid buffer next to the east pins.
+
+Size
+----
+
+The first synthesis of the full RTL gave 121,476 cells (17,191 um2 of cells, 24,357 registers)
+with four lanes and 117,265 with two. The plan had expected about 50,000; the refraction solver
+alone is about 75,000 cells, of which 14,000 are registers that carry the operands of one Newton
+iteration through 48 stages, and about 12,000 partial-product bits of its 32 multiplications. The
+lane count moves the total by only 3.5%, so it cannot bring the block near 50,000 cells either
+way. Four lanes are kept: they hold the frame at 625,000 cycles, and with two lanes the bench's
+runs take longer than the 40 seconds that gate-level simulation and mutation testing repeat
+(43 s measured). ``runs/synthesis.rst`` records both counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells, unit synthesis at SS
+   * - refraction solver and refill sequencer
+     - 75,700 (five correctly rounded cores 18,850)
+   * - lanes, 4 x 2,400
+     - 9,700
+   * - corner fetch and image accumulation
+     - 7,800
+   * - capture and image out
+     - 4,700
+   * - surface extraction and spline
+     - 12,200
+   * - control, register file and bridge
+     - about 2,000
+
+The whole synthesis is smaller than the sum of the units (115,260 cells on the RTL of this
+document's commit), because constants and shared logic merge across the units. The specification's
+limit on synthesized cells is 1.5 times its planned 100,000.
+
+Floorplan
+---------
+
+The outline was fixed by the first synthesis: core area = (cell area + macro area) / 0.53, with
+the height 1.1 times the width, snapped to the site and row grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - cell area at the first synthesis
+     - 17,191 um2
+   * - macro area
+     - 25,358 um2
+   * - core
+     - 270.000 x 298.080 um (80,482 um2, ratio 1.104)
+   * - die
+     - core plus 2.16 um on each side, 274.320 x 302.400 um
+   * - starting utilization
+     - 52.9% at the first synthesis
+
+The margin between core and die keeps the supply straps off the die edge. Every fakeram7 pin lies
+on one long edge of the macro on M4, and M1 to M4 are blocked over it, so every pin edge faces a
+channel of cells. From west to east the core holds a band of 19.44 um for the capture flops at the
+west pins, two macro columns of 81.6 um with a gap of 4.32 um, a logic column of about 50 um for
+the solver, the sequencer and the accumulator, and the image column.
+
+Each macro column holds one facing pair of delay banks at the north edge (a 15.12 um pin channel
+between them), a band of about 15 um for the corner registers, and one facing pair of A-scan banks
+(a 21.6 um lane channel between them). The A-scan banks' address pins are at their north end and
+their read data at the south end, so a lane runs from its delay arithmetic in the north of the
+channel to its sample interpolation in the south, and the lane sums leave into the south band of
+69 um. Each column stacks 46.8 + 166.6 = 213.4 um of macros in 298.1 um. The image banks stand one
+above the other at the east edge with their pins facing west, bank 1 (rows 32 to 63) at the south
+edge. Only the image stream's skid buffer sits at the east pins, above the image column.
+
+Every macro has a 2 um halo, and taps stand every 25 um. The pins follow the port table: the
+A-scan stream on M4 along the west edge at 0.96 um pitch, in the order of ``flow/pins_west.txt``,
+which also goes to the capture block's team; the image stream on M4 at the east edge above the
+image banks; APB, clocks, resets, scan and ``irq`` on M7 along the north edge.
+``scripts/check_floorplan.tcl`` holds the placed design to these rules in CI: utilization, halos,
+pin sides, macro orientation, column stacks, pin edges facing channels, scan chains and routing
+layers.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, M5 straps of 0.12 um and M6 straps of 0.288 um on a 5.4 um pitch,
+and M8 and M9 straps of 1.6 um on a 21.6 um pitch. The M9 straps are the block's only supply pins,
+and the top level feeds them. Each SRAM gets a macro grid from its M4 pins to M5. Vias from M6 to
+M9 and from M8 to M9 use a cut pitch of 0.114 um, which the DRC deck accepts. Signals stay on M1 to
+M7.
+
+The IR-drop limit is 2% of the supply on each rail for the block. The macro powers of the
+specification (5 mW for each A-scan bank, 3 mW for each delay bank and 6 mW for each image bank,
+44 mW in all) are added to the cells' power from the sustained workload.
+
+Threshold voltages and scan
+---------------------------
+
+Synthesis maps to RVT, LVT and SLVT cells together, with SLVT at most 28% of cells, as
+``scripts/cell_counts.py`` measures on every netlist. The first synthesis had 14.7% SLVT. Every
+register maps to a DFFHQN cell, which the floorplan stage swaps for its scan twin SDFH. ASAP7's
+scan flops have only an inverted output, so each chain inverts at every flop. The chains are
+stitched by location after global placement: 16 ``clk`` chains of about 1,550 flops between
+``scan_in`` and ``scan_out``, and one ``pclk`` chain of 83 flops between ``scan_apb_in`` and
+``scan_apb_out``. No chain ends on a synchronizer's first stage. Every clock gate's test enable is
+``scan_en``, which reaches about 24,000 scan-enable pins through a placed buffer tree.
