@@ -106,8 +106,10 @@ module spline_fit (
       end else if (done && done_op == OP_B && done_index == 4'd0) begin
         busy <= 1'b0;
       end
-      if (knot_event) begin
-        knot_y[16 * knot_number +: 16] <= knot_value;
+      for (int k = 0; k < 17; k++) begin
+        if (knot_event && knot_number == 5'(k)) begin
+          knot_y[16 * k +: 16] <= knot_value;
+        end
       end
       forward_pending <= knot_event && knot_number >= 5'd2;
       extend_pending <= busy && col_valid && col_index == 6'd63;
@@ -265,20 +267,22 @@ module spline_fit (
     if (rst) begin
       spline_coef <= '0;
     end else begin
-      if (done && done_op == OP_FORWARD) begin
-        spline_coef[96 * done_index +: 28] <= result;
-      end
-      if (back_active && back_step == 3'd1) begin
-        spline_coef[96 * back_index + 72 +: 24] <= {{4{knot_current[15]}}, knot_current, 4'd0};
-      end
-      if (done && done_op == OP_B) begin
-        spline_coef[96 * done_index + 48 +: 24] <= result[23:0];
-      end
-      if (done && done_op == OP_C) begin
-        spline_coef[96 * done_index + 24 +: 24] <= result[23:0];
-      end
-      if (done && done_op == OP_D) begin
-        spline_coef[96 * done_index +: 24] <= result[23:0];
+      for (int k = 0; k < 16; k++) begin
+        if (done && done_op == OP_FORWARD && done_index == 4'(k)) begin
+          spline_coef[96 * k +: 28] <= result;
+        end
+        if (back_active && back_step == 3'd1 && back_index == 4'(k)) begin
+          spline_coef[96 * k + 72 +: 24] <= {{4{knot_current[15]}}, knot_current, 4'd0};
+        end
+        if (done && done_op == OP_B && done_index == 4'(k)) begin
+          spline_coef[96 * k + 48 +: 24] <= result[23:0];
+        end
+        if (done && done_op == OP_C && done_index == 4'(k)) begin
+          spline_coef[96 * k + 24 +: 24] <= result[23:0];
+        end
+        if (done && done_op == OP_D && done_index == 4'(k)) begin
+          spline_coef[96 * k +: 24] <= result[23:0];
+        end
       end
     end
   end
