@@ -3,12 +3,12 @@ design = "design.json"
 patience = 3
 
 [vars]
-layout = "build/flow/final/tfm_engine"
+flow = "build/flow"
 
 [files]
-synth = "build/flow/synth/tfm_engine.v"
-def = "$layout.def"
-gds = "build/flow/final/tfm_engine.gds"
+synth = "$flow/synth/tfm_engine.v"
+def = "$flow/final/tfm_engine.def"
+gds = "$flow/final/tfm_engine.gds"
 
 [[mode]]
 name = "func"
