@@ -33,9 +33,10 @@ remove_fillers
 set before [cell_states]
 
 # Repairs
+# The margins are sign-off's own here, since the wires are final. The earlier stages kept some
+# slack in hand for the wires to come.
 global_route -start_incremental
 repair_design
-# Margins are those of sign-off here: the earlier stages kept theirs for the wires to come.
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
