@@ -81,9 +81,18 @@ $(RESULTS_DIR)/%.vars: FORCE
 	@echo '$(foreach v,$($(shell echo $* | tr a-z A-Z)_VARS),$(v)=$($(v)))' | cmp -s - $@ \
 	  || echo '$(foreach v,$($(shell echo $* | tr a-z A-Z)_VARS),$(v)=$($(v)))' > $@
 
+# Stage inputs by content: a stage reruns when a script, constraint or source it reads changes
+# its content, not its date, so a fresh checkout over a kept build folder redoes nothing
+STAMP_DIR := $(RESULTS_DIR)/stamps
+$(STAMP_DIR)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $($*_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
 # Synthesis
 synth: $(NETLIST)
-$(NETLIST): $(RTL_FILES) $(wildcard design.json) tools/synth.tcl tools/tools.mk $(SDC_FILE) $(RESULTS_DIR)/synth.vars
+synth_INPUTS := $(RTL_FILES) $(wildcard design.json) tools/synth.tcl tools/tools.mk $(SDC_FILE)
+$(NETLIST): $(STAMP_DIR)/synth.sha $(RESULTS_DIR)/synth.vars
 	@mkdir -p $(SYNTH_DIR)
 	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	python3 scripts/cell_counts.py --max-slvt 28 $(NETLIST) > $(SYNTH_DIR)/cell_summary.txt || (cat $(SYNTH_DIR)/cell_summary.txt; exit 1)
@@ -93,23 +102,27 @@ $(NETLIST): $(RTL_FILES) $(wildcard design.json) tools/synth.tcl tools/tools.mk 
 FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pins_west.txt \
   flow/taps.tcl flow/pdn.tcl flow/scan_swap.tcl
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
-$(RESULTS_DIR)/2_floorplan.odb: $(NETLIST) $(SDC_FILE) $(FLOORPLAN_SCRIPTS) $(RESULTS_DIR)/floorplan.vars
+floorplan_INPUTS := $(SDC_FILE) $(FLOORPLAN_SCRIPTS)
+$(RESULTS_DIR)/2_floorplan.odb: $(NETLIST) $(STAMP_DIR)/floorplan.sha $(RESULTS_DIR)/floorplan.vars
 	$(ROUTER_RUN) -log $(RESULTS_DIR)/2_floorplan.log flow/floorplan.tcl > /dev/null
 	@$(call unmatched_gate,$(RESULTS_DIR)/2_floorplan.log)
 
 # Global placement, scan stitching, repair and detailed placement
 PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/detail_place.tcl
 place: $(RESULTS_DIR)/3_place.odb
-$(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/2_floorplan.odb $(SDC_FILE) $(PLACE_SCRIPTS) $(RESULTS_DIR)/place.vars
+place_INPUTS := $(SDC_FILE) $(PLACE_SCRIPTS)
+$(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/2_floorplan.odb $(STAMP_DIR)/place.sha $(RESULTS_DIR)/place.vars
 	$(ROUTER_RUN) -log $(RESULTS_DIR)/3_place.log flow/place.tcl > /dev/null
 	@$(call unmatched_gate,$(RESULTS_DIR)/3_place.log)
 
 # Placed timing, congestion and picture
 report: $(REPORT_DIR)/placed_timing.rpt $(RESULTS_DIR)/placed.png
-$(REPORT_DIR)/placed_timing.rpt: $(RESULTS_DIR)/3_place.odb $(SDC_FILE) flow/report.tcl tools/report_hooks.tcl
+report_INPUTS := $(SDC_FILE) flow/report.tcl tools/report_hooks.tcl
+$(REPORT_DIR)/placed_timing.rpt: $(RESULTS_DIR)/3_place.odb $(STAMP_DIR)/report.sha
 	@mkdir -p $(REPORT_DIR)
 	$(ROUTER_RUN) -log $(RESULTS_DIR)/4_report.log flow/report.tcl > /dev/null
-$(RESULTS_DIR)/placed.png: $(RESULTS_DIR)/3_place.odb flow/picture.tcl
+picture_INPUTS := flow/picture.tcl
+$(RESULTS_DIR)/placed.png: $(RESULTS_DIR)/3_place.odb $(STAMP_DIR)/picture.sha
 	$(VIEWER_RUN) flow/picture.tcl > $(RESULTS_DIR)/picture.log 2>&1
 
 # Own checks on the placed design
@@ -127,9 +140,16 @@ FORCE:
 include flow/backend.mk
 include tools/checks.mk
 
+# Small picture of the routed layout for the README
+layout-picture: $(FINAL_DIR)/layout.png
+$(FINAL_DIR)/layout.png: $(FINAL_DB) $(STAMP_DIR)/picture.sha
+	PICTURE_DEF=$(FINAL_DIR)/$(TOP).def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.5 \
+	  $(VIEWER_RUN) flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
+
+
 # Continuous integration: sign-off's function group, the flow through placement with its own
 # checks, equivalence of the synthesized and placed netlists, and early sign-off on the placed DEF
-.PHONY: ci signoff
+.PHONY: ci signoff layout-picture
 ci:
 	scripts/ci.sh
 

@@ -62,28 +62,32 @@ ECO_VARS := ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 
 # Clock tree, SRAM clock taps, setup and hold repair
 cts: $(CTS_DB)
-$(CTS_DB): $(PLACED_DB) flow/corners.tcl flow/cts.tcl scripts/clock_report.tcl $(SDC_FILE) $(RESULTS_DIR)/cts.vars
+cts_INPUTS := flow/corners.tcl flow/cts.tcl scripts/clock_report.tcl $(SDC_FILE)
+$(CTS_DB): $(PLACED_DB) $(STAMP_DIR)/cts.sha $(RESULTS_DIR)/cts.vars
 	@mkdir -p $(@D)
 	$(ROUTER_RUN) -log $(@D)/cts.log flow/cts.tcl > /dev/null
 	@$(call unmatched_gate,$(@D)/cts.log)
 
 # Global route, antenna repair, detailed route and fill
 route: $(ROUTE_DB)
-$(ROUTE_DB): $(CTS_DB) flow/corners.tcl flow/route.tcl scripts/clock_report.tcl $(RESULTS_DIR)/route.vars
+route_INPUTS := flow/corners.tcl flow/route.tcl scripts/clock_report.tcl
+$(ROUTE_DB): $(CTS_DB) $(STAMP_DIR)/route.sha $(RESULTS_DIR)/route.vars
 	@mkdir -p $(@D)
 	$(ROUTER_RUN) -log $(@D)/route.log flow/route.tcl > /dev/null
 	@$(call unmatched_gate,$(@D)/route.log)
 
 # Last repairs on the routed database
 eco: $(ECO_DB)
-$(ECO_DB): $(ROUTE_DB) flow/corners.tcl flow/eco.tcl $(RESULTS_DIR)/route.vars $(RESULTS_DIR)/eco.vars
+eco_INPUTS := flow/corners.tcl flow/eco.tcl
+$(ECO_DB): $(ROUTE_DB) $(STAMP_DIR)/eco.sha $(RESULTS_DIR)/route.vars $(RESULTS_DIR)/eco.vars
 	@mkdir -p $(@D)
 	$(ROUTER_RUN) -log $(@D)/eco.log flow/eco.tcl > /dev/null
 	@$(call unmatched_gate,$(@D)/eco.log)
 
 # Final database, DEF, netlist, SDC and SPEF of each corner
 final: $(FINAL_DB)
-$(FINAL_DB): $(ECO_DB) flow/corners.tcl flow/final.tcl scripts/clock_report.tcl $(SHIFT_SDC_FILE)
+final_INPUTS := flow/corners.tcl flow/final.tcl scripts/clock_report.tcl $(SHIFT_SDC_FILE)
+$(FINAL_DB): $(ECO_DB) $(STAMP_DIR)/final.sha
 	@mkdir -p $(@D)
 	$(ROUTER_RUN) -log $(@D)/final.log flow/final.tcl > /dev/null
 	@$(call unmatched_gate,$(@D)/final.log)
@@ -92,15 +96,17 @@ $(FINAL_DB): $(ECO_DB) flow/corners.tcl flow/final.tcl scripts/clock_report.tcl 
 
 # GDS: the final DEF streamed with the platform's layer map and merged with the cells' GDS
 gds: $(FINAL_GDS)
-$(FINAL_GDS): $(FINAL_DB) flow/gds.py
+gds_INPUTS := flow/gds.py
+$(FINAL_GDS): $(FINAL_DB) $(STAMP_DIR)/gds.sha
 	$(PYTHON_EXE) flow/gds.py > $(FINAL_DIR)/gds.log 2>&1 || (tail -20 $(FINAL_DIR)/gds.log; exit 1)
 
 # Abstract and timing views for integration, one corner a session
 VIEW_FILES := $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib
 views: $(VIEW_FILES)
-$(VIEWS_DIR)/$(TOP)_%.lib: $(FINAL_DB) $(SDC_FILE) flow/views.tcl
+views_INPUTS := $(SDC_FILE) flow/views.tcl
+$(VIEWS_DIR)/$(TOP)_%.lib: $(FINAL_DB) $(STAMP_DIR)/views.sha
 	@mkdir -p $(@D)
 	VIEW=$* $(ROUTER_RUN) -log $(VIEWS_DIR)/views_$*.log flow/views.tcl > /dev/null
-$(VIEWS_DIR)/$(TOP).lef: $(FINAL_DB) flow/views.tcl
+$(VIEWS_DIR)/$(TOP).lef: $(FINAL_DB) $(STAMP_DIR)/views.sha
 	@mkdir -p $(@D)
 	VIEW=abstract $(ROUTER_RUN) -log $(VIEWS_DIR)/views_abstract.log flow/views.tcl > /dev/null
