@@ -305,3 +305,24 @@ stitched by location after global placement: 16 ``clk`` chains of about 1,550 fl
 ``scan_in`` and ``scan_out``, and one ``pclk`` chain of 83 flops between ``scan_apb_in`` and
 ``scan_apb_out``. No chain ends on a synchronizer's first stage. Every clock gate's test enable is
 ``scan_en``, which reaches about 24,000 scan-enable pins through a placed buffer tree.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that wrote the spline's knots and coefficients through constant
+indices (commit 1a452ed, the last change under ``rtl/``).
+Later RTL changes need a reason from a report, a review or a failing test. The outline is fixed
+with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - die
+     - 274.320 x 302.400 um
+   * - core
+     - 270.000 x 298.080 um, 80,481.6 um2, height / width 1.104
+   * - starting utilization
+     - 52.3% of synthesized cells and macros, as ``scripts/check_floorplan.tcl`` measures it on the
+       frozen RTL's synthesis (52.9% at the first synthesis)

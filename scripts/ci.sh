@@ -18,7 +18,7 @@ step() {
   fi
 }
 
-step function signoff run signoff/tfm_engine.toml --only lock,design,bench,mutants --out build/ci/function
+step function signoff run signoff/tfm_engine.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 step flow make place report check
 step equiv make equiv
 step early signoff run signoff/tfm_engine.toml --early build/flow/3_place.def --out build/ci/early

@@ -1,0 +1,90 @@
+Runs
+====
+
+One row per run that decided something. Setup is at SS with 5% OCV and 25 ps uncertainty, hold at
+FF with 8 ps; a positive figure is the worst slack with nothing failing. Area is the standard-cell
+area without macros. The records beside this file give the paths, the causes and the fixes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - GR overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - first synthesis, 4 and 2 lanes
+     - 2cd9422
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 17,191 / 16,557
+     - ``synthesis.rst``
+   * - density 0.55
+     - 23:38 netlist
+     - placement
+     - -92
+     - -3,131
+     -
+     -
+     -
+     -
+     - ``placement-density.rst``
+   * - density 0.75
+     - 23:51 netlist
+     - placement
+     - -45.0
+     - -977
+     - -9.0 (ideal clocks)
+     - 0
+     -
+     - 18,927
+     - ``placement-density.rst``
+   * - first back end
+     - 23:51 netlist
+     - ECO, GDS, views
+     - +28.0
+     - 0
+     - +8.2
+     - 0
+     - 1,921 on 174 of 868 windows (M7.W.2, V6.S.1-2-3)
+     - 18,927 placed
+     - ``full-pass.rst``
+   * - RTL timing fixes
+     - 3698b9b
+     - placement
+     - -22.8
+     - -205
+     -
+     - 0
+     -
+     - 19,005
+     - ``rtl-timing.rst``
+   * - sign-off trial
+     - 23:51 netlist
+     - sign-off (killed)
+     -
+     -
+     -
+     -
+     - not reached
+     -
+     - ``signoff-trial.rst``
+   * - full pass
+     - 07e4808
+     - sign-off
+     - +15.1
+     - 0
+     - +9.4
+     - 0
+     - SIGNOFF_DRC
+     - SIGNOFF_AREA
+     - ``full-pass.rst``, ``signoff.rst``
