@@ -74,7 +74,8 @@
       "+test=workload",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=handshake +core_period_ns=8"
     ],
     "timescale": "1ns/1ps"
   },

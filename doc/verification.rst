@@ -11,8 +11,8 @@ never looks inside the design. Each run is selected with ``+test=NAME`` and ends
 
 The bench was written from doc/interface.rst, doc/streams.rst, doc/imaging.rst, doc/surface.rst
 and doc/solver.rst. The solver's own assertion, that every Newton iteration is written back at
-most 48 cycles after its issue, lives in the RTL, and every run below refills the delay banks
-twice, so every run checks it.
+most 48 cycles after its issue, lives in the RTL, and every frame run below refills the delay
+banks twice, so every frame run checks it.
 
 Testbench
 ---------
@@ -20,9 +20,10 @@ Testbench
 =====================  ========================================================================
 part                   function
 =====================  ========================================================================
-clocks and resets      ``clk`` from ``+period_ns`` (0.889 ns by default), ``pclk`` at 5 ns
-                       starting 1.37 ns late and asynchronous to ``clk``, ``rst_n`` and
-                       ``presetn`` active low, ``scan_en`` and ``scan_in`` at 0
+clocks and resets      ``clk`` from ``+period_ns`` (0.889 ns by default) unless a run gives
+                       ``+core_period_ns``, ``pclk`` at 5 ns starting 1.37 ns late and
+                       asynchronous to ``clk``, ``rst_n`` and ``presetn`` active low,
+                       ``scan_en`` and ``scan_in`` at 0
 A-scan source          the 16 firings of a frame twice (surface pass, then flaw pass), 2048
                        beats each, ``ascan_tvalid`` whenever it has a beat, optional random gaps,
                        a stray or missing ``ascan_tlast``, and a pause at a chosen beat
@@ -34,7 +35,8 @@ image checker          every beat against the model: pixel order z outer and x i
                        not expect
 port monitors          no A-scan beat accepted and ``image_tvalid`` 0 from the fourth ``clk``
                        edge of a core reset on
-APB master             APB3 accesses with a time-out, abandoned when ``presetn`` falls
+APB master             APB3 accesses with a time-out, abandoned when ``presetn`` falls, and
+                       the inverse of the last ``pwrite`` and ``pwdata`` outside an access
 model                  model/tfm_model_pkg.sv on the generated A-scans and the programmed
                        geometry
 watchdog               3 ms of simulated time (a frame takes about 0.56 ms)
@@ -71,7 +73,15 @@ The per-pixel loop of one firing is written out in tfm_model_pkg from the imagin
 filled by calling ``node_delay`` for each node and element. Verilator unrolls every loop of up to
 64 iterations and inlines every function, and the whole-firing and whole-table functions of the
 unit packages grew into more C++ than it could build. The loops in tfm_model_pkg carry
-``/*verilator unroll_disable*/`` and are kept rolled. The model takes about 0.75 s per frame.
+``/*verilator unroll_disable*/`` and are kept rolled. The model takes about 0.2 s per frame.
+
+Most of the model's time used to go into the 128-bit loop of the square root and the 128-bit
+division in arith_model_pkg, and into variable part-selects of the 1536-bit coefficient vector in
+solver_model_pkg. Operands below 2^62 now take 64-bit arithmetic (the square root starts from the
+double-precision estimate and corrects it), and a segment's coefficients are picked with constant
+indices. These are speed-only changes. The 64-bit paths gave the same result as the 128-bit ones
+on 1.2 million random and edge-case operands, and every run still matches the RTL bit for bit.
+The model's cost per frame fell from about 1.05 s to 0.2 s.
 
 The bench also checks the model against real arithmetic. Every refracted delay is compared with a
 brute-force minimum of s_w d1 + s_p leg(d2) over x in [0, 64] on the model's own spline, with the
@@ -99,8 +109,15 @@ interrupts                     ``irq`` rises for each enabled IRQ_STATUS bit, IR
 status                         STATUS polled through a frame shows every phase 1 to 6 in order,
                                firing 0 outside phases 2 and 5, and 0 when idle
 ECC                            ECC_SINGLE and ECC_DOUBLE equal to the model's read counts,
-                               ECC_INJECT arm cleared after the injected write, counters cleared
-                               by any write
+                               every injected word read in the model, ECC_INJECT arm cleared
+                               after the injected write, counters cleared by any write
+working set                    every geometry register rewritten during a frame and read back
+                               at once, with that frame's image and knots unchanged
+APB handshake                  with ``clk`` slower than ``pclk``, a read returns the value just
+                               written, for accesses back to back and after gaps of 0 to 13
+                               ``pclk`` cycles, an access after a long idle time takes at most
+                               12 wait states, a read cut by an APB reset leaves the register
+                               alone and a cut write leaves the old value or its own
 tlast                          TLAST_ERRORS counts the firings with a misplaced tlast, IRQ bit 1,
                                cleared by a write, and the frame's image is unchanged
 registers                      geometry read back, reset values after a core reset, ID read-only,
@@ -113,25 +130,34 @@ Runs
 
 A full frame takes about 5 s in Verilator, and all runs together must stay under 40 s, so each
 run is built around one full frame (two for the workload) and carries several of the features
-that the design review asks for. Times are wall-clock seconds in Verilator 5.046 with one thread,
-one run after another, and the spread is what we saw with the machine more or less loaded. The
-build takes 55 to 70 s. The sign-off bench check, which builds with its own options, measured
-37.7 s for the four runs on a loaded machine, so the margin to 40 s is small.
+that the design review asks for. The ``handshake`` run has no frame and takes a few
+milliseconds. Times are wall-clock seconds in Verilator 5.046 with one thread, one run after
+another, and the spread is what we saw with the machine more or less loaded. The build takes 55
+to 75 s. The sign-off bench check, which builds with its own options, measured 36.5 s for the
+five runs (``rtl_simulation_s``) on a machine loaded by other jobs, so the margin to 40 s stays
+small there.
 
-=================  ==========================================  ===========  ========  =========
-run                scene                                       review rows  cycles    seconds
-=================  ==========================================  ===========  ========  =========
-``workload``       flat, imaged between rows 20 and 21         1, 10, 12    1.33 M    12.0-14.6
-``reset_core``     7 degree slope                              1, 3, 10     0.65 M    6.0-8.0
-``reset_apb``      slope 0.2, elements from -12 to 78          3, 5, 11     0.63 M    4.8-7.6
-``backpressure``   slope 0.3, elements from 0 to 82.5          2, 5, 6, 12  0.66 M    4.8-8.1
-=================  ==========================================  ===========  ========  =========
+==============================  ==========================================  ===========  ========  =========
+run                             scene                                       review rows  cycles    seconds
+==============================  ==========================================  ===========  ========  =========
+``workload``                    flat, imaged between rows 20 and 21         1, 10, 12    1.33 M    10.3-11.9
+``reset_core``                  7 degree slope                              1, 3, 10     0.65 M    4.9-5.9
+``reset_apb``                   slope 0.2, elements from -12 to 78          3, 5, 11     0.63 M    4.5-5.1
+``backpressure``                slope 0.3, elements from 0 to 82.5          2, 5, 6, 12  0.67 M    5.9-7.1
+``handshake``, ``clk`` at 8 ns  none                                        3            750       0.02
+==============================  ==========================================  ===========  ========  =========
 
 ``workload`` runs two frames back to back in CONTINUOUS mode at full stream rate and prints the
 figures. STATUS is polled through the first frame, CONTINUOUS is cleared early in the second, and
-no third frame may follow. The flaw-pass geometry (SLOW_PART, D_MIN, FLAW_GATE) is rewritten in
-the surface pass of the first frame and must show only in the second image. D_MIN is 4 pixels,
-so the nodes of row 24, 3 to 4 pixels under the surface, take the solver's quadratic leg.
+no third frame may follow. D_MIN is 4 pixels, so the nodes of row 24, 3 to 4 pixels under the
+surface, take the solver's quadratic leg. From the last surface firing of the first frame to its
+third flaw firing every geometry register holds another value, which is read back at once. That
+span covers every phase that reads the working set (surface imaging, extraction, refill and flaw
+imaging), and the first image and knots must not change. The second frame's flaw-pass geometry
+(SLOW_PART, D_MIN, FLAW_GATE) is then written and must show only in the second image. Its D_MIN
+is 16 pixels, so that four rows of nodes take the quadratic leg. That leg ends in a rounding of
+21 bits whose ties are frequent when D_MIN is a power of two, and a wrong tie rule changes 3
+delays and 36 pixels of the second image.
 
 ``reset_core`` starts a frame and pulls ``rst_n`` alone in the middle of firing 1 while a read
 waits for the core. It checks the read's outcome, the refused accesses during the reset, an
@@ -147,17 +173,41 @@ the image.
 
 ``backpressure`` runs a frame on the 0.3 slope with 30 % gaps in ``ascan_tvalid`` and an
 ``image_tready`` of 1, 1, 0 for the first half of the image and random for the second. It injects
-a single-bit error into the surface pass and a double-bit error into the flaw pass.
+20 errors, one per firing, into every bank (and so every lane). The surface pass gets 12 single
+errors, five on data bits and one on each check bit. The flaw pass gets three single errors and
+five double errors, one on two data bits and four on pairs of check bits. The pair 33 and 34 in bank 2
+has the syndrome 0000110, which differs in one bit from the column of check bit 2.
 
-The injection pauses the source in front of the beat that carries sample n + 1 of bank g, arms
+An injection pauses the source in front of the beat that carries sample n + 1 of bank g, arms
 ECC_INJECT and lets the beat go, so the flipped word is word (4g, n), the first of the four that
-the beat writes. The bench picks n at the echo of that channel, so the model counts 11 corrected
-and 17 uncorrectable reads, and the double error changes the flaw image where the model says.
+the beat writes. The bench picks n at the echo of that channel (the surface, or the first flaw in
+the flaw pass), and fails a word that the model never reads. The model counts 221 corrected and
+123 uncorrectable reads, and the data-bit double error changes the flaw image where the model
+says.
+
+``handshake`` runs the core at 8 ns, slower than ``pclk``, so that the register file answers
+several bridge cycles after each request. It makes back-to-back writes and reads, and accesses
+after gaps of 0 to 13 ``pclk`` cycles, so that some reach the bridge while it still sees the
+acknowledge high or just as it falls, and every read must return the value just written.
+
+An access that starts with the acknowledge long low must end within 12 wait states: the request
+takes at most three ``clk`` edges to cross, the register file one to sample it and one to
+acknowledge, the acknowledge three ``pclk`` edges and ``pready`` one more, which is
+5 x 8 + 4 x 5 ns. The run sees 9 or 10. A bridge that lets its request fall before the
+acknowledge arrives makes the register file perform the access again and again, and takes 15 to
+40.
+
+The run then cuts two reads and two writes with an APB reset 1.1 and 4.1 ns after the request is
+issued. By the time the slow core samples the request, the master has already put the inverse of
+``pwrite`` and ``pwdata`` on the bus. A cut read must leave the register as it was, and a cut
+write must leave either the old value or its own.
 
 Results
 ~~~~~~~
 
-All four runs pass in Verilator, in the sign-off bench check and in the simulator. The workload
+All five runs pass in Verilator and in the sign-off bench check. The four frame runs passed in
+the simulator before the ``handshake`` run, the injection table and the geometry rewrite were
+added, and the bench has not been run there since. The workload
 prints::
 
     FIGURE frame_cycles 624965
@@ -186,8 +236,61 @@ judged, apart from the two-sample bound.
 
 The bench has been seen to fail on a bad design. A lane that rounds the interpolation's ties down
 instead of to even fails ``reset_apb`` with 4032 errors from pixel (0, 0) on, and a register file
-that also counts uncorrectable reads in ECC_SINGLE fails ``backpressure`` on ECC_SINGLE (28
-against 11).
+that also counts uncorrectable reads in ECC_SINGLE failed ``backpressure`` on ECC_SINGLE (28
+against 11, with the two injections that the run had then).
+
+Mutants
+~~~~~~~
+
+The mutation check of the sign-off command draws 30 mutants over the whole design and 20 more in
+control logic. With this bench it catches 26 of 30 (bar 26) and 18 of 20 (bar 14), with line
+coverage at 98.75 % and branch coverage at 96.8 %. The mutants below survived an earlier bench,
+some of them in a draw on an earlier RTL, and each now has a test that catches it. We checked
+each with the same change made by hand in a copy of the RTL, and the two bridge mutants are also
+caught by ``handshake`` in the sign-off check itself.
+
+==================================================  ================  ==========================================
+mutant                                              run               what fails
+==================================================  ================  ==========================================
+apb_bridge.sv:83, payload capture condition stuck   ``handshake``     a read cut by an APB reset is performed as
+at 1 (``req_write`` loads on every edge)                              a write of the read's ``pwdata``
+apb_bridge.sv:69, ``if (ack_sync)`` stuck at 1 for  ``handshake``     15 to 40 wait states after an idle time,
+``req`` (the request falls after one cycle)                           against at most 12
+secded_decode.sv:42, lane 2, ``syndrome[1]`` stuck  ``backpressure``  the pair 33 and 34 in bank 2 is counted
+at 0 in the match of check bit 2                                      as corrected, ECC_SINGLE 244 against 221
+product_sum.sv:122, ``leg_product``, bit 5 of the   ``workload``      3 delays and 36 pixels of the second image
+biased sum stuck at 1 (ties round up)
+tfm_regs.sv:254, working-set copy on every cycle    ``workload``      every pixel of the first image
+but the frame start
+==================================================  ================  ==========================================
+
+The survivors of the last run, and why no output shows them:
+
+* frame_control.sv:222 and 219, the clock-gate enables of lane 0 and of the spline stuck at 1.
+  The units then get clock edges while idle. In a lane every register that reaches an output
+  loads only under a bit of the lane's reset valid pipeline (``lane_sum``, ``sum_valid``, the ECC
+  events, ``abank_ce`` and its address), and the gate stays open from the image start until the
+  accumulator is idle, after the pipeline has drained. The spline fit changes its state only on a
+  start, a knot from the extractor or a result of its multiplier's reset valid pipeline, and its
+  gate is open whenever any of them can occur. The extra edges move data through registers that
+  nothing reads, which is a power change only.
+* sram_64x256.sv:11 (delay bank 1) and tfm_engine.sv:508 (image bank 0), the chip enable stuck at
+  1. The bank then also reads in cycles when no unit reads it, at the address 0 or at another
+  unit's address. Writes are unchanged, because write enable is only 1 together with the writer's
+  own chip enable. Every reader takes the read data in the cycle after its own read, and the
+  corner registers, which load on every clock, are used by the lanes only under a valid bit that
+  follows a read. The sign-off command sets such a change aside for a kit RAM only when its
+  analysis of the design finishes, which it does not here.
+* refill_sequencer.sv:498, bit 1 of ``words_written`` stuck at 0 in the compare with 256. The
+  compare then also holds at 258, but the count starts at 0 on every start, rises by one per
+  written node word and stops at 256, so 258 is never reached. The proof did not finish within
+  its minute.
+* divider.sv:170, bit 0 of ``shifted`` in the once-trial of radix-4 step 7 of the step divider,
+  a constant 0 there, inverted. The trial then compares shifted + 1 with the divisor, which
+  differs only when the partial remainder is exactly one below the divisor. The digit then
+  becomes 1 with a remainder of 0 instead of 0 with a remainder of d - 1, and the quotient comes
+  out about one unit of its last place high. With divisors of the size that the solver produces
+  that is rare, and a step longer by about 2^-16 pixel seldom moves a delay.
 
 Running
 -------

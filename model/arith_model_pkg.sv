@@ -75,12 +75,38 @@ package arith_model_pkg;
     return root;
   endfunction
 
+  // Operands below 2^62 take native 64-bit arithmetic with the same results, because the
+  // 128-bit loop and shifts dominated the frame model's run time. The double estimate of the
+  // root is within one of it and is corrected.
+  typedef logic [63:0] short_t;
+
+  function automatic short_t short_ones(input int width);
+    return (short_t'(1) << width) - 1;
+  endfunction
+
+  function automatic short_t floor_sqrt_short(input short_t value);
+    short_t root;
+    root = short_t'($floor($sqrt(real'(value))));
+    while (root * root > value) root = root - 1;
+    while ((root + 1) * (root + 1) <= value) root = root + 1;
+    return root;
+  endfunction
+
   // sqrt(radicand * 4^fraction) rounded to nearest and saturated. A tie would need
   // radicand * 4^fraction = root^2 + root + 1/4, which no integer is.
   function automatic wide_t sqrt_rne(input wide_t radicand, input int fraction,
                                      input int root_width);
     wide_t scaled;
     wide_t root;
+    short_t short_scaled;
+    short_t short_root;
+    if (radicand[127:62] == '0 && fraction < 31 && (radicand[63:0] >> (62 - 2 * fraction)) == '0) begin
+      short_scaled = radicand[63:0] << (2 * fraction);
+      short_root = floor_sqrt_short(short_scaled);
+      if (short_scaled - short_root * short_root > short_root) short_root = short_root + 1;
+      if (root_width < 64 && short_root > short_ones(root_width)) short_root = short_ones(root_width);
+      return wide_t'(short_root);
+    end
     scaled = radicand << (2 * fraction);
     root = floor_sqrt(scaled);
     if (scaled - root * root > root) root = root + 1;
@@ -94,7 +120,21 @@ package arith_model_pkg;
     wide_t scaled;
     wide_t quotient;
     wide_t remainder;
+    short_t short_scaled;
+    short_t short_quotient;
+    short_t short_remainder;
     if (divisor == 0) return all_ones(quotient_width);
+    if (dividend[127:62] == '0 && divisor[127:62] == '0 && fraction < 62
+        && (dividend[63:0] >> (62 - fraction)) == '0) begin
+      short_scaled = dividend[63:0] << fraction;
+      short_quotient = short_scaled / divisor[63:0];
+      short_remainder = short_scaled - short_quotient * divisor[63:0];
+      if (2 * short_remainder > divisor[63:0] || (2 * short_remainder == divisor[63:0] && short_quotient[0]))
+        short_quotient = short_quotient + 1;
+      if (quotient_width < 64 && short_quotient > short_ones(quotient_width))
+        short_quotient = short_ones(quotient_width);
+      return wide_t'(short_quotient);
+    end
     scaled = dividend << fraction;
     quotient = scaled / divisor;
     remainder = scaled - quotient * divisor;

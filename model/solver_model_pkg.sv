@@ -127,6 +127,20 @@ package solver_model_pkg;
     return x8 <<< 8;
   endfunction
 
+  // Coefficients of one segment. The loop gives the simulator constant part-selects, because a
+  // variable select shifts all 1536 bits and took most of the model's run time.
+  function automatic logic [95:0] segment_coefficients(input logic [16*96-1:0] spline_coef,
+                                                       input longint segment);
+    logic [95:0] coefficients;
+    coefficients = '0;
+    for (int s = 0; s < 16; s++) begin
+      if (segment == longint'(s)) begin
+        coefficients = spline_coef[96 * s +: 96];
+      end
+    end
+    return coefficients;
+  endfunction
+
   // One Newton iteration at x (Q16). Returns the next x and the delay (Q4 samples) that the
   // quadratic model gives at the applied step.
   function automatic void iterate(
@@ -149,6 +163,7 @@ package solver_model_pkg;
     output longint delay
   );
     longint segment;
+    logic [95:0] coefficients;
     longint t;
     longint a;
     longint b;
@@ -216,10 +231,11 @@ package solver_model_pkg;
     // segment and coefficients
     segment = x >= X_LIMIT ? 15 : x >>> 18;
     t = rne(x - (segment <<< 18), 4);
-    a = signed24(spline_coef[96 * segment + 72 +: 24]);
-    b = signed24(spline_coef[96 * segment + 48 +: 24]);
-    c = signed24(spline_coef[96 * segment + 24 +: 24]);
-    d = signed24(spline_coef[96 * segment +: 24]);
+    coefficients = segment_coefficients(spline_coef, segment);
+    a = signed24(coefficients[72 +: 24]);
+    b = signed24(coefficients[48 +: 24]);
+    c = signed24(coefficients[24 +: 24]);
+    d = signed24(coefficients[0 +: 24]);
 
     // spline: t and t2 in Q12, z in Q16, z' and z'' in Q12
     qz = rne(t * d + (c <<< 16), 16);

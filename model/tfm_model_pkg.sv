@@ -6,7 +6,7 @@ package tfm_model_pkg;
   import surface_model_pkg::*;
   import solver_model_pkg::*;
 
-  localparam int MAX_INJECTIONS = 4;
+  localparam int MAX_INJECTIONS = 24;
 
   // Working set of the frame
   logic [15:0] elem_x0;
@@ -33,6 +33,7 @@ package tfm_model_pkg;
   int injection_bank [MAX_INJECTIONS];
   int injection_address [MAX_INJECTIONS];
   logic [38:0] injection_mask [MAX_INJECTIONS];
+  int injection_reads [MAX_INJECTIONS];
 
   // Results
   logic [255:0] water_delay [256];
@@ -85,6 +86,7 @@ package tfm_model_pkg;
     injection_bank[injection_count] = bank;
     injection_address[injection_count] = address;
     injection_mask[injection_count] = mask;
+    injection_reads[injection_count] = 0;
     injection_count++;
   endfunction
 
@@ -109,7 +111,8 @@ package tfm_model_pkg;
   function automatic void firing_sums_rolled(input logic [255:0] delay [256], input logic [38:0] banks [4][2048],
                                              input int firing, input int gate_start, input int gate_end,
                                              output logic signed [19:0] sums [4096],
-                                             output int single_count, output int double_count);
+                                             output int single_count, output int double_count,
+                                             output bit error_read [4][2048]);
     /*verilator no_inline_task*/
     int x;
     int z;
@@ -127,6 +130,7 @@ package tfm_model_pkg;
     longint pixel;
     single_count = 0;
     double_count = 0;
+    error_read = '{default: '{default: 1'b0}};
     /*verilator unroll_disable*/
     for (int p = 0; p < 4096; p++) begin
       x = p % 64;
@@ -148,6 +152,8 @@ package tfm_model_pkg;
           secded_decode_word(banks[c >> 2][512 * (c & 3) + n], data, single_error, double_error);
           single_count += int'(single_error);
           double_count += int'(double_error);
+          if (single_error || double_error)
+            error_read[c >> 2][512 * (c & 3) + n] = 1'b1;
           pixel += longint'(interpolate(data[15:0], data[31:16], 4'(total & 15)));
         end
       end
@@ -161,13 +167,21 @@ package tfm_model_pkg;
     logic signed [19:0] sums [4096];
     int single_count;
     int double_count;
+    bit error_read [4][2048];
     single_reads[pass] = 0;
     double_reads[pass] = 0;
+    for (int j = 0; j < injection_count; j++)
+      if (injection_pass[j] == pass)
+        injection_reads[j] = 0;
     /*verilator unroll_disable*/
     for (int f = 0; f < 16; f++) begin
       fill_banks(pass, f, banks);
       firing_sums_rolled(delay, banks, f, pass == 0 ? surf_gate_start : flaw_gate_start,
-                         pass == 0 ? surf_gate_end : flaw_gate_end, sums, single_count, double_count);
+                         pass == 0 ? surf_gate_end : flaw_gate_end, sums, single_count, double_count, error_read);
+      for (int j = 0; j < injection_count; j++)
+        if (injection_pass[j] == pass && injection_firing[j] == f
+            && error_read[injection_bank[j]][injection_address[j]])
+          injection_reads[j]++;
       single_reads[pass] += single_count;
       double_reads[pass] += double_count;
       accumulate(image, sums, f == 0);

@@ -48,6 +48,7 @@ module tfm_tb;
   // Clocks and resets
   string test_name;
   real period_ns;
+  real core_period_ns;
   real clk_high;
   real clk_low;
   logic clk = 1'b0;
@@ -60,6 +61,8 @@ module tfm_tb;
       test_name = "workload";
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.889;
+    if ($value$plusargs("core_period_ns=%f", core_period_ns))
+      period_ns = core_period_ns;
     clk_high = real'(int'(period_ns * 500.0)) / 1000.0;
     clk_low = period_ns - clk_high;
     forever begin
@@ -287,6 +290,8 @@ module tfm_tb;
   end
 
   // APB master
+  // Outside an access the master drives the inverse of the last pwrite and pwdata, so that nothing
+  // in the slave may take the bus after the access that it belongs to has ended.
   bit apb_lock = 1'b0;
   bit apb_aborted;
   int apb_wait_states;
@@ -326,6 +331,8 @@ module tfm_tb;
     end
     psel <= 1'b0;
     penable <= 1'b0;
+    pwrite <= ~write;
+    pwdata <= ~data;
     apb_lock = 1'b0;
   endtask
 
@@ -399,6 +406,25 @@ module tfm_tb;
     reg_write(ADDR_FLAW_GATE, {7'd0, reg_flaw_gate_end, 7'd0, reg_flaw_gate_start});
     reg_write(ADDR_SURF_WINDOW, {13'd0, reg_track_win, 2'd0, reg_surf_row_max, 2'd0, reg_surf_row_min});
     reg_write(ADDR_D_MIN, {16'd0, reg_d_min});
+  endtask
+
+  // Values that no run images with, written and read back during a frame
+  task automatic write_other_geometry();
+    reg_elem_x0 = reg_elem_x0 + 16'h0300;
+    reg_elem_pitch = reg_elem_pitch + 16'h0080;
+    reg_probe_z = reg_probe_z - 16'h0200;
+    reg_slow_water = reg_slow_water + 16'h0400;
+    reg_slow_part = reg_slow_part + 16'h0400;
+    reg_d_min = 16'h0C00;
+    reg_surf_gate_start = 9'd200;
+    reg_surf_gate_end = 9'd300;
+    reg_flaw_gate_start = 9'd300;
+    reg_flaw_gate_end = 9'd400;
+    reg_surf_row_min = 6'd30;
+    reg_surf_row_max = 6'd40;
+    reg_track_win = 3'd5;
+    write_geometry();
+    check_geometry();
   endtask
 
   task automatic check_geometry();
@@ -735,10 +761,16 @@ module tfm_tb;
     reg_write(ADDR_CTRL, 32'h3);
     reg_expect(ADDR_CTRL, 32'h2, "CTRL while running");
 
-    // Second geometry, written in the surface pass of the first frame
-    wait_beats(2 * BEATS + 100);
+    // Other values in every geometry register from the last surface firing of the first frame to
+    // its third flaw firing, across every phase that reads the working set
+    wait_beats((FIRINGS - 1) * BEATS + 100);
+    write_other_geometry();
+    wait_beats((FIRINGS + 2) * BEATS + 100);
+
+    // Second geometry, with D_MIN at 16 pixels so that many pairs take the quadratic part leg
+    flat_scene();
     reg_slow_part = 16'h1C00;
-    reg_d_min = 16'h0200;
+    reg_d_min = 16'h1000;
     reg_flaw_gate_start = 9'd140;
     reg_flaw_gate_end = 9'd500;
     write_geometry();
@@ -957,27 +989,67 @@ module tfm_tb;
   endtask
 
   // A 0.3 slope under stream back-pressure (ascan_tvalid gaps, image_tready 1, 1, 0 then random),
-  // with a single-bit error in the surface pass and a double-bit error in the flaw pass.
+  // with single-bit errors in the surface pass and double-bit errors in the flaw pass.
+  // Injected errors of the backpressure run, one per firing: pass, firing, bank, bit a and bit b
+  // (-1 for a single bit). Every bank gets data-bit and check-bit errors, and every check bit is
+  // flipped alone in the surface pass and in a pair in the flaw pass. The pair 33 and 34 in bank 2
+  // has the syndrome 0000110, one bit away from the column of check bit 2.
+  localparam int INJECTIONS = 20;
+  localparam int INJECTION_TABLE [INJECTIONS][5] = '{
+    '{0, 1, 0, 32, -1}, '{0, 2, 2, 33, -1}, '{0, 3, 1, 5, -1}, '{0, 4, 1, 36, -1},
+    '{0, 5, 3, 38, -1}, '{0, 6, 0, 20, -1}, '{0, 7, 2, 34, -1}, '{0, 8, 3, 0, -1},
+    '{0, 9, 2, 11, -1}, '{0, 10, 0, 35, -1}, '{0, 11, 3, 37, -1}, '{0, 12, 1, 31, -1},
+    '{1, 8, 3, 9, -1}, '{1, 9, 2, 3, 20}, '{1, 10, 2, 33, 34}, '{1, 11, 0, 32, 33},
+    '{1, 12, 1, 37, 38}, '{1, 13, 3, 35, 36}, '{1, 14, 0, 34, -1}, '{1, 15, 1, 33, -1}
+  };
+
+  // The sample of an injection is the echo in the bank's first channel, of the surface in the
+  // surface pass and of the first flaw in the flaw pass.
+  function automatic int injection_sample(input int index);
+    int firing;
+    int channel;
+    firing = INJECTION_TABLE[index][1];
+    channel = 4 * INJECTION_TABLE[index][2];
+    if (INJECTION_TABLE[index][0] == 0)
+      return int'(surface_time[firing][channel]);
+    return int'(flaw_time[firing][channel][0]);
+  endfunction
+
+  function automatic logic [31:0] injection_register(input int index);
+    logic [31:0] value;
+    value = 32'h8000_0000 | (32'(INJECTION_TABLE[index][2]) << 20) | 32'(INJECTION_TABLE[index][3]);
+    if (INJECTION_TABLE[index][4] >= 0)
+      value = value | 32'h0001_0000 | (32'(INJECTION_TABLE[index][4]) << 8);
+    return value;
+  endfunction
+
+  function automatic logic [38:0] injection_flips(input int index);
+    logic [38:0] mask;
+    mask = 39'h1 << INJECTION_TABLE[index][3];
+    if (INJECTION_TABLE[index][4] >= 0)
+      mask = mask | (39'h1 << INJECTION_TABLE[index][4]);
+    return mask;
+  endfunction
+
   task automatic test_backpressure();
-    int surface_sample;
-    int flaw_sample;
     logic [31:0] data;
     sloped_scene(0.3, 28.3);
     reg_elem_x0 = 16'h0000;
     reg_elem_pitch = 16'h0580;
     reg_track_win = 3'd1;
     build_scene();
-    surface_sample = int'(surface_time[3][4]);
-    flaw_sample = int'(flaw_time[9][8][0]);
     clear_injections();
-    add_injection(0, 3, 1, surface_sample, 39'h1 << 5);
-    add_injection(1, 9, 2, flaw_sample, (39'h1 << 3) | (39'h1 << 20));
+    for (int j = 0; j < INJECTIONS; j++)
+      add_injection(INJECTION_TABLE[j][0], INJECTION_TABLE[j][1], INJECTION_TABLE[j][2], injection_sample(j),
+                    injection_flips(j));
     run_model();
     check_delays();
     $display("model: %0d corrected and %0d double-error reads", single_reads[0] + single_reads[1],
              double_reads[0] + double_reads[1]);
-    if (single_reads[0] == 0 || double_reads[1] == 0)
-      fail("the injected words are never read");
+    for (int j = 0; j < INJECTIONS; j++)
+      if (injection_reads[j] == 0)
+        fail($sformatf("injected word %0d (firing %0d of pass %0d, bank %0d, sample %0d) is never read", j,
+                       INJECTION_TABLE[j][1], INJECTION_TABLE[j][0], INJECTION_TABLE[j][2], injection_sample(j)));
     power_up();
     write_geometry();
     reg_write(ADDR_IRQ_ENABLE, 32'h5);
@@ -986,12 +1058,13 @@ module tfm_tb;
     expect_model(1);
     source_enable = 1'b1;
     reg_write(ADDR_CTRL, 32'h1);
-    inject_at(0, 3, 1, surface_sample, 32'h8010_0005);
-    inject_at(1, 9, 2, flaw_sample, 32'h8021_1403);
+    for (int j = 0; j < INJECTIONS; j++)
+      inject_at(INJECTION_TABLE[j][0], INJECTION_TABLE[j][1], INJECTION_TABLE[j][2], injection_sample(j),
+                injection_register(j));
     wait_irq(FRAME_LIMIT);
 
-    // Every read of the flipped word sets the bit again, so clear it once firing 9 is imaged.
-    wait_beats((FIRINGS + 10) * BEATS + 1);
+    // Every read of a flipped word sets the bit again, so clear it once firing 13 is imaged.
+    wait_beats((FIRINGS + 14) * BEATS + 1);
     reg_read(ADDR_IRQ_STATUS, data);
     if (data !== 32'h4)
       fail($sformatf("IRQ_STATUS 0x%08h after double-error reads", data));
@@ -1015,6 +1088,99 @@ module tfm_tb;
       fail("image_tvalid was low while the sink was ready");
   endtask
 
+  // Register accesses with the clock ratio turned round: the core runs slower than pclk, so the
+  // bridge waits several of its own cycles for each acknowledge. Accesses follow each other at
+  // once or after gaps that bring some of them to the bridge just as the acknowledge falls, and
+  // APB resets cut reads and writes in flight.
+  task automatic test_handshake();
+    logic [31:0] read_data;
+    logic [15:0] value;
+    logic [15:0] old_value;
+    logic [15:0] cut_value;
+    logic error;
+    power_up();
+    reg_expect(ADDR_ID, ID_VALUE, "ID");
+
+    // Writes and reads back to back
+    for (int i = 0; i < 6; i++) begin
+      value = 16'h1357 + 16'(i * 16'h2468);
+      reg_write(ADDR_SLOW_PART, {16'd0, value});
+      reg_write(ADDR_D_MIN, {16'd0, ~value});
+      reg_expect(ADDR_SLOW_PART, {16'd0, value}, "SLOW_PART written just before");
+      reg_expect(ADDR_D_MIN, {16'd0, ~value}, "D_MIN written just before");
+      reg_expect(ADDR_ID, ID_VALUE, "ID between geometry reads");
+    end
+
+    // Accesses after gaps of 0 to 13 pclk cycles
+    for (int gap = 0; gap < 14; gap++) begin
+      value = 16'(gap * 16'h0B05);
+      reg_write(ADDR_PROBE_Z, {16'd0, value});
+      repeat (gap) @(posedge pclk);
+      reg_expect(ADDR_PROBE_Z, {16'd0, value}, $sformatf("PROBE_Z read %0d cycles after its write", gap));
+      repeat (gap) @(posedge pclk);
+      reg_expect(ADDR_SURF_WINDOW, 32'h0003_3F00, $sformatf("SURF_WINDOW read %0d cycles after a read", gap));
+    end
+
+    // Accesses after a long idle time, with the acknowledge long low. The request takes at most
+    // three clk edges to cross, the register file one to sample it and one to acknowledge, the
+    // acknowledge three pclk edges and pready one more, so 5 x 8 + 4 x 5 ns or 12 wait states.
+    for (int i = 0; i < 4; i++) begin
+      repeat (16 + i) @(posedge pclk);
+      apb_access(i[0], ADDR_D_MIN, 32'h0000_0150, read_data, error);
+      if (error || apb_wait_states > 12)
+        fail($sformatf("access after an idle time took %0d wait states, PSLVERR %0b", apb_wait_states, error));
+    end
+
+    // Reads cut by an APB reset leave the register alone
+    for (int cut_index = 0; cut_index < 2; cut_index++) begin
+      old_value = 16'h0C30 + 16'(cut_index);
+      reg_write(ADDR_SLOW_PART, {16'd0, old_value});
+      repeat (20) @(posedge pclk);
+      fork
+        apb_access(1'b0, ADDR_SLOW_PART, 32'd0, read_data, error);
+        begin
+          @(posedge pclk);
+          @(posedge pclk);
+          #(cut_index == 0 ? 1.1 : 4.1);
+          presetn = 1'b0;
+        end
+      join
+      repeat (10) @(posedge pclk);
+      #1.3;
+      presetn = 1'b1;
+      reg_expect(ADDR_SLOW_PART, {16'd0, old_value}, "SLOW_PART after a read of it cut by the APB reset");
+    end
+
+    // Writes cut by an APB reset one and four ns after the request is issued
+    for (int cut_index = 0; cut_index < 2; cut_index++) begin
+      old_value = 16'h0A50 + 16'(cut_index);
+      cut_value = 16'h5A0F + 16'(cut_index);
+      reg_write(ADDR_SLOW_PART, {16'd0, old_value});
+      repeat (20) @(posedge pclk);
+      fork
+        apb_access(1'b1, ADDR_SLOW_PART, {16'd0, cut_value}, read_data, error);
+        begin
+          @(posedge pclk);
+          @(posedge pclk);
+          #(cut_index == 0 ? 1.1 : 4.1);
+          presetn = 1'b0;
+        end
+      join
+      if (!apb_aborted)
+        fail("the write completed before the APB reset");
+      repeat (10) @(posedge pclk);
+      #1.3;
+      presetn = 1'b1;
+      apb_access(1'b0, ADDR_SLOW_PART, 32'd0, read_data, error);
+      if (error || (read_data !== {16'd0, old_value} && read_data !== {16'd0, cut_value}))
+        fail($sformatf("SLOW_PART reads 0x%08h after a write of 0x%04h cut by the APB reset, 0x%04h before it",
+                       read_data, cut_value, old_value));
+      $display("write cut by the APB reset %0d: %s, first access after it took %0d wait states", cut_index,
+               read_data == {16'd0, cut_value} ? "performed" : "dropped", apb_wait_states);
+    end
+    reg_expect(ADDR_ID, ID_VALUE, "ID after the APB resets");
+  endtask
+
   // Watchdog, in simulated time: two frames take about 1.2 ms
   initial begin
     #(3_000_000.0);
@@ -1030,6 +1196,7 @@ module tfm_tb;
       "reset_core": test_reset_core();
       "reset_apb": test_reset_apb();
       "backpressure": test_backpressure();
+      "handshake": test_handshake();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
