@@ -28,7 +28,7 @@ written; each changed the solver's algorithm, so each is kept here with its fail
      - high
      - Each column peak is refined to 1/16 row by a parabola through the peak and its two
        neighbours (``surface_extract``).
-     - Bench runs ``workload`` (flat surface at 20.5 rows) and ``slope7``, compared bit-exactly
+     - Bench runs ``workload`` (flat surface at 20.5 rows) and ``reset_core`` (7 degree slope), compared bit-exactly
        with the model; the solver unit test compares the model's delays with a brute-force
        minimum of the flight time.
    * - DR-2
@@ -40,7 +40,7 @@ written; each changed the solver's algorithm, so each is kept here with its fail
      - Divisor max(T'', G) with G the non-negative part of T'' without z''; steps limited to
        STEP_MAX = 4 pixels; the written delay is the quadratic model at the applied step,
        saturated to 16 bits.
-     - Bench runs ``workload``, ``slope02`` and ``slope03``; model unit tests of the clamp and
+     - Bench runs ``workload``, ``reset_apb`` (slope 0.2) and ``backpressure`` (slope 0.3); model unit tests of the clamp and
        saturation cases; mutants on the solver.
    * - DR-3
      - A toggle handshake across the APB crossing: a core reset returns the acknowledge toggle to
@@ -50,7 +50,7 @@ written; each changed the solver's algorithm, so each is kept here with its fail
      - Four-phase level handshake with both signals reset to 0, issue only while the acknowledge
        is low, completion on acknowledge high while request is high, and the core-in-reset state
        taking priority.
-     - Bench runs ``reset_core`` and ``reset_apb`` (each reset alone in mid-access and mid-frame,
+     - Bench runs ``reset_core``, ``reset_apb`` and ``handshake`` (each reset alone in mid-access and mid-frame,
        an access in the first cycle after it ends); ``tests/unit/control_tb.sv``.
    * - DR-4
      - The unit enables reset on the third clock edge and then close every idle unit's clock gate
@@ -68,7 +68,7 @@ written; each changed the solver's algorithm, so each is kept here with its fail
        image puts the span where the spline has no segment.
      - high
      - x is clamped to the spline's domain [0, 64] and each step is limited.
-     - Bench runs ``slope02`` (with elements outside the image) and ``slope03``.
+     - Bench runs ``reset_apb`` (slope 0.2, elements outside the image on both sides) and ``backpressure`` (slope 0.3).
    * - DR-6
      - A registered image_tready cannot sustain one beat a cycle: with the pattern 1, 1, 0 either
        a beat is dropped or each beat is sent twice, and half rate makes image out 8,192 cycles.
@@ -111,7 +111,7 @@ written; each changed the solver's algorithm, so each is kept here with its fail
        about 0.13 s_w.
      - low
      - y16 = y(63) + (y(63) - y(60))/3.
-     - Bench runs ``slope02`` and ``slope03`` compared with the model; the surface unit test
+     - Bench runs ``reset_apb`` and ``backpressure`` (slopes 0.2 and 0.3) compared with the model; the surface unit test
        against a real-arithmetic spline.
    * - DR-12
      - A four-deep capture write queue overflows on the last beat: beat 2047 produces eight writes
@@ -129,14 +129,14 @@ written; each changed the solver's algorithm, so each is kept here with its fail
        abs(x0 - x_e) <= (y_i - z_e) s_p / s_w, with the ratio s_p / s_w formed once per refill by
        the sequencer's divider.
      - ``tests/unit/solver_model_tb.sv`` (brute-force comparison, worst 0.714/16 sample on the
-       plan's surfaces); bench runs ``slope02`` and ``slope03``.
+       plan's surfaces); bench runs ``reset_apb`` and ``backpressure``.
    * - DR-14
      - A node 0.8 pixel below a surface of slope 0.3: the Newton step swung between two points
        for all six iterations and the written delay was up to 111/16 sample off.
      - high
      - The step limit starts at 4 pixels and halves each time T' changes sign within a solve, down
        to 0.5 pixel.
-     - ``tests/unit/solver_model_tb.sv``; bench run ``slope03``.
+     - ``tests/unit/solver_model_tb.sv``; bench run ``backpressure`` (slope 0.3).
    * - DR-15
      - A plain clamp of d2 at D_MIN for a node on the surface leaves T, T' and T'' inconsistent
        (the derivative of a clamped distance is zero), so the step is wrong there.
