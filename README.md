@@ -1,0 +1,62 @@
+# Waccamaw-TFM
+
+Waccamaw-TFM (`tfm_engine`) is the surface-adaptive total focusing method imaging engine of a
+phased-array flaw detector. Each frame it captures 16 firings of 16 receive channels from a 64-bit
+AXI4-Stream, images the part surface with straight water delays, fits a cubic spline to that
+surface, solves the refracted delay of every element to every node of a 16 x 16 grid with six
+Newton iterations, images the flaw region through the surface, and streams the 64 x 64 image out
+on a 32-bit AXI4-Stream. It is one flat block on ASAP7 at 1.125 GHz with ten SRAMs, and the SoC
+places it twice.
+
+![Routed layout](runs/layout.png)
+
+The figures below come from the layout of commit 07e4808 (RTL frozen at 1a452ed) and the sign-off
+run on it, unless a row says otherwise; `runs/` holds the record of each run, and
+`runs/signoff.rst` the sign-off's report.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| frame, sustained workload | at most 1,800,000 cycles | 624,965 cycles | bench `test=workload` |
+| surface turnaround | at most 28,000 cycles | 25,728 cycles | bench `test=workload` |
+| setup at SS, 889 ps, 5% OCV, 25 ps uncertainty | no negative slack | +15.1 ps worst slack (flow), slack check passed in both modes | sign-off, `runs/full-pass.rst` |
+| hold at FF, 8 ps uncertainty | no negative slack | +8.3 ps worst slack | sign-off slack check |
+| clk insertion delay at SS | at most 350 ps | 298.0 ps over 24,714 sinks, SRAM pins included | `scripts/clock_report.tcl` |
+| clk skew at SS | at most 80 ps | 37.9 ps | `scripts/clock_report.tcl` |
+| static IR drop per rail | at most 2% | IR_FIG | sign-off ir check |
+| SLVT share of cells | at most 28% | 5.0% of placed cells | `scripts/cell_counts.py` |
+| maximum fanout | 24 | 24 at most | `scripts/check_floorplan.tcl`, sign-off electrical check |
+| placed cells | about 50,000 | 120,836 placed before the tree (2.4 times the plan; open) | `runs/synthesis.rst` |
+| starting utilization | 53% | 52.9% (core 270.000 x 298.080 um) | first synthesis |
+| signal layers | M1 to M7 | M1 to M7, supply pins on M9 | `scripts/check_floorplan.tcl`, sign-off routing check |
+
+## State
+
+STATE
+
+## Building and testing
+
+`make` runs the flow through placement with its reports and checks; `make gds views` carries it
+to the GDS and the hand-off views (LEF, SS and FF Liberty, netlist, SPEF, SDC) under
+`build/flow/`. Each stage keeps its database and reruns only when its inputs change.
+
+The test command, which CI runs through `.ci/run`, is:
+
+    make ci
+
+It runs the sign-off command's function checks (lock, design, bench, mutants), the flow through
+placement with the floorplan and scan check, the equivalence proofs of the synthesized and placed
+netlists, and early sign-off on the placed DEF. `make signoff` rebuilds every stage from a clean
+checkout, runs the project's own checks (equivalence, four-state reset check, scan shift through
+every chain) and then the whole sign-off. The block is flat, so its own timing is its flat timing.
+
+The project needs the installed `signoff` command, which is its sign-off; only SIGNOFF PASS is
+signed off. Synthesis, place and route, simulation and equivalence use the tools that
+`tools/README.rst` names, with their versions and the step each one runs; OpenROAD, Yosys,
+Verilator and KLayout do the rest.
+
+## Documents
+
+`doc/plan.rst` is the specification's top page (frame, units, clocks, floorplan and sizes), with
+`doc/interface.rst` for ports and registers and a document for each unit. `doc/design_review.rst`
+holds the review table, `doc/verification.rst` the bench runs and `doc/checks.rst` the project's
+own checks.
