@@ -22,7 +22,7 @@ run on it, unless a row says otherwise; `runs/` holds the record of each run, an
 | hold at FF, 8 ps uncertainty | no negative slack | +8.3 ps worst slack | sign-off slack check |
 | clk insertion delay at SS | at most 350 ps | 298.0 ps over 24,714 sinks, SRAM pins included | `scripts/clock_report.tcl` |
 | clk skew at SS | at most 80 ps | 37.9 ps | `scripts/clock_report.tcl` |
-| static IR drop per rail | at most 2% | IR_FIG | sign-off ir check |
+| static IR drop per rail | at most 2% | not yet judged (the sign-off run on 07e4808 was still running it) | sign-off ir check |
 | SLVT share of cells | at most 28% | 5.0% of placed cells | `scripts/cell_counts.py` |
 | maximum fanout | 24 | 24 at most | `scripts/check_floorplan.tcl`, sign-off electrical check |
 | placed cells | about 50,000 | 120,836 placed before the tree (2.4 times the plan; open) | `runs/synthesis.rst` |
@@ -31,7 +31,32 @@ run on it, unless a row says otherwise; `runs/` holds the record of each run, an
 
 ## State
 
-STATE
+The block is **not signed off**. RTL freeze is declared (commit 1a452ed) with its outline in
+`doc/plan.rst`: die 274.320 x 302.400 um, core 270.000 x 298.080 um, starting utilization 52.3%.
+
+Closed, from the whole sign-off run on the layout of commit 07e4808: lock, design, bench (frame
+and turnaround goals), coverage (98.8% of lines and 96.8% of branches on the current bench), size,
+structure, equivalence of the synthesized and final netlists, the final netlist against the RTL
+(2,474 of 76,238 compare points rest on 20,000 random cycles), crossings, gate-level simulation
+from random and all-ones starts, placement, macros, grid, LVS, parasitics, corners, power, and
+setup and hold slack in both modes at SS and FF. The project's own checks passed on the same
+layout: equivalence of the routed netlist, the four-state reset check and the scan shift through
+all 17 chains (`runs/own-checks.rst`).
+
+Open, each with its row in `signoff/pending`:
+
+- electrical: eleven inputs of the scan_en buffer tree at 327 ps against the 320 ps slew limit. The
+  ECO stage now repairs slews with a 10% margin; the layout with that fix has not been re-signed.
+- The design is 2.4 times the planned 50,000 cells (120,836 placed); the refraction solver alone
+  is about 75,000. Four lanes are kept although two would come 3.5% nearer (`runs/synthesis.rst`).
+- Mutation testing: the bench of the sign-off run caught 24 of 30; the current bench catches 26 of
+  30 and 18 of 20 in a separate run of that check (`doc/verification.rst`).
+- The solver's refracted delays are bit-exact with the model, but on surfaces extracted from real
+  images the model lies up to 25/16 sample from a brute-force minimum of the flight time (within
+  0.714/16 on exact surfaces); the bench prints these and fails only beyond 2 samples.
+
+CI (`make ci`) takes about 35 minutes against an aim of 20, mostly mutation testing and early
+sign-off at this size.
 
 ## Building and testing
 
