@@ -55,8 +55,9 @@ Open, each with its row in `signoff/pending`:
   images the model lies up to 25/16 sample from a brute-force minimum of the flight time (within
   0.714/16 on exact surfaces); the bench prints these and fails only beyond 2 samples.
 
-CI (`make ci`) takes about 35 minutes against an aim of 20, mostly mutation testing and early
-sign-off at this size.
+CI (`make ci`) has not been timed whole. Its parts took about 31 minutes when run separately
+(bench, coverage and mutants 19, the flow to placement 2, equivalence 2.5, early sign-off 7.6),
+against an aim of 20.
 
 ## Building and testing
 
