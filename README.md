@@ -22,7 +22,7 @@ run on it, unless a row says otherwise; `runs/` holds the record of each run, an
 | hold at FF, 8 ps uncertainty | no negative slack | +8.3 ps worst slack | sign-off slack check |
 | clk insertion delay at SS | at most 350 ps | 298.0 ps over 24,714 sinks, SRAM pins included | `scripts/clock_report.tcl` |
 | clk skew at SS | at most 80 ps | 37.9 ps | `scripts/clock_report.tcl` |
-| static IR drop per rail | at most 2% | not yet judged (the sign-off run on 07e4808 was still running it) | sign-off ir check |
+| static IR drop per rail | at most 2% | 1.13% on VDD, 1.19% on VSS, fed at every M9 supply pin, with the specification's 44 mW of SRAM power | sign-off ir check |
 | SLVT share of cells | at most 28% | 5.0% of placed cells | `scripts/cell_counts.py` |
 | maximum fanout | 24 | 24 at most | `scripts/check_floorplan.tcl`, sign-off electrical check |
 | placed cells | about 50,000 | 120,836 placed before the tree (2.4 times the plan; open) | `runs/synthesis.rst` |
@@ -38,7 +38,7 @@ Closed, from the whole sign-off run on the layout of commit 07e4808: lock, desig
 and turnaround goals), coverage (98.8% of lines and 96.8% of branches on the current bench), size,
 structure, equivalence of the synthesized and final netlists, the final netlist against the RTL
 (2,474 of 76,238 compare points rest on 20,000 random cycles), crossings, gate-level simulation
-from random and all-ones starts, placement, macros, grid, LVS, parasitics, corners, power, and
+from random and all-ones starts, placement, macros, grid, LVS, parasitics, corners, power, static IR drop, and
 setup and hold slack in both modes at SS and FF. The project's own checks passed on the same
 layout: equivalence of the routed netlist, the four-state reset check and the scan shift through
 all 17 chains (`runs/own-checks.rst`).
