@@ -36,9 +36,7 @@ set before [cell_states]
 # The margins are sign-off's own here, since the wires are final. The earlier stages kept some
 # slack in hand for the wires to come.
 global_route -start_incremental
-# Slews are mended down to 10% under the library's limit: sign-off's extraction put eleven
-# scan_en tree inputs 7 ps over 320 ps where this stage's own extraction saw them just under.
-repair_design -slew_margin 10
+repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)

@@ -45,8 +45,11 @@ all 17 chains (`runs/own-checks.rst`).
 
 Open, each with its row in `signoff/pending`:
 
-- electrical: eleven inputs of the scan_en buffer tree at 327 ps against the 320 ps slew limit. The
-  ECO stage now repairs slews with a 10% margin; the layout with that fix has not been re-signed.
+- electrical: eleven inputs of level-1 scan_en buffers at 322 to 327 ps against the 320 ps slew
+  limit, behind level-2 BUFx4 buffers with about 20 spread loads each. A repair with a 10% slew
+  margin in the ECO stage did not reach them (checked with `--only electrical,slack` on that
+  layout, which also gave +20.8 ps setup and +8.2 ps hold); the tree's upper levels need stronger
+  buffers.
 - The design is 2.4 times the planned 50,000 cells (120,836 placed); the refraction solver alone
   is about 75,000. Four lanes are kept although two would come 3.5% nearer (`runs/synthesis.rst`).
 - Mutation testing: the bench of the sign-off run caught 24 of 30; the current bench catches 26 of
