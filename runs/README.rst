@@ -78,13 +78,13 @@ area without macros. The records beside this file give the paths, the causes and
      - not reached
      -
      - ``signoff-trial.rst``
-   * - full pass
+   * - full pass and whole sign-off
      - 07e4808
-     - sign-off
-     - +15.1
+     - sign-off (FAIL: electrical, mutants)
+     - +20.8
      - 0
-     - +9.4
+     - +8.2
      - 0
-     - SIGNOFF_DRC
-     - SIGNOFF_AREA
+     - pass (no class beyond a stock block's)
+     - 19,729
      - ``full-pass.rst``, ``signoff.rst``

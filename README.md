@@ -18,14 +18,14 @@ run on it, unless a row says otherwise; `runs/` holds the record of each run, an
 |---|---|---|---|
 | frame, sustained workload | at most 1,800,000 cycles | 624,965 cycles | bench `test=workload` |
 | surface turnaround | at most 28,000 cycles | 25,728 cycles | bench `test=workload` |
-| setup at SS, 889 ps, 5% OCV, 25 ps uncertainty | no negative slack | +15.1 ps worst slack (flow), slack check passed in both modes | sign-off, `runs/full-pass.rst` |
-| hold at FF, 8 ps uncertainty | no negative slack | +8.3 ps worst slack | sign-off slack check |
+| setup at SS, 889 ps, 5% OCV, 25 ps uncertainty | no negative slack | +20.8 ps worst slack, both modes | sign-off slack check |
+| hold at FF, 8 ps uncertainty | no negative slack | +8.2 ps worst slack | sign-off slack check |
 | clk insertion delay at SS | at most 350 ps | 298.0 ps over 24,714 sinks, SRAM pins included | `scripts/clock_report.tcl` |
-| clk skew at SS | at most 80 ps | 37.9 ps | `scripts/clock_report.tcl` |
+| clk skew at SS | at most 80 ps | 37.9 ps over every sink (24.5 ps over the registers in sign-off's clocks check) | `scripts/clock_report.tcl` |
 | static IR drop per rail | at most 2% | 1.13% on VDD, 1.19% on VSS, fed at every M9 supply pin, with the specification's 44 mW of SRAM power | sign-off ir check |
 | SLVT share of cells | at most 28% | 5.0% of placed cells | `scripts/cell_counts.py` |
 | maximum fanout | 24 | 24 at most | `scripts/check_floorplan.tcl`, sign-off electrical check |
-| placed cells | about 50,000 | 120,836 placed before the tree (2.4 times the plan; open) | `runs/synthesis.rst` |
+| placed cells | about 50,000 | 127,197 in the final layout, 120,836 before the tree (2.4 times the plan; open) | sign-off placement check, `runs/synthesis.rst` |
 | starting utilization | 53% | 52.9% (core 270.000 x 298.080 um) | first synthesis |
 | signal layers | M1 to M7 | M1 to M7, supply pins on M9 | `scripts/check_floorplan.tcl`, sign-off routing check |
 
@@ -34,8 +34,11 @@ run on it, unless a row says otherwise; `runs/` holds the record of each run, an
 The block is **not signed off**. RTL freeze is declared (commit 1a452ed) with its outline in
 `doc/plan.rst`: die 274.320 x 302.400 um, core 270.000 x 298.080 um, starting utilization 52.3%.
 
-Closed, from the whole sign-off run on the layout of commit 07e4808: lock, design, bench (frame
-and turnaround goals), coverage (98.8% of lines and 96.8% of branches on the current bench), size,
+The whole sign-off ran once, on the layout of commit 07e4808, and ended SIGNOFF FAIL with 26
+checks passed and two failed, electrical and mutants (`runs/signoff.rst`, `runs/signoff.csv`).
+
+Closed in that run: lock, design, bench (frame and turnaround goals), coverage (98.8% of lines and
+96.8% of branches on the current bench), goals, size, DRC, routing,
 structure, equivalence of the synthesized and final netlists, the final netlist against the RTL
 (2,474 of 76,238 compare points rest on 20,000 random cycles), crossings, gate-level simulation
 from random and all-ones starts, placement, macros, grid, LVS, parasitics, corners, power, static IR drop, and
@@ -43,7 +46,7 @@ setup and hold slack in both modes at SS and FF. The project's own checks passed
 layout: equivalence of the routed netlist, the four-state reset check and the scan shift through
 all 17 chains (`runs/own-checks.rst`).
 
-Open, each with its row in `signoff/pending`:
+Open (the first two with rows in `signoff/pending`):
 
 - electrical: eleven inputs of level-1 scan_en buffers at 322 to 327 ps against the 320 ps slew
   limit, behind level-2 BUFx4 buffers with about 20 spread loads each. A repair with a 10% slew
@@ -52,8 +55,9 @@ Open, each with its row in `signoff/pending`:
   buffers.
 - The design is 2.4 times the planned 50,000 cells (120,836 placed); the refraction solver alone
   is about 75,000. Four lanes are kept although two would come 3.5% nearer (`runs/synthesis.rst`).
-- Mutation testing: the bench of the sign-off run caught 24 of 30; the current bench catches 26 of
-  30 and 18 of 20 in a separate run of that check (`doc/verification.rst`).
+- Mutation testing: the bench of the sign-off run caught 22 of 30 (bar 26); the current bench
+  catches 26 of 30 and 18 of 20 in a separate run of that check on the same RTL
+  (`doc/verification.rst`), and the whole sign-off has not been repeated with it.
 - The solver's refracted delays are bit-exact with the model, but on surfaces extracted from real
   images the model lies up to 25/16 sample from a brute-force minimum of the flight time (within
   0.714/16 on exact surfaces); the bench prints these and fails only beyond 2 samples.
