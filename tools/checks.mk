@@ -120,4 +120,18 @@ scanshift: placed-netlist
 	echo "scanshift: exit $$status after $$(( $$(date +%s) - start )) s"; \
 	[ $$status -eq 0 ] && grep -q 'SCAN PASS' $(SCAN_DIR)/run.log
 
+# Unit benches, each from its own file list, one after another
+UNIT_BENCHES := arith_tb stream_tb imaging_tb surface_tb solver_tb solver_model_tb control_tb control_frame_tb
+UNIT_DIR = $(CHECKS_DIR)/unit
+
+.PHONY: unit
+unit:
+	@mkdir -p $(UNIT_DIR)
+	@failed=0; for bench in $(UNIT_BENCHES); do \
+	  $(SIM_TOOL) -f tests/unit/$$bench.f --top $$bench --seed 1 +seed=1 --threads $(CHECK_THREADS) \
+	    > $(UNIT_DIR)/$$bench.log 2>&1; status=$$?; \
+	  echo "unit $$bench: exit $$status"; \
+	  if [ $$status -ne 0 ]; then failed=$$((failed + 1)); tail -5 $(UNIT_DIR)/$$bench.log; fi; \
+	done; [ $$failed -eq 0 ]
+
 .DEFAULT_GOAL := $(checks_default_goal)
