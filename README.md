@@ -81,6 +81,7 @@ placement with the floorplan and scan check, the equivalence proofs of the synth
 netlists, and early sign-off on the placed DEF. `make signoff` rebuilds every stage from a clean
 checkout, runs the project's own checks (equivalence, four-state reset check, scan shift through
 every chain) and then the whole sign-off. The block is flat, so its own timing is its flat timing.
+`make unit` runs each unit's own bench under `tests/unit/`.
 
 The project needs the installed `signoff` command, which is its sign-off; only SIGNOFF PASS is
 signed off. Synthesis, place and route, simulation and equivalence use the tools that
