@@ -62,9 +62,10 @@ Open (the first two with rows in `signoff/pending`):
   images the model lies up to 25/16 sample from a brute-force minimum of the flight time (within
   0.714/16 on exact surfaces); the bench prints these and fails only beyond 2 samples.
 
-CI (`make ci`) has not been timed whole. Its parts took about 31 minutes when run separately
-(bench, coverage and mutants 19, the flow to placement 2, equivalence 2.5, early sign-off 7.6),
-against an aim of 20.
+CI's four steps all passed in a fresh clone of commit a4946f2, one after another, in about 19
+minutes: sign-off's function checks 7 (mutants 26 of 30 and 18 of 20, coverage 98.8% of lines and
+96.8% of branches), the flow through placement 2, the two equivalence proofs 2, and early
+sign-off on the placed DEF 8.
 
 ## Building and testing
 
