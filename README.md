@@ -62,7 +62,8 @@ Open (the first two with rows in `signoff/pending`):
   images the model lies up to 25/16 sample from a brute-force minimum of the flight time (within
   0.714/16 on exact surfaces); the bench prints these and fails only beyond 2 samples.
 
-CI's four steps all passed in a fresh clone of commit a4946f2, one after another, in about 19
+CI's four steps all passed in fresh clones (the flow, equivalence and early steps of commit 71fc8b7, the function step
+of a4946f2), one after another, in about 19
 minutes: sign-off's function checks 7 (mutants 26 of 30 and 18 of 20, coverage 98.8% of lines and
 96.8% of branches), the flow through placement 2, the two equivalence proofs 2, and early
 sign-off on the placed DEF 8.
