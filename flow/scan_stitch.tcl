@@ -169,7 +169,11 @@ proc split_groups {items limit} {
 }
 
 set scan_enable [port_net scan_en]
-set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+# Buffers from the second level up drive about 20 buffers spread over up to 100 um. As BUFx4 they
+# left the level-1 inputs at 322 to 327 ps after extraction, over the 320 ps limit, so they are
+# BUFx12f.
+set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 set fanout $::env(SCAN_ENABLE_FANOUT)
 set loads {}
 foreach iterm [$scan_enable getITerms] {
@@ -183,6 +187,7 @@ while {[llength $loads] > $fanout} {
   set next {}
   set index 0
   foreach group [split_groups $loads $fanout] {
+    set buffer_master [expr {$level >= 2 ? $trunk_master : $leaf_master}]
     set buffer [odb::dbInst_create $block $buffer_master "scan_en_buffer_${level}_${index}"]
     set net [odb::dbNet_create $block "scan_en_net_${level}_${index}"]
     [$buffer findITerm Y] connect $net

@@ -46,13 +46,12 @@ setup and hold slack in both modes at SS and FF. The project's own checks passed
 layout: equivalence of the routed netlist, the four-state reset check and the scan shift through
 all 17 chains (`runs/own-checks.rst`).
 
-Open (the first two with rows in `signoff/pending`):
+Open (the size with its rows in `signoff/pending`):
 
-- electrical: eleven inputs of level-1 scan_en buffers at 322 to 327 ps against the 320 ps slew
-  limit, behind level-2 BUFx4 buffers with about 20 spread loads each. A repair with a 10% slew
-  margin in the ECO stage did not reach them (checked with `--only electrical,slack` on that
-  layout, which also gave +20.8 ps setup and +8.2 ps hold); the tree's upper levels need stronger
-  buffers.
+- electrical failed in the whole run on eleven inputs of level-1 scan_en buffers (322 to 327 ps
+  against 320 ps). The tree's upper levels are now BUFx12f, and `--only electrical,slack` on that
+  layout passes (worst slew 263 ps, setup +26.8 ps, hold +9.0 ps), but the whole sign-off has not
+  been repeated on it (`runs/scan-enable-slew.rst`).
 - The design is 2.4 times the planned 50,000 cells (120,836 placed); the refraction solver alone
   is about 75,000. Four lanes are kept although two would come 3.5% nearer (`runs/synthesis.rst`).
 - Mutation testing: the bench of the sign-off run caught 22 of 30 (bar 26); the current bench
