@@ -88,3 +88,13 @@ area without macros. The records beside this file give the paths, the causes and
      - pass (no class beyond a stock block's)
      - 19,729
      - ``full-pass.rst``, ``signoff.rst``
+   * - scan_en trunk of BUFx12f
+     - 1a452ed
+     - final, electrical and slack checked
+     - +26.8
+     - 0
+     - +9.0
+     - 0
+     - not run
+     -
+     - ``scan-enable-slew.rst``
