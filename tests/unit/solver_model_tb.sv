@@ -7,7 +7,7 @@ module solver_model_tb;
   localparam real LIMIT_LSB = 0.75;
 
   // the wave after the plan's cases is reported, not judged
-  localparam int PLAN_SCENES = 5;
+  localparam int PLAN_SCENES = 6;
 
   int failures;
   real worst_all;
@@ -103,6 +103,30 @@ module solver_model_tb;
     worst_all = worst_near > worst_all ? worst_near : worst_all;
   endtask
 
+  // Flat surface at row 20 under 60 pixels of water, s_p = s_w / 4, element 0 at x = 0 and the
+  // node at (60, 24). The straight ray crosses the surface at x = 56.25 and the minimum lies at
+  // x = 15.4, which six steps of 4 pixels reach only from the cone-limited start.
+  task automatic check_far_node();
+    scene_t setting;
+    logic [16*17-1:0] knot_bus;
+    logic [16*96-1:0] coef;
+    real best_x;
+    real exact;
+    longint delay;
+    setting = scene(5);
+    knot_bus = knots(setting);
+    coef = spline(knot_bus);
+    delay = node_delay(15, 6, 0, 1'b1, setting.elem_x0, setting.elem_pitch, setting.probe_z,
+                       setting.slow_water, setting.slow_part, setting.d_min, coef, knot_bus);
+    exact = brute_minimum(setting, coef, 0.0, 15, 6, 0.0, best_x);
+    $display("FIGURE far node: delay %0d, minimum %0.3f at x %0.3f (lsb = 1/16 sample)", delay, 16.0 * exact,
+             best_x);
+    if (real'(delay) - 16.0 * exact > LIMIT_LSB || 16.0 * exact - real'(delay) > LIMIT_LSB) begin
+      $error("far node: delay %0d against a minimum of %0.3f", delay, 16.0 * exact);
+      failures++;
+    end
+  endtask
+
   // saturation, step limit and domain clamp
   task automatic check_clamps();
     scene_t setting;
@@ -148,6 +172,7 @@ module solver_model_tb;
     for (int index = 0; index < SCENES; index++) begin
       check_scene(index);
     end
+    check_far_node();
     check_clamps();
     $display("FIGURE worst difference %0.3f lsb (1/16 sample) over all scenes", worst_all);
     if (failures == 0) begin
@@ -155,7 +180,7 @@ module solver_model_tb;
       $display("BENCH PASS");
     end else begin
       $display("0 passed, 1 failed");
-      $display("BENCH FAIL");
+      $error("BENCH FAIL");
     end
     $finish;
   end

@@ -61,11 +61,12 @@ package solver_scene_pkg;
       2: return make_scene("slope 0.2, outside", 0, 25.0, 0.2, -20.0, 8.0, -10.0, 4.0, 1.5, 2.0);
       3: return make_scene("slope 0.3", 0, 14.0, 0.3, 0.0, 4.0, -20.0, 3.5, 1.75, 2.0);
       4: return make_scene("nodes on surface", 0, 24.0, 0.0, -6.0, 5.0, 15.0, 4.0, 1.0, 2.0);
+      5: return make_scene("flat 20, deep water, steel", 0, 20.0, 0.0, 0.0, 4.0, -40.0, 2.0, 0.5, 2.0);
       default: return make_scene("wave", 1, 28.0, 4.0, -10.0, 5.0, 0.0, 4.0, 1.0, 1.0);
     endcase
   endfunction
 
-  localparam int SCENES = 6;
+  localparam int SCENES = 7;
 
   // Geometry at the edges of the operating range, for bit-exact checks of the clamps and
   // saturations only: far elements and full slownesses (delays saturate, differences clamp),

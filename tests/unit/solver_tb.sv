@@ -202,7 +202,7 @@ module solver_tb;
       $display("BENCH PASS");
     end else begin
       $display("0 passed, 1 failed");
-      $display("BENCH FAIL");
+      $error("BENCH FAIL");
     end
     $finish;
   end

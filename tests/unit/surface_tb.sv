@@ -17,7 +17,7 @@ module surface_tb;
 
   initial begin
     #(64'd4_000_000_000);
-    $display("BENCH FAIL watchdog at cycle %0d", cycle);
+    $error("BENCH FAIL watchdog at cycle %0d", cycle);
     $finish;
   end
 
@@ -374,6 +374,15 @@ module surface_tb;
     if (peak_offset(32'd300, 32'd200, 32'd200, 1'b0) != 0) begin
       fail("model: a convex triple must give 0");
     end
+    if (peak_offset(32'd40, 32'd60, 32'd79, 1'b0) != 8) begin
+      fail("model: a larger neighbour must limit the offset to +1/2 row");
+    end
+    if (peak_offset(32'd40, 32'd60, 32'd80, 1'b0) != 0) begin
+      fail("model: a zero second difference must give 0");
+    end
+    if (peak_offset(32'd0, 32'd0, 32'd0, 1'b0) != 0) begin
+      fail("model: a column without an echo must give 0");
+    end
     if (magnitude(32'h80000000) != 32'h80000000) begin
       fail("model: |-2^31| must be 2^31");
     end
@@ -439,6 +448,32 @@ module surface_tb;
     set_line(4.0, 0.05);
     draw_surface(1048576.0, 2000.0);
     run_scene("window edge above", 7, 30, 1, 1'b0);
+
+    // Weld toe with a track window of 1 after a peak at row 20: rows 20 to 22 of column 8 hold
+    // 40, 60 and 79 (the search stops at row 21, the parabola's vertex is 19.5 rows away), of
+    // column 12 40, 60 and 80 (zero second difference), and column 16 has no echo at all.
+    for (int x = 0; x < 64; x++) begin
+      for (int z = 0; z < 64; z++) begin
+        image[x][z] = 0;
+      end
+      image[x][19] = 30;
+      image[x][20] = 100;
+      image[x][21] = 30;
+    end
+    for (int x = 8; x <= 12; x += 4) begin
+      image[x][19] = 0;
+      image[x][20] = 40;
+      image[x][21] = -60;
+      image[x][22] = x == 8 ? 79 : 80;
+    end
+    for (int z = 0; z < 64; z++) begin
+      image[16][z] = 0;
+    end
+    run_scene("weld toe", 10, 40, 1, 1'b0);
+    if (seen_depth[8] !== 16'h1580 || seen_depth[12] !== 16'h1500 || seen_depth[16] !== 16'h1300) begin
+      fail($sformatf("weld toe: columns 8, 12 and 16 at %h, %h and %h, expected 1580, 1500 and 1300",
+                     seen_depth[8], seen_depth[12], seen_depth[16]));
+    end
 
     // image edges and a reversed window
     set_line(0.2, 0.0);
