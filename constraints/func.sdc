@@ -21,7 +21,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_*]
 set_max_fanout 24 [current_design]
 
 # Port groups
-set ascan_inputs [get_ports {ascan_tdata[*] ascan_tvalid ascan_tlast}]
+set ascan_inputs [get_ports {ascan_tdata[*] ascan_tvalid ascan_tlast ascan_tuser}]
 set ascan_outputs [get_ports ascan_tready]
 set image_inputs [get_ports image_tready]
 set image_outputs [get_ports {image_tdata[*] image_tvalid image_tlast image_tuser}]

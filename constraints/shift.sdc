@@ -21,7 +21,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_*]
 set_max_fanout 24 [current_design]
 
 # Port groups
-set core_inputs [get_ports {ascan_tdata[*] ascan_tvalid ascan_tlast image_tready rst_n scan_in[*]}]
+set core_inputs [get_ports {ascan_tdata[*] ascan_tvalid ascan_tlast ascan_tuser image_tready rst_n scan_in[*]}]
 set core_outputs [get_ports {ascan_tready image_tdata[*] image_tvalid image_tlast image_tuser scan_out[*]}]
 set apb_inputs [get_ports {psel penable pwrite paddr[*] pwdata[*] presetn scan_apb_in}]
 set apb_outputs [get_ports {prdata[*] pready pslverr irq scan_apb_out}]

@@ -9,6 +9,9 @@ the plan and the test or run that covers it. The bench runs are those of ``tb/tf
 Rows DR-1 to DR-12 come from the review of the plan. Rows DR-13 to DR-15 come from the solver's
 model, which was checked against a brute-force minimum of the flight time before the RTL was
 written; each changed the solver's algorithm, so each is kept here with its failing case.
+Rows DR-16 to DR-19 come from a second review of the plan, after RTL freeze. Each case was run on
+the design as it then stood. Three were already handled and got a directed test, and one
+(DR-18) changed the design.
 
 .. list-table::
    :header-rows: 1
@@ -146,3 +149,47 @@ written; each changed the solver's algorithm, so each is kept here with its fail
        true minimum.
      - ``tests/unit/solver_tb.sv`` (D_MIN of 0 and 40); bench run ``workload`` (a node on the
        surface).
+   * - DR-16
+     - Flat surface at row 20, element at (0, -40), node (60, 24), s_w = 2 and s_p = 0.5 samples
+       a pixel. The straight ray crosses the surface at x = 56.25 and the minimum lies at
+       x = 15.4. Six steps of at most 4 pixels from x = 56.25 end at x = 32.25 with a delay of
+       about 150.3 samples against 146.3.
+     - high
+     - Already handled by DR-13. The start is limited to the critical cone, x0 = 15, and the
+       delay written is 2340/16 = 146.25 samples against a minimum of 146.28.
+     - ``tests/unit/solver_model_tb.sv`` (this pair, and every pair of the same geometry against
+       the brute-force minimum); ``tests/unit/solver_tb.sv`` refills that geometry in the RTL.
+       Without the cone limit the test fails with 2404/16 samples.
+   * - DR-17
+     - ``ascan_tready`` is a flop and falls one beat ahead of the firing's end. If
+       ``ascan_tvalid`` is low in the cycle after beat 2046, beat 2047 is offered only once
+       ready is already low, and the firing would hang.
+     - high
+     - Already handled. Ready for the next cycle counts the current cycle as a beat only while
+       it may still be one, so ready drops for one cycle and rises again for beat 2047
+       (doc/streams.rst, Ready and the beat count).
+     - ``tests/unit/stream_tb.sv`` runs ``gap before beat 2047`` and ``gap before beat 2046``
+       (2061 and 2060 busy cycles) and random gaps; bench run ``backpressure``. A ready that
+       never rises again hangs the gaps runs.
+   * - DR-18
+     - ``rst_n`` alone in mid-firing while the source offers beat 1000 of firing 5. The source
+       keeps that beat valid, and after the reset the block took it as beat 0 of firing 0.
+       Every later firing was split at the wrong beat and paired with the wrong element, in
+       every later frame, and a misplaced ``ascan_tlast`` only counted an error.
+     - high
+     - New port ``ascan_tuser`` marks beat 0 of each frame's first firing. That firing drops
+       beats until the marker. A misplaced ``tlast`` or ``tuser`` abandons the frame, and the
+       next frame finds the marker again (doc/streams.rst, doc/interface.rst).
+     - Bench run ``reset_core`` (source keeps its place across the reset, then a stray
+       ``tlast`` in continuous mode); ``tests/unit/stream_tb.sv`` and
+       ``tests/unit/control_frame_tb.sv``.
+   * - DR-19
+     - Track window 1 after a peak at row 20, rows 20 to 22 at 40, 60 and 79. The search picks
+       row 21 and the parabola's vertex lies 19.5 rows away. With 80 at row 22, or a column
+       without an echo, the divisor is zero, and rows 0 and 63 lack a neighbour.
+     - medium
+     - Already handled. The offset is 0 when the second difference is not negative or the peak
+       is on an image edge, and is limited to half a row otherwise (doc/surface.rst, Sub-row
+       refinement), so the three columns give 21.5, 21 and 19 rows.
+     - ``tests/unit/surface_tb.sv`` scene ``weld toe`` and the model checks of these triples;
+       an RTL copy without the zero-divisor test fails it.

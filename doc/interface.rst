@@ -27,6 +27,7 @@ port               dir   width  clock      function
 ``ascan_tdata``    in    64     ``clk``    A-scan samples, four channels of one sample each
 ``ascan_tvalid``   in    1      ``clk``    A-scan beat valid
 ``ascan_tlast``    in    1      ``clk``    last beat of a firing (beat 2047)
+``ascan_tuser``    in    1      ``clk``    first beat of a frame (beat 0 of the surface pass's firing 0)
 ``ascan_tready``   out   1      ``clk``    A-scan beat accepted, from a flop
 ``image_tdata``    out   32     ``clk``    pixel value, signed, from a flop
 ``image_tvalid``   out   1      ``clk``    image beat valid, from a flop
@@ -69,7 +70,7 @@ offset      name          access     reset value   fields
 0x004       CTRL          RW         0x00000000    [0] START, [1] CONTINUOUS
 0x008       STATUS        RO         0x00000000    [0] busy, [3:1] phase, [7:4] firing, [8] core
                                                    in reset
-0x00C       IRQ_STATUS    RW1C       0x00000000    [0] frame done, [1] tlast error,
+0x00C       IRQ_STATUS    RW1C       0x00000000    [0] frame done, [1] stream error,
                                                    [2] ECC double error
 0x010       IRQ_ENABLE    RW         0x00000000    [2:0], same bits as IRQ_STATUS
 0x014       ELEM_X0       RW         0x00000180    [15:0] x of element 0, s8.8 pixels
@@ -91,7 +92,7 @@ offset      name          access     reset value   fields
                                                    starts, saturating
 0x04C       TURNAROUND    RO         0x00000000    [31:0] cycles of the last surface turnaround,
                                                    saturating
-0x050       TLAST_ERRORS  RO, WC     0x00000000    [15:0] misplaced ``ascan_tlast`` count,
+0x050       STREAM_ERRS   RO, WC     0x00000000    [15:0] frames abandoned for a misplaced beat,
                                                    saturating
 0x080       KNOT_0        RO         0x00000000    knot 0 depth, s8.8, sign-extended to 32 bits
 0x084 ..    KNOT_1 ..     RO         0x00000000    knot k at 0x080 + 4k, as KNOT_0
@@ -153,10 +154,10 @@ the last write is at the image bank pins in cycle A and the first flaw beat is t
 that ends cycle B, TURNAROUND reads B - A + 2. It is loaded two cycles after that beat.
 
 ECC_SINGLE and ECC_DOUBLE count the A-scan reads in which a lane corrected one bit or found two
-bits in error. Several lanes can report in one cycle and each report counts. TLAST_ERRORS counts
-the firings with a misplaced ``ascan_tlast``, as doc/streams.rst defines it.
+bits in error. Several lanes can report in one cycle and each report counts. STREAM_ERRS counts
+the frames abandoned for a misplaced A-scan beat (see below).
 
-IRQ_STATUS bit 0 is set when a frame ends, bit 1 with each misplaced ``ascan_tlast`` and bit 2 with
+IRQ_STATUS bit 0 is set when a frame ends, bit 1 when a frame is abandoned and bit 2 with
 each uncorrectable A-scan read. ``irq`` is 1 while any bit of IRQ_STATUS is set together with the
 same bit of IRQ_ENABLE. It follows a change in IRQ_STATUS or IRQ_ENABLE with a delay of 3 to 4
 ``pclk`` cycles and one ``clk`` cycle. A host that clears IRQ_STATUS can therefore still see ``irq``
@@ -177,8 +178,9 @@ Frame sequence at the ports
 
 A frame starts when START is written while idle, or, while CONTINUOUS is 1, as soon as the
 previous frame ends. During the water fill nothing happens at the ports. The surface pass then
-takes 16 firings from the A-scan stream. For each firing ``ascan_tready`` rises, the block takes
-exactly 2048 beats, and ``ascan_tready`` falls after the last one. The firing is then imaged, which
+takes 16 firings from the A-scan stream. For each firing ``ascan_tready`` rises, the block stores
+exactly 2048 beats, and ``ascan_tready`` falls after the last one. The first firing may take and
+drop beats ahead of its marker, as described below. The firing is then imaged, which
 takes 4096 x 16 / ``LANES`` cycles plus a short pipeline tail, and ``ascan_tready`` stays 0 until
 the next firing. The beat layout is given in doc/streams.rst.
 
@@ -191,10 +193,28 @@ last beat of each row. The frame ends three cycles after the edge on which the l
 taken. FRAME_COUNT and IRQ_STATUS bit 0 change on the edge that ends that cycle, and in
 continuous mode the next frame starts in that cycle.
 
+The source marks each frame with ``ascan_tuser`` on the first beat of the surface pass's first
+firing, and on no other beat. The block uses the marker to find the frame: the first firing of
+the surface pass takes and drops beats until it has taken a marked beat, which becomes beat 0.
+A source in step offers the marker first, so nothing is dropped.
+
 With four lanes and no back-pressure a frame takes about 625,500 cycles, and about 1,149,500 with
 two lanes. Back-pressure on either stream only stretches the phase that uses it: a low
 ``ascan_tvalid`` delays the capture and a low ``image_tready`` holds the image beat on the pins,
 with no beat lost or repeated. ``image_tready`` may fall and rise in any cycle.
+
+Abandoned frames
+~~~~~~~~~~~~~~~~
+
+A beat that breaks the framing is misplaced: ``ascan_tuser`` on any beat but the frame's first,
+``ascan_tlast`` on a beat other than the 2048th of a firing, or no ``ascan_tlast`` on the 2048th.
+The block stores nothing from a misplaced beat on, takes at most one more beat (which it drops)
+and abandons the frame. It
+sends no image, sets IRQ_STATUS bit 1 and counts the frame in STREAM_ERRS, not in FRAME_COUNT.
+Once the capture's last write is done, the block goes idle, or starts the next frame at once
+while CONTINUOUS is 1. That frame takes and drops the rest of the abandoned frame from the
+source, both passes, up to the next marker. FRAME_CYCLES is loaded at every frame start, so after
+an abandoned frame in continuous mode it holds the abandoned frame's length.
 
 Requests that meet
 ------------------
@@ -248,7 +268,9 @@ reset value, the working set and the knots included. The memories keep their con
 are overwritten before use by the next frame. While the core is in reset:
 
 * ``ascan_tready`` is 0, so no A-scan beat is accepted, and a firing cut off by the reset is not
-  resumed. The source must restart its probe sequence with the next frame.
+  resumed. The source need not restart. It holds the beat it was offering, as AXI4-Stream
+  requires, and the next frame started after the reset takes and drops beats up to the source's
+  next marker.
 * ``image_tvalid`` is 0. A beat that was on the pins is withdrawn without being taken.
 * every APB access that the bridge starts or waits on while it sees the core in reset ends at once,
   on the next ``pclk`` edge, with ``pready`` 1, ``pslverr`` 1 and ``prdata`` 0. A write in such an

@@ -326,3 +326,17 @@ with it:
    * - starting utilization
      - 52.3% of synthesized cells and macros, as ``scripts/check_floorplan.tcl`` measures it on the
        frozen RTL's synthesis (52.9% at the first synthesis)
+
+Changes after the freeze
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================================  ================================================================
+change                             reason
+=================================  ================================================================
+frame marker ``ascan_tuser``,      DR-18 of doc/design_review.rst: after a core reset in mid-firing
+hunt for the marker, abandoned     the block took a held beat as beat 0 and stayed out of step
+frames on a misplaced beat         with the source for good
+=================================  ================================================================
+
+The outline stays as frozen. The change adds one west pin, and synthesis gives 114,848 cells
+against 114,941 before it.

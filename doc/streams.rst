@@ -31,9 +31,11 @@ port               dir    width  meaning
 ``ascan_tdata``    in     64     beat data, lands in a flop next to the pin
 ``ascan_tvalid``   in     1      lands in a flop next to the pin
 ``ascan_tlast``    in     1      lands in a flop next to the pin
+``ascan_tuser``    in     1      frame marker, lands in a flop next to the pin
 ``ascan_tready``   out    1      straight from a flop, 0 in reset and while not started
+``marked``         in     1      with ``start``: the firing begins at the frame marker
 ``first_beat``     out    1      pulse, two cycles after the firing's first beat is taken
-``tlast_error``    out    1      pulse, two cycles after the firing's first misplaced tlast
+``stream_error``   out    1      pulse, two cycles after a misplaced beat is taken
 ``inject_arm``     in     1      injection armed (level)
 ``inject_bank``    in     2      bank that takes the flipped word
 ``inject_bit_a``   in     6      word bit flipped, 0..38
@@ -111,13 +113,27 @@ a word counter rather than as eight 39-bit entries, which saves about 700 flops 
 banks. An assertion in each bank fails if a beat lands while more than one word of the
 previous beat is still pending, which is the overflow case.
 
-Misplaced tlast
-~~~~~~~~~~~~~~~
+Frame marker and misplaced beats
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A tlast on a beat other than 2047, or a missing tlast on beat 2047, is a misplaced tlast. The
-beat count stands: the firing still ends after exactly 2048 beats, and the data is stored as
-usual. ``tlast_error`` pulses once per firing, two cycles after the first misplaced beat is
-taken, so a firing with a stray tlast on beat 5 and none on beat 2047 gives one pulse.
+The stream carries no firing number, so the source marks the start of each frame instead:
+``ascan_tuser`` is 1 on beat 0 of firing 0 of the surface pass and 0 on every other beat,
+the replay of the flaw pass included. The sequencer starts the surface pass's firing 0 with
+``marked`` 1. Such a firing first hunts for the marker: every beat taken with ``tuser`` 0 is
+dropped, and the first beat taken with ``tuser`` 1 becomes beat 0. Ready stays 1 while
+capture hunts, so a source that is out of step is drained at full rate up to its next frame.
+In step, the marker is the first beat offered and the hunt costs nothing.
+
+From beat 0 on, a beat is misplaced when it has ``tuser`` 1 and is not the marker that ended a
+hunt, when it has ``tlast`` 1 and is not beat 2047, or when it is beat 2047 without ``tlast``.
+A misplaced beat ends the firing. It is not stored, ready is 0 from the second cycle after it was taken, and ``stream_error``
+pulses two cycles after it was taken. The one beat that may still be taken in between (ready
+was already 1 for it) is dropped too. Queued words of earlier beats are written, and ``busy``
+falls as usual. The sequencer then abandons the frame (doc/interface.rst).
+
+Beats dropped in a hunt are not checked, so their ``tlast`` does not matter. In the formula for
+ready above, count(n) and taken(n - 1) count stored beats only, so dropped beats do not bring
+the end of the firing closer.
 
 Error injection
 ~~~~~~~~~~~~~~~
@@ -138,8 +154,9 @@ Reset and start
 ~~~~~~~~~~~~~~~
 
 Reset clears the pin flops' valid and ready copies, the beat count, the queues, the pulses and
-every SRAM input, and holds ``ascan_tready`` at 0. Reset in mid-firing abandons the firing.
-``start`` must come only while ``busy`` is 0.
+every SRAM input, and holds ``ascan_tready`` at 0. Reset in mid-firing abandons the firing, and
+the next marked firing finds the frame again at the source's next marker. ``start`` must come
+only while ``busy`` is 0.
 
 SEC-DED code
 ------------
@@ -300,9 +317,16 @@ full rate               random samples, 2048 beats taken in 2048 consecutive cyc
                         the 2049th refused, every word written once and correct,
                         ``first_beat`` two cycles after beat 0, ``busy`` 2059 cycles
 gaps 70, gaps 20        valid high in 70% and 20% of cycles
-tlast early             stray tlast on beat 1000, one pulse two cycles later
-tlast missing           no tlast on beat 2047, with gaps
-tlast both              stray tlast on beat 5 and none on 2047, one pulse
+gap before 2047, 2046   one idle cycle in front of that beat at full rate, ready drops for
+                        one cycle and rises again, ``busy`` 2061 and 2060 cycles
+tlast early             stray tlast on beat 1000, the firing ends there with 1000 beats
+                        stored, beat 1001 taken and dropped, one pulse two cycles later
+tlast missing           no tlast on beat 2047, with gaps, 2047 beats stored
+tlast both              stray tlast on beat 5, the firing ends at beat 5
+marked                  in step (``busy`` 2059 cycles), after 37 junk beats (2096), after
+                        300 junk beats with gaps, with tlast on junk beats (ignored)
+marker misplaced        a marker beat that also has tlast, a second marker at beat 300,
+                        ``tuser`` on beats 700 and 0 of an unmarked firing
 inject one              data bit 7 of bank 2, armed before ``start``, lands on word (0, 0)
 inject two              bits 35 and 12 of bank 3, with gaps, decodes as a double error
 inject check            check bit 6 (word bit 38) of bank 0

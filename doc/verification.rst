@@ -25,16 +25,19 @@ clocks and resets      ``clk`` from ``+period_ns`` (0.889 ns by default) unless 
                        asynchronous to ``clk``, ``rst_n`` and ``presetn`` active low,
                        ``scan_en`` and ``scan_in`` at 0
 A-scan source          the 16 firings of a frame twice (surface pass, then flaw pass), 2048
-                       beats each, ``ascan_tvalid`` whenever it has a beat, optional random gaps,
-                       a stray or missing ``ascan_tlast``, and a pause at a chosen beat
+                       beats each, ``ascan_tuser`` on the first beat of each frame,
+                       ``ascan_tvalid`` whenever it has a beat, optional random gaps, an idle
+                       cycle in front of beat 2047 of chosen firings, a stray ``ascan_tlast`` in
+                       one chosen frame, and a pause at a chosen beat. A core reset does not
+                       reach it, so it keeps its place and holds the beat it offers
 image sink             ``image_tready`` always 1, or 1, 1, 0 for the first half of the image and
                        random (60 %) for the second
 image checker          every beat against the model: pixel order z outer and x inner, each pixel
                        once, ``image_tuser`` only on (0, 0), ``image_tlast`` only at x = 63, the
                        beat held stable while ``image_tready`` is 0, no beat that the run does
                        not expect
-port monitors          no A-scan beat accepted and ``image_tvalid`` 0 from the fourth ``clk``
-                       edge of a core reset on
+port monitors          no A-scan beat accepted (the source keeps offering one) and
+                       ``image_tvalid`` 0 from the fourth ``clk`` edge of a core reset on
 APB master             APB3 accesses with a time-out, abandoned when ``presetn`` falls, and
                        the inverse of the last ``pwrite`` and ``pwdata`` outside an access
 model                  model/tfm_model_pkg.sv on the generated A-scans and the programmed
@@ -97,10 +100,11 @@ item                           check
 flaw image                     every pixel equal to the model, in order, with tuser and tlast
 knots                          KNOT_0 to KNOT_16 equal to the model after each frame
 frame and turnaround           FRAME_CYCLES equal to the cycles between the first accepted beats
-                               of two frames, TURNAROUND equal to the gap from the last surface
-                               beat to the first flaw beat less 16,402 cycles of imaging and 12
-                               to 20 cycles of capture drain and start, the same gap in both
-                               frames
+                               of two frames, and after an abandoned frame equal to the cycles
+                               between the first ``ascan_tready`` of that frame and of the next,
+                               TURNAROUND equal to the gap from the last surface beat to the
+                               first flaw beat less 16,402 cycles of imaging and 12 to 20 cycles
+                               of capture drain and start, the same gap in both frames
 image out rate                 4095 cycles from the first to the last beat with ``image_tready``
                                at 1, and never a cycle inside the image with ``image_tready`` 1
                                and ``image_tvalid`` 0
@@ -118,8 +122,17 @@ APB handshake                  with ``clk`` slower than ``pclk``, a read returns
                                ``pclk`` cycles, an access after a long idle time takes at most
                                12 wait states, a read cut by an APB reset leaves the register
                                alone and a cut write leaves the old value or its own
-tlast                          TLAST_ERRORS counts the firings with a misplaced tlast, IRQ bit 1,
-                               cleared by a write, and the frame's image is unchanged
+frame marker                   a frame started with the source out of step takes every beat up
+                               to the source's next marker at one beat a cycle, with
+                               ``ascan_tready`` never low, and then images that frame as the
+                               model does
+abandoned frame                a stray ``ascan_tlast`` ends the frame: ``ascan_tready`` 0 from
+                               the second cycle after that beat, ``irq`` from IRQ_STATUS bit 1
+                               within 40 cycles and not before, STREAM_ERRS 1 and cleared by a
+                               write, FRAME_COUNT unchanged, no image, and with CONTINUOUS set
+                               the next frame in its water fill at once
+ready before beat 2047         after an idle cycle in front of beat 2047, ``ascan_tready`` is 1
+                               in that cycle, 0 in the next and 1 again in the one after
 registers                      geometry read back, reset values after a core reset, ID read-only,
                                an unmapped offset reads 0 without PSLVERR
 resets                         see the runs below
@@ -128,24 +141,28 @@ resets                         see the runs below
 Runs
 ----
 
-A full frame takes about 5 s in Verilator, and all runs together must stay under 40 s, so each
+A full frame takes 3 to 5 s in Verilator, and all runs together must stay under 40 s, so each
 run is built around one full frame (two for the workload) and carries several of the features
-that the design review asks for. The ``handshake`` run has no frame and takes a few
-milliseconds. Times are wall-clock seconds in Verilator 5.046 with one thread, one run after
-another, and the spread is what we saw with the machine more or less loaded. The build takes 55
-to 75 s. The sign-off bench check, which builds with its own options, measured 36.5 s for the
-five runs (``rtl_simulation_s``) on a machine loaded by other jobs, so the margin to 40 s stays
-small there.
+that the design review asks for. ``reset_core`` also takes and drops most of two of the
+source's frames at one beat a cycle, after the reset and after the abandoned frame, which adds
+0.17 M cycles. The ``handshake`` run has no frame and takes a few milliseconds. Times are
+wall-clock seconds in Verilator 5.046 with one thread, one run after another, over four rounds
+with the machine partly loaded by other jobs. The build takes 31 to 55 s with four jobs. The
+sign-off bench check, which builds with its own options, measured 36.5 s for the five runs
+(``rtl_simulation_s``) on a machine loaded by other jobs, before ``reset_core`` took on the
+frame marker. In two rounds run alongside the earlier bench, that change added 0.3 to 0.4 s
+(about 12 %) to ``reset_core`` and nothing to the other runs, so the margin to 40 s stays small
+there.
 
-==============================  ==========================================  ===========  ========  =========
-run                             scene                                       review rows  cycles    seconds
-==============================  ==========================================  ===========  ========  =========
-``workload``                    flat, imaged between rows 20 and 21         1, 10, 12    1.33 M    10.3-11.9
-``reset_core``                  7 degree slope                              1, 3, 10     0.65 M    4.9-5.9
-``reset_apb``                   slope 0.2, elements from -12 to 78          3, 5, 11     0.63 M    4.5-5.1
-``backpressure``                slope 0.3, elements from 0 to 82.5          2, 5, 6, 12  0.67 M    5.9-7.1
-``handshake``, ``clk`` at 8 ns  none                                        3            750       0.02
-==============================  ==========================================  ===========  ========  =========
+==============================  ==========================================  ===============  ========  =========
+run                             scene                                       review rows      cycles    seconds
+==============================  ==========================================  ===============  ========  =========
+``workload``                    flat, imaged between rows 20 and 21         1, 10, 12        1.33 M    5.6-9.1
+``reset_core``                  7 degree slope                              1, 3, 10, 18     0.82 M    3.4-5.5
+``reset_apb``                   slope 0.2, elements from -12 to 78          3, 5, 11         0.63 M    2.8-4.6
+``backpressure``                slope 0.3, elements from 0 to 82.5          2, 5, 6, 12, 17  0.67 M    3.0-5.0
+``handshake``, ``clk`` at 8 ns  none                                        3                750       0.01-0.02
+==============================  ==========================================  ===============  ========  =========
 
 ``workload`` runs two frames back to back in CONTINUOUS mode at full stream rate and prints the
 figures. STATUS is polled through the first frame, CONTINUOUS is cleared early in the second, and
@@ -161,9 +178,20 @@ delays and 36 pixels of the second image.
 
 ``reset_core`` starts a frame and pulls ``rst_n`` alone in the middle of firing 1 while a read
 waits for the core. It checks the read's outcome, the refused accesses during the reset, an
-access in the first ``pclk`` cycle after the reset ends, and the reset values. A clean frame on
-the 7 degree slope follows, with a stray ``ascan_tlast`` in firing 2 and none at the end of
-firing 5. Knot 1 of this surface is 20.000, so node (1, 5) lies on it.
+access in the first ``pclk`` cycle after the reset ends, and the reset values. The source keeps
+offering its beat through the reset, none may be taken, and it then stands at beat 712 of
+firing 1. A START with CONTINUOUS set makes the engine take and drop the other 62,776 beats of
+that frame at one beat a cycle and begin at the source's next marker.
+
+That frame has a stray ``ascan_tlast`` on beat 1000 of firing 2 and is abandoned.
+``ascan_tready`` must be 0 from the second cycle after that beat, and ``irq`` must rise from
+IRQ_STATUS bit 1 within 40 cycles of it (17 in the run) and not before, so a frame that had not
+found the marker would show. STREAM_ERRS then reads 1 and FRAME_COUNT 0, and the next frame is
+already in its water fill. That frame drops the 60,438 beats left in the source's frame, takes
+the following one from its marker and images it on the 7 degree slope as the model does.
+FRAME_CYCLES holds the abandoned frame's length, which the bench takes as the cycles between the
+first ``ascan_tready`` of the two frames. CONTINUOUS is cleared during that frame, and no beat
+may be taken after it. Knot 1 of this surface is 20.000, so node (1, 5) lies on it.
 
 ``reset_apb`` pulls ``presetn`` alone while a write waits for the core in the surface pass of a
 frame on the 0.2 slope. The APB outputs and ``irq`` must be idle during the reset, an access
@@ -177,6 +205,10 @@ the image.
 errors, five on data bits and one on each check bit. The flaw pass gets three single errors and
 five double errors, one on two data bits and four on pairs of check bits. The pair 33 and 34 in bank 2
 has the syndrome 0000110, which differs in one bit from the column of check bit 2.
+
+Every third firing of the 32 (11 in all) also gets an idle cycle in front of beat 2047. Because
+``ascan_tready`` is a flop and falls one beat ahead, it must be 1 in that idle cycle, 0 in the
+next and 1 again for beat 2047, and the run checks that pattern in all 11 firings.
 
 An injection pauses the source in front of the beat that carries sample n + 1 of bank g, arms
 ECC_INJECT and lets the beat go, so the flipped word is word (4g, n), the first of the four that
@@ -205,9 +237,8 @@ write must leave either the old value or its own.
 Results
 ~~~~~~~
 
-All five runs pass in Verilator and in the sign-off bench check. The four frame runs passed in
-the simulator before the ``handshake`` run, the injection table and the geometry rewrite were
-added, and the bench has not been run there since. The workload
+All five runs pass in Verilator and in the simulator (seed 1). The sign-off bench check passed
+them before the frame marker was added and has not been run on this bench since. The workload
 prints::
 
     FIGURE frame_cycles 624965
@@ -238,6 +269,17 @@ The bench has been seen to fail on a bad design. A lane that rounds the interpol
 instead of to even fails ``reset_apb`` with 4032 errors from pixel (0, 0) on, and a register file
 that also counts uncorrectable reads in ECC_SINGLE failed ``backpressure`` on ECC_SINGLE (28
 against 11, with the two injections that the run had then).
+
+Each check of the frame marker was also seen to fail, on a copy of the RTL changed by hand.
+A capture that neither hunts nor checks ``ascan_tuser``, as the block was before the marker,
+fails ``reset_core``: the frame after the reset is abandoned long before the stray tlast,
+STREAM_ERRS reads 31 and no image arrives. A capture whose ready falls one cycle late after a
+misplaced beat fails the stop check, and a register file that never sets IRQ_STATUS bit 1
+fails on ``irq``. A sequencer that restarts an abandoned frame without a frame start fails on
+FRAME_CYCLES, one that goes idle instead fails on STATUS and on the hunt, one that also ends it
+with a frame done fails on IRQ_STATUS and FRAME_COUNT, and one that restarts whatever
+CONTINUOUS holds takes 2048 more beats after the last frame. A source whose idle cycle
+comes in front of beat 2046 instead of 2047 fails the ready pattern in ``backpressure``.
 
 Mutants
 ~~~~~~~
@@ -318,4 +360,7 @@ Not covered
   ends. The bench cannot aim an APB access at one core cycle.
 * Counter saturation at 65,535 and FRAME_COUNT wrapping, which would take far more frames.
 * CONTINUOUS set during a frame, which would need a third frame.
+* A stray ``ascan_tuser``, a missing ``ascan_tlast``, a frame abandoned in the flaw pass and an
+  abandoned frame with CONTINUOUS at 0. The unit benches of the capture (tests/unit/stream_tb.sv)
+  and of the frame sequencer (tests/unit/control_frame_tb.sv) cover them.
 * Scan and the four-state start from power-up, which other checks cover.

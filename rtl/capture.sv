@@ -3,20 +3,23 @@
 // keeps its last two beats in two sample slots and from them writes the four
 // words {s[t], s[t-1]} of each new sample t, plus {0, s[511]} at the end, one
 // word a cycle. A beat for a bank comes at most every fourth cycle, so the
-// previous beat's words are drained by the time the next beat lands.
+// previous beat's words are drained by the time the next beat lands. A marked firing drops beats
+// until the frame marker on tuser, and a misplaced beat ends the firing with stream_error.
 module capture (
   input  logic         clk,
   input  logic         rst,
   input  logic         start,
+  input  logic         marked,
   output logic         busy,
 
   input  logic [63:0]  ascan_tdata,
   input  logic         ascan_tvalid,
   input  logic         ascan_tlast,
+  input  logic         ascan_tuser,
   output logic         ascan_tready,
 
   output logic         first_beat,
-  output logic         tlast_error,
+  output logic         stream_error,
 
   input  logic         inject_arm,
   input  logic [1:0]   inject_bank,
@@ -37,11 +40,13 @@ module capture (
   logic [63:0] beat_data;
   logic        beat_valid;
   logic        beat_last;
+  logic        beat_user;
   logic        beat_ready;
 
   always_ff @(posedge clk) begin
     beat_data <= ascan_tdata;
     beat_last <= ascan_tlast;
+    beat_user <= ascan_tuser;
   end
 
   always_ff @(posedge clk) begin
@@ -54,8 +59,13 @@ module capture (
     end
   end
 
-  // beat count and ready
+  // framing and beat count
   logic        accept;
+  logic        hunting;
+  logic        marker;
+  logic        counted;
+  logic        misplaced;
+  logic        store;
   logic [11:0] beat_count;
   logic [11:0] granted;
   logic        ready_next;
@@ -64,55 +74,53 @@ module capture (
   logic [1:0]  beat_bank;
   logic [8:0]  beat_sample;
 
-  assign accept = beat_valid & beat_ready;
+  assign accept = beat_valid & beat_ready & receiving;
+  assign marker = hunting & beat_user;
+  assign counted = accept & (~hunting | beat_user);
+  assign misplaced = counted & ((beat_user & ~hunting) | (beat_last != (index == 11'(BEATS - 1))));
+  assign store = counted & ~misplaced;
   assign index = beat_count[10:0];
   assign beat_bank = index[1:0];
   assign beat_sample = index[10:2];
 
   // Ready is a flop, so it must fall while a beat may still be on the pins:
   // count the current cycle as a beat whenever ready is high.
-  assign granted = beat_count + 12'(accept) + 12'(ascan_tready);
-  assign ready_next = receiving & (granted < 12'(BEATS));
+  assign granted = beat_count + 12'(store) + 12'(ascan_tready);
+  assign ready_next = receiving & ~misplaced & (granted < 12'(BEATS));
 
   always_ff @(posedge clk) begin
     if (rst) begin
       receiving <= 1'b0;
+      hunting <= 1'b0;
       beat_count <= '0;
       ascan_tready <= 1'b0;
     end else if (start) begin
       receiving <= 1'b1;
+      hunting <= marked;
       beat_count <= '0;
       ascan_tready <= 1'b1;
     end else begin
-      if (accept) begin
+      if (store) begin
         beat_count <= beat_count + 12'd1;
       end
-      if (accept && index == 11'(BEATS - 1)) begin
+      if (accept && marker) begin
+        hunting <= 1'b0;
+      end
+      if (misplaced || (store && index == 11'(BEATS - 1))) begin
         receiving <= 1'b0;
       end
       ascan_tready <= ready_next;
     end
   end
 
-  // status pulses, one tlast error per firing at most
-  logic misplaced;
-  logic tlast_seen;
-
-  assign misplaced = accept & (beat_last != (index == 11'(BEATS - 1)));
-
+  // status pulses
   always_ff @(posedge clk) begin
     if (rst) begin
       first_beat <= 1'b0;
-      tlast_error <= 1'b0;
-      tlast_seen <= 1'b0;
+      stream_error <= 1'b0;
     end else begin
-      first_beat <= accept & (index == 11'd0);
-      tlast_error <= misplaced & ~tlast_seen;
-      if (start) begin
-        tlast_seen <= 1'b0;
-      end else if (misplaced) begin
-        tlast_seen <= 1'b1;
-      end
+      first_beat <= store & (index == 11'd0);
+      stream_error <= misplaced;
     end
   end
 
@@ -164,7 +172,7 @@ module capture (
     logic [6:0]  check;
     logic [38:0] word;
 
-    assign enqueue = accept & (beat_bank == 2'(g));
+    assign enqueue = store & (beat_bank == 2'(g));
 
     // beat t lands in slot t[0]
     always_ff @(posedge clk) begin
@@ -239,7 +247,7 @@ module capture (
     end else if (start) begin
       busy <= 1'b1;
     end else if (!receiving && job_valid == 4'd0 && abank_ce == 4'd0
-                 && !first_beat && !tlast_error && !inject_done) begin
+                 && !first_beat && !stream_error && !inject_done) begin
       busy <= 1'b0;
     end
   end

@@ -1,7 +1,8 @@
 // Frame sequencer. Each step issues a one-cycle start pulse to its unit and then waits for that
 // unit's busy to fall, ignoring busy in the cycle of the pulse itself. A pass alternates capture
 // and imaging for 16 firings. The clock gate enables are formed here from the same starts and
-// busies, each one forced open while the core is in reset.
+// busies, each one forced open while the core is in reset. A stream error from the capture
+// abandons the frame once the capture is idle.
 module frame_control
   import tfm_pkg::*;
 #(
@@ -23,6 +24,7 @@ module frame_control
   output logic             water_start,
   output logic             refill_start,
   output logic             capture_start,
+  output logic             capture_marked,
   output logic             image_start,
   output logic             extract_start,
   output logic             out_start,
@@ -30,6 +32,7 @@ module frame_control
   input  logic             sequencer_busy,
   input  logic             capture_busy,
   input  logic             capture_first_beat,
+  input  logic             capture_error,
   input  logic             accumulate_busy,
   input  logic             accumulate_last_write,
   input  logic [LANES-1:0] lane_busy,
@@ -54,6 +57,7 @@ module frame_control
   logic        step_pulse;
   logic        step_done;
   logic        restart;
+  logic        abandon;
 
   logic        frame_seen;
   logic [31:0] frame_elapsed;
@@ -87,13 +91,14 @@ module frame_control
   end
 
   assign step_done = ~launch & ~step_pulse & ~step_busy;
-  assign restart = phase == PHASE_OUT && step_done && continuous;
+  assign restart = (phase == PHASE_OUT || abandon) && step_done && continuous;
 
   // Phase sequence
   always_ff @(posedge clk) begin
     if (rst) begin
       phase <= PHASE_IDLE;
       launch <= 1'b0;
+      abandon <= 1'b0;
       imaging <= 1'b0;
       firing <= '0;
       pass <= 1'b0;
@@ -103,6 +108,7 @@ module frame_control
       water_start <= 1'b0;
       refill_start <= 1'b0;
       capture_start <= 1'b0;
+      capture_marked <= 1'b0;
       image_start <= 1'b0;
       extract_start <= 1'b0;
       out_start <= 1'b0;
@@ -113,6 +119,7 @@ module frame_control
       water_start <= 1'b0;
       refill_start <= 1'b0;
       capture_start <= 1'b0;
+      capture_marked <= 1'b0;
       image_start <= 1'b0;
       extract_start <= 1'b0;
       out_start <= 1'b0;
@@ -142,10 +149,28 @@ module frame_control
         end
 
         PHASE_SURFACE, PHASE_FLAW: begin
+          if (capture_error) begin
+            abandon <= 1'b1;
+          end
           if (launch) begin
             image_start <= imaging;
             capture_start <= ~imaging;
+            capture_marked <= ~imaging && phase == PHASE_SURFACE && firing == 4'd0;
             launch <= 1'b0;
+          end
+          else if (step_done && abandon) begin
+            abandon <= 1'b0;
+            pass <= 1'b0;
+            imaging <= 1'b0;
+            firing <= '0;
+            if (restart) begin
+              frame_start <= 1'b1;
+              phase <= PHASE_WATER;
+              launch <= 1'b1;
+            end
+            else begin
+              phase <= PHASE_IDLE;
+            end
           end
           else if (step_done) begin
             launch <= 1'b1;

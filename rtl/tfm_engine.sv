@@ -12,6 +12,7 @@ module tfm_engine #(
   input  logic [63:0] ascan_tdata,
   input  logic        ascan_tvalid,
   input  logic        ascan_tlast,
+  input  logic        ascan_tuser,
   output logic        ascan_tready,
 
   output logic [31:0] image_tdata,
@@ -104,7 +105,7 @@ module tfm_engine #(
   logic [31:0]      frame_cycles;
   logic [31:0]      turnaround_cycles;
 
-  logic             tlast_error;
+  logic             stream_error;
   logic [LANES-1:0] sec_event;
   logic [LANES-1:0] ded_event;
   logic             inject_arm;
@@ -152,7 +153,7 @@ module tfm_engine #(
     .firing            (firing),
     .frame_cycles      (frame_cycles),
     .turnaround_cycles (turnaround_cycles),
-    .tlast_error       (tlast_error),
+    .stream_error      (stream_error),
     .sec_event         (sec_event),
     .ded_event         (ded_event),
     .inject_arm        (inject_arm),
@@ -181,6 +182,7 @@ module tfm_engine #(
   logic             water_start;
   logic             refill_start;
   logic             capture_start;
+  logic             capture_marked;
   logic             image_start;
   logic             extract_start;
   logic             out_start;
@@ -217,12 +219,14 @@ module tfm_engine #(
     .water_start           (water_start),
     .refill_start          (refill_start),
     .capture_start         (capture_start),
+    .capture_marked        (capture_marked),
     .image_start           (image_start),
     .extract_start         (extract_start),
     .out_start             (out_start),
     .sequencer_busy        (sequencer_busy),
     .capture_busy          (capture_busy),
     .capture_first_beat    (first_beat),
+    .capture_error         (stream_error),
     .accumulate_busy       (accumulate_busy),
     .accumulate_last_write (last_write),
     .lane_busy             ({LANES{accumulate_busy}}),
@@ -304,13 +308,15 @@ module tfm_engine #(
     .clk          (capture_clk),
     .rst          (core_rst),
     .start        (capture_start),
+    .marked       (capture_marked),
     .busy         (capture_busy),
     .ascan_tdata  (ascan_tdata),
     .ascan_tvalid (ascan_tvalid),
     .ascan_tlast  (ascan_tlast),
+    .ascan_tuser  (ascan_tuser),
     .ascan_tready (ascan_tready),
     .first_beat   (first_beat),
-    .tlast_error  (tlast_error),
+    .stream_error (stream_error),
     .inject_arm   (inject_arm),
     .inject_bank  (inject_bank),
     .inject_bit_a (inject_bit_a),

@@ -22,7 +22,7 @@ package tfm_pkg;
   localparam logic [11:0] REG_FRAME_COUNT  = 12'h044;
   localparam logic [11:0] REG_FRAME_CYCLES = 12'h048;
   localparam logic [11:0] REG_TURNAROUND   = 12'h04C;
-  localparam logic [11:0] REG_TLAST_ERRORS = 12'h050;
+  localparam logic [11:0] REG_STREAM_ERRS = 12'h050;
   localparam logic [11:0] REG_KNOT_0       = 12'h080;
 
   localparam logic [31:0] ID_VALUE = 32'h54464D01;

@@ -28,7 +28,7 @@ module tfm_regs
   input  logic [31:0]         frame_cycles,
   input  logic [31:0]         turnaround_cycles,
 
-  input  logic                tlast_error,
+  input  logic                stream_error,
   input  logic [LANES-1:0]    sec_event,
   input  logic [LANES-1:0]    ded_event,
 
@@ -83,12 +83,12 @@ module tfm_regs
   logic [2:0]  irq_events;
   logic [15:0] ecc_single;
   logic [15:0] ecc_double;
-  logic [15:0] tlast_errors;
+  logic [15:0] stream_errors;
   logic [31:0] frame_count;
 
   logic [LANES-1:0] sec_held;
   logic [LANES-1:0] ded_held;
-  logic             tlast_held;
+  logic             error_held;
   logic [2:0]       sec_reports;
   logic [2:0]       ded_reports;
 
@@ -172,7 +172,7 @@ module tfm_regs
       REG_FRAME_COUNT:  read_value = frame_count;
       REG_FRAME_CYCLES: read_value = frame_cycles;
       REG_TURNAROUND:   read_value = turnaround_cycles;
-      REG_TLAST_ERRORS: read_value = {16'd0, tlast_errors};
+      REG_STREAM_ERRS: read_value = {16'd0, stream_errors};
       default: begin
         if (access_addr >= REG_KNOT_0 && access_addr <= REG_KNOT_0 + 12'd64) begin
           read_value = {{16{knot_table[16*knot_index+15]}}, knot_table[16*knot_index +: 16]};
@@ -297,12 +297,12 @@ module tfm_regs
     if (rst) begin
       sec_held <= '0;
       ded_held <= '0;
-      tlast_held <= 1'b0;
+      error_held <= 1'b0;
     end
     else begin
       sec_held <= sec_event;
       ded_held <= ded_event;
-      tlast_held <= tlast_error;
+      error_held <= stream_error;
     end
   end
 
@@ -348,13 +348,13 @@ module tfm_regs
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      tlast_errors <= '0;
+      stream_errors <= '0;
     end
-    else if (write_strobe && access_addr == REG_TLAST_ERRORS) begin
-      tlast_errors <= 16'(tlast_held);
+    else if (write_strobe && access_addr == REG_STREAM_ERRS) begin
+      stream_errors <= 16'(error_held);
     end
-    else if (tlast_held && tlast_errors != 16'hFFFF) begin
-      tlast_errors <= tlast_errors + 16'd1;
+    else if (error_held && stream_errors != 16'hFFFF) begin
+      stream_errors <= stream_errors + 16'd1;
     end
   end
 
@@ -368,7 +368,7 @@ module tfm_regs
   end
 
   // Interrupt status; an event beats a clearing write in the same cycle
-  assign irq_events = {ded_held != '0, tlast_held, frame_done};
+  assign irq_events = {ded_held != '0, error_held, frame_done};
 
   always_ff @(posedge clk) begin
     if (rst) begin

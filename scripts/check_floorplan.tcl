@@ -159,11 +159,13 @@ foreach line [split [read $pin_file] "\n"] {
 close $pin_file
 set wrong_side {}
 set high_pins {}
+set west_count 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} continue
   set box [$bterm getBBox]
   if {[string match ascan_* $name]} {
+    incr west_count
     set on_side [expr {[$box xMin] == [$die xMin]}]
   } elseif {[string match image_* $name]} {
     set on_side [expr {[$box xMax] == [$die xMax]}]
@@ -179,7 +181,7 @@ foreach bterm [$block getBTerms] {
 }
 check [expr {[llength $wrong_side] == 0}] "ascan_* west, image_* east, all others north ([lrange $wrong_side 0 4])"
 set heights [lmap name $west_order { [[$block findBTerm $name] getBBox] yMin }]
-check [expr {[llength $west_order] == 67 && $heights eq [lsort -integer -increasing $heights]}] "west pins in the committed order, south to north"
+check [expr {[llength $west_order] == $west_count && $heights eq [lsort -integer -increasing $heights]}] "all $west_count west pins in the committed order, south to north"
 
 # Routing layers
 check [expr {[llength $high_pins] == 0}] "signal pins on M7 or below ([lrange $high_pins 0 4])"

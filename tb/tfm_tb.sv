@@ -26,7 +26,7 @@ module tfm_tb;
   localparam logic [11:0] ADDR_FRAME_COUNT = 12'h044;
   localparam logic [11:0] ADDR_FRAME_CYCLES = 12'h048;
   localparam logic [11:0] ADDR_TURNAROUND = 12'h04C;
-  localparam logic [11:0] ADDR_TLAST_ERRORS = 12'h050;
+  localparam logic [11:0] ADDR_STREAM_ERRS = 12'h050;
   localparam logic [11:0] ADDR_KNOT = 12'h080;
 
   localparam logic [31:0] ID_VALUE = 32'h54464D01;
@@ -83,6 +83,7 @@ module tfm_tb;
   logic [63:0] ascan_tdata = '0;
   logic ascan_tvalid = 1'b0;
   logic ascan_tlast = 1'b0;
+  logic ascan_tuser = 1'b0;
   logic ascan_tready;
   logic [31:0] image_tdata;
   logic image_tvalid;
@@ -109,6 +110,7 @@ module tfm_tb;
     .ascan_tdata(ascan_tdata),
     .ascan_tvalid(ascan_tvalid),
     .ascan_tlast(ascan_tlast),
+    .ascan_tuser(ascan_tuser),
     .ascan_tready(ascan_tready),
     .image_tdata(image_tdata),
     .image_tvalid(image_tvalid),
@@ -162,15 +164,32 @@ module tfm_tb;
       core_reset_age <= 0;
   end
 
-  // A-scan source: the frame's 16 firings twice, 2048 beats each
+  // A-scan source: the frame's 16 firings twice, 2048 beats each, with the frame marker on the
+  // first. It does not see the core reset, so it keeps its place and holds the beat that it
+  // offers, as AXI4-Stream requires.
   int source_position = 0;
+  int source_frame = 0;
   bit source_enable = 1'b0;
   bit source_pause = 1'b0;
   int pause_position = -1;
   int gap_percent = 0;
+  int extra_tlast_frame = -1;
   int extra_tlast_position = -1;
-  int missing_tlast_position = -1;
+  longint extra_tlast_cycle = -1;
+  int last_gap_period = 0;
+  int last_gaps = 0;
+  bit last_gap_done = 1'b0;
+  longint last_gap_cycle = -1;
+  logic [2:0] ready_history = '0;
+  int ready_dips = 0;
   int frames_started = 0;
+  bit hunt_arm = 1'b0;
+  bit hunt_watch = 1'b0;
+  longint hunt_first_ready = -1;
+  int hunt_beats = 0;
+  int hunt_ready_low = 0;
+  bit stop_watch = 1'b0;
+  longint stop_cycles = -1;
   longint frame_first_beat [MAX_FRAMES];
   longint last_surface_beat [MAX_FRAMES];
   longint first_flaw_beat [MAX_FRAMES];
@@ -179,11 +198,51 @@ module tfm_tb;
     return beat_data((position / BEATS) % FIRINGS, position % BEATS);
   endfunction
 
+  // One idle cycle in front of beat 2047 of every firing that last_gap_period divides
+  function automatic bit last_gap_due();
+    if (last_gap_period == 0 || last_gap_done || !source_enable || source_pause)
+      return 1'b0;
+    return source_position % BEATS == BEATS - 1 && (source_position / BEATS) % last_gap_period == 0;
+  endfunction
+
   always @(posedge clk) begin
     int frame;
+
+    // Hunt from the first cycle with ready up to the marker, and the stop after a stray tlast
+    if (hunt_arm && ascan_tready) begin
+      hunt_arm = 1'b0;
+      hunt_watch = 1'b1;
+      hunt_first_ready = cycle;
+      hunt_beats = 0;
+      hunt_ready_low = 0;
+    end
+    if (hunt_watch && !ascan_tready)
+      hunt_ready_low++;
+    if (extra_tlast_cycle >= 0 && cycle == extra_tlast_cycle + 2)
+      stop_watch = 1'b1;
+    if (stop_watch && ascan_tready) begin
+      stop_watch = 1'b0;
+      stop_cycles = cycle - extra_tlast_cycle - 2;
+    end
+
+    // Ready is 1 in the idle cycle in front of beat 2047, falls for one cycle and rises again
+    ready_history = {ready_history[1:0], ascan_tready};
+    if (last_gap_cycle >= 0 && cycle == last_gap_cycle + 3) begin
+      if (ready_history == 3'b101)
+        ready_dips++;
+      last_gap_cycle = -1;
+    end
+
     if (ascan_tvalid && ascan_tready) begin
       if (core_reset_age >= RESET_SETTLE)
         fail("A-scan beat accepted during core reset");
+      if (source_frame == extra_tlast_frame && source_position == extra_tlast_position)
+        extra_tlast_cycle = cycle;
+      if (hunt_watch) begin
+        hunt_beats++;
+        if (source_position == 0)
+          hunt_watch = 1'b0;
+      end
       if (source_position == 0)
         frames_started++;
       frame = frames_started - 1;
@@ -196,18 +255,24 @@ module tfm_tb;
           first_flaw_beat[frame] = cycle;
       end
       source_position = (source_position + 1) % FRAME_BEATS;
+      if (source_position == 0)
+        source_frame++;
+      last_gap_done = 1'b0;
     end
-    if (!rst_n) begin
-      ascan_tvalid <= 1'b0;
-      source_position = 0;
-    end else if (!ascan_tvalid || ascan_tready) begin
+    if (!ascan_tvalid || ascan_tready) begin
       if (source_position == pause_position)
         source_pause = 1'b1;
-      if (source_enable && !source_pause && ($urandom_range(99) >= gap_percent)) begin
+      if (last_gap_due()) begin
+        ascan_tvalid <= 1'b0;
+        last_gap_done = 1'b1;
+        last_gap_cycle = cycle;
+        last_gaps++;
+      end else if (source_enable && !source_pause && ($urandom_range(99) >= gap_percent)) begin
         ascan_tvalid <= 1'b1;
         ascan_tdata <= source_data(source_position);
-        ascan_tlast <= ((source_position % BEATS) == BEATS - 1) ^ (source_position == extra_tlast_position)
-                       ^ (source_position == missing_tlast_position);
+        ascan_tlast <= ((source_position % BEATS) == BEATS - 1)
+                       ^ (source_frame == extra_tlast_frame && source_position == extra_tlast_position);
+        ascan_tuser <= source_position == 0;
       end else begin
         ascan_tvalid <= 1'b0;
       end
@@ -661,6 +726,24 @@ module tfm_tb;
     end
   endtask
 
+  // Waits until the engine has taken the source's next marker. Ready must stay 1 from its first
+  // cycle on, and every beat up to the marker is taken.
+  task automatic wait_hunt(input int position, input string what);
+    int waited;
+    waited = 0;
+    while ((hunt_arm || hunt_watch) && waited < FRAME_LIMIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    $display("hunt %s: %0d beats taken up to the marker from firing %0d beat %0d, ready low in %0d cycles", what,
+             hunt_beats, position / BEATS, position % BEATS, hunt_ready_low);
+    if (hunt_arm || hunt_watch)
+      fail($sformatf("the engine never took the marker %s", what));
+    else if (hunt_beats != FRAME_BEATS - position + 1 || hunt_ready_low != 0)
+      fail($sformatf("hunt %s took %0d beats with ready low in %0d cycles, expected %0d beats at full rate", what,
+                     hunt_beats, hunt_ready_low, FRAME_BEATS - position + 1));
+  endtask
+
   task automatic wait_idle();
     logic [31:0] status;
     int tries;
@@ -672,21 +755,6 @@ module tfm_tb;
     end while (status[0] && tries < 100);
     if (status[0])
       fail("engine still busy");
-  endtask
-
-  // One frame from START to the frame-done interrupt, checked against the model
-  task automatic checked_frame(input int frame, input logic [31:0] irq_status);
-    if (irq !== 1'b0)
-      fail("irq high before the frame");
-    expect_model(frame);
-    source_enable = 1'b1;
-    reg_write(ADDR_CTRL, 32'h1);
-    wait_images(frame, FRAME_LIMIT);
-    wait_irq(2000);
-    reg_expect(ADDR_IRQ_STATUS, irq_status, "IRQ_STATUS after a frame");
-    clear_irq(irq_status);
-    reg_expect(ADDR_FRAME_COUNT, 32'(frame), "FRAME_COUNT");
-    check_knots(frame);
   endtask
 
   task automatic prepare();
@@ -793,7 +861,7 @@ module tfm_tb;
     clear_irq(32'h1);
     wait_idle();
     reg_expect(ADDR_FRAME_COUNT, 32'd2, "FRAME_COUNT");
-    reg_expect(ADDR_TLAST_ERRORS, 32'd0, "TLAST_ERRORS");
+    reg_expect(ADDR_STREAM_ERRS, 32'd0, "STREAM_ERRS");
     reg_expect(ADDR_ECC_SINGLE, 32'd0, "ECC_SINGLE");
     reg_expect(ADDR_ECC_DOUBLE, 32'd0, "ECC_DOUBLE");
     check_knots(2);
@@ -837,12 +905,18 @@ module tfm_tb;
       fail($sformatf("STATUS 0x%08h after the last frame", data));
   endtask
 
-  // Core reset in mid-firing and in mid-access, the first access after it, then a clean frame on
-  // a 7 degree slope with a misplaced ascan_tlast in two firings.
+  // Core reset in mid-firing and in mid-access, and the first access after it. The source keeps its
+  // place, so the next frame hunts for the marker of the source's next frame. A stray ascan_tlast
+  // in firing 2 abandons that frame, and with CONTINUOUS set the engine starts again at once,
+  // drops the rest of the source's frame and images the one after, on a 7 degree slope.
   task automatic test_reset_core();
     logic [31:0] read_data;
     logic error;
     int refused;
+    int resume_position;
+    int waited;
+    longint first_ready;
+    longint irq_delay;
     sloped_scene(0.12278, 24.3);
     prepare();
     reg_write(ADDR_IRQ_ENABLE, 32'h1);
@@ -896,14 +970,72 @@ module tfm_tb;
     if (ascan_tready !== 1'b0)
       fail("ascan_tready high with no frame started");
 
-    // A clean frame with a stray tlast in firing 2 and none on the last beat of firing 5
+    $display("source held at firing %0d beat %0d across the core reset", source_position / BEATS,
+             source_position % BEATS);
+
+    // After the reset the engine drops beats up to the source's next marker
     write_geometry();
+    reg_write(ADDR_IRQ_ENABLE, 32'h3);
+    extra_tlast_frame = source_frame + 1;
     extra_tlast_position = 2 * BEATS + 1000;
-    missing_tlast_position = 5 * BEATS + BEATS - 1;
-    checked_frame(1, 32'h3);
-    reg_expect(ADDR_TLAST_ERRORS, 32'd2, "TLAST_ERRORS");
-    reg_write(ADDR_TLAST_ERRORS, 32'h5A5A);
-    reg_expect(ADDR_TLAST_ERRORS, 32'd0, "TLAST_ERRORS after a clearing write");
+    resume_position = source_position;
+    hunt_arm = 1'b1;
+    reg_write(ADDR_CTRL, 32'h3);
+    wait_hunt(resume_position, "after the core reset");
+    first_ready = hunt_first_ready;
+
+    // The stray tlast abandons the frame, and nothing else may before it
+    waited = 0;
+    while (irq !== 1'b1 && waited < FRAME_LIMIT && (extra_tlast_cycle < 0 || cycle - extra_tlast_cycle <= 40)) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (irq === 1'b1 && extra_tlast_cycle < 0)
+      fail("frame abandoned before the stray tlast was taken");
+    else if (irq !== 1'b1)
+      fail("irq not raised within 40 cycles of the stray tlast");
+    irq_delay = cycle - extra_tlast_cycle;
+    resume_position = source_position;
+    hunt_arm = 1'b1;
+    reg_expect(ADDR_IRQ_STATUS, 32'h2, "IRQ_STATUS after the stray tlast");
+    clear_irq(32'h2);
+    reg_expect(ADDR_STREAM_ERRS, 32'd1, "STREAM_ERRS after the stray tlast");
+    reg_expect(ADDR_FRAME_COUNT, 32'd0, "FRAME_COUNT after the abandoned frame");
+    reg_read(ADDR_STATUS, read_data);
+    if (read_data[0] !== 1'b1 || read_data[3:1] > 3'd2 || read_data[7:4] !== 4'd0)
+      fail($sformatf("STATUS 0x%03h after the abandoned frame, expected the next frame in phase 1 or 2",
+                     read_data));
+
+    // The engine starts again by itself and drops the rest of the source's frame
+    expect_model(1);
+    wait_hunt(resume_position, "after the abandoned frame");
+    $display("stray tlast at cycle %0d, irq %0d cycles later, ascan_tready 0 from 2 cycles after it for %0d cycles",
+             extra_tlast_cycle, irq_delay, stop_cycles);
+    if (stop_cycles < 0)
+      fail("ascan_tready never rose again after the stray tlast");
+    else if (stop_cycles < 100)
+      fail($sformatf("ascan_tready low for only %0d cycles from the second after the stray tlast", stop_cycles));
+    reg_expect(ADDR_FRAME_CYCLES, 32'(hunt_first_ready - first_ready), "FRAME_CYCLES of the abandoned frame");
+    reg_write(ADDR_CTRL, 32'h0);
+
+    // That frame completes with the model's image, and no frame follows
+    wait_images(1, FRAME_LIMIT);
+    wait_irq(2000);
+    reg_expect(ADDR_IRQ_STATUS, 32'h1, "IRQ_STATUS after the frame");
+    clear_irq(32'h1);
+    reg_expect(ADDR_FRAME_COUNT, 32'd1, "FRAME_COUNT");
+    check_knots(1);
+    reg_expect(ADDR_STREAM_ERRS, 32'd1, "STREAM_ERRS after the frame");
+    reg_write(ADDR_STREAM_ERRS, 32'h5A5A);
+    reg_expect(ADDR_STREAM_ERRS, 32'd0, "STREAM_ERRS after a clearing write");
+
+    // A frame that followed would take its first beats after the water fill
+    resume_position = source_position;
+    wait_idle();
+    wait_clk(6000);
+    if (images_done != 1 || source_position != resume_position)
+      fail($sformatf("%0d images and %0d more beats taken after CONTINUOUS was cleared", images_done,
+                     source_position - resume_position));
   endtask
 
   // APB reset in mid-access during a frame on a 0.2 slope, with elements beyond both image edges,
@@ -989,7 +1121,8 @@ module tfm_tb;
   endtask
 
   // A 0.3 slope under stream back-pressure (ascan_tvalid gaps, image_tready 1, 1, 0 then random),
-  // with single-bit errors in the surface pass and double-bit errors in the flaw pass.
+  // with single-bit errors in the surface pass and double-bit errors in the flaw pass. Every third
+  // firing also gets an idle cycle in front of its last beat, where ready falls one beat early.
   // Injected errors of the backpressure run, one per firing: pass, firing, bank, bit a and bit b
   // (-1 for a single bit). Every bank gets data-bit and check-bit errors, and every check bit is
   // flipped alone in the surface pass and in a pair in the flaw pass. The pair 33 and 34 in bank 2
@@ -1054,6 +1187,7 @@ module tfm_tb;
     write_geometry();
     reg_write(ADDR_IRQ_ENABLE, 32'h5);
     gap_percent = 30;
+    last_gap_period = 3;
     ready_mode = 2;
     expect_model(1);
     source_enable = 1'b1;
@@ -1081,7 +1215,12 @@ module tfm_tb;
     reg_write(ADDR_ECC_DOUBLE, 32'd1);
     reg_expect(ADDR_ECC_SINGLE, 32'd0, "ECC_SINGLE after a clearing write");
     reg_expect(ADDR_ECC_DOUBLE, 32'd0, "ECC_DOUBLE after a clearing write");
-    reg_expect(ADDR_TLAST_ERRORS, 32'd0, "TLAST_ERRORS");
+    reg_expect(ADDR_STREAM_ERRS, 32'd0, "STREAM_ERRS");
+    $display("%0d firings with an idle cycle in front of beat 2047, ascan_tready 1, 0, 1 from that cycle in %0d",
+             last_gaps, ready_dips);
+    if (last_gaps != 11 || ready_dips != 11)
+      fail($sformatf("%0d firings with an idle cycle in front of beat 2047 and %0d with ready 1, 0, 1, expected 11",
+                     last_gaps, ready_dips));
     $display("image out: %0d cycles from first to last beat, %0d cycles with the sink ready and no beat",
              image_last_cycle[0] - image_first_cycle[0], image_stall_cycles);
     if (image_stall_cycles != 0)

@@ -60,6 +60,7 @@ module scan_shift_tb;
     .ascan_tdata  (64'd0),
     .ascan_tvalid (1'b0),
     .ascan_tlast  (1'b0),
+    .ascan_tuser  (1'b0),
     .ascan_tready (ascan_tready),
     .image_tdata  (image_tdata),
     .image_tvalid (image_tvalid),

@@ -28,12 +28,14 @@ module control_frame_tb;
   logic             water_start;
   logic             refill_start;
   logic             capture_start;
+  logic             capture_marked;
   logic             image_start;
   logic             extract_start;
   logic             out_start;
   logic             sequencer_busy = 1'b0;
   logic             capture_busy = 1'b0;
   logic             first_beat = 1'b0;
+  logic             capture_error = 1'b0;
   logic             accumulate_busy = 1'b0;
   logic             last_write = 1'b0;
   logic [LANES-1:0] lane_busy = '0;
@@ -63,12 +65,14 @@ module control_frame_tb;
     .water_start           (water_start),
     .refill_start          (refill_start),
     .capture_start         (capture_start),
+    .capture_marked        (capture_marked),
     .image_start           (image_start),
     .extract_start         (extract_start),
     .out_start             (out_start),
     .sequencer_busy        (sequencer_busy),
     .capture_busy          (capture_busy),
     .capture_first_beat    (first_beat),
+    .capture_error         (capture_error),
     .accumulate_busy       (accumulate_busy),
     .accumulate_last_write (last_write),
     .lane_busy             (lane_busy),
@@ -110,6 +114,12 @@ module control_frame_tb;
   int first_beat_cycle = 0;
   int expected_turnaround = -1;
 
+  // A capture error is placed on one capture step, pass and firing, and pulses while busy is
+  // still high in the next cycle, as the capture's does.
+  int error_pass = -1;
+  int error_firing = -1;
+  int error_at = 0;
+
   function automatic int span(input int low, input int high);
     return low + int'($urandom_range(high - low));
   endfunction
@@ -117,6 +127,7 @@ module control_frame_tb;
   always @(posedge clk) begin
     first_beat <= 1'b0;
     last_write <= 1'b0;
+    capture_error <= 1'b0;
     if (rst) begin
       sequencer_busy <= 1'b0;
       capture_busy <= 1'b0;
@@ -143,9 +154,18 @@ module control_frame_tb;
 
       if (capture_start) begin
         capture_left = span(3, 30);
+        error_at = 0;
+        if (int'(pass) == error_pass && int'(firing) == error_firing) begin
+          error_at = span(2, capture_left - 1);
+          error_pass = -1;
+          error_firing = -1;
+        end
       end
       else if (capture_left > 0) begin
         capture_left--;
+        if (error_at > 0 && capture_left == error_at) begin
+          capture_error <= 1'b1;
+        end
         if (capture_left == 1) begin
           first_beat <= 1'b1;
           first_beat_cycle = cycle + 1;
@@ -209,6 +229,14 @@ module control_frame_tb;
   logic  frame_start_seen = 1'b0;
   logic  check_frame_cycles = 1'b0;
 
+  // An abandoned frame ends in the cycle after the capture's busy has fallen
+  logic  abandoning = 1'b0;
+  logic  abandon_continuous = 1'b0;
+  int    abandon_busy_low = -1;
+  int    abandons = 0;
+  int    abandons_ended = 0;
+  int    marked_starts = 0;
+
   task automatic expect_step(input step_t step, input string what);
     if (expected_step != step) begin
       fail($sformatf("%s while %s was expected", what, expected_step.name()));
@@ -219,6 +247,7 @@ module control_frame_tb;
     if (rst) begin
       frame_start_seen = 1'b0;
       check_frame_cycles = 1'b0;
+      abandoning = 1'b0;
     end
     else begin
       // One pulse at a time, and every enable is start or busy
@@ -252,6 +281,48 @@ module control_frame_tb;
         end
         frames_done++;
       end
+
+      // Marked capture of the surface pass's first firing only
+      if (capture_marked !== (capture_start && expected_step == STEP_CAPTURE_S && expected_firing == 0)) begin
+        fail($sformatf("capture_marked %b with capture_start %b in pass %0d firing %0d", capture_marked,
+                       capture_start, pass, firing));
+      end
+      if (capture_marked) begin
+        marked_starts++;
+      end
+
+      // Abandon after a capture error
+      if (capture_error) begin
+        if (abandoning || !(expected_step == STEP_IMAGE_S || expected_step == STEP_IMAGE_F)) begin
+          fail("capture error outside a capture step");
+        end
+        abandoning = 1'b1;
+        abandon_busy_low = -1;
+        abandons++;
+      end
+      if (abandoning) begin
+        if (image_start || frame_done) begin
+          fail("the abandoned frame went on");
+        end
+        if (abandon_busy_low >= 0) begin
+          if (abandon_continuous && !(frame_start && phase == PHASE_WATER)) begin
+            fail("no frame start in the cycle after the abandoned capture ended");
+          end
+          if (!abandon_continuous && (frame_start || phase != PHASE_IDLE)) begin
+            fail("not idle in the cycle after the abandoned capture ended");
+          end
+          abandoning = 1'b0;
+          abandons_ended++;
+          expected_step = STEP_END;
+        end
+        else if (!capture_busy) begin
+          abandon_busy_low = cycle;
+          abandon_continuous = continuous;
+          if (phase != PHASE_SURFACE && phase != PHASE_FLAW) begin
+            fail("frame abandoned before the capture ended");
+          end
+        end
+      end
       if (check_frame_cycles && frame_cycles !== 32'(expected_frame_cycles)) begin
         fail($sformatf("FRAME_CYCLES %0d, expected %0d", frame_cycles, expected_frame_cycles));
       end
@@ -265,6 +336,9 @@ module control_frame_tb;
         frames_started++;
         if (!(expected_step == STEP_END)) begin
           fail("frame start inside a frame");
+        end
+        if (phase != PHASE_WATER || firing != 0 || pass) begin
+          fail("frame start outside the water fill");
         end
         expected_step = STEP_WATER;
       end
@@ -357,9 +431,52 @@ module control_frame_tb;
     end
   endtask
 
+  // One frame with a capture error in the given pass and firing. In continuous mode the next frame
+  // must start at once and complete, and CONTINUOUS is cleared once it has started.
+  task automatic abandon_frame(input int error_pass_set, input int error_firing_set, input logic continuous_set);
+    int prior_started;
+    int prior_done;
+    int prior_ended;
+    int waited;
+    prior_started = frames_started;
+    prior_done = frames_done;
+    prior_ended = abandons_ended;
+    error_pass = error_pass_set;
+    error_firing = error_firing_set;
+    @(negedge clk);
+    continuous = continuous_set;
+    request_start();
+    waited = 0;
+    while (abandons_ended == prior_ended && waited < 100_000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (abandons_ended == prior_ended) begin
+      fail($sformatf("frame with a capture error in pass %0d firing %0d never ended", error_pass_set,
+                     error_firing_set));
+    end
+    @(negedge clk);
+    continuous = 1'b0;
+    if (continuous_set) begin
+      if (frames_started != prior_started + 2) begin
+        fail("no frame started after the abandoned frame");
+      end
+      else begin
+        wait_frames(1);
+      end
+    end
+    repeat (50) @(posedge clk);
+    if (phase != PHASE_IDLE || frames_done != prior_done + int'(continuous_set)
+        || frames_started != prior_started + 1 + int'(continuous_set)) begin
+      fail($sformatf("after a capture error in pass %0d firing %0d: phase %0d, %0d frames done, %0d started",
+                     error_pass_set, error_firing_set, phase, frames_done - prior_done,
+                     frames_started - prior_started));
+    end
+  endtask
+
   initial begin
     #(200_000_000);
-    $display("BENCH FAIL watchdog");
+    $error("BENCH FAIL watchdog");
     $finish;
   end
 
@@ -435,13 +552,23 @@ module control_frame_tb;
     request_start();
     wait_frames(1);
 
-    $display("frames started %0d, done %0d, last FRAME_CYCLES %0d, TURNAROUND %0d", frames_started,
-             frames_done, frame_cycles, turnaround_cycles);
+    // Abandoned frames, in the surface and in the flaw pass, with and without CONTINUOUS
+    abandon_frame(0, 0, 1'b0);
+    abandon_frame(1, 15, 1'b0);
+    abandon_frame(0, 7, 1'b1);
+    abandon_frame(1, 3, 1'b1);
+    abandon_frame(0, 15, 1'b1);
+    if (marked_starts != frames_started) begin
+      fail($sformatf("%0d marked captures in %0d frames", marked_starts, frames_started));
+    end
+
+    $display("frames started %0d, done %0d, abandoned %0d, last FRAME_CYCLES %0d, TURNAROUND %0d",
+             frames_started, frames_done, abandons, frame_cycles, turnaround_cycles);
     if (errors == 0) begin
       $display("BENCH PASS");
     end
     else begin
-      $display("BENCH FAIL %0d errors", errors);
+      $error("BENCH FAIL %0d errors", errors);
     end
     $finish;
   end

@@ -51,11 +51,11 @@ module control_tb;
   logic [3:0]       firing = '0;
   logic [31:0]      frame_cycles = '0;
   logic [31:0]      turnaround_cycles = '0;
-  logic             tlast_error = 1'b0;
+  logic             stream_error = 1'b0;
   logic [LANES-1:0] sec_event = '0;
   logic [LANES-1:0] ded_event = '0;
   logic             inject_done = 1'b0;
-  logic             tlast_aligned = 1'b0;
+  logic             error_aligned = 1'b0;
   logic [LANES-1:0] sec_aligned = '0;
   logic             inject_aligned = 1'b0;
   logic [17*16-1:0] knot_y = '0;
@@ -147,7 +147,7 @@ module control_tb;
     .firing            (firing),
     .frame_cycles      (frame_cycles),
     .turnaround_cycles (turnaround_cycles),
-    .tlast_error       (tlast_error | tlast_aligned),
+    .stream_error      (stream_error | error_aligned),
     .sec_event         (sec_event | sec_aligned),
     .ded_event         (ded_event),
     .inject_arm        (inject_arm),
@@ -356,18 +356,18 @@ module control_tb;
   end
 
   // Stimulus aligned with the core's write strobe
-  typedef enum int {ALIGN_NONE, ALIGN_SEC, ALIGN_TLAST, ALIGN_INJECT} align_t;
+  typedef enum int {ALIGN_NONE, ALIGN_SEC, ALIGN_ERROR, ALIGN_INJECT} align_t;
   align_t align = ALIGN_NONE;
 
   always @(negedge clk) begin
     sec_aligned <= '0;
-    tlast_aligned <= 1'b0;
+    error_aligned <= 1'b0;
     inject_aligned <= 1'b0;
     if (align == ALIGN_SEC && u_regs.req_sync && !u_regs.ack && !u_regs.pending) begin
       sec_aligned <= 4'b0101;
     end
-    if (align == ALIGN_TLAST && u_regs.req_sync && !u_regs.ack && !u_regs.pending) begin
-      tlast_aligned <= 1'b1;
+    if (align == ALIGN_ERROR && u_regs.req_sync && !u_regs.ack && !u_regs.pending) begin
+      error_aligned <= 1'b1;
     end
     if (align == ALIGN_INJECT && u_regs.pending) begin
       inject_aligned <= 1'b1;
@@ -510,21 +510,43 @@ module control_tb;
     check_read(REG_ECC_DOUBLE, 32'd0);
     apb_write(REG_IRQ_STATUS, 32'h4);
 
+    // A stream error, one per abandoned frame, sets bit 1 and counts once in STREAM_ERRS only
+    @(negedge clk);
+    stream_error = 1'b1;
+    @(negedge clk);
+    stream_error = 1'b0;
+    check_read(REG_IRQ_STATUS, 32'h2);
+    check_read(REG_STREAM_ERRS, 32'd1);
+    check_read(REG_FRAME_COUNT, 32'h1);
+    repeat (6) @(posedge pclk);
+    if (irq) begin
+      fail("irq from bit 1 with only bit 0 enabled");
+    end
+    apb_write(REG_IRQ_ENABLE, 32'h2);
+    repeat (6) @(posedge pclk);
+    if (!irq) begin
+      fail("irq not raised by bit 1");
+    end
+    apb_write(REG_IRQ_STATUS, 32'h2);
+    check_read(REG_IRQ_STATUS, 32'h0);
+    apb_write(REG_STREAM_ERRS, 32'h0);
+    check_read(REG_STREAM_ERRS, 32'h0);
+
     // A new event beats W1C in the same cycle
     apb_write(REG_IRQ_ENABLE, 32'h2);
-    align = ALIGN_TLAST;
+    align = ALIGN_ERROR;
     apb_write(REG_IRQ_STATUS, 32'h2);
     align = ALIGN_NONE;
     check_read(REG_IRQ_STATUS, 32'h2);
-    check_read(REG_TLAST_ERRORS, 32'd1);
+    check_read(REG_STREAM_ERRS, 32'd1);
     repeat (6) @(posedge pclk);
     if (!irq) begin
       fail("irq lost after an event beat W1C");
     end
     apb_write(REG_IRQ_STATUS, 32'h2);
     check_read(REG_IRQ_STATUS, 32'h0);
-    apb_write(REG_TLAST_ERRORS, 32'h0);
-    check_read(REG_TLAST_ERRORS, 32'h0);
+    apb_write(REG_STREAM_ERRS, 32'h0);
+    check_read(REG_STREAM_ERRS, 32'h0);
 
     // A clearing write keeps the reports of its own cycle
     @(negedge clk);
@@ -541,19 +563,19 @@ module control_tb;
     @(negedge clk);
     sec_event = 4'b1111;
     ded_event = 4'b1111;
-    tlast_error = 1'b1;
+    stream_error = 1'b1;
     clk_cycles(16400);
     @(negedge clk);
     sec_event = '0;
     ded_event = '0;
-    tlast_error = 1'b0;
+    stream_error = 1'b0;
     clk_cycles(65536 - 16400);
     check_read(REG_ECC_SINGLE, 32'hFFFF);
     check_read(REG_ECC_DOUBLE, 32'hFFFF);
-    check_read(REG_TLAST_ERRORS, 32'd16400);
+    check_read(REG_STREAM_ERRS, 32'd16400);
     apb_write(REG_ECC_SINGLE, 32'h0);
     apb_write(REG_ECC_DOUBLE, 32'h0);
-    apb_write(REG_TLAST_ERRORS, 32'h0);
+    apb_write(REG_STREAM_ERRS, 32'h0);
     apb_write(REG_IRQ_STATUS, 32'h7);
     apb_write(REG_IRQ_ENABLE, 32'h0);
     apb_read(REG_ECC_SINGLE, rdata);
@@ -824,7 +846,7 @@ module control_tb;
   // Watchdog
   initial begin
     #(400_000_000);
-    $display("BENCH FAIL watchdog");
+    $error("BENCH FAIL watchdog");
     $finish;
   end
 
@@ -877,7 +899,7 @@ module control_tb;
       $display("BENCH PASS");
     end
     else begin
-      $display("BENCH FAIL %0d errors", errors);
+      $error("BENCH FAIL %0d errors", errors);
     end
     $finish;
   end

@@ -30,7 +30,7 @@ module stream_tb;
 
   initial begin
     #(64'd2_000_000_000);
-    $display("BENCH FAIL watchdog at cycle %0d", cycle);
+    $error("BENCH FAIL watchdog at cycle %0d", cycle);
     $finish;
   end
 
@@ -43,12 +43,14 @@ module stream_tb;
 
   // ---------------------------------------------------------------- capture
   logic         capture_start = 1'b0;
+  logic         capture_marked = 1'b0;
   logic [63:0]  ascan_tdata = '0;
   logic         ascan_tvalid = 1'b0;
   logic         ascan_tlast = 1'b0;
+  logic         ascan_tuser = 1'b0;
   logic         ascan_tready;
   logic         first_beat;
-  logic         tlast_error;
+  logic         stream_error;
   logic         inject_arm = 1'b0;
   logic [1:0]   inject_bank = '0;
   logic [5:0]   inject_bit_a = '0;
@@ -77,13 +79,15 @@ module stream_tb;
     .clk          (capture_clk),
     .rst          (rst),
     .start        (capture_start),
+    .marked       (capture_marked),
     .busy         (capture_busy),
     .ascan_tdata  (ascan_tdata),
     .ascan_tvalid (ascan_tvalid),
     .ascan_tlast  (ascan_tlast),
+    .ascan_tuser  (ascan_tuser),
     .ascan_tready (ascan_tready),
     .first_beat   (first_beat),
-    .tlast_error  (tlast_error),
+    .stream_error (stream_error),
     .inject_arm   (inject_arm),
     .inject_bank  (inject_bank),
     .inject_bit_a (inject_bit_a),
@@ -134,18 +138,29 @@ module stream_tb;
   );
 
   // stream source
+  // A marked firing may be preceded by junk beats from the source's previous frame, and
+  // beat b of the firing is source beat junk_before + b.
   logic [15:0] samples [16][512];
   int          source_mode = 0;      // 0 full rate, else percent of cycles with tvalid
   int          source_sent = 0;
-  int          source_limit = 0;     // beats offered, past BEATS to see the extra one refused
+  int          source_limit = 0;     // beats offered, past the firing to see the extra one refused
   int          misplaced_at = -1;    // beat that carries a stray tlast
   logic        drop_last = 1'b0;     // beat 2047 without tlast
+  int          user_at = -1;         // beat that carries a stray tuser
+  int          junk_before = 0;
+  logic        junk_last = 1'b0;     // tlast on every third junk beat
+  logic        marked_run = 1'b0;
   logic        source_on = 1'b0;
+  int          gap_before = -1;      // one idle cycle in front of this beat
+  logic        gap_taken = 1'b0;
 
   function automatic logic [63:0] beat_payload(input int b);
     logic [63:0] payload;
     int group;
     int sample;
+    if (b < 0) begin
+      return {$urandom(), $urandom()};
+    end
     group = b & 3;
     sample = b >> 2;
     for (int j = 0; j < 4; j++) begin
@@ -155,6 +170,9 @@ module stream_tb;
   endfunction
 
   function automatic logic beat_last_flag(input int b);
+    if (b < 0) begin
+      return junk_last && (b % 3 == 0);
+    end
     if (b == misplaced_at) begin
       return 1'b1;
     end
@@ -162,6 +180,10 @@ module stream_tb;
       return ~drop_last;
     end
     return 1'b0;
+  endfunction
+
+  function automatic logic beat_user_flag(input int b);
+    return (b == 0 && marked_run) || (b >= 0 && b == user_at);
   endfunction
 
   always @(posedge clk) begin
@@ -175,27 +197,40 @@ module stream_tb;
       ascan_tvalid <= 1'b0;
     end else if (ascan_tvalid && !ascan_tready) begin
       ascan_tvalid <= 1'b1;
+    end else if (gap_before >= 0 && next - junk_before == gap_before && !gap_taken) begin
+      gap_taken = 1'b1;
+      ascan_tvalid <= 1'b0;
     end else if (next < source_limit
                  && (source_mode == 0 || $urandom_range(99) < source_mode)) begin
       ascan_tvalid <= 1'b1;
-      ascan_tdata <= beat_payload(next);
-      ascan_tlast <= beat_last_flag(next);
+      ascan_tdata <= beat_payload(next - junk_before);
+      ascan_tlast <= beat_last_flag(next - junk_before);
+      ascan_tuser <= beat_user_flag(next - junk_before);
     end else begin
       ascan_tvalid <= 1'b0;
       ascan_tdata <= {$urandom(), $urandom()};
       ascan_tlast <= 1'($urandom_range(1));
+      ascan_tuser <= 1'($urandom_range(1));
     end
     source_sent <= next;
   end
 
   // capture monitors
+  // The bench frames the beats that it sees taken on its own: a marked firing drops beats up
+  // to the first with tuser, and the first misplaced beat after that ends the firing.
   int   accepted = 0;
+  int   dropped = 0;
+  int   framed = 0;
+  logic hunting = 1'b0;
   int   first_accept_cycle = -1;
   int   last_accept_cycle = -1;
   int   first_beat_count = 0;
   int   first_beat_cycle = -1;
-  int   tlast_error_count = 0;
+  int   stream_error_count = 0;
   int   misplaced_cycle = -1;
+  int   misplaced_beat = -1;
+  int   taken_after_stop = 0;
+  int   ready_after_stop = 0;
   int   inject_done_count = 0;
   int   inject_address = -1;
   int   inject_written_bank = -1;
@@ -215,25 +250,37 @@ module stream_tb;
         ready_in_reset++;
       end
     end else begin
+      if (misplaced_cycle >= 0 && cycle >= misplaced_cycle + 2 && ascan_tready) begin
+        ready_after_stop++;
+      end
       if (ascan_tvalid && ascan_tready) begin
-        if (ascan_tlast != (accepted == BEATS - 1) && misplaced_cycle < 0) begin
-          misplaced_cycle = cycle;
+        if (misplaced_cycle >= 0 || framed == BEATS) begin
+          taken_after_stop++;
+        end else if (hunting && !ascan_tuser) begin
+          dropped++;
+        end else begin
+          if ((ascan_tuser && !hunting) || ascan_tlast != (framed == BEATS - 1)) begin
+            misplaced_cycle = cycle;
+            misplaced_beat = framed;
+          end
+          if (framed == 0) begin
+            first_accept_cycle = cycle;
+          end
+          last_accept_cycle = cycle;
+          hunting = 1'b0;
+          framed++;
         end
-        if (accepted == 0) begin
-          first_accept_cycle = cycle;
-        end
-        last_accept_cycle = cycle;
         accepted++;
       end
       if (first_beat) begin
         first_beat_count++;
         first_beat_cycle = cycle;
       end
-      if (tlast_error) begin
+      if (stream_error) begin
         if (cycle != misplaced_cycle + 2) begin
-          fail($sformatf("tlast_error at %0d for a misplaced tlast at %0d", cycle, misplaced_cycle));
+          fail($sformatf("stream_error at %0d for a misplaced beat at %0d", cycle, misplaced_cycle));
         end
-        tlast_error_count++;
+        stream_error_count++;
       end
       for (int g = 0; g < 4; g++) begin
         if (abank_ce[g]) begin
@@ -321,8 +368,14 @@ module stream_tb;
     last_accept_cycle = -1;
     first_beat_count = 0;
     first_beat_cycle = -1;
-    tlast_error_count = 0;
+    stream_error_count = 0;
     misplaced_cycle = -1;
+    misplaced_beat = -1;
+    taken_after_stop = 0;
+    ready_after_stop = 0;
+    dropped = 0;
+    framed = 0;
+    hunting = marked_run;
     inject_done_count = 0;
     inject_address = -1;
     inject_written_bank = -1;
@@ -334,15 +387,28 @@ module stream_tb;
     end
   endtask
 
-  // One firing: start, stream, wait for busy to fall, then read back every word.
+  // Words that a firing cut short after `stored` beats has written: bank g writes word (c, n) once
+  // sample n + 1 is stored, and every word once sample 511 is stored.
+  function automatic int expected_writes(input int g, input int address, input int stored);
+    int last_sample;
+    if (stored - 1 - g < 0) begin
+      return 0;
+    end
+    last_sample = (stored - 1 - g) / 4;
+    return int'((address & 511) < last_sample || last_sample == 511);
+  endfunction
+
+  // One firing: start, stream, wait for busy to fall, then read back every word. The framing
+  // knobs (marked_run, junk_before, junk_last, user_at) go back to their defaults afterwards.
   task automatic run_firing(input string name, input int mode, input int stray,
                             input logic no_last, input logic [38:0] flip,
-                            input int expect_errors, input int busy_limit = 0);
+                            input int expect_misplaced, input int busy_limit = 0);
     int start_cycle;
     int busy_cycles;
     int bad_words;
     int single_count;
     int double_count;
+    int stored;
     logic [31:0] expected;
 
     randomize_samples();
@@ -350,59 +416,92 @@ module stream_tb;
     source_mode = mode;
     misplaced_at = stray;
     drop_last = no_last;
-    source_limit = BEATS + 1;
+    source_limit = junk_before + BEATS + 1;
 
+    // marked is sampled with start only, so it holds the other value around it
     @(negedge clk);
     source_on = 1'b1;
     capture_start = 1'b1;
+    capture_marked = marked_run;
     start_cycle = capture_busy_cycles;
     @(negedge clk);
     capture_start = 1'b0;
+    capture_marked = ~marked_run;
     @(negedge clk);
     while (capture_busy) begin
       @(negedge clk);
+      if (capture_busy_cycles - start_cycle > 50_000) begin
+        fail($sformatf("%s: capture still busy after 50,000 cycles", name));
+        finish_bench();
+      end
     end
     busy_cycles = capture_busy_cycles - start_cycle;
     if (busy_limit > 0 && busy_cycles != busy_limit) begin
       fail($sformatf("%s: busy for %0d cycles, expected %0d", name, busy_cycles, busy_limit));
     end
 
-    // the offered beat 2048 must stay refused
+    // the offered beat after the firing must stay refused
     repeat (20) @(negedge clk);
     if (ascan_tready) begin
       fail("ascan_tready high after the firing");
     end
     source_on = 1'b0;
+    capture_marked = 1'b0;
     @(negedge clk);
 
-    if (accepted != BEATS) begin
+    // framing as the bench saw it
+    stored = (misplaced_beat >= 0) ? misplaced_beat : framed;
+    if (misplaced_beat != expect_misplaced) begin
+      fail($sformatf("%s: misplaced beat %0d, expected %0d", name, misplaced_beat, expect_misplaced));
+    end
+    if (dropped != junk_before) begin
+      fail($sformatf("%s: %0d beats dropped before the marker, %0d sent", name, dropped, junk_before));
+    end
+    if (expect_misplaced < 0 && (framed != BEATS || taken_after_stop != 0)) begin
       fail($sformatf("%s: %0d beats accepted", name, accepted));
     end
-    if (mode == 0 && last_accept_cycle - first_accept_cycle != BEATS - 1) begin
+    if (expect_misplaced >= 0) begin
+      if (taken_after_stop > 1 || ready_after_stop != 0) begin
+        fail($sformatf("%s: %0d beats taken after the misplaced beat, ready high in %0d cycles from the second",
+                       name, taken_after_stop, ready_after_stop));
+      end
+      if (mode == 0 && expect_misplaced < BEATS - 1 && taken_after_stop != 1) begin
+        fail($sformatf("%s: the beat behind the misplaced one was not taken at full rate", name));
+      end
+    end
+    if (mode == 0 && gap_before < 0 && expect_misplaced < 0
+        && last_accept_cycle - first_accept_cycle != BEATS - 1) begin
       fail($sformatf("%s: full-rate beats spread over %0d cycles",
                      name, last_accept_cycle - first_accept_cycle + 1));
     end
-    if (first_beat_count != 1 || first_beat_cycle != first_accept_cycle + 2) begin
-      fail($sformatf("%s: first_beat %0d pulses, at %0d for a beat at %0d",
-                     name, first_beat_count, first_beat_cycle, first_accept_cycle));
+    if (stored > 0) begin
+      if (first_beat_count != 1 || first_beat_cycle != first_accept_cycle + 2) begin
+        fail($sformatf("%s: first_beat %0d pulses, at %0d for a beat at %0d",
+                       name, first_beat_count, first_beat_cycle, first_accept_cycle));
+      end
+    end else if (first_beat_count != 0) begin
+      fail($sformatf("%s: first_beat without a stored beat", name));
     end
-    if (tlast_error_count != expect_errors) begin
-      fail($sformatf("%s: %0d tlast errors, expected %0d", name, tlast_error_count, expect_errors));
+    if (stream_error_count != int'(expect_misplaced >= 0)) begin
+      fail($sformatf("%s: %0d stream errors", name, stream_error_count));
     end
 
-    // every word written once, read back and decoded
+    // every word written as often as expected, read back and decoded
     bad_words = 0;
     single_count = 0;
     double_count = 0;
     for (int g = 0; g < 4; g++) begin
       for (int a = 0; a < 2048; a++) begin
-        logic [38:0] stored;
+        logic [38:0] stored_word;
         logic [38:0] reference;
         logic [31:0] model_data;
         logic        model_single;
         logic        model_double;
-        if (writes[g][a] != 1) begin
+        if (writes[g][a] != expected_writes(g, a, stored)) begin
           fail($sformatf("%s: bank %0d address %0d written %0d times", name, g, a, writes[g][a]));
+        end
+        if (writes[g][a] == 0) begin
+          continue;
         end
         readback_ce = 1'b1;
         readback_addr = 11'(a);
@@ -410,25 +509,25 @@ module stream_tb;
         readback_ce = 1'b0;
         readback_addr = '0;
         @(negedge clk);
-        stored = bank_rdata[39 * g +: 39];
+        stored_word = bank_rdata[39 * g +: 39];
         expected = expected_data(g, a);
         reference = secded_word(expected);
         if (g == inject_written_bank && a == inject_address) begin
           reference = reference ^ flip;
         end
-        if (stored !== reference) begin
+        if (stored_word !== reference) begin
           bad_words++;
           if (bad_words <= 4) begin
             fail($sformatf("%s: bank %0d address %0d holds %h, expected %h",
-                           name, g, a, stored, reference));
+                           name, g, a, stored_word, reference));
           end
         end
-        decode_word = stored;
+        decode_word = stored_word;
         #1;
-        secded_decode_word(stored, model_data, model_single, model_double);
+        secded_decode_word(stored_word, model_data, model_single, model_double);
         if (decode_data !== model_data || decode_single !== model_single
             || decode_double !== model_double) begin
-          fail($sformatf("%s: decoder and model differ on %h", name, stored));
+          fail($sformatf("%s: decoder and model differ on %h", name, stored_word));
         end
         single_count += int'(decode_single);
         double_count += int'(decode_double);
@@ -457,8 +556,12 @@ module stream_tb;
         fail($sformatf("%s: %0d single, %0d double after two flips", name, single_count, double_count));
       end
     end
-    $display("capture %s: busy %0d cycles, beats %0d, tlast errors %0d, injected at bank %0d address %0d",
-             name, busy_cycles, accepted, tlast_error_count, inject_written_bank, inject_address);
+    $display("capture %s: busy %0d cycles, beats %0d taken, %0d stored, stream errors %0d, injected at %0d, %0d",
+             name, busy_cycles, accepted, stored, stream_error_count, inject_written_bank, inject_address);
+    marked_run = 1'b0;
+    junk_before = 0;
+    junk_last = 1'b0;
+    user_at = -1;
   endtask
 
   // Decoder against the model on every single and double flip of random words.
@@ -682,7 +785,7 @@ module stream_tb;
   // outputs idle whenever a unit's clock is stopped
   always @(posedge clk) begin
     if (!rst && !rst_held) begin
-      if (!capture_busy && (ascan_tready || first_beat || tlast_error || inject_done || abank_ce != 0)) begin
+      if (!capture_busy && (ascan_tready || first_beat || stream_error || inject_done || abank_ce != 0)) begin
         fail("capture output active while busy is low");
       end
       if (!out_busy && (image_tvalid || ibank_ce != 0)) begin
@@ -704,19 +807,55 @@ module stream_tb;
 
     check_decoder();
 
-    run_firing("full rate", 0, -1, 1'b0, '0, 0, 2059);
-    run_firing("gaps 70", 70, -1, 1'b0, '0, 0);
-    run_firing("gaps 20", 20, -1, 1'b0, '0, 0);
-    run_firing("tlast early", 0, 1000, 1'b0, '0, 1);
-    run_firing("tlast missing", 60, -1, 1'b1, '0, 1);
-    run_firing("tlast both", 0, 5, 1'b1, '0, 1);
+    run_firing("full rate", 0, -1, 1'b0, '0, -1, 2059);
+    run_firing("gaps 70", 70, -1, 1'b0, '0, -1);
+    run_firing("gaps 20", 20, -1, 1'b0, '0, -1);
+    // One idle cycle in front of the last beat, and in front of the one before it: ready is a
+    // flop and falls one beat ahead, so it must rise again for a beat that did not come.
+    gap_before = BEATS - 1;
+    gap_taken = 1'b0;
+    run_firing("gap before beat 2047", 0, -1, 1'b0, '0, -1, 2061);
+    gap_before = BEATS - 2;
+    gap_taken = 1'b0;
+    run_firing("gap before beat 2046", 0, -1, 1'b0, '0, -1, 2060);
+    gap_before = -1;
+    run_firing("tlast early", 0, 1000, 1'b0, '0, 1000);
+    run_firing("tlast missing", 60, -1, 1'b1, '0, BEATS - 1);
+    run_firing("tlast both", 0, 5, 1'b1, '0, 5);
+
+    // Marked firings hunt for the marker. Junk beats are taken at full rate and dropped.
+    marked_run = 1'b1;
+    run_firing("marked in step", 0, -1, 1'b0, '0, -1, 2059);
+    marked_run = 1'b1;
+    junk_before = 37;
+    run_firing("marked 37 junk", 0, -1, 1'b0, '0, -1, 2059 + 37);
+    marked_run = 1'b1;
+    junk_before = 300;
+    run_firing("marked 300 junk gaps 50", 50, -1, 1'b0, '0, -1);
+    marked_run = 1'b1;
+    junk_before = 40;
+    junk_last = 1'b1;
+    run_firing("marked tlast on junk", 0, -1, 1'b0, '0, -1, 2059 + 40);
+
+    // Misplaced markers
+    marked_run = 1'b1;
+    junk_before = 10;
+    run_firing("marker with tlast", 0, 0, 1'b0, '0, 0);
+    marked_run = 1'b1;
+    junk_before = 5;
+    user_at = 300;
+    run_firing("second marker", 0, -1, 1'b0, '0, 300);
+    user_at = 700;
+    run_firing("tuser unmarked", 0, -1, 1'b0, '0, 700);
+    user_at = 0;
+    run_firing("tuser unmarked beat 0", 30, -1, 1'b0, '0, 0);
 
     // single flip armed before the firing lands on the bank's first write
     inject_bank = 2'd2;
     inject_bit_a = 6'd7;
     inject_two = 1'b0;
     inject_arm = 1'b1;
-    run_firing("inject one", 0, -1, 1'b0, 39'd1 << 7, 0);
+    run_firing("inject one", 0, -1, 1'b0, 39'd1 << 7, -1);
     if (inject_written_bank != 2 || inject_address != 0) begin
       fail("single injection not on the armed bank's first write");
     end
@@ -726,13 +865,13 @@ module stream_tb;
     inject_bit_b = 6'd12;
     inject_two = 1'b1;
     inject_arm = 1'b1;
-    run_firing("inject two", 50, -1, 1'b0, (39'd1 << 35) | (39'd1 << 12), 0);
+    run_firing("inject two", 50, -1, 1'b0, (39'd1 << 35) | (39'd1 << 12), -1);
 
     inject_bank = 2'd0;
     inject_bit_a = 6'd38;
     inject_two = 1'b0;
     inject_arm = 1'b1;
-    run_firing("inject check", 0, -1, 1'b0, 39'd1 << 38, 0);
+    run_firing("inject check", 0, -1, 1'b0, 39'd1 << 38, -1);
 
     // armed in mid-firing
     inject_bank = 2'd1;
@@ -740,7 +879,7 @@ module stream_tb;
     inject_bit_b = 6'd33;
     inject_two = 1'b1;
     late_arm = 1'b1;
-    run_firing("inject late", 0, -1, 1'b0, (39'd1 << 20) | (39'd1 << 33), 0);
+    run_firing("inject late", 0, -1, 1'b0, (39'd1 << 20) | (39'd1 << 33), -1);
     if (inject_written_bank != 1 || inject_address == 0) begin
       fail($sformatf("late injection at bank %0d address %0d", inject_written_bank, inject_address));
     end
@@ -760,7 +899,9 @@ module stream_tb;
     if (capture_busy || ascan_tready || abank_ce != 0 || out_busy || image_tvalid) begin
       fail("units not idle after reset");
     end
-    run_firing("after reset", 0, -1, 1'b0, '0, 0);
+    marked_run = 1'b1;
+    junk_before = 25;
+    run_firing("after reset", 0, -1, 1'b0, '0, -1, 2059 + 25);
     run_image("after reset", 1, PIXELS * 3 / 2 + 7);
 
     if (ready_in_reset != 0) begin
@@ -770,6 +911,10 @@ module stream_tb;
       fail("image_tvalid high in reset");
     end
 
+    finish_bench();
+  end
+
+  task automatic finish_bench();
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -777,7 +922,7 @@ module stream_tb;
       $fatal(1, "stream_tb failed");
     end
     $finish;
-  end
+  endtask
 
   // Starts a firing and an image, and leaves both in mid-work for the reset.
   task automatic run_firing_start_only();

@@ -37,6 +37,7 @@ module xcheck_tb #(
   logic [63:0] ascan_tdata;
   logic        ascan_tvalid = 1'b0;
   logic        ascan_tlast;
+  logic        ascan_tuser;
   logic        image_tready = 1'b1;
   logic        psel = 1'b0;
   logic        penable = 1'b0;
@@ -63,6 +64,7 @@ module xcheck_tb #(
     x_data = $test$plusargs("x_data");
     ascan_tdata = x_data ? 'x : '0;
     ascan_tlast = x_data ? 1'bx : 1'b0;
+    ascan_tuser = x_data ? 1'bx : 1'b0;
     pwrite = x_data ? 1'bx : 1'b0;
     paddr = x_data ? 'x : '0;
     pwdata = x_data ? 'x : '0;
@@ -78,6 +80,7 @@ module xcheck_tb #(
     .ascan_tdata  (ascan_tdata),
     .ascan_tvalid (ascan_tvalid),
     .ascan_tlast  (ascan_tlast),
+    .ascan_tuser  (ascan_tuser),
     .ascan_tready (ascan_tready),
     .image_tdata  (image_tdata),
     .image_tvalid (image_tvalid),
