@@ -69,7 +69,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 34,
+    "seconds": 22,
     "plusargs": [
       "+test=workload",
       "+test=reset_core",

@@ -40,6 +40,12 @@ repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# A hold cell can be left driving a long wire that the smallest one is too weak for (an HB1 on
+# 17.5 fF of a scan input gave 405 ps against the 320 ps limit). The delay cells stay usable here, so the fix can size them up, and hold is then
+# repaired again for what the larger cells gave back.
+repair_design
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 set_dont_use $::env(HOLD_CELLS)
 
 # Legalizing
