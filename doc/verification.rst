@@ -148,11 +148,8 @@ source's frames at one beat a cycle, after the reset and after the abandoned fra
 0.17 M cycles. The ``handshake`` run has no frame and takes a few milliseconds. Times are
 wall-clock seconds in Verilator 5.046 with one thread, one run after another, over four rounds
 with the machine partly loaded by other jobs. The build takes 31 to 55 s with four jobs. The
-sign-off bench check, which builds with its own options, measured 36.5 s for the five runs
-(``rtl_simulation_s``) on a machine loaded by other jobs, before ``reset_core`` took on the
-frame marker. In two rounds run alongside the earlier bench, that change added 0.3 to 0.4 s
-(about 12 %) to ``reset_core`` and nothing to the other runs, so the margin to 40 s stays small
-there.
+sign-off bench check, which builds with its own options, measured 21.1 s for the five runs
+(``rtl_simulation_s``) on this bench, with a second sign-off run beside it.
 
 ==============================  ==========================================  ===============  ========  =========
 run                             scene                                       review rows      cycles    seconds
@@ -237,9 +234,8 @@ write must leave either the old value or its own.
 Results
 ~~~~~~~
 
-All five runs pass in Verilator and in the simulator (seed 1). The sign-off bench check passed
-them before the frame marker was added and has not been run on this bench since. The workload
-prints::
+All five runs pass in Verilator and in the simulator (seed 1), and in the sign-off bench check.
+The workload prints::
 
     FIGURE frame_cycles 624965
     FIGURE turnaround_cycles 25728
@@ -286,7 +282,7 @@ Mutants
 
 The mutation check of the sign-off command draws 30 mutants over the whole design and 20 more in
 control logic. With this bench it catches 26 of 30 (bar 26) and 18 of 20 (bar 14), with line
-coverage at 98.75 % and branch coverage at 96.8 %. The mutants below survived an earlier bench,
+coverage at 98.7 % and branch coverage at 96.7 % (sign-off run on commit 075d2b8). The mutants below survived an earlier bench,
 some of them in a draw on an earlier RTL, and each now has a test that catches it. We checked
 each with the same change made by hand in a copy of the RTL, and the two bridge mutants are also
 caught by ``handshake`` in the sign-off check itself.
@@ -306,9 +302,9 @@ tfm_regs.sv:254, working-set copy on every cycle    ``workload``      every pixe
 but the frame start
 ==================================================  ================  ==========================================
 
-The survivors of the last run, and why no output shows them:
+The survivors of the sign-off run on commit 075d2b8, and why no output shows them:
 
-* frame_control.sv:222 and 219, the clock-gate enables of lane 0 and of the spline stuck at 1.
+* frame_control.sv:247 and 244, the clock-gate enables of lane 0 and of the spline stuck at 1.
   The units then get clock edges while idle. In a lane every register that reaches an output
   loads only under a bit of the lane's reset valid pipeline (``lane_sum``, ``sum_valid``, the ECC
   events, ``abank_ce`` and its address), and the gate stays open from the image start until the
@@ -316,17 +312,19 @@ The survivors of the last run, and why no output shows them:
   start, a knot from the extractor or a result of its multiplier's reset valid pipeline, and its
   gate is open whenever any of them can occur. The extra edges move data through registers that
   nothing reads, which is a power change only.
-* sram_64x256.sv:11 (delay bank 1) and tfm_engine.sv:508 (image bank 0), the chip enable stuck at
+* sram_64x256.sv:11 (delay bank 1) and tfm_engine.sv:514 (image bank 0), the chip enable stuck at
   1. The bank then also reads in cycles when no unit reads it, at the address 0 or at another
   unit's address. Writes are unchanged, because write enable is only 1 together with the writer's
   own chip enable. Every reader takes the read data in the cycle after its own read, and the
   corner registers, which load on every clock, are used by the lanes only under a valid bit that
   follows a read. The sign-off command sets such a change aside for a kit RAM only when its
   analysis of the design finishes, which it does not here.
-* refill_sequencer.sv:498, bit 1 of ``words_written`` stuck at 0 in the compare with 256. The
-  compare then also holds at 258, but the count starts at 0 on every start, rises by one per
-  written node word and stops at 256, so 258 is never reached. The proof did not finish within
-  its minute.
+* lane.sv:134, bit 0 of ``bias_3`` in lane 3 stuck at 1. The bias is twice the count of
+  negative weight digits plus 7, so bit 0 is always 1 and the mutant equals the design. The
+  sign-off command did not prove it so.
+* refill_sequencer.sv:498, bit 1 of ``words_written`` stuck at 0 in the compare with 256, which
+  survived an earlier draw. The compare then also holds at 258, but the count starts at 0 on
+  every start, rises by one per written node word and stops at 256, so 258 is never reached.
 * divider.sv:170, bit 0 of ``shifted`` in the once-trial of radix-4 step 7 of the step divider,
   a constant 0 there, inverted. The trial then compares shifted + 1 with the divisor, which
   differs only when the partial remainder is exactly one below the divisor. The digit then

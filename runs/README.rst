@@ -98,3 +98,33 @@ area without macros. The records beside this file give the paths, the causes and
      - not run
      -
      - ``scan-enable-slew.rst``
+   * - frame marker, full pass
+     - 075d2b8
+     - final, sign-off's timing, layout and logic groups (FAIL: electrical)
+     - +24.9
+     - 0
+     - +8.5
+     - 0
+     - not run
+     - 19,862
+     - ``frame-marker.rst``
+   * - two lanes, frame marker RTL
+     - 2ed4ac7 with LANES = 2
+     - final (floorplan check FAIL: starting utilization 51.3%)
+     - +21.8
+     - 0
+     - +10.4
+     - 0
+     - not run
+     - 18,717
+     - ``synthesis.rst``
+   * - whole sign-off after the ECO hold-cell fix
+     - 2ed4ac7
+     - sign-off (PASS)
+     - +28.9
+     - 0
+     - +5.7
+     - 0
+     - pass (no class beyond a stock block's)
+     - 19,862
+     - ``signoff.rst``

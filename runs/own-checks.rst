@@ -1,8 +1,8 @@
 Own checks on the routed layout
 ===============================
 
-On the final layout of commit 07e4808 (``make equiv xcheck scanshift
-PLACED_DEF=build/flow/final/tfm_engine.def``):
+On the final layout of commit 2ed4ac7 (``make equiv xcheck scanshift
+PLACED_DEF=build/flow/final/tfm_engine.def``, run beside the whole sign-off):
 
 .. list-table::
    :header-rows: 1
@@ -12,16 +12,16 @@ PLACED_DEF=build/flow/final/tfm_engine.def``):
      - Time
    * - equivalence, synthesized netlist against the RTL
      - EQUIVALENT (exit 0), scan_en held at 0, the ten SRAMs compared at their pins
-     - 59 s
+     - 30 s
    * - equivalence, routed netlist (scan outputs removed) against the RTL
      - EQUIVALENT (exit 0)
-     - 72 s
+     - 32 s
    * - four-state reset check, the kit's and a strict clock-gate model, idle data 0 and unknown
      - 4 of 4 XCHECK PASS, 40 registers read, 400 idle cycles
      - a few seconds each
    * - scan shift through every chain of the routed netlist
-     - SCAN PASS: 17 chains (16 of 1,544 flops, the APB chain of 83) shifted 1,608 bits
-     - 5 s
+     - SCAN PASS: 17 chains (15 of 1,545 flops, one of 1,532, the APB chain of 83) shifted 1,609 bits
+     - 1 s
 
 The equivalence jobs still run with unknown values of the RTL taken as free (``golden_x:
 dont_care``), because the checker reports one constant unknown in ``tfm_engine``; a pass there

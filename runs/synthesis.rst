@@ -36,3 +36,50 @@ same check). That two-lane run also failed the bench's turnaround cross-check, w
 of one firing is the four-lane figure. This decision is listed as open in ``signoff/pending``.
 
 The outline was fixed from the four-lane count: core 270.000 x 298.080 um at 52.9%.
+
+Two lanes again, after the frame marker
+---------------------------------------
+
+With the bench now faster on this machine, two lanes were tried once more on commit 2ed4ac7's RTL,
+through the whole flow in a separate build folder (``LANES = 2`` and the bench's imaging time of a
+firing taken from the lane count). The bench runs were timed in Verilator side by side on the same
+loaded machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 4 lanes
+     - 2 lanes
+   * - synthesized cells
+     - 114,848
+     - 110,215
+   * - placed cells, before the tree
+     - 120,641
+     - 115,121
+   * - cells in the final layout
+     - 127,895
+     - 121,284
+   * - starting utilization in the frozen outline
+     - 52.4%
+     - 51.3%
+   * - placed WNS, ideal clocks (ps)
+     - -15.8
+     - -18.4
+   * - final setup / hold slack (ps)
+     - +24.9 / +8.5
+     - +21.8 / +10.4
+   * - frame (bench, cycles)
+     - 624,965
+     - 1,149,253
+   * - bench, five runs (s)
+     - 30.9
+     - 48.8
+
+Both designs close. Two lanes come 4,633 synthesized cells (4.0%) nearer 50,000, while the bench
+and with it every gate-level and mutation run take 1.6 times as long (the sign-off's bench check measured 21.1 s
+for four lanes, so two would be about 33 s there), and the frame uses 64% of its budget instead of
+35%. The outline was frozen from the four-lane synthesis, and two lanes leave 51.3% of it used at
+the start, which the floorplan check fails (53% within 1.5 points). Four lanes stay, and
+``signoff/pending`` keeps the lane count open.
+

@@ -10,56 +10,56 @@ places it twice.
 
 ![Routed layout](runs/layout.png)
 
-The figures below come from the layout of commit 07e4808 (RTL frozen at 1a452ed) and the sign-off
-run on it, unless a row says otherwise; `runs/` holds the record of each run, and
-`runs/signoff.rst` the sign-off's report.
+The figures below come from the layout of commit 2ed4ac7 and the whole sign-off run on it, unless
+a row says otherwise; later commits change only documents and run records. `runs/` holds the record
+of each run, and `runs/signoff.rst` the sign-off's report.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | frame, sustained workload | at most 1,800,000 cycles | 624,965 cycles | bench `test=workload` |
 | surface turnaround | at most 28,000 cycles | 25,728 cycles | bench `test=workload` |
-| setup at SS, 889 ps, 5% OCV, 25 ps uncertainty | no negative slack | +20.8 ps worst slack, both modes | sign-off slack check |
-| hold at FF, 8 ps uncertainty | no negative slack | +8.2 ps worst slack | sign-off slack check |
-| clk insertion delay at SS | at most 350 ps | 298.0 ps over 24,714 sinks, SRAM pins included | `scripts/clock_report.tcl` |
-| clk skew at SS | at most 80 ps | 37.9 ps over every sink (24.5 ps over the registers in sign-off's clocks check) | `scripts/clock_report.tcl` |
-| static IR drop per rail | at most 2% | 1.13% on VDD, 1.19% on VSS, fed at every M9 supply pin, with the specification's 44 mW of SRAM power | sign-off ir check |
-| SLVT share of cells | at most 28% | 5.0% of placed cells | `scripts/cell_counts.py` |
+| setup at SS, 889 ps, 5% OCV, 25 ps uncertainty | no negative slack | +28.9 ps worst slack, both modes | sign-off slack check |
+| hold at FF, 8 ps uncertainty | no negative slack | +5.7 ps worst slack | sign-off slack check |
+| clk insertion delay at SS | at most 350 ps | 296.4 ps over 24,717 sinks, SRAM pins included (289 ps mean arrival in sign-off) | `scripts/clock_report.tcl`, sign-off clocks check |
+| clk skew at SS | at most 80 ps | 30.6 ps over every sink (18.5 ps over the registers in sign-off's clocks check) | `scripts/clock_report.tcl` |
+| static IR drop per rail | at most 2% | 0.99% on VDD, 0.95% on VSS, fed at every M9 supply pin, with the specification's 44 mW of SRAM power | sign-off ir check |
+| SLVT share of cells | at most 28% | 6.1% of placed cells | `scripts/cell_counts.py` |
 | maximum fanout | 24 | 24 at most | `scripts/check_floorplan.tcl`, sign-off electrical check |
-| placed cells | about 50,000 | 127,197 in the final layout, 120,836 before the tree (2.4 times the plan; open) | sign-off placement check, `runs/synthesis.rst` |
-| starting utilization | 53% | 52.9% (core 270.000 x 298.080 um) | first synthesis |
-| signal layers | M1 to M7 | M1 to M7, supply pins on M9 | `scripts/check_floorplan.tcl`, sign-off routing check |
+| placed cells | about 50,000 | 127,895 in the final layout, 120,641 before the tree (2.4 times the plan; open) | sign-off placement check, `runs/synthesis.rst` |
+| starting utilization | 53% | 52.9% at the first synthesis (core 270.000 x 298.080 um), 52.4% on the current RTL | `scripts/check_floorplan.tcl` |
+| signal layers | M1 to M7 | M2 to M7 used, supply pins on M9 | `scripts/check_floorplan.tcl`, sign-off routing check |
 
 ## State
 
-The block is **not signed off**. RTL freeze is declared (commit 1a452ed) with its outline in
-`doc/plan.rst`: die 274.320 x 302.400 um, core 270.000 x 298.080 um, starting utilization 52.3%.
+The sign-off command gives **SIGNOFF PASS** on the layout of commit 2ed4ac7: 28 checks passed and
+six had nothing to judge (`runs/signoff.rst`, `runs/signoff.csv`). The project's own checks passed
+on the same layout: equivalence of the synthesized and routed netlists with the RTL, the
+four-state reset check and the scan shift through all 17 chains (`runs/own-checks.rst`). The block
+is flat, so its own timing is its flat timing.
 
-The whole sign-off ran once, on the layout of commit 07e4808, and ended SIGNOFF FAIL with 26
-checks passed and two failed, electrical and mutants (`runs/signoff.rst`, `runs/signoff.csv`).
+RTL freeze is declared (commit 1a452ed) with its outline in `doc/plan.rst`: die 274.320 x 302.400
+um, core 270.000 x 298.080 um, starting utilization 52.3%. One change followed, for a reason from a
+review of the plan (DR-18 in `doc/design_review.rst`): the frame marker `ascan_tuser`, with which
+the block finds the frame again after a core reset or a misplaced beat (commit 075d2b8). The
+outline is unchanged.
 
-Closed in that run: lock, design, bench (frame and turnaround goals), coverage (98.8% of lines and
-96.8% of branches on the current bench), goals, size, DRC, routing,
-structure, equivalence of the synthesized and final netlists, the final netlist against the RTL
-(2,474 of 76,238 compare points rest on 20,000 random cycles), crossings, gate-level simulation
-from random and all-ones starts, placement, macros, grid, LVS, parasitics, corners, power, static IR drop, and
-setup and hold slack in both modes at SS and FF. The project's own checks passed on the same
-layout: equivalence of the routed netlist, the four-state reset check and the scan shift through
-all 17 chains (`runs/own-checks.rst`).
+Open, with their rows in `signoff/pending`:
 
-Open (the size with its rows in `signoff/pending`):
+- The design is 2.4 times the planned 50,000 cells (127,895 in the final layout); the refraction
+  solver alone is about 75,000.
+- The lane count stays at four, although two lanes come 4.0% nearer 50,000 cells. A two-lane
+  build closed too, but it leaves 51.3% starting utilization in the frozen outline and takes the
+  bench 1.6 times as long (`runs/synthesis.rst`).
 
-- electrical failed in the whole run on eleven inputs of level-1 scan_en buffers (322 to 327 ps
-  against 320 ps). The tree's upper levels are now BUFx12f, and `--only electrical,slack` on that
-  layout passes (worst slew 263 ps, setup +26.8 ps, hold +9.0 ps), but the whole sign-off has not
-  been repeated on it (`runs/scan-enable-slew.rst`).
-- The design is 2.4 times the planned 50,000 cells (120,836 placed); the refraction solver alone
-  is about 75,000. Four lanes are kept although two would come 3.5% nearer (`runs/synthesis.rst`).
-- Mutation testing: the bench of the sign-off run caught 22 of 30 (bar 26); the current bench
-  catches 26 of 30 and 18 of 20 in a separate run of that check on the same RTL
-  (`doc/verification.rst`), and the whole sign-off has not been repeated with it.
+Weaknesses that no check fails:
+
 - The solver's refracted delays are bit-exact with the model, but on surfaces extracted from real
   images the model lies up to 25/16 sample from a brute-force minimum of the flight time (within
   0.714/16 on exact surfaces); the bench prints these and fails only beyond 2 samples.
+- Four surviving mutants only add power (clock-gate and SRAM enables stuck at 1), one is equal to
+  the design and one divider case is not reached by a short run (`doc/verification.rst`).
+- Figures that touch the SRAMs (their paths, power and the IR drop) rest on typical-only views and
+  are estimates.
 
 CI's four steps all passed in fresh clones (the flow, equivalence and early steps of commit 71fc8b7, the function step
 of a4946f2), one after another, in about 19
