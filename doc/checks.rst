@@ -123,20 +123,19 @@ make a chain pass.
 Results
 -------
 
-The flow's own synthesized and placed design was checked with the targets below after its
-placement, with no RTL file newer than its netlist.
+The final layout of commit 2ed4ac7 was checked with ``make equiv xcheck scanshift
+PLACED_DEF=build/flow/final/tfm_engine.def``.
 
 =====================  ===================================  ====================  ===========
 check                  design                               result                proof or run
 =====================  ===================================  ====================  ===========
-``equiv-synth``        synthesized, 112,800 cells           equivalent            54 s
-``equiv-placed``       placed, 23,570 scan flops            equivalent            53 s
-``scanshift``          16 chains of 1,467 to 1,468 flops    all 17 chains match   6 s
-                       and a ``pclk`` chain of 83
+``equiv-synth``        synthesized, 114,848 cells           equivalent            30 s
+``equiv-placed``       routed, 24,790 scan flops            equivalent            32 s
+``scanshift``          15 chains of 1,545 flops, one of     all 17 chains match   1 s
+                       1,532 and a ``pclk`` chain of 83
 ``xcheck``             RTL, four runs                       4 of 4 pass           a few s
 =====================  ===================================  ====================  ===========
 
-The same checks also passed in one call from a clean folder, on a copy of the RTL synthesized and
-placed with the flow's scripts into ``build/checks/flow/``, in 3 minutes 51 seconds. The
-four-state runs also pass with ``LANES=2``. The first compile of these runs took about a minute,
-and later runs reuse it.
+An earlier RTL also passed these checks in one call from a clean folder, synthesized and placed
+with the flow's scripts into ``build/checks/flow/``, in 3 minutes 51 seconds, and its four-state
+runs passed with ``LANES=2``.

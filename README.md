@@ -53,19 +53,19 @@ Open, with their rows in `signoff/pending`:
 
 Weaknesses that no check fails:
 
-- The solver's refracted delays are bit-exact with the model, but on surfaces extracted from real
-  images the model lies up to 25/16 sample from a brute-force minimum of the flight time (within
-  0.714/16 on exact surfaces); the bench prints these and fails only beyond 2 samples.
+- The solver's refracted delays are bit-exact with the model, but on the surfaces that the bench
+  extracts from its images the model lies up to 25/16 sample from a brute-force minimum of the
+  flight time (within 0.714/16 on exact surfaces); the bench prints these and fails only beyond 2
+  samples.
 - Four surviving mutants only add power (clock-gate and SRAM enables stuck at 1), one is equal to
   the design and one divider case is not reached by a short run (`doc/verification.rst`).
 - Figures that touch the SRAMs (their paths, power and the IR drop) rest on typical-only views and
   are estimates.
 
-CI's four steps all passed in fresh clones (the flow, equivalence and early steps of commit 71fc8b7, the function step
-of a4946f2), one after another, in about 19
-minutes: sign-off's function checks 7 (mutants 26 of 30 and 18 of 20, coverage 98.8% of lines and
-96.8% of branches), the flow through placement 2, the two equivalence proofs 2, and early
-sign-off on the placed DEF 8.
+CI's four steps (`make ci`) all passed in a fresh clone of commit a93e354 with an empty HOME, in
+9 minutes 24 seconds on this machine with nothing else running: sign-off's function checks about 5
+minutes (mutants 26 of 30 and 18 of 20), the flow through placement with its checks and the two
+equivalence proofs about 1 minute each, and early sign-off on the placed DEF about 3.
 
 ## Building and testing
 
