@@ -244,6 +244,14 @@ KNOT read during phase 3                       may return the old or the new kno
                                                phase 3
 IRQ_STATUS bit set while already set           stays 1, no count is kept
 two APB accesses                               performed in order, one at a time
+marker and misplaced ``tlast`` on one beat     the beat is misplaced and the frame is abandoned
+START while a frame is being abandoned         ignored, the block is busy until the capture's
+                                               last write is done
+CONTINUOUS cleared while a frame is being      no frame follows, CONTINUOUS is read when the
+abandoned                                      capture's last write is done
+ECC_INJECT armed when a frame is abandoned     the arm stays and flips the next word written to
+                                               its bank, in a later frame
+core reset while the block hunts for a marker  the hunt ends, the next frame hunts again
 =============================================  =====================================================
 
 Clocks and resets

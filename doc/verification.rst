@@ -351,7 +351,8 @@ Not covered
 -----------
 
 * Two lanes. The bench cannot override ``LANES``, and the unit bench of the imaging datapath
-  covers LANES = 2.
+  covers LANES = 2. A copy of the bench with its lane count set to 2 passed all five runs on the
+  two-lane trial (runs/synthesis.rst).
 * A core reset during image out, and a reset of both domains together.
 * An IRQ_STATUS write meeting a new event in the same cycle, a counter write meeting an
   increment, a geometry write in the cycle of a frame start, and START in the cycle after a frame
@@ -361,4 +362,6 @@ Not covered
 * A stray ``ascan_tuser``, a missing ``ascan_tlast``, a frame abandoned in the flaw pass and an
   abandoned frame with CONTINUOUS at 0. The unit benches of the capture (tests/unit/stream_tb.sv)
   and of the frame sequencer (tests/unit/control_frame_tb.sv) cover them.
+* START, a CONTINUOUS change or an armed ECC injection while a frame is being abandoned, and a
+  core reset during a hunt for the marker. No bench runs them.
 * Scan and the four-state start from power-up, which other checks cover.
