@@ -245,8 +245,8 @@ KNOT read during phase 3                       may return the old or the new kno
 IRQ_STATUS bit set while already set           stays 1, no count is kept
 two APB accesses                               performed in order, one at a time
 marker and misplaced ``tlast`` on one beat     the beat is misplaced and the frame is abandoned
-START while a frame is being abandoned         ignored, the block is busy until the capture's
-                                               last write is done
+START while a frame is being abandoned         ignored, also in the cycle in which the block
+                                               goes idle after the capture's last write
 CONTINUOUS cleared while a frame is being      no frame follows, CONTINUOUS is read when the
 abandoned                                      capture's last write is done
 ECC_INJECT armed when a frame is abandoned     the arm stays and flips the next word written to

@@ -327,6 +327,10 @@ marked                  in step (``busy`` 2059 cycles), after 37 junk beats (209
                         300 junk beats with gaps, with tlast on junk beats (ignored)
 marker misplaced        a marker beat that also has tlast, a second marker at beat 300,
                         ``tuser`` on beats 700 and 0 of an unmarked firing
+hunt reset              reset after 150 of 400 junk beats, nothing stored, the next marked
+                        firing drops the other 249 and stores from the marker
+inject and misplaced    an arm for bank 2 across a firing that ends at beat 6 before its
+                        first bank 2 write, which flips word (0, 0) of the next firing
 inject one              data bit 7 of bank 2, armed before ``start``, lands on word (0, 0)
 inject two              bits 35 and 12 of bank 3, with gaps, decodes as a double error
 inject check            check bit 6 (word bit 38) of bank 0

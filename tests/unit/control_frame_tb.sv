@@ -115,10 +115,12 @@ module control_frame_tb;
   int expected_turnaround = -1;
 
   // A capture error is placed on one capture step, pass and firing, and pulses while busy is
-  // still high in the next cycle, as the capture's does.
+  // still high in the next cycle, as the capture's does. With error_lead busy stays high for at
+  // least that many more cycles after the error.
   int error_pass = -1;
   int error_firing = -1;
   int error_at = 0;
+  int error_lead = 0;
 
   function automatic int span(input int low, input int high);
     return low + int'($urandom_range(high - low));
@@ -156,7 +158,8 @@ module control_frame_tb;
         capture_left = span(3, 30);
         error_at = 0;
         if (int'(pass) == error_pass && int'(firing) == error_firing) begin
-          error_at = span(2, capture_left - 1);
+          error_at = span(2, capture_left - 1) + error_lead;
+          capture_left += error_lead;
           error_pass = -1;
           error_firing = -1;
         end
@@ -474,6 +477,106 @@ module control_frame_tb;
     end
   endtask
 
+  // A frame with a capture error in the given pass and firing, and requests that meet its abandon.
+  // START is held from the error to the cycle in which the abandon ends (start_mode 1), or pulsed
+  // in the last cycle of capture busy (2), in the cycle after the error (3) or in the cycle in
+  // which the abandon ends, with capture busy already 0 (4). CONTINUOUS goes from
+  // continuous_error to continuous_end in the cycle after the error (change_at 0), in the last
+  // cycle of capture busy (1) or in the cycle in which the abandon ends (2).
+  task automatic abandon_meets(input string name, input int error_pass_set, input int error_firing_set,
+                               input int start_mode, input logic continuous_error,
+                               input logic continuous_end, input int change_at);
+    int   prior_started;
+    int   prior_done;
+    int   prior_abandons;
+    int   waited;
+    int   step;
+    logic last_busy;
+    logic ending;
+    prior_started = frames_started;
+    prior_done = frames_done;
+    prior_abandons = abandons;
+    error_pass = error_pass_set;
+    error_firing = error_firing_set;
+    @(negedge clk);
+    continuous = continuous_error;
+    request_start();
+
+    waited = 0;
+    while (!capture_error && waited < 100_000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!capture_error) begin
+      fail($sformatf("%s: no capture error", name));
+      return;
+    end
+
+    // From the error cycle (step 0) to the cycle in which the abandon ends
+    step = 0;
+    forever begin
+      last_busy = capture_busy && capture_left == 1;
+      ending = !capture_busy;
+      start_request = (start_mode == 1) || (start_mode == 2 && last_busy) || (start_mode == 3 && step == 1)
+                      || (start_mode == 4 && ending);
+      if ((change_at == 0 && step == 1) || (change_at == 1 && last_busy) || (change_at == 2 && ending)) begin
+        continuous = continuous_end;
+      end
+      @(negedge clk);
+      step++;
+      if (ending) begin
+        break;
+      end
+      if (phase == PHASE_IDLE || frame_start) begin
+        fail($sformatf("%s: the abandon ended before capture busy fell", name));
+        break;
+      end
+    end
+    start_request = 1'b0;
+    if (abandons != prior_abandons + 1) begin
+      fail($sformatf("%s: %0d abandons", name, abandons - prior_abandons));
+    end
+
+    // The outcome is decided on the edge that ends the abandon
+    if (continuous_end) begin
+      continuous = 1'b0;
+      if (!frame_start || phase != PHASE_WATER) begin
+        fail($sformatf("%s: no frame start at once", name));
+      end
+      else begin
+        wait_frames(1);
+      end
+    end
+    else begin
+      if (frame_start || phase != PHASE_IDLE) begin
+        fail($sformatf("%s: not idle after the abandon", name));
+      end
+      repeat (20) @(negedge clk);
+      if (phase != PHASE_IDLE || frames_started != prior_started + 1) begin
+        fail($sformatf("%s: a frame started after the abandon", name));
+      end
+      if (start_mode != 0) begin
+        @(negedge clk);
+        start_request = 1'b1;
+        @(negedge clk);
+        start_request = 1'b0;
+        if (!frame_start || phase != PHASE_WATER) begin
+          fail($sformatf("%s: START after the abandon started no frame", name));
+        end
+        wait_frames(1);
+      end
+    end
+
+    repeat (20) @(negedge clk);
+    if (phase != PHASE_IDLE || frames_started != prior_started + 1 + int'(continuous_end || start_mode != 0)
+        || frames_done != prior_done + int'(continuous_end || start_mode != 0)) begin
+      fail($sformatf("%s: phase %0d, %0d frames started, %0d done", name, phase,
+                     frames_started - prior_started, frames_done - prior_done));
+    end
+    $display("abandon with %s: %0d cycles from the error to the end, %0d frames started, %0d done",
+             name, step, frames_started - prior_started, frames_done - prior_done);
+  endtask
+
   initial begin
     #(200_000_000);
     $error("BENCH FAIL watchdog");
@@ -558,6 +661,21 @@ module control_frame_tb;
     abandon_frame(0, 7, 1'b1);
     abandon_frame(1, 3, 1'b1);
     abandon_frame(0, 15, 1'b1);
+
+    // START and CONTINUOUS while a frame is being abandoned
+    error_lead = 3;
+    abandon_meets("START held", 0, 4, 1, 1'b0, 1'b0, 0);
+    abandon_meets("START in the last busy cycle", 1, 9, 2, 1'b0, 1'b0, 0);
+    abandon_meets("START after the error", 0, 0, 3, 1'b0, 1'b0, 0);
+    abandon_meets("START as the abandon ends", 1, 15, 4, 1'b0, 1'b0, 0);
+    abandon_meets("CONTINUOUS cleared at once", 0, 11, 0, 1'b1, 1'b0, 0);
+    abandon_meets("CONTINUOUS cleared in the last busy cycle", 1, 2, 0, 1'b1, 1'b0, 1);
+    abandon_meets("CONTINUOUS cleared as the abandon ends", 0, 5, 0, 1'b1, 1'b0, 2);
+    abandon_meets("CONTINUOUS set at once", 1, 6, 0, 1'b0, 1'b1, 0);
+    abandon_meets("CONTINUOUS set in the last busy cycle", 0, 13, 0, 1'b0, 1'b1, 1);
+    abandon_meets("CONTINUOUS set as the abandon ends", 1, 10, 0, 1'b0, 1'b1, 2);
+    abandon_meets("START held with CONTINUOUS", 0, 8, 1, 1'b1, 1'b1, 0);
+    error_lead = 0;
     if (marked_starts != frames_started) begin
       fail($sformatf("%0d marked captures in %0d frames", marked_starts, frames_started));
     end

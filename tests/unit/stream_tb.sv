@@ -153,6 +153,7 @@ module stream_tb;
   logic        source_on = 1'b0;
   int          gap_before = -1;      // one idle cycle in front of this beat
   logic        gap_taken = 1'b0;
+  logic        start_at_once = 1'b0; // start in this cycle, the first after a reset
 
   function automatic logic [63:0] beat_payload(input int b);
     logic [63:0] payload;
@@ -399,7 +400,9 @@ module stream_tb;
   endfunction
 
   // One firing: start, stream, wait for busy to fall, then read back every word. The framing
-  // knobs (marked_run, junk_before, junk_last, user_at) go back to their defaults afterwards.
+  // knobs (marked_run, junk_before, junk_last, user_at, start_at_once) go back to their defaults
+  // afterwards. A source that is still on keeps its place, so only the junk it has not yet sent
+  // is dropped.
   task automatic run_firing(input string name, input int mode, input int stray,
                             input logic no_last, input logic [38:0] flip,
                             input int expect_misplaced, input int busy_limit = 0);
@@ -409,6 +412,7 @@ module stream_tb;
     int single_count;
     int double_count;
     int stored;
+    int junk_left;
     logic [31:0] expected;
 
     randomize_samples();
@@ -417,9 +421,12 @@ module stream_tb;
     misplaced_at = stray;
     drop_last = no_last;
     source_limit = junk_before + BEATS + 1;
+    junk_left = source_on ? junk_before - source_sent : junk_before;
 
     // marked is sampled with start only, so it holds the other value around it
-    @(negedge clk);
+    if (!start_at_once) begin
+      @(negedge clk);
+    end
     source_on = 1'b1;
     capture_start = 1'b1;
     capture_marked = marked_run;
@@ -454,8 +461,8 @@ module stream_tb;
     if (misplaced_beat != expect_misplaced) begin
       fail($sformatf("%s: misplaced beat %0d, expected %0d", name, misplaced_beat, expect_misplaced));
     end
-    if (dropped != junk_before) begin
-      fail($sformatf("%s: %0d beats dropped before the marker, %0d sent", name, dropped, junk_before));
+    if (dropped != junk_left) begin
+      fail($sformatf("%s: %0d beats dropped before the marker, %0d sent", name, dropped, junk_left));
     end
     if (expect_misplaced < 0 && (framed != BEATS || taken_after_stop != 0)) begin
       fail($sformatf("%s: %0d beats accepted", name, accepted));
@@ -562,6 +569,7 @@ module stream_tb;
     junk_before = 0;
     junk_last = 1'b0;
     user_at = -1;
+    start_at_once = 1'b0;
   endtask
 
   // Decoder against the model on every single and double flip of random words.
@@ -884,6 +892,24 @@ module stream_tb;
       fail($sformatf("late injection at bank %0d address %0d", inject_written_bank, inject_address));
     end
 
+    // Armed for bank 2, whose first words would come from beat 6, which has a stray tlast. Banks 0
+    // and 1 are written, bank 2 is not, so the arm must stay for the next firing and flip its
+    // word (0, 0) there.
+    inject_bank = 2'd2;
+    inject_bit_a = 6'd11;
+    inject_two = 1'b0;
+    inject_arm = 1'b1;
+    run_firing("inject at a misplaced beat", 0, 6, 1'b0, '0, 6);
+    if (!inject_arm) begin
+      fail("arm cleared by a firing that never wrote its bank");
+    end
+    marked_run = 1'b1;
+    junk_before = 9;
+    run_firing("inject after the misplaced beat", 0, -1, 1'b0, 39'd1 << 11, -1, 2059 + 9);
+    if (inject_written_bank != 2 || inject_address != 0) begin
+      fail($sformatf("kept arm landed at bank %0d address %0d", inject_written_bank, inject_address));
+    end
+
     run_image("ready", 0, PIXELS + 5);
     run_image("1,1,0", 1, PIXELS * 3 / 2 + 7);
     run_image("random 50", 50, PIXELS * 3);
@@ -904,6 +930,8 @@ module stream_tb;
     run_firing("after reset", 0, -1, 1'b0, '0, -1, 2059 + 25);
     run_image("after reset", 1, PIXELS * 3 / 2 + 7);
 
+    run_hunt_reset(400, 150);
+
     if (ready_in_reset != 0) begin
       fail("ascan_tready high in reset");
     end
@@ -922,6 +950,68 @@ module stream_tb;
       $fatal(1, "stream_tb failed");
     end
     $finish;
+  endtask
+
+  // A marked firing reset while it hunts, after some junk beats. The source is not reset, so it
+  // keeps its place and holds the beat it offers. Nothing may be stored, and the next marked
+  // firing, started in the first cycle after the reset, drops the rest of the junk and stores
+  // from the marker.
+  task automatic run_hunt_reset(input int junk, input int before_reset);
+    int active;
+    int written;
+    randomize_samples();
+    marked_run = 1'b1;
+    clear_capture_monitors();
+    junk_before = junk;
+    source_mode = 0;
+    misplaced_at = -1;
+    drop_last = 1'b0;
+    source_limit = junk_before + BEATS + 1;
+
+    @(negedge clk);
+    source_on = 1'b1;
+    capture_start = 1'b1;
+    capture_marked = 1'b1;
+    @(negedge clk);
+    capture_start = 1'b0;
+    capture_marked = 1'b0;
+    while (accepted < before_reset) begin
+      @(negedge clk);
+    end
+
+    rst = 1'b1;
+    active = 0;
+    repeat (4) begin
+      @(negedge clk);
+      active += int'(abank_ce != 0 || first_beat || stream_error || inject_done);
+    end
+    rst = 1'b0;
+
+    // The beat on the pins at the first reset edge is taken and lost, so the source may be one
+    // beat ahead of the beats that the bench saw taken.
+    written = 0;
+    for (int g = 0; g < 4; g++) begin
+      for (int a = 0; a < 2048; a++) begin
+        written += writes[g][a];
+      end
+    end
+    if (active != 0 || capture_busy || ascan_tready) begin
+      fail($sformatf("reset in the hunt: busy %b and ready %b after it, outputs active in %0d of its cycles",
+                     capture_busy, ascan_tready, active));
+    end
+    if (written != 0 || framed != 0 || first_beat_count != 0 || stream_error_count != 0) begin
+      fail($sformatf("reset in the hunt: %0d writes, %0d beats framed", written, framed));
+    end
+    if (dropped != accepted || source_sent < accepted || source_sent > accepted + 1) begin
+      fail($sformatf("reset in the hunt: %0d beats taken, %0d dropped, the source at %0d",
+                     accepted, dropped, source_sent));
+    end
+    $display("capture reset in the hunt: %0d junk beats dropped, the source at beat %0d of %0d junk",
+             dropped, source_sent, junk);
+
+    marked_run = 1'b1;
+    start_at_once = 1'b1;
+    run_firing("marked after a reset in the hunt", 0, -1, 1'b0, '0, -1, 2059 + junk - source_sent);
   endtask
 
   // Starts a firing and an image, and leaves both in mid-work for the reset.
