@@ -363,17 +363,8 @@ Not covered
   abandoned frame with CONTINUOUS at 0. The unit benches of the capture (tests/unit/stream_tb.sv)
   and of the frame sequencer (tests/unit/control_frame_tb.sv) cover them.
 * START, a CONTINUOUS change or an armed ECC injection while a frame is being abandoned, and a
-  core reset during a hunt for the marker. The top bench runs none of them. The unit bench of the
-  frame sequencer (tests/unit/control_frame_tb.sv) holds START from the capture error to the
-  cycle in which the abandon ends, or pulses it once just after the error, in the last cycle of
-  capture busy or in that final cycle. It checks that the block goes idle and that a later START
-  starts a frame. It also clears or sets CONTINUOUS just after the error, in the last cycle of
-  capture busy or in that final cycle, and a frame must follow at once exactly when CONTINUOUS
-  ends at 1. The unit bench of the capture (tests/unit/stream_tb.sv) arms an injection for bank 2
-  and ends the firing with a stray ``tlast`` on beat 6, which would have brought that bank's
-  first words. No word may be flipped in that firing, and the next one, a marked firing, must
-  flip word (0, 0) of bank 2. The same bench resets the capture 150 beats into a hunt. Nothing
-  may be stored, and a marked firing started in the first cycle after the reset must drop the
-  rest of the junk and store from the marker. No bench checks that ECC_INJECT keeps its arm
-  through a stream error, which is the register file's part of the case.
+  core reset during a hunt for the marker, in the top bench. The unit bench of the frame
+  sequencer changes START and CONTINUOUS at three points of an abandon, and the capture's unit
+  bench runs ``hunt reset`` and ``inject and misplaced`` (doc/streams.rst). No bench checks that
+  ECC_INJECT keeps its arm through a stream error, which is the register file's part.
 * Scan and the four-state start from power-up, which other checks cover.
