@@ -11,8 +11,8 @@ places it twice.
 ![Routed layout](runs/layout.png)
 
 The figures below come from the layout of commit 2ed4ac7 and the whole sign-off run on it, unless
-a row says otherwise; later commits change only documents and run records. `runs/` holds the record
-of each run, and `runs/signoff.rst` the sign-off's report.
+a row says otherwise; later commits change only documents, run records and unit benches. `runs/`
+holds the record of each run, and `runs/signoff.rst` the sign-off's report.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
