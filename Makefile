@@ -34,7 +34,7 @@ export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # Design
 RTL_FILES ?= $(shell python3 scripts/rtl_files.py)
 export RTL_FILES
-export LANES ?= 4
+export LANES ?= 2
 export SDC_FILE := constraints/func.sdc
 export NETLIST := $(SYNTH_DIR)/$(TOP).v
 
@@ -45,10 +45,10 @@ SYNTH_VARS := LANES DONT_USE_CELLS
 # Floorplan settings
 export CORE_UTILIZATION := 0.53
 export ASPECT_RATIO := 1.1
-# Outline of the first full synthesis: 17,191 um2 of cells and 25,358 um2 of macros at 53%.
+# Outline of the two-lane synthesis: 15,923 um2 of cells and 25,358 um2 of macros at 53%.
 # Empty values derive the outline from the current netlist.
-export CORE_WIDTH ?= 270.0
-export CORE_HEIGHT ?= 298.08
+export CORE_WIDTH ?= 266.112
+export CORE_HEIGHT ?= 293.76
 export WEST_BAND := 19.44
 export ASCAN_CHANNEL := 21.6
 export DELAY_CHANNEL := 15.12

@@ -2,7 +2,7 @@
 // frame sequencer, one clock gate per unit enable and the ten SRAM wrappers. Every SRAM input is the
 // OR of its drivers, because each driver is 0 whenever its unit does not access that SRAM.
 module tfm_engine #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic        clk,
   input  logic        pclk,

@@ -40,10 +40,12 @@ module tfm_tb;
   // from the fourth edge on.
   localparam int RESET_SETTLE = 3;
 
-  // Firing imaging time from start to the last image write, 4096 x 4 + 18 cycles. The capture
-  // drains for 11 cycles after its last beat, so at least 12 cycles pass from that beat to the
-  // start of the imaging.
-  localparam int FIRING_WRITE_CYCLES = 16402;
+  // Firing imaging time from start to the last image write, 4096 x 16 / LANES + 18 cycles. The
+  // capture drains for 11 cycles after its last beat, so at least 12 cycles pass from that beat to
+  // the start of the imaging. The bench cannot read the design's parameter, so the lane count is
+  // repeated here.
+  localparam int LANES = 2;
+  localparam int FIRING_WRITE_CYCLES = 4096 * 16 / LANES + 18;
 
   // Clocks and resets
   string test_name;
