@@ -12,6 +12,13 @@ detailed_placement
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# Setup repair on placement parasitics
+# The solver outgrows the east column, and the placer moves whole pipelines of it into the west
+# band and the channels, where their inputs and outputs cross the die.
+report_wns
+repair_timing -setup -setup_margin 0 -skip_last_gasp
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 
