@@ -46,8 +46,9 @@ What a pass does not cover:
   value of the netlist, so the job is run with unknown reference values as don't-care. The job
   prints the findings that caused this on every run.
 
-The whole synthesized design (about 120,000 cells) is proved in one job of 60 to 80 seconds on
-four threads, and the placed netlist takes as long. Taking the design unit by unit was not needed.
+The whole synthesized design (about 110,000 cells) is proved in one job on four threads, in 25
+seconds for the two-lane netlist and 60 to 80 seconds for earlier four-lane ones, and the placed
+netlist takes as long. Taking the design unit by unit was not needed.
 
 The check was seen to fail on a copy of the synthesized netlist in which the AO21 gate in front of
 the ``pready`` flop of the APB bridge was replaced by an OA21 gate. The proof ended not equivalent
@@ -123,19 +124,19 @@ make a chain pass.
 Results
 -------
 
-The final layout of commit 2ed4ac7 was checked with ``make equiv xcheck scanshift
+The final layout of commit 80d5b0b (two lanes) was checked with ``make equiv xcheck scanshift
 PLACED_DEF=build/flow/final/tfm_engine.def``.
 
 =====================  ===================================  ====================  ===========
 check                  design                               result                proof or run
 =====================  ===================================  ====================  ===========
-``equiv-synth``        synthesized, 114,848 cells           equivalent            30 s
-``equiv-placed``       routed, 24,790 scan flops            equivalent            32 s
-``scanshift``          15 chains of 1,545 flops, one of     all 17 chains match   1 s
-                       1,532 and a ``pclk`` chain of 83
-``xcheck``             RTL, four runs                       4 of 4 pass           a few s
+``equiv-synth``        synthesized, 110,215 cells           equivalent            25 s
+``equiv-placed``       routed, 23,669 scan flops            equivalent            27 s
+``scanshift``          15 chains of 1,475 flops, one of     all 17 chains match   2 s
+                       1,461 and a ``pclk`` chain of 83
+``xcheck``             RTL with two lanes, four runs        4 of 4 pass           a few s
 =====================  ===================================  ====================  ===========
 
 An earlier RTL also passed these checks in one call from a clean folder, synthesized and placed
-with the flow's scripts into ``build/checks/flow/``, in 3 minutes 51 seconds, and its four-state
-runs passed with ``LANES=2``.
+with the flow's scripts into ``build/checks/flow/``, in 3 minutes 51 seconds. The four-lane layout
+of commit 2ed4ac7 passed all four checks as well.

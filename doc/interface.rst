@@ -14,7 +14,7 @@ doc/arithmetic.rst. This document covers what a user of the block sees at its po
 Ports
 -----
 
-The parameter ``LANES`` (2 or 4, default 4) sets the number of receive lanes. It changes the frame
+The parameter ``LANES`` (2 or 4, default 2) sets the number of receive lanes. It changes the frame
 length, and nothing else at the ports.
 
 =================  ====  =====  =========  ==========================================================
@@ -198,8 +198,8 @@ firing, and on no other beat. The block uses the marker to find the frame: the f
 the surface pass takes and drops beats until it has taken a marked beat, which becomes beat 0.
 A source in step offers the marker first, so nothing is dropped.
 
-With four lanes and no back-pressure a frame takes about 625,500 cycles, and about 1,149,500 with
-two lanes. Back-pressure on either stream only stretches the phase that uses it: a low
+With two lanes and no back-pressure a frame takes about 1,149,500 cycles, and about 625,500 with
+four lanes. Back-pressure on either stream only stretches the phase that uses it: a low
 ``ascan_tvalid`` delays the capture and a low ``image_tready`` holds the image beat on the pins,
 with no beat lost or repeated. ``image_tready`` may fall and rise in any cycle.
 

@@ -28,16 +28,16 @@ last image beat.
 
    * - Phase
      - Work
-     - Cycles, 4 lanes
      - Cycles, 2 lanes
+     - Cycles, 4 lanes
    * - water fill
      - 4,096 straight-ray solves, one a cycle
      - 4,150
      - 4,150
    * - surface pass
      - 16 firings, each 2,048 capture beats then 4,096 pixels x 16/L cycles
-     - 295,400
      - 557,400
+     - 295,400
    * - extraction and spline
      - peak tracking, refinement, spline solve
      - 1,700
@@ -48,23 +48,23 @@ last image beat.
      - 24,650
    * - flaw pass
      - as the surface pass, with refracted delays
-     - 295,400
      - 557,400
+     - 295,400
    * - image out
      - 4,096 beats of 32 bits
      - 4,100
      - 4,100
    * - frame
      -
-     - about 625,500
      - about 1,149,500
+     - about 625,500
 
-The budget is 16 firings at the 10 kHz pulse rate, 1.6 ms or 1,800,000 cycles, so four lanes leave
-65% of the frame idle and two lanes 36%. The surface turnaround, from the last surface-image pixel
-to the first flaw-pass beat accepted, is extraction plus refill plus a few cycles of sequencing,
-about 26,400 cycles against the limit of 28,000, a margin of 1,600 cycles (6%). The refill is
-24,576 issue cycles by construction (4,096 solves x 6 iterations, one a cycle), so that margin
-belongs to the extractor, the spline and the sequencing between phases.
+The budget is 16 firings at the 10 kHz pulse rate, 1.6 ms or 1,800,000 cycles, so the design's two
+lanes leave 36% of the frame idle, and four lanes would leave 65%. The surface turnaround, from the
+last surface-image pixel to the first flaw-pass beat accepted, is extraction plus refill plus a few
+cycles of sequencing, about 26,400 cycles against the limit of 28,000, a margin of 1,600 cycles
+(6%). The refill is 24,576 issue cycles by construction (4,096 solves x 6 iterations, one a
+cycle), so that margin belongs to the extractor, the spline and the sequencing between phases.
 
 Each A-scan bank holds exactly one firing, so capture and imaging of one firing never overlap. The
 capture block on the SoC side replays the 16 firings of a frame for the flaw pass, so a frame
@@ -208,11 +208,13 @@ Size
 The first synthesis of the full RTL gave 121,476 cells (17,191 um2 of cells, 24,357 registers)
 with four lanes and 117,265 with two. The plan had expected about 50,000; the refraction solver
 alone is about 75,000 cells, of which 14,000 are registers that carry the operands of one Newton
-iteration through 48 stages, and about 12,000 partial-product bits of its 32 multiplications. The
-lane count moves the total by only 3.5%, so it cannot bring the block near 50,000 cells either
-way. Four lanes are kept: they hold the frame at 625,000 cycles, and with two lanes the bench's
-runs take longer than the 40 seconds that gate-level simulation and mutation testing repeat
-(43 s measured). ``runs/synthesis.rst`` records both counts.
+iteration through 48 stages, and about 12,000 partial-product bits of its 32 multiplications.
+
+The lane count is the one size parameter, and it is set to the count that comes nearest 50,000
+cells: two lanes. They save only 4% of the cells, so the block stays far above its planned size
+either way. Two lanes double the imaging time of each firing, so the frame takes 1,149,500 cycles
+of its 1,800,000, and the bench's five runs take about 1.6 times as long as with four.
+``runs/synthesis.rst`` records both counts.
 
 .. list-table::
    :header-rows: 1
@@ -221,8 +223,8 @@ runs take longer than the 40 seconds that gate-level simulation and mutation tes
      - Cells, unit synthesis at SS
    * - refraction solver and refill sequencer
      - 75,700 (five correctly rounded cores 18,850)
-   * - lanes, 4 x 2,400
-     - 9,700
+   * - lanes, about 2,400 each (unit synthesis with four lanes)
+     - 4,800 for two
    * - corner fetch and image accumulation
      - 7,800
    * - capture and image out
@@ -232,14 +234,14 @@ runs take longer than the 40 seconds that gate-level simulation and mutation tes
    * - control, register file and bridge
      - about 2,000
 
-The whole synthesis is smaller than the sum of the units (115,260 cells on the RTL of this
-document's commit), because constants and shared logic merge across the units. The specification's
-limit on synthesized cells is 1.5 times its planned 100,000.
+The whole synthesis is smaller than the sum of the units (110,215 cells with two lanes on the RTL
+of commit 8aa371b), because constants and shared logic merge across the units. The
+specification's limit on synthesized cells is 1.5 times its planned 100,000.
 
 Floorplan
 ---------
 
-The outline was fixed by the first synthesis: core area = (cell area + macro area) / 0.53, with
+The outline comes from the two-lane synthesis: core area = (cell area + macro area) / 0.53, with
 the height 1.1 times the width, snapped to the site and row grid.
 
 .. list-table::
@@ -247,29 +249,30 @@ the height 1.1 times the width, snapped to the site and row grid.
 
    * - Figure
      - Value
-   * - cell area at the first synthesis
-     - 17,191 um2
+   * - cell area, two-lane synthesis (commit 8aa371b)
+     - 15,923 um2
    * - macro area
      - 25,358 um2
    * - core
-     - 270.000 x 298.080 um (80,482 um2, ratio 1.104)
+     - 266.112 x 293.760 um (78,173 um2, ratio 1.104)
    * - die
-     - core plus 2.16 um on each side, 274.320 x 302.400 um
+     - core plus 2.16 um on each side, 270.432 x 298.080 um
    * - starting utilization
-     - 52.9% at the first synthesis
+     - 52.8%
 
 The margin between core and die keeps the supply straps off the die edge. Every fakeram7 pin lies
 on one long edge of the macro on M4, and M1 to M4 are blocked over it, so every pin edge faces a
 channel of cells. From west to east the core holds a band of 19.44 um for the capture flops at the
-west pins, two macro columns of 81.6 um with a gap of 4.32 um, a logic column of about 50 um for
+west pins, two macro columns of 81.6 um with a gap of 4.32 um, a logic column of about 46 um for
 the solver, the sequencer and the accumulator, and the image column.
 
 Each macro column holds one facing pair of delay banks at the north edge (a 15.12 um pin channel
 between them), a band of about 15 um for the corner registers, and one facing pair of A-scan banks
-(a 21.6 um lane channel between them). The A-scan banks' address pins are at their north end and
-their read data at the south end, so a lane runs from its delay arithmetic in the north of the
-channel to its sample interpolation in the south, and the lane sums leave into the south band of
-69 um. Each column stacks 46.8 + 166.6 = 213.4 um of macros in 298.1 um. The image banks stand one
+(a 21.6 um lane channel between them). Each lane reads one pair, so it owns one column. The
+A-scan banks' address pins are at their north end and their read data at the south end, so a lane
+runs from its delay arithmetic in the north of the channel to its sample interpolation in the
+south, and the lane sums leave into the south band of 65 um. Each column stacks 46.8 + 166.6 =
+213.4 um of macros in 293.8 um. The image banks stand one
 above the other at the east edge with their pins facing west, bank 1 (rows 32 to 63) at the south
 edge. Only the image stream's skid buffer sits at the east pins, above the image column.
 
@@ -301,18 +304,19 @@ Synthesis maps to RVT, LVT and SLVT cells together, with SLVT at most 28% of cel
 ``scripts/cell_counts.py`` measures on every netlist. The first synthesis had 14.7% SLVT. Every
 register maps to a DFFHQN cell, which the floorplan stage swaps for its scan twin SDFH. ASAP7's
 scan flops have only an inverted output, so each chain inverts at every flop. The chains are
-stitched by location after global placement: 16 ``clk`` chains of about 1,550 flops between
+stitched by location after global placement: 16 ``clk`` chains of about 1,475 flops between
 ``scan_in`` and ``scan_out``, and one ``pclk`` chain of 83 flops between ``scan_apb_in`` and
 ``scan_apb_out``. No chain ends on a synchronizer's first stage. Every clock gate's test enable is
-``scan_en``, which reaches about 24,000 scan-enable pins through a placed buffer tree.
+``scan_en``, which reaches about 23,700 scan-enable pins through a placed buffer tree.
 
 RTL freeze
 ----------
 
-The RTL is frozen at the commit that wrote the spline's knots and coefficients through constant
-indices (commit 1a452ed, the last change under ``rtl/``).
-Later RTL changes need a reason from a report, a review or a failing test. The outline is fixed
-with it:
+The RTL was frozen at the commit that wrote the spline's knots and coefficients through constant
+indices (commit 1a452ed), with an outline taken from the four-lane synthesis. Later RTL changes
+need a reason from a report, a review or a failing test. The lane count was then set to two,
+because two lanes come nearer the planned cell count, and the outline was derived again from the
+two-lane synthesis and frozen with it (commit 8aa371b):
 
 .. list-table::
    :header-rows: 1
@@ -320,12 +324,14 @@ with it:
    * - Figure
      - Value
    * - die
-     - 274.320 x 302.400 um
+     - 270.432 x 298.080 um
    * - core
-     - 270.000 x 298.080 um, 80,481.6 um2, height / width 1.104
+     - 266.112 x 293.760 um, 78,173.1 um2, height / width 1.104
    * - starting utilization
-     - 52.3% of synthesized cells and macros, as ``scripts/check_floorplan.tcl`` measures it on the
-       frozen RTL's synthesis (52.9% at the first synthesis)
+     - 52.8% of synthesized cells and macros, as ``scripts/check_floorplan.tcl`` measures it
+
+The four-lane outline was 270.000 x 298.080 um (core), in which two lanes would have started at
+51.3%.
 
 Changes after the freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -336,7 +342,9 @@ change                             reason
 frame marker ``ascan_tuser``,      DR-18 of doc/design_review.rst: after a core reset in mid-firing
 hunt for the marker, abandoned     the block took a held beat as beat 0 and stayed out of step
 frames on a misplaced beat         with the source for good
+``LANES`` 4 to 2, outline          runs/synthesis.rst: two lanes come 4,633 synthesized cells
+derived again                      (4.0%) nearer the planned 50,000 than four
 =================================  ================================================================
 
-The outline stays as frozen. The change adds one west pin, and synthesis gives 114,848 cells
-against 114,941 before it.
+The frame marker adds one west pin, and synthesis gave 114,848 cells against 114,941 before it
+(four lanes). Two lanes give 110,215.

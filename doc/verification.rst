@@ -103,7 +103,7 @@ frame and turnaround           FRAME_CYCLES equal to the cycles between the firs
                                of two frames, and after an abandoned frame equal to the cycles
                                between the first ``ascan_tready`` of that frame and of the next,
                                TURNAROUND equal to the gap from the last surface beat to the
-                               first flaw beat less 16,402 cycles of imaging and 12 to 20 cycles
+                               first flaw beat less 32,786 cycles of imaging and 12 to 20 cycles
                                of capture drain and start, the same gap in both frames
 image out rate                 4095 cycles from the first to the last beat with ``image_tready``
                                at 1, and never a cycle inside the image with ``image_tready`` 1
@@ -141,24 +141,23 @@ resets                         see the runs below
 Runs
 ----
 
-A full frame takes 3 to 5 s in Verilator, and all runs together must stay under 40 s, so each
+A full frame takes about 4 s in Verilator, and all runs together must stay under 40 s, so each
 run is built around one full frame (two for the workload) and carries several of the features
 that the design review asks for. ``reset_core`` also takes and drops most of two of the
 source's frames at one beat a cycle, after the reset and after the abandoned frame, which adds
-0.17 M cycles. The ``handshake`` run has no frame and takes a few milliseconds. Times are
-wall-clock seconds in Verilator 5.046 with one thread, one run after another, over four rounds
-with the machine partly loaded by other jobs. The build takes 31 to 55 s with four jobs. The
-sign-off bench check, which builds with its own options, measured 21.1 s for the five runs
-(``rtl_simulation_s``) on this bench, with a second sign-off run beside it.
+0.12 M cycles. The ``handshake`` run has no frame and takes a few milliseconds. Times are the
+sign-off bench check's wall-clock seconds in Verilator 5.046 with one thread, one run after
+another, on commit 8aa371b with a synthesis running beside it: 22.8 s for the five runs
+(``rtl_simulation_s``). Cycles are read from the time of each run's last reset line at 889 ps.
 
 ==============================  ==========================================  ===============  ========  =========
 run                             scene                                       review rows      cycles    seconds
 ==============================  ==========================================  ===============  ========  =========
-``workload``                    flat, imaged between rows 20 and 21         1, 10, 12        1.33 M    5.6-9.1
-``reset_core``                  7 degree slope                              1, 3, 10, 18     0.82 M    3.4-5.5
-``reset_apb``                   slope 0.2, elements from -12 to 78          3, 5, 11         0.63 M    2.8-4.6
-``backpressure``                slope 0.3, elements from 0 to 82.5          2, 5, 6, 12, 17  0.67 M    3.0-5.0
-``handshake``, ``clk`` at 8 ns  none                                        3                750       0.01-0.02
+``workload``                    flat, imaged between rows 20 and 21         1, 10, 12        2.30 M    8.1
+``reset_core``                  7 degree slope                              1, 3, 10, 18     1.40 M    4.8
+``reset_apb``                   slope 0.2, elements from -12 to 78          3, 5, 11         1.15 M    5.2
+``backpressure``                slope 0.3, elements from 0 to 82.5          2, 5, 6, 12, 17  1.18 M    4.6
+``handshake``, ``clk`` at 8 ns  none                                        3                750       0.01
 ==============================  ==========================================  ===============  ========  =========
 
 ``workload`` runs two frames back to back in CONTINUOUS mode at full stream rate and prints the
@@ -182,7 +181,7 @@ that frame at one beat a cycle and begin at the source's next marker.
 
 That frame has a stray ``ascan_tlast`` on beat 1000 of firing 2 and is abandoned.
 ``ascan_tready`` must be 0 from the second cycle after that beat, and ``irq`` must rise from
-IRQ_STATUS bit 1 within 40 cycles of it (17 in the run) and not before, so a frame that had not
+IRQ_STATUS bit 1 within 40 cycles of it (20 in the run) and not before, so a frame that had not
 found the marker would show. STREAM_ERRS then reads 1 and FRAME_COUNT 0, and the next frame is
 already in its water fill. That frame drops the 60,438 beats left in the source's frame, takes
 the following one from its marker and images it on the 7 degree slope as the model does.
@@ -237,12 +236,13 @@ Results
 All five runs pass in Verilator and in the simulator (seed 1), and in the sign-off bench check.
 The workload prints::
 
-    FIGURE frame_cycles 624965
+    FIGURE frame_cycles 1149253
     FIGURE turnaround_cycles 25728
 
-against the specification's 1,800,000 and 28,000. FRAME_CYCLES reads the same 624,965, and the
-port gap of 42,142 cycles from the last surface beat to the first flaw beat is TURNAROUND plus
-16,402 cycles of imaging plus 12.
+against the specification's 1,800,000 and 28,000. FRAME_CYCLES reads the same 1,149,253, and the
+port gap of 58,526 cycles from the last surface beat to the first flaw beat is TURNAROUND plus
+32,786 cycles of imaging plus 12. With four lanes the frame took 624,965 cycles and the
+turnaround was the same.
 
 The model's refracted delays against the brute-force minimum, in 1/16 sample:
 
@@ -281,9 +281,10 @@ Mutants
 ~~~~~~~
 
 The mutation check of the sign-off command draws 30 mutants over the whole design and 20 more in
-control logic. With this bench it catches 26 of 30 (bar 26) and 18 of 20 (bar 14), with line
-coverage at 98.7 % and branch coverage at 96.7 % (sign-off run on commit 075d2b8). The mutants below survived an earlier bench,
-some of them in a draw on an earlier RTL, and each now has a test that catches it. We checked
+control logic. With this bench it catches 27 of 30 (bar 26) and 18 of 20 (bar 14), with line
+coverage at 98.7 % and branch coverage at 96.7 % (sign-off run on commit 80d5b0b). The mutants
+below survived an earlier bench, some of them in a draw on an earlier RTL, and each now has a test
+that catches it. We checked
 each with the same change made by hand in a copy of the RTL, and the two bridge mutants are also
 caught by ``handshake`` in the sign-off check itself.
 
@@ -302,9 +303,11 @@ tfm_regs.sv:254, working-set copy on every cycle    ``workload``      every pixe
 but the frame start
 ==================================================  ================  ==========================================
 
-The survivors of the sign-off run on commit 075d2b8, and why no output shows them:
+The survivors of the sign-off run on commit 80d5b0b (27 of 30 and 18 of 20 caught, one mutant of
+each draw proved equal to the design), with those of the four-lane run on commit 2ed4ac7, and why
+no output shows them:
 
-* frame_control.sv:247 and 244, the clock-gate enables of lane 0 and of the spline stuck at 1.
+* frame_control.sv:244 and 247, the clock-gate enables of the spline and of lane 0 stuck at 1.
   The units then get clock edges while idle. In a lane every register that reaches an output
   loads only under a bit of the lane's reset valid pipeline (``lane_sum``, ``sum_valid``, the ECC
   events, ``abank_ce`` and its address), and the gate stays open from the image start until the
@@ -319,11 +322,10 @@ The survivors of the sign-off run on commit 075d2b8, and why no output shows the
   corner registers, which load on every clock, are used by the lanes only under a valid bit that
   follows a read. The sign-off command sets such a change aside for a kit RAM only when its
   analysis of the design finishes, which it does not here.
-* lane.sv:134, bit 0 of ``bias_3`` in lane 3 stuck at 1. The bias is twice the count of
+* lane.sv:134, bit 0 of ``bias_3`` in lane 3 stuck at 1 (four-lane run only). The bias is twice the count of
   negative weight digits plus 7, so bit 0 is always 1 and the mutant equals the design. The
   sign-off command did not prove it so.
-* refill_sequencer.sv:498, bit 1 of ``words_written`` stuck at 0 in the compare with 256, which
-  survived an earlier draw. The compare then also holds at 258, but the count starts at 0 on
+* refill_sequencer.sv:498, bit 1 of ``words_written`` stuck at 0 in the compare with 256. The compare then also holds at 258, but the count starts at 0 on
   every start, rises by one per written node word and stops at 256, so 258 is never reached.
 * divider.sv:170, bit 0 of ``shifted`` in the once-trial of radix-4 step 7 of the step divider,
   a constant 0 there, inverted. The trial then compares shifted + 1 with the divisor, which
@@ -350,9 +352,9 @@ The simulator takes the same files and plusargs.
 Not covered
 -----------
 
-* Two lanes. The bench cannot override ``LANES``, and the unit bench of the imaging datapath
-  covers LANES = 2. A copy of the bench with its lane count set to 2 passed all five runs on the
-  two-lane trial (runs/synthesis.rst).
+* Four lanes. The bench cannot override ``LANES``, and the unit bench of the imaging datapath
+  covers LANES = 4. The same bench with its lane count at 4 passed all five runs on the
+  four-lane design (commit 2ed4ac7, runs/signoff.rst of that commit).
 * A core reset during image out, and a reset of both domains together.
 * An IRQ_STATUS write meeting a new event in the same cycle, a counter write meeting an
   increment, a geometry write in the cycle of a frame start, and START in the cycle after a frame

@@ -128,3 +128,33 @@ area without macros. The records beside this file give the paths, the causes and
      - pass (no class beyond a stock block's)
      - 19,862
      - ``signoff.rst``
+   * - two lanes in their own outline, placed
+     - 8aa371b
+     - placement (placed WNS -48.1 ps, ideal clocks)
+     - -48.1
+     - -268.8
+     - +7.6
+     - not run
+     - not run
+     - 18,030
+     - ``two-lanes.rst``
+   * - two lanes, setup repair at placement
+     - 80d5b0b
+     - final, own checks pass
+     - +21.0
+     - 0
+     - +10.5
+     - 0
+     - 0 (router)
+     - 18,816
+     - ``two-lanes.rst``
+   * - whole sign-off, two lanes
+     - 80d5b0b
+     - sign-off (PASS)
+     - +26.4
+     - 0
+     - +10.4
+     - 0
+     - pass (no class beyond a stock block's)
+     - 18,816
+     - ``signoff.rst``

@@ -83,3 +83,34 @@ for four lanes, so two would be about 33 s there), and the frame uses 64% of its
 the start, which the floorplan check fails (53% within 1.5 points). Four lanes stay, and
 ``signoff/pending`` keeps the lane count open.
 
+
+The lane count set to two
+-------------------------
+
+The lane count is the block's one size parameter, and it is to be set to the count that comes
+nearest 50,000 cells. Two lanes do, so ``LANES`` now defaults to 2 (commit 8aa371b). That count
+was known at the first synthesis, so the outline is derived again from the two-lane synthesis by
+the same rule (cell and macro area at 53%, 1.1 times as tall as wide) and frozen with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 4 lanes, outline of the first synthesis
+     - 2 lanes, outline of commit 8aa371b
+   * - synthesized cells
+     - 114,848
+     - 110,215
+   * - cell area (um2)
+     - 16,783
+     - 15,923
+   * - core (um)
+     - 270.000 x 298.080
+     - 266.112 x 293.760
+   * - starting utilization
+     - 52.4%
+     - 52.8%
+
+The bench passes all five runs with two lanes in 22.8 s in the sign-off's bench check, with a
+synthesis running beside it, against 21.1 s for four lanes in an earlier sign-off run. The frame
+takes 1,149,253 cycles of its 1,800,000. The layout is in ``two-lanes.rst``.

@@ -10,46 +10,47 @@ places it twice.
 
 ![Routed layout](runs/layout.png)
 
-The figures below come from the layout of commit 2ed4ac7 and the whole sign-off run on it, unless
-a row says otherwise; later commits change only documents, run records and unit benches. `runs/`
+The figures below come from the two-lane layout of commit 80d5b0b and the whole sign-off run on
+it, unless a row says otherwise; later commits change only documents and run records. `runs/`
 holds the record of each run, and `runs/signoff.rst` the sign-off's report.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| frame, sustained workload | at most 1,800,000 cycles | 624,965 cycles | bench `test=workload` |
+| frame, sustained workload | at most 1,800,000 cycles | 1,149,253 cycles | bench `test=workload` |
 | surface turnaround | at most 28,000 cycles | 25,728 cycles | bench `test=workload` |
-| setup at SS, 889 ps, 5% OCV, 25 ps uncertainty | no negative slack | +28.9 ps worst slack, both modes | sign-off slack check |
-| hold at FF, 8 ps uncertainty | no negative slack | +5.7 ps worst slack | sign-off slack check |
-| clk insertion delay at SS | at most 350 ps | 296.4 ps over 24,717 sinks, SRAM pins included (289 ps mean arrival in sign-off) | `scripts/clock_report.tcl`, sign-off clocks check |
-| clk skew at SS | at most 80 ps | 30.6 ps over every sink (18.5 ps over the registers in sign-off's clocks check) | `scripts/clock_report.tcl` |
-| static IR drop per rail | at most 2% | 0.99% on VDD, 0.95% on VSS, fed at every M9 supply pin, with the specification's 44 mW of SRAM power | sign-off ir check |
-| SLVT share of cells | at most 28% | 6.1% of placed cells | `scripts/cell_counts.py` |
+| setup at SS, 889 ps, 5% OCV, 25 ps uncertainty | no negative slack | +26.4 ps worst slack, both modes | sign-off slack check |
+| hold at FF, 8 ps uncertainty | no negative slack | +10.4 ps worst slack | sign-off slack check |
+| placed WNS at SS, ideal clocks, scan and clock gates in | no worse than -45 ps | +15.4 ps after the placement stage's setup repair (-48.1 ps before it) | `runs/two-lanes.rst` |
+| clk insertion delay at SS | at most 350 ps | 283.3 ps over 23,596 sinks, SRAM pins included (272 ps mean arrival in sign-off) | `scripts/clock_report.tcl`, sign-off clocks check |
+| clk skew at SS | at most 80 ps | 44.3 ps over every sink (27.8 ps over the registers in sign-off's clocks check) | `scripts/clock_report.tcl` |
+| static IR drop per rail | at most 2% | 1.45% on VDD, 1.23% on VSS, fed at every M9 supply pin, with the specification's 44 mW of SRAM power (estimate: typical-only SRAM views) | sign-off ir check |
+| SLVT share of cells | at most 28% | 6.6% of placed cells, 11.2% in the final layout | `scripts/cell_counts.py` |
 | maximum fanout | 24 | 24 at most | `scripts/check_floorplan.tcl`, sign-off electrical check |
-| placed cells | about 50,000 | 127,895 in the final layout, 120,641 before the tree (2.4 times the plan; open) | sign-off placement check, `runs/synthesis.rst` |
-| starting utilization | 53% | 52.9% at the first synthesis (core 270.000 x 298.080 um), 52.4% on the current RTL | `scripts/check_floorplan.tcl` |
+| lane count | the one nearest 50,000 cells | two lanes, 110,215 synthesized cells (four: 114,848) | `runs/synthesis.rst` |
+| placed cells | about 50,000 | 122,670 in the final layout, 115,524 before the tree (2.5 times the plan; open) | sign-off placement check, `runs/synthesis.rst` |
+| starting utilization | 53% | 52.8% (core 266.112 x 293.760 um, from the two-lane synthesis) | `scripts/check_floorplan.tcl` |
 | signal layers | M1 to M7 | M2 to M7 used, supply pins on M9 | `scripts/check_floorplan.tcl`, sign-off routing check |
 
 ## State
 
-The sign-off command gives **SIGNOFF PASS** on the layout of commit 2ed4ac7: 28 checks passed and
-six had nothing to judge (`runs/signoff.rst`, `runs/signoff.csv`). The project's own checks passed
-on the same layout: equivalence of the synthesized and routed netlists with the RTL, the
-four-state reset check and the scan shift through all 17 chains (`runs/own-checks.rst`). The block
-is flat, so its own timing is its flat timing.
+The sign-off command gives **SIGNOFF PASS** on the two-lane layout of commit 80d5b0b: 28 checks
+passed and six had nothing to judge (`runs/signoff.rst`, `runs/signoff.csv`). The project's own
+checks passed on the same layout: equivalence of the synthesized and routed netlists with the RTL,
+the four-state reset check and the scan shift through all 17 chains (`runs/own-checks.rst`). The
+block is flat, so its own timing is its flat timing.
 
-RTL freeze is declared (commit 1a452ed) with its outline in `doc/plan.rst`: die 274.320 x 302.400
-um, core 270.000 x 298.080 um, starting utilization 52.3%. One change followed, for a reason from a
-review of the plan (DR-18 in `doc/design_review.rst`): the frame marker `ascan_tuser`, with which
-the block finds the frame again after a core reset or a misplaced beat (commit 075d2b8). The
-outline is unchanged.
+RTL freeze was declared at commit 1a452ed with an outline from the four-lane synthesis. Two changes
+followed, each for a recorded reason (`doc/plan.rst`): the frame marker `ascan_tuser`, with which
+the block finds the frame again after a core reset or a misplaced beat (commit 075d2b8, DR-18 in
+`doc/design_review.rst`), and the lane count set to two, the count nearest 50,000 cells, with the
+outline derived again from that synthesis (commit 8aa371b): die 270.432 x 298.080 um, core
+266.112 x 293.760 um, starting utilization 52.8%. The four-lane layout had also passed the whole
+sign-off (commit 2ed4ac7).
 
-Open, with their rows in `signoff/pending`:
+Open, with its row in `signoff/pending`:
 
-- The design is 2.4 times the planned 50,000 cells (127,895 in the final layout); the refraction
+- The design is 2.5 times the planned 50,000 cells (122,670 in the final layout); the refraction
   solver alone is about 75,000.
-- The lane count stays at four, although two lanes come 4.0% nearer 50,000 cells. A two-lane
-  build closed too, but it leaves 51.3% starting utilization in the frozen outline and takes the
-  bench 1.6 times as long (`runs/synthesis.rst`).
 
 Weaknesses that no check fails:
 
@@ -57,8 +58,12 @@ Weaknesses that no check fails:
   extracts from its images the model lies up to 25/16 sample from a brute-force minimum of the
   flight time (within 0.714/16 on exact surfaces); the bench prints these and fails only beyond 2
   samples.
-- Four surviving mutants only add power (clock-gate and SRAM enables stuck at 1), one is equal to
-  the design and one divider case is not reached by a short run (`doc/verification.rst`).
+- Three surviving mutants only add power (a clock-gate enable and two SRAM enables stuck at 1),
+  one is equal to the design and one divider case is not reached by a short run
+  (`doc/verification.rst`).
+- The solver outgrows the east logic column, and global placement moves whole pipelines of it
+  into the west band and the channels; the placement stage's setup repair makes up for the long
+  wires (`runs/two-lanes.rst`).
 - Figures that touch the SRAMs (their paths, power and the IR drop) rest on typical-only views and
   are estimates.
 
