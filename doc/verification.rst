@@ -148,7 +148,9 @@ source's frames at one beat a cycle, after the reset and after the abandoned fra
 0.12 M cycles. The ``handshake`` run has no frame and takes a few milliseconds. Times are the
 sign-off bench check's wall-clock seconds in Verilator 5.046 with one thread, one run after
 another, on commit 8aa371b with a synthesis running beside it: 22.8 s for the five runs
-(``rtl_simulation_s``). Cycles are read from the time of each run's last reset line at 889 ps.
+(``rtl_simulation_s``). The whole sign-off run measured 19.5 s, and CI, which runs the coverage and
+mutant simulations beside the bench, 35.0 s. Cycles are read from the time of each run's last
+reset line at 889 ps.
 
 ==============================  ==========================================  ===============  ========  =========
 run                             scene                                       review rows      cycles    seconds

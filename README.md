@@ -67,10 +67,12 @@ Weaknesses that no check fails:
 - Figures that touch the SRAMs (their paths, power and the IR drop) rest on typical-only views and
   are estimates.
 
-CI's four steps (`make ci`) all passed in a fresh clone of commit a93e354 with an empty HOME, in
-9 minutes 24 seconds on this machine with nothing else running: sign-off's function checks about 5
-minutes (mutants 26 of 30 and 18 of 20), the flow through placement with its checks and the two
-equivalence proofs about 1 minute each, and early sign-off on the placed DEF about 3.
+CI's four steps (`make ci`) all passed in a fresh clone of commit 2881a8d with an empty HOME, in
+11 minutes 37 seconds on this machine with nothing else running: sign-off's function checks about
+6 minutes (mutants 27 of 30 and 18 of 20), the early sign-off on the placed DEF about 3.6, and the
+flow through placement with its checks and the two equivalence proofs the rest. Beside the
+coverage and mutant runs there, the bench's five runs took 35.0 s of their 40 s budget (19.5 s in
+the whole sign-off run).
 
 ## Building and testing
 
