@@ -59,8 +59,8 @@ Weaknesses that no check fails:
   flight time (within 0.714/16 on exact surfaces); the bench prints these and fails only beyond 2
   samples.
 - Three surviving mutants only add power (a clock-gate enable and two SRAM enables stuck at 1),
-  one is equal to the design and one divider case is not reached by a short run
-  (`doc/verification.rst`).
+  one is equal to the design, and one divider case is not reached by the top-level bench, while
+  the arithmetic unit bench catches it (`doc/verification.rst`).
 - The solver outgrows the east logic column, and global placement moves whole pipelines of it
   into the west band and the channels; the placement stage's setup repair makes up for the long
   wires (`runs/two-lanes.rst`).
