@@ -76,3 +76,10 @@ max = 1800000
 [[goal]]
 figure = "bench_turnaround_cycles"
 max = 28000
+
+# Outline frozen at RTL freeze: die 270.432 x 298.080 um (core 266.112 x 293.760 um),
+# 53% starting utilization at 1.1:1, taller than wide
+[[goal]]
+figure = "die_area_um2"
+min = 80600
+max = 80620
