@@ -17,6 +17,8 @@ detailed_placement
 # The solver outgrows the east column, and the placer moves whole pipelines of it into the west
 # band and the channels, where their inputs and outputs cross the die.
 report_wns
+report_tns
+report_checks -path_delay max -group_path_count 12 -format end
 repair_timing -setup -setup_margin 0 -skip_last_gasp
 detailed_placement
 optimize_mirroring

@@ -17,6 +17,28 @@ proc snap {value grid} {
   expr {$grid * floor($value / $grid + 1e-6)}
 }
 
+# Macro edges on the power grid
+# Rows stop at the halo, and a core strap that falls inside the halo reaches no rail, so a row's end
+# can sit a whole strap pitch of 18 nm rail away from its via stack. The A-scan and delay banks are
+# therefore moved to the nearest position at which the rows on both their sides end equally far
+# short of an M5 strap: 0.3 um for the delay banks and 1.3 um for the A-scan banks. The image banks
+# keep the core's east edge. The M5 VDD straps of the power grid stand at 0.432 um from the core's
+# west edge (offset 0.3 um on the M5 track) and every 5.4 um.
+set strap_pitch 5.4
+set strap_phase [expr {$core_x0 + 0.432}]
+proc align {x width {direction nearest}} {
+  set halo $::env(MACRO_HALO)
+  set spare [expr {($::strap_pitch - fmod($width + 2 * $halo, $::strap_pitch)) / 2}]
+  set base [expr {$::strap_phase + $halo + $spare}]
+  set steps [expr {($x - $base) / $::strap_pitch}]
+  switch $direction {
+    nearest { set steps [expr {round($steps)}] }
+    down { set steps [expr {floor($steps + 1e-6)}] }
+    up { set steps [expr {ceil($steps - 1e-6)}] }
+  }
+  expr {0.054 * round(($base + $::strap_pitch * $steps) / 0.054)}
+}
+
 proc put_macro {inst x y orient} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
@@ -63,12 +85,14 @@ for {set pair 0} {$pair < 2} {incr pair} {
   set axis [expr {$core_x0 + $west_band + $pair_width / 2 + $pair * ($pair_width + $pair_gap)}]
   set west_ascan [lindex $ascan_banks [expr {2 * $pair}]]
   set east_ascan [lindex $ascan_banks [expr {2 * $pair + 1}]]
-  put_macro $west_ascan [snap [expr {$axis - $ascan_channel / 2 - $ascan_width}] 0.054] $ascan_y MY
-  put_macro $east_ascan [snap [expr {$axis + $ascan_channel / 2}] 0.054] $ascan_y R0
+  set west_x [align [expr {$axis - $ascan_channel / 2 - $ascan_width}] $ascan_width down]
+  put_macro $west_ascan $west_x $ascan_y MY
+  put_macro $east_ascan [align [expr {$west_x + $ascan_width + $ascan_channel}] $ascan_width up] $ascan_y R0
   set west_delay [lindex $delay_banks [expr {2 * $pair}]]
   set east_delay [lindex $delay_banks [expr {2 * $pair + 1}]]
-  put_macro $west_delay [snap [expr {$axis - $delay_channel / 2 - $delay_width}] 0.054] $delay_y MY
-  put_macro $east_delay [snap [expr {$axis + $delay_channel / 2}] 0.054] $delay_y R0
+  set west_x [align [expr {$axis - $delay_channel / 2 - $delay_width}] $delay_width]
+  put_macro $west_delay $west_x $delay_y MY
+  put_macro $east_delay [align [expr {$west_x + $delay_width + $delay_channel}] $delay_width up] $delay_y R0
 }
 
 # Image banks, bank 1 (rows 32 to 63) at the south edge and bank 0 above it

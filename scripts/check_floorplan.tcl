@@ -135,6 +135,48 @@ foreach inst $macros {
   check [expr {$clear && $rows > 0}] "[$inst getName] pin edge faces a channel of cells ($rows rows)"
 }
 
+# Row ends beside macros within reach of an M5 via stack
+# A core strap inside a macro's halo reaches no rail, so the rows' ends must lie close to the
+# next strap out. The image banks keep the core's east edge, which the outline fixes.
+set straps {}
+foreach swire [[$block findNet VDD] getSWires] {
+  foreach shape [$swire getWires] {
+    if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M5"} {
+      lappend straps [expr {([um [$shape xMin]] + [um [$shape xMax]]) / 2}]
+    }
+  }
+}
+set straps [lsort -real -unique $straps]
+set row_end_reach 0.0
+set row_ends 0
+foreach inst [concat $ascan $delay] {
+  lassign [box_of $inst] x0 y0 x1 y1
+  foreach side {west east} {
+    set row_end [expr {$side eq "west" ? $x0 - $::env(MACRO_HALO) : $x1 + $::env(MACRO_HALO)}]
+    set has_rows 0
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      set row_y [um [$row_box yMin]]
+      if {$row_y < $y0 || $row_y >= $y1} continue
+      if {($side eq "west" && abs([um [$row_box xMax]] - $row_end) < 0.06 && [um [$row_box xMax]] - [um [$row_box xMin]] > 2)
+          || ($side eq "east" && abs([um [$row_box xMin]] - $row_end) < 0.06 && [um [$row_box xMax]] - [um [$row_box xMin]] > 2)} {
+        set has_rows 1
+        break
+      }
+    }
+    if {!$has_rows} continue
+    set reach 1e9
+    foreach strap $straps {
+      if {$side eq "west" && $strap < $row_end - 0.1} { set reach [expr {min($reach, $row_end - $strap)}] }
+      if {$side eq "east" && $strap > $row_end + 0.1} { set reach [expr {min($reach, $strap - $row_end)}] }
+    }
+    set row_end_reach [expr {max($row_end_reach, $reach)}]
+    incr row_ends
+  }
+}
+check [expr {$row_ends > 0 && $row_end_reach <= 1.5}] \
+  [format "rows beside macros end at most 1.5 um from an M5 VDD strap (%d row ends, worst %.2f um)" $row_ends $row_end_reach]
+
 # Keep-outs around the macros
 set halo $::env(MACRO_HALO)
 set intruders 0
