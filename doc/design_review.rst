@@ -11,7 +11,10 @@ model, which was checked against a brute-force minimum of the flight time before
 written; each changed the solver's algorithm, so each is kept here with its failing case.
 Rows DR-16 to DR-19 come from a second review of the plan, after RTL freeze. Each case was run on
 the design as it then stood. Three were already handled and got a directed test, and one
-(DR-18) changed the design.
+(DR-18) changed the design. Rows DR-20 to DR-25 come from a review of the corrected size and of a
+floorplan that gave the solver a region of its own in the east column, with the image banks as a
+facing pair in the south-east corner. That floorplan was tried at placement and not adopted
+(``runs/solver-region.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -193,3 +196,56 @@ the design as it then stood. Three were already handled and got a directed test,
        refinement), so the three columns give 21.5, 21 and 19 rows.
      - ``tests/unit/surface_tb.sv`` scene ``weld toe`` and the model checks of these triples;
        an RTL copy without the zero-divisor test fails it.
+   * - DR-20
+     - The region of 16,025 um2 holds the solver and sequencer at 68.6% of their synthesized area,
+       but the plan also draws the spline and its coefficient registers into it: 79.6% at
+       synthesis and about 88% once scaled to placed cells, above the 75% placement density that
+       the solver's paths need.
+     - high
+     - The region was widened by the 9.7 um strip beside the last A-scan bank (17,581 um2) and the
+       spline fenced in it, which gave 73.9% at placement. The floorplan was not adopted, so the
+       point stays with the arrangement.
+     - ``runs/solver-region.rst``, variants 2 to 4 (placement stage).
+   * - DR-21
+     - The region's query takes the registers of ``u_refill_sequencer``. If the solver were a
+       sibling instance, its registers would stop the fan-in cones and the region would hold only
+       the sequencer.
+     - medium
+     - Already handled: the solver is instantiated inside the sequencer
+       (``u_refill_sequencer.solver``), and the query found 72,573 cells and 11,353 um2, the
+       size the region was drawn for.
+     - ``runs/solver-region.rst``, variant 1 (cell count and area printed by the query).
+   * - DR-22
+     - The region starts at the image pair's halo, so the image stream's pins on the east edge,
+       the output flops and the skid buffer fall inside it. As a fence it pushes them away from
+       their pins and the 445 ps port budget.
+     - medium
+     - A pocket of 12.96 um by the pins' height was cut out of the region (variant 3). The
+       floorplan was not adopted; in the kept floorplan the pins sit above the image column, in
+       no region.
+     - ``runs/solver-region.rst``, variant 3; port budgets in the sign-off run.
+   * - DR-23
+     - The corrected size of about 110,000 synthesized cells is set against a limit of 1.5 times
+       100,000, a figure that the requirements do not give; against 1.5 times 50,000 the netlist
+       fails by 47%.
+     - high
+     - No change to any limit. The plan keeps the requirements' 50,000 as the first figure and
+       states the corrected plan and the measured count beside it. The cell limit is the one in
+       the specification's limits file, which sign-off applies. Two lanes remain the count that
+       comes nearest 50,000.
+     - Sign-off's cell count check; ``runs/synthesis.rst``.
+   * - DR-24
+     - The size table's unit rows add up to 107,200 cells, 3,015 fewer than the whole block, so
+       the whole is not smaller than the sum, and the solver's share is 69%, not about 60%.
+     - low
+     - The plan now says the units add up to 3% below the whole block and gives the solver and
+       sequencer as about two thirds of the cells and of the area.
+     - ``doc/plan.rst``, Size.
+   * - DR-25
+     - With 48 solves in flight and 256 node words, one slot group of the sequencer carries 86
+       words, so the refill runs about 24,780 cycles, not 24,576, and the estimated turnaround
+       margin is about 1,470 cycles.
+     - low
+     - The plan now gives the turnaround as an estimate and the measured figure beside it.
+     - Bench run ``workload``: ``FIGURE turnaround_cycles`` 25,728 in the sign-off run on
+       commit 80d5b0b, against 28,000.

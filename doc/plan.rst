@@ -62,9 +62,11 @@ last image beat.
 The budget is 16 firings at the 10 kHz pulse rate, 1.6 ms or 1,800,000 cycles, so the design's two
 lanes leave 36% of the frame idle, and four lanes would leave 65%. The surface turnaround, from the
 last surface-image pixel to the first flaw-pass beat accepted, is extraction plus refill plus a few
-cycles of sequencing, about 26,400 cycles against the limit of 28,000, a margin of 1,600 cycles
-(6%). The refill is 24,576 issue cycles by construction (4,096 solves x 6 iterations, one a
-cycle), so that margin belongs to the extractor, the spline and the sequencing between phases.
+cycles of sequencing, about 26,400 cycles by this estimate against the limit of 28,000. The refill
+takes at least 24,576 issue cycles (4,096 solves x 6 iterations, one a cycle), and more where a
+slot group of the sequencer carries one node word more than the others. The sustained-workload run
+measures the whole turnaround: 25,728 cycles in the sign-off run on commit 80d5b0b, a margin of
+2,272 cycles (8%).
 
 Each A-scan bank holds exactly one firing, so capture and imaging of one firing never overlap. The
 capture block on the SoC side replays the 16 firings of a frame for the flaw pass, so a frame
@@ -205,16 +207,13 @@ enables of the skid buffer next to the east pins.
 Size
 ----
 
-The first synthesis of the full RTL gave 121,476 cells (17,191 um2 of cells, 24,357 registers)
-with four lanes and 117,265 with two. The plan had expected about 50,000; the refraction solver
-alone is about 75,000 cells, of which 14,000 are registers that carry the operands of one Newton
-iteration through 48 stages, and about 12,000 partial-product bits of its 32 multiplications.
-
-The lane count is the one size parameter, and it is set to the count that comes nearest 50,000
-cells: two lanes. They save only 4% of the cells, so the block stays far above its planned size
-either way. Two lanes double the imaging time of each firing, so the frame takes 1,149,500 cycles
-of its 1,800,000, and the bench's five runs take about 1.6 times as long as with four.
-``runs/synthesis.rst`` records both counts.
+The requirements first sized the block at about 50,000 placed cells. The first synthesis of the
+full RTL gave 121,476 cells with four lanes and 117,265 with two, and the refraction solver with
+its sequencer alone is about 75,700. One Newton iteration issued every cycle needs five correctly
+rounded cores, 32 products and about 9,400 pipeline bits that carry the operands past the cores,
+and the turnaround limit leaves no room for a slower solver. The planned size is therefore
+corrected to the design as built, neither padded nor cut. The lane count, the one size parameter,
+is set to two, the count that comes nearest, and ``runs/synthesis.rst`` records both counts.
 
 .. list-table::
    :header-rows: 1
@@ -223,7 +222,7 @@ of its 1,800,000, and the bench's five runs take about 1.6 times as long as with
      - Cells, unit synthesis at SS
    * - refraction solver and refill sequencer
      - 75,700 (five correctly rounded cores 18,850)
-   * - lanes, about 2,400 each (unit synthesis with four lanes)
+   * - lanes, about 2,400 each
      - 4,800 for two
    * - corner fetch and image accumulation
      - 7,800
@@ -233,16 +232,23 @@ of its 1,800,000, and the bench's five runs take about 1.6 times as long as with
      - 12,200
    * - control, register file and bridge
      - about 2,000
+   * - synthesized, whole block with two lanes
+     - about 110,000 (110,215 on the RTL of commit 8aa371b)
+   * - placed, with scan, clock tree and hold repair
+     - about 120,000 (122,670 in the layout of commit 80d5b0b)
 
-The whole synthesis is smaller than the sum of the units (110,215 cells with two lanes on the RTL
-of commit 8aa371b), because constants and shared logic merge across the units. The
-specification's limit on synthesized cells is 1.5 times its planned 100,000.
+The unit syntheses add up to about 107,200 cells, 3% below the whole block, whose synthesis also
+holds the top level's SRAM input gates and optimizes across unit boundaries. Scan flops, clock
+gates and synchronous resets are in every count. The solver and sequencer are about two thirds of
+the cells and of the cell area. The specification's limits file caps synthesized cells at 1.5 times
+its own figure of 100,000, which the block meets.
 
 Floorplan
 ---------
 
 The outline comes from the two-lane synthesis: core area = (cell area + macro area) / 0.53, with
-the height 1.1 times the width, snapped to the site and row grid.
+the height 1.1 times the width, snapped to the site and row grid. It was frozen with the lane
+count and is not moved.
 
 .. list-table::
    :header-rows: 1
@@ -256,33 +262,50 @@ the height 1.1 times the width, snapped to the site and row grid.
    * - core
      - 266.112 x 293.760 um (78,173 um2, ratio 1.104)
    * - die
-     - core plus 2.16 um on each side, 270.432 x 298.080 um
+     - core plus 2.16 um on each side, 270.432 x 298.080 um (80,610 um2)
    * - starting utilization
      - 52.8%
 
 The margin between core and die keeps the supply straps off the die edge. Every fakeram7 pin lies
 on one long edge of the macro on M4, and M1 to M4 are blocked over it, so every pin edge faces a
 channel of cells. From west to east the core holds a band of 19.44 um for the capture flops at the
-west pins, two macro columns of 81.6 um with a gap of 4.32 um, a logic column of about 46 um for
-the solver, the sequencer and the accumulator, and the image column.
+west pins, two macro columns of about 82 um with a gap of about 4 um, a logic column of about
+46 um, and the image column.
 
-Each macro column holds one facing pair of delay banks at the north edge (a 15.12 um pin channel
+Each macro column holds one facing pair of delay banks at the north edge (a 15.35 um pin channel
 between them), a band of about 15 um for the corner registers, and one facing pair of A-scan banks
-(a 21.6 um lane channel between them). Each lane reads one pair, so it owns one column. The
+(a 22.87 um lane channel between them). Each lane reads one pair, so it owns one column. The
 A-scan banks' address pins are at their north end and their read data at the south end, so a lane
 runs from its delay arithmetic in the north of the channel to its sample interpolation in the
 south, and the lane sums leave into the south band of 65 um. Each column stacks 46.8 + 166.6 =
-213.4 um of macros in 293.8 um. The image banks stand one
-above the other at the east edge with their pins facing west, bank 1 (rows 32 to 63) at the south
-edge. Only the image stream's skid buffer sits at the east pins, above the image column.
+213.4 um of macros in 293.8 um. The image banks stand one above the other at the east edge with
+their pins facing west, bank 1 (rows 32 to 63) at the south edge. Only the image stream's skid
+buffer sits at the east pins, above the image column.
+
+The A-scan and delay banks stand on the power grid's strap pitch. Rows stop at the 2 um halo, and
+an M5 strap that falls inside a halo reaches no rail, so without care the first cell of a row can
+sit a whole strap pitch of 18 nm rail (5.4 um) from its via stack. Each of these banks is moved, by
+at most 2.7 um, to where the rows on both its sides end equally short of a strap: 0.3 um for the
+delay banks and 1.3 um for the A-scan banks. That sets the channel widths above. The image banks
+keep the core's east edge.
+
+The solver and sequencer hold about two thirds of the cell area (12,300 of 18,800 um2 in the layout
+of commit 80d5b0b) but have only the logic column, 46 um wide, to themselves. The placer spreads
+them wherever there is room: about a third of the solver's cells lie west of the column. A region
+of their own was tried (``runs/solver-region.rst``): the image banks as a facing pair in the
+south-east corner, the east column above them as a fenced region of 17,600 um2 for the solver,
+the sequencer and the spline, with a pocket for the image stream's pins. The placer kept every
+member inside it, and the wire length fell by 9 to 12%, but the rest of the logic then gathered
+along the fence, and the placed slack before repair was no better in three variants. The present
+arrangement was kept.
 
 Every macro has a 2 um halo, and taps stand every 25 um. The pins follow the port table: the
 A-scan stream on M4 along the west edge at 0.96 um pitch, in the order of ``flow/pins_west.txt``,
 which also goes to the capture block's team; the image stream on M4 at the east edge above the
 image banks; APB, clocks, resets, scan and ``irq`` on M7 along the north edge.
 ``scripts/check_floorplan.tcl`` holds the placed design to these rules in CI: utilization, halos,
-pin sides, macro orientation, column stacks, pin edges facing channels, scan chains and routing
-layers.
+pin sides, macro orientation, column stacks, pin edges facing channels, row ends beside the banks
+within 1.5 um of a strap, scan chains and routing layers.
 
 Power grid
 ----------
