@@ -146,6 +146,27 @@ $(FINAL_DIR)/layout.png: $(FINAL_DB) $(STAMP_DIR)/picture.sha
 	PICTURE_DEF=$(FINAL_DIR)/$(TOP).def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.5 \
 	  $(VIEWER_RUN) flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
 
+# Chip-enable and clock-gate rules: the bench's five runs, built with the checks that look inside
+# the design, which the sign-off's own bench may not do
+POWER_DIR := build/powercheck
+BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+POWER_RUNS := workload reset_core reset_apb backpressure handshake
+.PHONY: powercheck
+powercheck:
+	@mkdir -p $(POWER_DIR)
+	verilator --binary --timing -Wno-fatal -DPOWER_CHECKS --top-module tfm_tb -Mdir $(POWER_DIR)/obj -j 4 \
+	  $(RTL_FILES) rtl/models/*.sv tb/models/ICGx1_ASAP7_75t_R.sv $(BENCH_FILES) > $(POWER_DIR)/build.log 2>&1 \
+	  || (tail -20 $(POWER_DIR)/build.log; exit 1)
+	@failed=0; for run in $(POWER_RUNS); do \
+	  args="+test=$$run"; if [ $$run = handshake ]; then args="$$args +core_period_ns=8"; fi; \
+	  $(POWER_DIR)/obj/Vtfm_tb $$args +period_ns=0.889 > $(POWER_DIR)/$$run.log 2>&1; \
+	  if grep -qx "BENCH PASS" $(POWER_DIR)/$$run.log && ! grep -q "BENCH FAIL" $(POWER_DIR)/$$run.log \
+	    && grep -q "^power checks: [1-9]" $(POWER_DIR)/$$run.log; then \
+	    echo "powercheck $$run: passed, $$(grep '^power checks' $(POWER_DIR)/$$run.log)"; \
+	  else \
+	    echo "powercheck $$run: FAILED"; grep -E "^power|BENCH|rror" $(POWER_DIR)/$$run.log | tail -5; failed=$$((failed + 1)); \
+	  fi; \
+	done; [ $$failed -eq 0 ]
 
 # Continuous integration: sign-off's function group, the flow through placement with its own
 # checks, equivalence of the synthesized and placed netlists, and early sign-off on the placed DEF
@@ -156,7 +177,7 @@ ci:
 # The whole sign-off from a clean checkout: every stage to GDS and the views, the own checks, then
 # the sign-off command on the final layout
 signoff: gds views report check
-	$(MAKE) equiv xcheck scanshift PLACED_DEF=$(FINAL_DIR)/$(TOP).def
+	$(MAKE) equiv xcheck scanshift powercheck PLACED_DEF=$(FINAL_DIR)/$(TOP).def
 	signoff run signoff/tfm_engine.toml -j 4
 
 # Environment of the stages, for a shell of one's own: eval $(make -s env)

@@ -9,7 +9,8 @@ domain passes each access to the register file in the ``clk`` domain and waits f
 
 The data formats carried by the streams, the imaging arithmetic, the surface extraction and the
 solver are specified in doc/streams.rst, doc/imaging.rst, doc/surface.rst, doc/solver.rst and
-doc/arithmetic.rst. This document covers what a user of the block sees at its ports and registers.
+doc/arithmetic.rst. This document covers what a user of the block sees at its ports and registers,
+and, in its last section, when the SRAMs and the unit clock gates inside it may be active.
 
 Ports
 -----
@@ -323,3 +324,106 @@ held stable while their qualifying signal is high. A toggle handshake is not use
 of one side alone would make a false edge. With both clocks at their nominal periods an access
 has 4 wait states, or 5 where a synchronizer takes an extra cycle to resolve. Reads have no side
 effects, so a host can poll STATUS freely.
+
+Chip enables and clock gates
+----------------------------
+
+The ten SRAMs and the unit clocks take most of the block's power. Each SRAM is therefore enabled
+only in a cycle in which one of its units reads or writes it, and each unit behind a clock gate
+gets no clock edge while it is idle. None of this shows at the ports, so the rules below are
+stated on the SRAM and clock gate pins inside the block. doc/verification.rst says how the
+testbench checks them.
+
+Units at work
+~~~~~~~~~~~~~
+
+The frame sequencer starts each unit with a start pulse of one cycle. The unit raises its busy on
+the edge that samples the pulse and lowers it once its last SRAM access and its last output are
+done. A unit works in the cycle of its start pulse and in every cycle in which its busy is 1, and
+is idle in all other cycles. In phases 2 and 5 each firing has a capture step, in which the
+capture works, followed by an imaging step, in which corner fetch, the lanes and the accumulator
+work. The lanes and corner fetch have no busy of their own and use the accumulator's, which
+stays 1 until after the firing's last image write.
+
+==============================  ==========  ======================  ================================
+unit                            phases      start pulse             busy
+==============================  ==========  ======================  ================================
+refill sequencer and solver     1 and 4     water or refill start   sequencer busy
+capture                         2 and 5     capture start           capture busy
+corner fetch, lanes and         2 and 5     image start             accumulator busy
+accumulator
+surface extractor               3           extraction start        extractor busy
+spline fit                      3           extraction start        extractor busy or spline busy
+image out                       6           image out start         image out busy
+==============================  ==========  ======================  ================================
+
+SRAM chip enables
+~~~~~~~~~~~~~~~~~
+
+Each bank is accessed only by the units in the table below, and only while that unit works. A
+chip enable is 1 only in a cycle in which one of these units reads or writes the bank, and it is
+0 in every other cycle, so all ten are 0 while the block is idle. The write enable is 1 only in a
+write. In a cycle without an access the write enable, address and write data of the bank are all
+0, and in a read the write data is 0, so that an idle bank sees no input toggle. Each step makes
+the accesses of the last column, counted from its start pulse to the fall of its busy.
+
+==============  =================  ======  ==================================================
+bank            unit               access  accesses in one step
+==============  =================  ======  ==================================================
+A-scan 0 to 3   capture            write   2048 in each firing, every address once (fewer in
+                                           an abandoned firing, but never one address twice)
+A-scan 0 to 3   its own lane       read    at most 16,384 in each imaged firing, one for each
+                                           pixel and channel of the bank whose sample lies
+                                           inside the gate
+delay 0 to 3    refill sequencer   write   64 in each fill, every address once
+delay 0 to 3    corner fetch       read    4096 x 16 / LANES in each imaged firing (32,768
+                                           with two lanes), all four banks in the same cycles
+image 0 and 1   accumulator        read,   256 writes in each imaged firing, every address
+                                   write   once, and 256 reads, but none in firing 0 of a pass
+image 0 and 1   surface extractor  read    at most 4096 for both banks together
+image 0 and 1   image out          read    2048, one for each pixel of the bank
+==============  =================  ======  ==================================================
+
+Lane l owns A-scan banks l x 4 / LANES to (l + 1) x 4 / LANES - 1, so with two lanes lane 0
+reads banks 0 and 1. The corner fetch reads the four corner words in every cycle of a pixel, and
+the accumulator reads each image word once before its first pixel update, except in firing 0,
+which writes without reading.
+
+Unit clock gates
+~~~~~~~~~~~~~~~~
+
+A gate that is open in a cycle passes the rising edge that ends it. Outside a core reset and scan
+shift, each gate is open only in a cycle in which its unit works, and is closed in every cycle in
+which the unit is idle. The units that the table leaves out (corner fetch, image out, the frame
+sequencer, the register file and the bridge) run on the free-running clocks.
+
+===============  ===========================  ===================================
+gate             unit                         open only in
+===============  ===========================  ===================================
+solver           refill sequencer and solver  phases 1 and 4
+capture          capture                      the capture steps of phases 2 and 5
+accumulate       accumulator                  the imaging steps of phases 2 and 5
+one per lane     that lane                    the imaging steps of phases 2 and 5
+extract          surface extractor            phase 3
+spline           spline fit                   phase 3
+===============  ===========================  ===================================
+
+The lane gates follow the accumulator's busy, which covers each lane's pipeline from the image
+start to its last sum. The spline gate is open while the extractor works as well as while the
+spline fit itself is busy, because the fit takes its knots from the extractor as they come.
+
+Reset and scan shift
+~~~~~~~~~~~~~~~~~~~~
+
+During a core reset every unit gate is open, from the second rising ``clk`` edge after ``rst_n``
+falls until the core leaves reset, so the third edge resets every unit, idle or not. The SRAM
+inputs are registers in the units and are cleared by that edge, so every chip enable is 0 from
+the third edge on until the sequencer starts a unit after the reset. An access in the cycle
+before that edge is completed as usual. An APB reset alone changes no chip enable or gate.
+
+In scan shift (``scan_en`` 1) every gate is open through its test enable, whatever its unit
+does, so that every scan flop shifts. The SRAM input registers are on the chains too, so the
+chip enables and write enables carry chain data and a bank can be read or written in any shift
+cycle. The banks' contents are undefined after scan. That does no harm, because every frame
+writes each word of a bank before it reads it. The rules of the sections above hold in
+functional mode, with ``scan_en`` at 0.

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # CI checks: sign-off's function group, the flow through placement with its own checks,
-# equivalence of the synthesized netlist, and early sign-off on the placed DEF.
+# equivalence of the synthesized netlist, the bench with its chip-enable and clock-gate checks, and
+# early sign-off on the placed DEF.
 set -uo pipefail
 passed=0
 failed=0
@@ -21,6 +22,7 @@ step() {
 step function signoff run signoff/tfm_engine.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 step flow make place report check
 step equiv make equiv
+step power make powercheck
 step early signoff run signoff/tfm_engine.toml --early build/flow/3_place.def --out build/ci/early
 
 echo "ci: $passed passed, $failed failed"

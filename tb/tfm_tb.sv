@@ -145,6 +145,9 @@ module tfm_tb;
   endfunction
 
   task automatic finish_run();
+`ifdef POWER_CHECKS
+    power_summary();
+`endif
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -355,6 +358,406 @@ module tfm_tb;
     else
       image_tready <= ready_pattern();
   end
+
+`ifdef POWER_CHECKS
+  // SRAM chip enables and unit clock gates
+  // These checks read the SRAM and clock gate pins and the unit handshakes inside the design, so
+  // they are built only with POWER_CHECKS defined. Without it the bench sees only the ports,
+  // because the sign-off refuses a bench that reaches inside and runs it on flat netlists that
+  // lack these names.
+  localparam logic [2:0] PHASE_WATER = 3'd1;
+  localparam logic [2:0] PHASE_SURFACE = 3'd2;
+  localparam logic [2:0] PHASE_EXTRACT = 3'd3;
+  localparam logic [2:0] PHASE_REFILL = 3'd4;
+  localparam logic [2:0] PHASE_FLAW = 3'd5;
+  localparam logic [2:0] PHASE_OUT = 3'd6;
+
+  localparam int ASCAN_WORDS = 2048;
+  localparam int DELAY_WORDS = 64;
+  localparam int IMAGE_WORDS = 256;
+  localparam int ASCAN_READS_MAX = PIXELS * 4;
+  localparam int CORNER_READS = PIXELS * 16 / LANES;
+  localparam int EXTRACT_READS_MAX = PIXELS;
+  localparam int OUT_READS = PIXELS / 2;
+  localparam int GATES = 5 + LANES;
+
+  typedef enum int {
+    RULE_ENABLE,
+    RULE_INPUTS,
+    RULE_COUNT,
+    RULE_RESET_ENABLE,
+    RULE_GATE_IDLE,
+    RULE_GATE_RESET,
+    RULES
+  } power_rule_t;
+
+  typedef enum int {
+    STEP_FILL,
+    STEP_CAPTURE,
+    STEP_IMAGING,
+    STEP_EXTRACT,
+    STEP_OUT,
+    STEPS
+  } power_step_t;
+
+  // SRAM pins
+  logic [3:0]   ascan_ce;
+  logic [3:0]   ascan_we;
+  logic [10:0]  ascan_addr [4];
+  logic [38:0]  ascan_wdata [4];
+  logic [3:0]   delay_ce;
+  logic [3:0]   delay_we;
+  logic [5:0]   delay_addr [4];
+  logic [255:0] delay_wdata [4];
+  logic [1:0]   image_ce;
+  logic [1:0]   image_we;
+  logic [7:0]   image_addr [2];
+  logic [255:0] image_wdata [2];
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_ascan_pins
+    assign ascan_ce[bank] = dut.g_abank[bank].u_abank.u_macro.ce_in;
+    assign ascan_we[bank] = dut.g_abank[bank].u_abank.u_macro.we_in;
+    assign ascan_addr[bank] = dut.g_abank[bank].u_abank.u_macro.addr_in;
+    assign ascan_wdata[bank] = dut.g_abank[bank].u_abank.u_macro.wd_in;
+  end
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_delay_pins
+    assign delay_ce[bank] = dut.g_dbank[bank].u_dbank.u_macro.ce_in;
+    assign delay_we[bank] = dut.g_dbank[bank].u_dbank.u_macro.we_in;
+    assign delay_addr[bank] = dut.g_dbank[bank].u_dbank.u_macro.addr_in;
+    assign delay_wdata[bank] = dut.g_dbank[bank].u_dbank.u_macro.wd_in;
+  end
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_image_pins
+    assign image_ce[bank] = dut.g_ibank[bank].u_ibank.u_macro.ce_in;
+    assign image_we[bank] = dut.g_ibank[bank].u_ibank.u_macro.we_in;
+    assign image_addr[bank] = dut.g_ibank[bank].u_ibank.u_macro.addr_in;
+    assign image_wdata[bank] = dut.g_ibank[bank].u_ibank.u_macro.wd_in;
+  end
+
+  // Clock gate pins: solver, capture, accumulator, extractor, spline, then the lanes
+  logic [GATES-1:0] gate_enable;
+  logic [GATES-1:0] gate_test;
+
+  assign gate_enable[0] = dut.u_gate_solver.u_icg.ENA;
+  assign gate_enable[1] = dut.u_gate_capture.u_icg.ENA;
+  assign gate_enable[2] = dut.u_gate_accumulate.u_icg.ENA;
+  assign gate_enable[3] = dut.u_gate_extract.u_icg.ENA;
+  assign gate_enable[4] = dut.u_gate_spline.u_icg.ENA;
+  assign gate_test[0] = dut.u_gate_solver.u_icg.SE;
+  assign gate_test[1] = dut.u_gate_capture.u_icg.SE;
+  assign gate_test[2] = dut.u_gate_accumulate.u_icg.SE;
+  assign gate_test[3] = dut.u_gate_extract.u_icg.SE;
+  assign gate_test[4] = dut.u_gate_spline.u_icg.SE;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_gate_pins
+    assign gate_enable[5 + lane] = dut.g_lane_gate[lane].u_gate_lane.u_icg.ENA;
+    assign gate_test[5 + lane] = dut.g_lane_gate[lane].u_gate_lane.u_icg.SE;
+  end
+
+  function automatic string gate_label(input int gate);
+    case (gate)
+      0: return "solver";
+      1: return "capture";
+      2: return "accumulator";
+      3: return "extractor";
+      4: return "spline";
+      default: return $sformatf("lane %0d", gate - 5);
+    endcase
+  endfunction
+
+  // Units at work and their phases
+  logic       core_reset;
+  logic [2:0] phase;
+  logic       fill_phase;
+  logic       pass_phase;
+  logic       sequencer_busy;
+  logic       capture_busy;
+  logic       accumulate_busy;
+  logic       extract_busy;
+  logic       out_busy;
+  logic [GATES-1:0] unit_works;
+  logic [GATES-1:0] unit_phase;
+
+  assign core_reset = dut.core_rst;
+  assign phase = dut.phase;
+  assign fill_phase = phase == PHASE_WATER || phase == PHASE_REFILL;
+  assign pass_phase = phase == PHASE_SURFACE || phase == PHASE_FLAW;
+  assign sequencer_busy = dut.sequencer_busy;
+  assign capture_busy = dut.capture_busy;
+  assign accumulate_busy = dut.accumulate_busy;
+  assign extract_busy = dut.extract_busy;
+  assign out_busy = dut.out_busy;
+
+  assign unit_works[0] = dut.water_start | dut.refill_start | sequencer_busy;
+  assign unit_works[1] = dut.capture_start | capture_busy;
+  assign unit_works[2] = dut.image_start | accumulate_busy;
+  assign unit_works[3] = dut.extract_start | extract_busy;
+  assign unit_works[4] = dut.extract_start | extract_busy | dut.spline_busy;
+  assign unit_phase[0] = fill_phase;
+  assign unit_phase[1] = pass_phase;
+  assign unit_phase[2] = pass_phase;
+  assign unit_phase[3] = phase == PHASE_EXTRACT;
+  assign unit_phase[4] = phase == PHASE_EXTRACT;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_work
+    assign unit_works[5 + lane] = dut.image_start | accumulate_busy;
+    assign unit_phase[5 + lane] = pass_phase;
+  end
+
+  // Violations, the first of each rule reported
+  int power_violations [RULES];
+  int power_steps [STEPS];
+  longint power_cycles = 0;
+
+  function automatic void power_fail(input power_rule_t rule, input string message);
+    if (power_violations[rule] == 0)
+      fail({"power: ", message});
+    else
+      errors++;
+    power_violations[rule]++;
+  endfunction
+
+  // Accesses of the steps in progress
+  int ascan_writes [4];
+  int ascan_reads [4];
+  int delay_writes [4];
+  int delay_reads [4];
+  int image_writes [2];
+  int image_reads [2];
+  int extract_reads;
+  int out_reads [2];
+  bit [ASCAN_WORDS-1:0] ascan_written [4];
+  bit [DELAY_WORDS-1:0] delay_written [4];
+  bit [IMAGE_WORDS-1:0] image_written [2];
+  bit capture_abandoned;
+  logic [3:0] image_firing;
+
+  bit power_armed = 1'b0;
+  bit reset_before = 1'b0;
+  bit sequencer_busy_before = 1'b0;
+  bit capture_busy_before = 1'b0;
+  bit accumulate_busy_before = 1'b0;
+  bit extract_busy_before = 1'b0;
+  bit out_busy_before = 1'b0;
+
+  function automatic void clear_accesses();
+    for (int bank = 0; bank < 4; bank++) begin
+      ascan_writes[bank] = 0;
+      ascan_reads[bank] = 0;
+      delay_writes[bank] = 0;
+      delay_reads[bank] = 0;
+      ascan_written[bank] = '0;
+      delay_written[bank] = '0;
+    end
+    for (int bank = 0; bank < 2; bank++) begin
+      image_writes[bank] = 0;
+      image_reads[bank] = 0;
+      out_reads[bank] = 0;
+      image_written[bank] = '0;
+    end
+    extract_reads = 0;
+    capture_abandoned = 1'b0;
+  endfunction
+
+  // Step ends, on the fall of the unit's busy
+  function automatic void check_step_ends();
+    if (sequencer_busy_before && !sequencer_busy) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        if (delay_writes[bank] != DELAY_WORDS)
+          power_fail(RULE_COUNT, $sformatf("delay bank %0d written %0d times in a fill", bank, delay_writes[bank]));
+        delay_writes[bank] = 0;
+        delay_written[bank] = '0;
+      end
+      power_steps[STEP_FILL]++;
+    end
+
+    if (capture_busy_before && !capture_busy) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        if (!capture_abandoned && ascan_writes[bank] != ASCAN_WORDS)
+          power_fail(RULE_COUNT, $sformatf("A-scan bank %0d written %0d times in a firing", bank, ascan_writes[bank]));
+        ascan_writes[bank] = 0;
+        ascan_written[bank] = '0;
+      end
+      capture_abandoned = 1'b0;
+      power_steps[STEP_CAPTURE]++;
+    end
+
+    if (accumulate_busy_before && !accumulate_busy) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        if (ascan_reads[bank] > ASCAN_READS_MAX)
+          power_fail(RULE_COUNT, $sformatf("A-scan bank %0d read %0d times in an imaged firing", bank, ascan_reads[bank]));
+        if (delay_reads[bank] != CORNER_READS)
+          power_fail(RULE_COUNT, $sformatf("delay bank %0d read %0d times in an imaged firing", bank, delay_reads[bank]));
+        ascan_reads[bank] = 0;
+        delay_reads[bank] = 0;
+      end
+      for (int bank = 0; bank < 2; bank++) begin
+        if (image_writes[bank] != IMAGE_WORDS)
+          power_fail(RULE_COUNT, $sformatf("image bank %0d written %0d times in firing %0d", bank, image_writes[bank],
+                                           image_firing));
+        if (image_reads[bank] != (image_firing == 0 ? 0 : IMAGE_WORDS))
+          power_fail(RULE_COUNT, $sformatf("image bank %0d read %0d times in firing %0d", bank, image_reads[bank],
+                                           image_firing));
+        image_writes[bank] = 0;
+        image_reads[bank] = 0;
+        image_written[bank] = '0;
+      end
+      power_steps[STEP_IMAGING]++;
+    end
+
+    if (extract_busy_before && !extract_busy) begin
+      if (extract_reads > EXTRACT_READS_MAX)
+        power_fail(RULE_COUNT, $sformatf("image banks read %0d times in an extraction", extract_reads));
+      extract_reads = 0;
+      power_steps[STEP_EXTRACT]++;
+    end
+
+    if (out_busy_before && !out_busy) begin
+      for (int bank = 0; bank < 2; bank++) begin
+        if (out_reads[bank] != OUT_READS)
+          power_fail(RULE_COUNT, $sformatf("image bank %0d read %0d times in an image out", bank, out_reads[bank]));
+        out_reads[bank] = 0;
+      end
+      power_steps[STEP_OUT]++;
+    end
+  endfunction
+
+  // Chip enables against the owners' steps, idle inputs, and the count of each step's accesses
+  function automatic void check_banks();
+    for (int bank = 0; bank < 4; bank++) begin
+      if (!ascan_ce[bank]) begin
+        if (ascan_we[bank] || ascan_addr[bank] != '0 || ascan_wdata[bank] != '0)
+          power_fail(RULE_INPUTS, $sformatf("A-scan bank %0d inputs not 0 without its chip enable", bank));
+      end else if (core_reset) begin
+        if (reset_before)
+          power_fail(RULE_RESET_ENABLE, $sformatf("A-scan bank %0d enabled in a core reset", bank));
+      end else if (ascan_we[bank]) begin
+        if (!(capture_busy && pass_phase))
+          power_fail(RULE_ENABLE, $sformatf("A-scan bank %0d written in phase %0d outside a capture", bank, phase));
+        if (ascan_written[bank][ascan_addr[bank]])
+          power_fail(RULE_COUNT, $sformatf("A-scan bank %0d word %0d written twice in a firing", bank, ascan_addr[bank]));
+        ascan_written[bank][ascan_addr[bank]] = 1'b1;
+        ascan_writes[bank]++;
+      end else begin
+        if (!(accumulate_busy && pass_phase))
+          power_fail(RULE_ENABLE, $sformatf("A-scan bank %0d read in phase %0d outside an imaged firing", bank, phase));
+        if (ascan_wdata[bank] != '0)
+          power_fail(RULE_INPUTS, $sformatf("A-scan bank %0d write data not 0 in a read", bank));
+        ascan_reads[bank]++;
+      end
+    end
+
+    for (int bank = 0; bank < 4; bank++) begin
+      if (!delay_ce[bank]) begin
+        if (delay_we[bank] || delay_addr[bank] != '0 || delay_wdata[bank] != '0)
+          power_fail(RULE_INPUTS, $sformatf("delay bank %0d inputs not 0 without its chip enable", bank));
+      end else if (core_reset) begin
+        if (reset_before)
+          power_fail(RULE_RESET_ENABLE, $sformatf("delay bank %0d enabled in a core reset", bank));
+      end else if (delay_we[bank]) begin
+        if (!(sequencer_busy && fill_phase))
+          power_fail(RULE_ENABLE, $sformatf("delay bank %0d written in phase %0d outside a fill", bank, phase));
+        if (delay_written[bank][delay_addr[bank]])
+          power_fail(RULE_COUNT, $sformatf("delay bank %0d word %0d written twice in a fill", bank, delay_addr[bank]));
+        delay_written[bank][delay_addr[bank]] = 1'b1;
+        delay_writes[bank]++;
+      end else begin
+        if (!(accumulate_busy && pass_phase))
+          power_fail(RULE_ENABLE, $sformatf("delay bank %0d read in phase %0d outside an imaged firing", bank, phase));
+        if (delay_ce != 4'b1111 || delay_we != 4'b0000)
+          power_fail(RULE_ENABLE, $sformatf("delay bank %0d read without the other three", bank));
+        if (delay_wdata[bank] != '0)
+          power_fail(RULE_INPUTS, $sformatf("delay bank %0d write data not 0 in a read", bank));
+        delay_reads[bank]++;
+      end
+    end
+
+    for (int bank = 0; bank < 2; bank++) begin
+      if (!image_ce[bank]) begin
+        if (image_we[bank] || image_addr[bank] != '0 || image_wdata[bank] != '0)
+          power_fail(RULE_INPUTS, $sformatf("image bank %0d inputs not 0 without its chip enable", bank));
+      end else if (core_reset) begin
+        if (reset_before)
+          power_fail(RULE_RESET_ENABLE, $sformatf("image bank %0d enabled in a core reset", bank));
+      end else if (accumulate_busy && pass_phase) begin
+        if (image_we[bank]) begin
+          if (image_written[bank][image_addr[bank]])
+            power_fail(RULE_COUNT, $sformatf("image bank %0d word %0d written twice in a firing", bank,
+                                             image_addr[bank]));
+          image_written[bank][image_addr[bank]] = 1'b1;
+          image_writes[bank]++;
+        end else begin
+          image_reads[bank]++;
+        end
+      end else if (image_we[bank]) begin
+        power_fail(RULE_ENABLE, $sformatf("image bank %0d written in phase %0d outside an imaged firing", bank, phase));
+      end else if (extract_busy && phase == PHASE_EXTRACT) begin
+        extract_reads++;
+      end else if (out_busy && phase == PHASE_OUT) begin
+        out_reads[bank]++;
+      end else begin
+        power_fail(RULE_ENABLE, $sformatf("image bank %0d read in phase %0d by no unit at work", bank, phase));
+      end
+      if (image_ce[bank] && !image_we[bank] && image_wdata[bank] != '0)
+        power_fail(RULE_INPUTS, $sformatf("image bank %0d write data not 0 in a read", bank));
+    end
+  endfunction
+
+  // Gates open in a reset, and otherwise only while their unit works in its own phases
+  function automatic void check_gates();
+    for (int gate = 0; gate < GATES; gate++) begin
+      if (core_reset) begin
+        if (!gate_enable[gate] && !gate_test[gate])
+          power_fail(RULE_GATE_RESET, $sformatf("%s gate closed in a core reset", gate_label(gate)));
+      end else if (gate_enable[gate] && !gate_test[gate]) begin
+        if (!unit_works[gate])
+          power_fail(RULE_GATE_IDLE, $sformatf("%s gate open while its unit is idle, phase %0d", gate_label(gate),
+                                               phase));
+        else if (!unit_phase[gate])
+          power_fail(RULE_GATE_IDLE, $sformatf("%s gate open in phase %0d", gate_label(gate), phase));
+      end
+    end
+  endfunction
+
+  // The checks start once the first reset has acted, and a reset abandons the steps in progress.
+  always @(posedge clk) begin
+    if (power_armed) begin
+      power_cycles++;
+      check_gates();
+      if (core_reset) begin
+        check_banks();
+        clear_accesses();
+      end else begin
+        check_step_ends();
+        if (dut.capture_busy && dut.stream_error)
+          capture_abandoned = 1'b1;
+        if (dut.image_start)
+          image_firing = dut.firing;
+        check_banks();
+      end
+    end
+    if (core_reset)
+      power_armed = 1'b1;
+    reset_before = core_reset;
+    sequencer_busy_before = sequencer_busy && !core_reset;
+    capture_busy_before = capture_busy && !core_reset;
+    accumulate_busy_before = accumulate_busy && !core_reset;
+    extract_busy_before = extract_busy && !core_reset;
+    out_busy_before = out_busy && !core_reset;
+  end
+
+  function automatic void power_summary();
+    if (power_cycles == 0)
+      fail("power: no cycle was checked");
+    $display("power checks: %0d cycles, %0d fills, %0d captured and %0d imaged firings, %0d extractions, %0d image outs",
+             power_cycles, power_steps[STEP_FILL], power_steps[STEP_CAPTURE], power_steps[STEP_IMAGING],
+             power_steps[STEP_EXTRACT], power_steps[STEP_OUT]);
+    $display("power violations: enable %0d, inputs %0d, count %0d, reset enable %0d, gate idle %0d, gate reset %0d",
+             power_violations[RULE_ENABLE], power_violations[RULE_INPUTS], power_violations[RULE_COUNT],
+             power_violations[RULE_RESET_ENABLE], power_violations[RULE_GATE_IDLE], power_violations[RULE_GATE_RESET]);
+  endfunction
+`endif
 
   // APB master
   // Outside an access the master drives the inverse of the last pwrite and pwdata, so that nothing
