@@ -5,9 +5,9 @@ The top-level testbench ``tfm_tb`` (tb/tfm_tb.sv) drives ``tfm_engine`` only thr
 checks everything it can see there against the reference model. It generates its own A-scans from
 a small scene (a surface and a few point flaws under it), computes what the block must produce
 from those A-scans with the model, and compares the image stream, the knot registers, the
-counters and the interrupt with that result bit for bit. It writes no files, uses no DPI and
-never looks inside the design. Each run is selected with ``+test=NAME`` and ends with
-``BENCH PASS`` or ``BENCH FAIL``.
+counters and the interrupt with that result bit for bit. It writes no files and uses no DPI. It
+looks inside the design only for the power checks, which are built on request (see below). Each
+run is selected with ``+test=NAME`` and ends with ``BENCH PASS`` or ``BENCH FAIL``.
 
 The bench was written from doc/interface.rst, doc/streams.rst, doc/imaging.rst, doc/surface.rst
 and doc/solver.rst. The solver's own assertion, that every Newton iteration is written back at
@@ -43,6 +43,9 @@ APB master             APB3 accesses with a time-out, abandoned when ``presetn``
 model                  model/tfm_model_pkg.sv on the generated A-scans and the programmed
                        geometry
 watchdog               3 ms of simulated time (a frame takes about 0.56 ms)
+power checks           with ``POWER_CHECKS`` defined only: the pins of the ten SRAM macros and
+                       of the seven clock gates, the synchronized core reset, the phase and the
+                       units' start pulses and busies, read inside ``dut`` at every ``clk`` edge
 =====================  ========================================================================
 
 The scene package tb/tfm_scene_pkg.sv holds the geometry as register values and the scene in
@@ -136,7 +139,61 @@ ready before beat 2047         after an idle cycle in front of beat 2047, ``asca
 registers                      geometry read back, reset values after a core reset, ID read-only,
                                an unmapped offset reads 0 without PSLVERR
 resets                         see the runs below
+chip enables and clock gates   with ``POWER_CHECKS``, the rules of doc/interface.rst, "Chip
+                               enables and clock gates", at every ``clk`` edge (see below)
 =============================  ==================================================================
+
+Power checks
+~~~~~~~~~~~~
+
+The rules for the SRAM chip enables and the unit clock gates (doc/interface.rst, "Chip enables and
+clock gates") show at no port, so the bench checks them on names inside ``dut`` when it is built
+with ``POWER_CHECKS`` defined. From the first reset on, it samples at every ``clk`` edge the chip
+enable, write enable, address and write data at the pins of the ten SRAM macros, the enable and
+test enable of each clock gate cell, the synchronized core reset, the phase, and the start pulses
+and busies of the units. The run fails on any of these:
+
+* A chip enable outside the steps of the bank's units. That is an A-scan bank written while the
+  capture is not busy, an A-scan or delay bank read while the accumulator is not busy, a delay
+  bank written outside a fill, an image bank accessed outside the accumulator's imaging step, the
+  extraction and the image out, a write in the last two, or one delay bank read without the
+  others.
+* An input other than 0 at a bank without its chip enable, or write data other than 0 in a read.
+* A step with other accesses than the specification gives, counted when the unit's busy falls.
+  Each A-scan bank takes 2048 writes in a firing that is not abandoned. Each delay bank takes 64
+  writes in a fill and 32,768 reads in an imaged firing. Each image bank takes 256 writes and 256
+  reads in an imaged firing, but no read in firing 0. An A-scan bank takes at most 16,384 reads in
+  an imaged firing, an extraction at most 4096 image reads, and an image out 2048 reads of each
+  image bank. No address may be written twice in one step.
+* A chip enable from the second cycle of a core reset on.
+* A gate open while its unit is idle or outside its phases, or a gate closed in a core reset.
+
+A core reset drops the counts of the steps in progress. Each run ends with two lines, the cycles
+and steps checked and the violations of each rule, and a run that checked no cycle fails. For
+``workload`` in Verilator::
+
+    power checks: 2303642 cycles, 4 fills, 64 captured and 64 imaged firings, 2 extractions, 2 image outs
+    power violations: enable 0, inputs 0, count 0, reset enable 0, gate idle 0, gate reset 0
+
+The sign-off's design check forbids a bench that reaches inside the design, and its gate-level and
+mutant runs build the bench against flat netlists that lack these names. That is why the checks
+are built only on request. Built always, the bench failed the sign-off's design check with 43
+places that reach inside (``signoff run --only design`` on a copy of the project). The sign-off
+therefore runs the bench without them, and its mutation check still counts the power-only
+mutants below as survivors.
+
+Each rule was seen to fail on a copy of the RTL changed by hand. Besides the four mutants of the
+table below (run in Verilator and in the simulator), three power-only changes were run in the
+simulator. With the extractor's gate enable lacking ``rst``, every run fails with "extractor gate
+closed in a core reset". An accumulator that also reads in firing 0 fails the four frame runs
+with "image bank 0 read 256 times in firing 0". A sequencer that leaves its write data on the
+delay bank pins between writes fails them with "delay bank 0 inputs not 0 without its chip
+enable". All seven changes pass every run in the simulator without ``POWER_CHECKS``.
+
+The checks cost little. In Verilator the least user time of three runs went from 7.64 s to 7.92
+s for ``workload`` and from 4.06 s to 4.10 s for ``backpressure``. The five runs took 22 to 24 s
+without the checks and 21 to 28 s with them, on a machine shared with other jobs. The simulator
+took 8 to 10 s for the five runs with the checks and 7 to 11 s without.
 
 Runs
 ----
@@ -235,8 +292,10 @@ write must leave either the old value or its own.
 Results
 ~~~~~~~
 
-All five runs pass in Verilator and in the simulator (seed 1), and in the sign-off bench check.
-The workload prints::
+All five runs pass in Verilator and in the simulator (seed 1), with and without
+``POWER_CHECKS``, and in the sign-off bench check, which builds the bench without them (21.0 s and
+22.4 s for the five runs in two runs of ``signoff run --only design,bench`` on this bench). The
+workload prints::
 
     FIGURE frame_cycles 1149253
     FIGURE turnaround_cycles 25728
@@ -257,11 +316,11 @@ run               refracted pairs  above 0.75       worst
 ``backpressure``  2240             88               25.4
 ================  ===============  ===============  =====
 
-doc/solver.rst gives a worst case of 0.714 for surfaces built from exact knots. The knots here
-come from the extractor and step by up to a row between neighbours, and on them six iterations
-leave some pairs short of the minimum, and in the 7 degree case one pair below it (node (1, 5) on
-the surface, where the quadratic prediction undershoots). These figures are reported and not
-judged, apart from the two-sample bound.
+doc/solver.rst bounds the error at 0.75 inside its operating range, where the knots lie on a smooth
+surface (0.651 at worst there, 0.714 on its slope 0.3 case). The knots here come from the extractor
+and step by up to a row between neighbours, and on them six iterations leave some pairs short of the
+minimum, and in the 7 degree case one pair below it (node (1, 5) on the surface, where the quadratic
+prediction undershoots). These figures are reported and not judged, apart from the two-sample bound.
 
 The bench has been seen to fail on a bad design. A lane that rounds the interpolation's ties down
 instead of to even fails ``reset_apb`` with 4032 errors from pixel (0, 0) on, and a register file
@@ -286,9 +345,10 @@ The mutation check of the sign-off command draws 30 mutants over the whole desig
 control logic. With this bench it catches 27 of 30 (bar 26) and 18 of 20 (bar 14), with line
 coverage at 98.7 % and branch coverage at 96.7 % (sign-off run on commit 80d5b0b). The mutants
 below survived an earlier bench, some of them in a draw on an earlier RTL, and each now has a test
-that catches it. We checked
-each with the same change made by hand in a copy of the RTL, and the two bridge mutants are also
-caught by ``handshake`` in the sign-off check itself.
+that catches it. We checked each with the same change made by hand in a copy of the RTL, and the
+two bridge mutants are also caught by ``handshake`` in the sign-off check itself. The last four
+change only power and are caught by the power checks alone, in Verilator and in the simulator.
+The sign-off builds the bench without those, so it still counts them as survivors.
 
 ==================================================  ================  ==========================================
 mutant                                              run               what fails
@@ -303,6 +363,16 @@ product_sum.sv:122, ``leg_product``, bit 5 of the   ``workload``      3 delays a
 biased sum stuck at 1 (ties round up)
 tfm_regs.sv:254, working-set copy on every cycle    ``workload``      every pixel of the first image
 but the frame start
+frame_control.sv:244, ``rst`` stuck at 1 in the     all five, with    "spline gate open while its unit is idle,
+spline gate enable (the gate always open)           POWER_CHECKS      phase 0", in the first cycle after the
+                                                                      reset at power-up
+frame_control.sv:247, lane 0 gate enable stuck at   all five, with    "lane 0 gate open while its unit is idle,
+1                                                   POWER_CHECKS      phase 0", as above
+sram_64x256.sv:11 of delay bank 1, ``ce_in`` stuck  all five, with    "delay bank 1 enabled in a core reset",
+at 1                                                POWER_CHECKS      then "read in phase 0 outside an imaged
+                                                                      firing"
+tfm_engine.sv:514, ``extract_ibank_ce[0]`` stuck    all five, with    "image bank 0 enabled in a core reset",
+at 1 in the chip enable of image bank 0             POWER_CHECKS      then "read in phase 0 by no unit at work"
 ==================================================  ================  ==========================================
 
 The survivors of the sign-off run on commit 80d5b0b (27 of 30 and 18 of 20 caught, one mutant of
@@ -316,14 +386,15 @@ no output shows them:
   accumulator is idle, after the pipeline has drained. The spline fit changes its state only on a
   start, a knot from the extractor or a result of its multiplier's reset valid pipeline, and its
   gate is open whenever any of them can occur. The extra edges move data through registers that
-  nothing reads, which is a power change only.
+  nothing reads, which is a power change only. The power checks catch both (table above), but the
+  sign-off runs the bench without them.
 * sram_64x256.sv:11 (delay bank 1) and tfm_engine.sv:514 (image bank 0), the chip enable stuck at
   1. The bank then also reads in cycles when no unit reads it, at the address 0 or at another
   unit's address. Writes are unchanged, because write enable is only 1 together with the writer's
   own chip enable. Every reader takes the read data in the cycle after its own read, and the
   corner registers, which load on every clock, are used by the lanes only under a valid bit that
   follows a read. The sign-off command sets such a change aside for a kit RAM only when its
-  analysis of the design finishes, which it does not here.
+  analysis of the design finishes, which it does not here. The power checks catch both as well.
 * lane.sv:134, bit 0 of ``bias_3`` in lane 3 stuck at 1 (four-lane run only). The bias is twice the count of
   negative weight digits plus 7, so bit 0 is always 1 and the mutant equals the design. The
   sign-off command did not prove it so.
@@ -349,10 +420,12 @@ model of tb/models/ and the bench files of design.json::
         tb/models/ICGx1_ASAP7_75t_R.sv model/arith_model_pkg.sv model/secded_model_pkg.sv
         model/imaging_model_pkg.sv model/surface_model_pkg.sv model/solver_model_pkg.sv
         model/tfm_model_pkg.sv tb/tfm_scene_pkg.sv tb/tfm_tb.sv"
-    verilator --binary --timing -Wno-fatal --top-module tfm_tb -Mdir build/tb/obj $files -j 4
+    verilator --binary --timing -Wno-fatal +define+POWER_CHECKS --top-module tfm_tb \
+        -Mdir build/tb/obj $files -j 4
     build/tb/obj/Vtfm_tb +test=workload +period_ns=0.889
 
-The simulator takes the same files and plusargs.
+Leave out ``+define+POWER_CHECKS`` to build the bench as the sign-off does, with the ports alone.
+The simulator takes the same files, define and plusargs.
 
 Not covered
 -----------
@@ -374,4 +447,10 @@ Not covered
   sequencer changes START and CONTINUOUS at three points of an abandon, and the capture's unit
   bench runs ``hunt reset`` and ``inject and misplaced`` (doc/streams.rst). No bench checks that
   ECC_INJECT keeps its arm through a stream error, which is the register file's part.
-* Scan and the four-state start from power-up, which other checks cover.
+* Scan and the four-state start from power-up, which other checks cover. The power checks run
+  with ``scan_en`` at 0, so the rules for scan shift in doc/interface.rst are not exercised here.
+* The power checks in the sign-off's own runs, for the reasons given under Power checks. No
+  make target runs the five runs with ``POWER_CHECKS`` yet, so they run only by the command above.
+* Which lane reads an A-scan bank. The power checks take any read in the imaging step and bound
+  the count, and a read by the wrong lane would show in the image instead. The extraction's
+  reads are bounded, not counted exactly.
