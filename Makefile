@@ -146,6 +146,14 @@ $(FINAL_DIR)/layout.png: $(FINAL_DB) $(STAMP_DIR)/picture.sha
 	PICTURE_DEF=$(FINAL_DIR)/$(TOP).def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.5 \
 	  $(VIEWER_RUN) flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
 
+# Placed cells of the final layout coloured by unit, with the macros named
+unit-picture: $(FINAL_DIR)/units.png
+unit_picture_INPUTS := flow/unit_picture.py
+$(FINAL_DIR)/units.png: $(FINAL_DB) $(STAMP_DIR)/unit_picture.sha
+	$(PYTHON_EXE) flow/unit_picture.py $(FINAL_DIR)/$(TOP).def $@ > $(FINAL_DIR)/units.log 2>&1 || (cat $(FINAL_DIR)/units.log; exit 1)
+	@cat $(FINAL_DIR)/units.log
+
+
 # Chip-enable and clock-gate rules: the bench's five runs, built with the checks that look inside
 # the design, which the sign-off's own bench may not do
 POWER_DIR := build/powercheck
@@ -170,7 +178,7 @@ powercheck:
 
 # Continuous integration: sign-off's function group, the flow through placement with its own
 # checks, equivalence of the synthesized and placed netlists, and early sign-off on the placed DEF
-.PHONY: ci signoff layout-picture
+.PHONY: ci signoff layout-picture unit-picture
 ci:
 	scripts/ci.sh
 
