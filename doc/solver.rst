@@ -89,12 +89,13 @@ is dropped), and the function being minimized stays smooth. Against the true min
 most s_p low / 2 samples. The water leg's reciprocal operand is kept at least 0.5 pixel, which
 only a probe touching the surface would reach.
 
-Operating range
----------------
+Arithmetic range
+----------------
 
 The arithmetic below is exact to its stated rounding whenever abs(dx) and abs(dz) of both legs stay
 under 128 pixels, abs(z') under 4 and abs(z'') under 2. Outside, the differences, slope and curvature
-saturate at those values, so the delay is wrong but bounded. A delay over 4095.94 samples
+saturate at those values, so the delay is wrong but bounded. The delay is close to the least flight
+time only in the narrower operating range given under Accuracy. A delay over 4095.94 samples
 saturates to 65535. With water slowness at most 16 samples per pixel a water delay stays under
 46,340 and never saturates.
 
@@ -314,38 +315,146 @@ where the slowness register drives 44 loads after synthesis joined its copies.
 Accuracy
 --------
 
-The model's refracted delays were compared with a brute-force minimum of T over x (a 1/16 pixel
-grid, then golden sections) in real arithmetic on the rounded spline coefficients. For pairs whose
-part leg at the minimum is shorter than D_MIN the reference is the minimum of T with the solver's
-quadratic leg. Figures are in 1/16 sample, and the rounding of the delay field alone accounts
-for 0.5.
+Within the operating range below, every refracted delay lies within 0.75/16 sample (0.047 sample)
+of the least flight time. The reference is a brute-force minimum of T over x in [0, 64], in real
+arithmetic on the rounded spline coefficients: a grid, then golden sections around its best point.
+For a pair whose part leg at that minimum is shorter than D_MIN the reference is the minimum of T
+with the solver's quadratic leg, which lies up to s_p low / 2 above the true minimum (see Nodes above
+and near the surface). The bench prints that bias, up to 28/16 sample on the plan's surfaces. The rounding of the delay field alone accounts for 0.5/16. Figures below are
+in 1/16 sample.
 
-=================================================  ======  =====  =====  =================
-surface (probe z, s_w, s_p)                        pairs   worst  mean   near the surface
-=================================================  ======  =====  =====  =================
-flat at 20.5 rows (10, 4, 1)                       2560    0.497  0.251  none
-slope 7 degrees (5, 4, 1)                          2701    0.515  0.244  19, worst 0.497
-slope 0.2, elements -20 to 100 (-10, 4, 1.5)       1942    0.509  0.244  26, worst 0.488
-slope 0.3 (-20, 3.5, 1.75)                         2437    0.714  0.248  75, worst 0.498
-flat at 24, nodes on it (15, 4, 1)                 2530    0.504  0.243  30, worst 0.484
-=================================================  ======  =====  =====  =================
+Operating range
+~~~~~~~~~~~~~~~
 
-Water delays (nodes above the surface) are within 0.51 of the exact distance. The quadratic part
-leg costs at most s_p low / 2 against the true minimum (up to 28/16 sample on these surfaces).
-A strongly curved surface, 28 + 4 sin(2 pi x / 48), is outside what six steps can always solve:
-75 of 2167 pairs miss by more than 0.75, the worst by 84 (5.3 samples), where T has two minima or
-the start lies on the far side of a ridge.
+The limits apply to the smooth surface that the knots lie on, over the image width (x from 0 to 64),
+with every knot on it to within its rounding of 1/16 row. The standoff is the depth of that surface
+below the probe, z(x) - PROBE_Z.
+
+==============  ==================================================================================
+quantity        range
+==============  ==================================================================================
+slowness        s_p at most s_w / 2 (steel under water is about s_w / 4)
+elements        x_e from -36 to 100 pixels, so at most 36 pixels beyond either side of the image
+D_MIN           at least 2 pixels (a D_MIN above 16 pixels acts as 16)
+slope           abs(z') at most 0.3
+standoff        at least 2 pixels, and at most 64, 48 or 32 pixels where abs(z') stays within
+                0.1, 0.2 or 0.3
+curvature       abs(z'') times the largest standoff at most 0.25
+nodes           any depth below the surface, from nodes on it to the bottom row of the grid
+==============  ==================================================================================
+
+Put another way, the radius of curvature must be at least four times the largest standoff, so a
+surface under a standoff of 32 pixels may bend no tighter than a radius of 128 pixels. Nodes above
+the surface take the straight water delay, which the bench holds to within 0.55/16 of the exact
+distance (0.522 at worst in the runs below).
+
+The limits come from the start point and the six steps. The start lies inside the critical cone of
+a flat surface, at most standoff times s_p / s_w to the side of the element. On a sloped surface
+the refraction point of an element far to the side lies further out, about standoff times the
+tangent of the critical angle plus the slope angle, and six steps of at most 4 pixels, halved at
+each change of sign, must cover the difference. That gap grows with the standoff, the slope and
+s_p / s_w, which is why the largest standoff falls with the slope. A surface that bends with a
+radius not much larger than the water path focuses the rays, and T then has two minima, or a ridge
+between the start and the minimum.
+
+Results
+~~~~~~~
+
+The plan's surfaces, compared pair by pair on a 1/16 pixel grid:
+
+=================================================  ======  =====  =====  =================  ========
+surface (probe z, s_w, s_p)                        pairs   worst  mean   near the surface   in range
+=================================================  ======  =====  =====  =================  ========
+flat at 20.5 rows (10, 4, 1)                       2560    0.497  0.251  none               yes
+slope 7 degrees (5, 4, 1)                          2701    0.515  0.244  19, worst 0.497    yes
+slope 0.2, elements -20 to 100 (-10, 4, 1.5)       1942    0.509  0.244  26, worst 0.488    yes
+slope 0.3 (-20, 3.5, 1.75)                         2437    0.714  0.248  75, worst 0.498    no
+flat at 24, nodes on it (15, 4, 1)                 2530    0.504  0.243  30, worst 0.484    yes
+flat at 20, elements 0 to 60 (-40, 2, 0.5)         2692    0.499  0.235  124, worst 0.485   yes
+=================================================  ======  =====  =====  =================  ========
+
+The slope 0.3 surface has standoffs of 34 to 53 pixels, beyond the 32 allowed at that slope. It
+still meets the bound with its elements between 0 and 60, but planes of the same slope with the
+elements spread from -36 to 100 miss from a standoff of 40 pixels on (the last row of the table
+under Outside the range).
+
+The range sweep of tests/unit/solver_model_tb.sv checks the range itself. For each of the three
+slope rows it takes planes of either sign at the largest and at the least standoff, three tilted
+waves and two tilted bumps at the curvature limit, all with s_p = s_w / 2 or s_w / 4 and the
+elements spread from -36 to 100 in either order. Four more settings add a ripple of period 13.8
+pixels under a standoff of 2.2 to 3 pixels, a plane of slope 0.25 through a row of nodes, water of
+slowness 12 with D_MIN of 16, and water of slowness 1. Then come 24 settings drawn at random inside
+the range (plane, wave or bump, with every limit drawn). Every setting is checked against the range
+before it runs. Its reference uses a 1/4 pixel grid to keep the run short, and a run with
+RANGE_GRID set to 16 gave the same worst figure for every setting. In the run of ``make unit``
+(seed 1, 25 to 37 s) the bench prints::
+
+    FIGURE range sweep: 55 settings (31 corners, 24 drawn), refracted 124896 worst 0.651 mean 0.251;
+    part leg under D_MIN 4512 worst 0.523; water 95872 worst 0.522; deepest node 62.7 pixels;
+    over 0.75: 0 (lsb = 1/16 sample)
+
+========================================  =====  =========  =====  =================  ===========
+settings                                  count  refracted  worst  under D_MIN        water worst
+========================================  =====  =========  =====  =================  ===========
+slope up to 0.1, standoff up to 64        9      21541      0.513  251, worst 0.502   0.508
+slope up to 0.2, standoff up to 48        9      21620      0.516  284, worst 0.502   0.508
+slope up to 0.3, standoff up to 32        9      21564      0.512  196, worst 0.494   0.508
+ripple, nodes on the surface, slownesses  4      10005      0.529  635, worst 0.514   0.522
+random draws                              24     50166      0.651  3146, worst 0.523  0.521
+whole sweep                               55     124896     0.651  4512, worst 0.523  0.522
+========================================  =====  =========  =====  =================  ===========
+
+The largest figure, 0.651, is a draw with slope 0.07, standoffs of 59 to 63 pixels and
+s_p = 0.48 s_w, near the corner of the first row. Four runs with ``+range_draws=150`` and
+``+range_seed`` of 11 to 14 drew 600 more settings, and their worst was 0.541.
+
+Outside the range
+~~~~~~~~~~~~~~~~~
+
+Outside the range the arithmetic still works as specified and the delay is a finite value, but six
+steps no longer reach the least flight time. The delay then misses it, mostly on the long side, by
+a fraction of a sample just past a limit and by several samples further out:
+
+====================================================  =======================  ======================
+setting                                               limit broken             worst, pairs over 0.75
+====================================================  =======================  ======================
+28 + 4 sin(2 pi x / 48), standoff 24 to 32, D_MIN 1   slope, curvature, D_MIN  84.3 (5.3 samples), 75
+plane 0.3 at standoff 32, s_p = 0.75 s_w              slowness                 48.7 (3.0 samples), 83
+plane 0.25 through a row of nodes, D_MIN 0.5          D_MIN                    0.97, 1
+sweep with standoff and curvature limits 25 % larger  standoff                 1.53, 10
+====================================================  =======================  ======================
+
+On the curved surface the misses fall where T has two minima or the start lies on the far side of
+a ridge. The last row comes from a run with ``+range_stretch=1.25``, whose standoff rows are 80, 60
+and 40 pixels. Four of its 55 settings miss, the planes of slope 0.2 and of either sign at 0.3 and
+the plane of water slowness 12.
+
+Users must keep the probe, the element positions, the slownesses and D_MIN inside the range. The
+surface must also be smoother than the extractor often makes it. A single knot one row off a
+straight line gives the spline a curvature of about 0.27 per pixel at that knot, far beyond the
+limit at any standoff. The frame runs of the top-level testbench, whose knots step by up to a row
+between neighbours, show misses of up to 25.4/16 sample (doc/verification.rst), which its own
+bound of two samples accepts.
 
 Verification
 ------------
 
-tests/unit/solver_model_tb.sv runs the comparison above and the saturation and step-limit checks,
-and passes when no pair of the five surfaces in the table is off by more than 0.75 (the curved
-surface is only reported). tests/unit/solver_tb.sv runs the sequencer with the real cores through a
+tests/unit/solver_model_tb.sv runs the comparisons above and the saturation and step-limit checks.
+It fails when a refracted delay of one of the six plan surfaces or of the range sweep is more than
+0.75 off its reference, when a water delay is more than 0.55 off, or when a setting of the sweep
+lies outside the range. The curved surface and the two settings just outside the range are only
+reported. Two plusargs widen the sweep for a failing run: ``+range_bound=B`` judges the sweep
+against B instead of 0.75, and ``+range_stretch=F`` multiplies the standoff rows and the curvature
+limit by F, both in the range check and in the corner settings. With ``+range_bound=0.5`` all 55
+settings fail (901 delays over), because the rounding of the delay field alone reaches 0.5, and with
+``+range_stretch=1.25`` four settings fail (the table above). ``+range_draws`` and ``+range_seed``
+set the number of random settings (24) and their seed.
+
+tests/unit/solver_tb.sv runs the sequencer with the real cores through a
 water fill and six refraction refills, compares all 256 node words with the model's table, checks
 that every node is written once to its bank and address and that unused bank ports stay zero, and
 requires a water fill to take at most 4,200 cycles and a refill at most 24,900. Three more
-geometries at the edges of the operating range (saturating delays, a zigzag spline whose slope and
+geometries at the edges of the arithmetic range (saturating delays, a zigzag spline whose slope and
 curvature clamp, D_MIN of 0 and of 40) are filled in both modes for bit-exactness alone. It then
 resets the unit part-way through a fill of the other mode, and pulses ``start`` with the other mode
 in the middle of a refill, and checks that the fill that follows, or the one under way, is exact.

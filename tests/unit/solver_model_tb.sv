@@ -1,4 +1,4 @@
-// Solver model against a brute-force minimum of the flight time, and its clamp cases
+// Solver model against a brute-force minimum of the flight time across its operating range, and its clamp cases
 module solver_model_tb;
 
   import solver_model_pkg::*;
@@ -9,14 +9,43 @@ module solver_model_tb;
   // the wave after the plan's cases is reported, not judged
   localparam int PLAN_SCENES = 6;
 
+  // Operating range of the refracted delays, on the surface that the knots sample. The largest
+  // standoff allowed falls with the slope, in three rows.
+  localparam real RANGE_RATIO = 0.5;
+  localparam real RANGE_REACH = 36.0;
+  localparam real RANGE_D_MIN = 2.0;
+  localparam real RANGE_STANDOFF = 2.0;
+  localparam real RANGE_BENDING = 0.25;
+  localparam real RANGE_SLOPE [3] = '{0.1, 0.2, 0.3};
+  localparam real RANGE_HEIGHT [3] = '{64.0, 48.0, 32.0};
+
+  localparam int RANGE_CORNERS = 31;
+  localparam int RANGE_DRAWS = 24;
+  localparam int RANGE_GRID = 4;
+
+  typedef struct {
+    int refracted;
+    real worst;
+    real total;
+    int near;
+    real worst_near;
+    real bias;
+    int water;
+    real worst_water;
+    int over;
+    real deepest;
+  } tally_t;
+
   int failures;
   real worst_all;
+  real range_bound;
+  real range_stretch;
+  int range_draws;
 
   // Pairs whose true minimum puts the part leg under D_MIN are compared with the minimum of the
   // flight time with the solver's quadratic part leg, which is what the solver minimizes; their bias against the true
   // minimum is printed apart.
-  task automatic check_scene(input int index);
-    scene_t setting;
+  task automatic compare(input scene_t setting, input int grid, input real bound, output tally_t tally);
     logic [16*17-1:0] knot_bus;
     logic [16*96-1:0] coef;
     real element;
@@ -25,31 +54,13 @@ module solver_model_tb;
     real exact;
     real clamped;
     real difference;
-    real worst_clear;
-    real worst_near;
-    real worst_bias;
-    real worst_above;
-    real total_clear;
     real floor_distance;
     real distance;
-    int count_clear;
-    int count_near;
-    int count_above;
-    int over;
     longint delay;
 
-    setting = scene(index);
     knot_bus = knots(setting);
     coef = spline(knot_bus);
-    worst_clear = 0.0;
-    worst_near = 0.0;
-    worst_bias = 0.0;
-    worst_above = 0.0;
-    total_clear = 0.0;
-    count_clear = 0;
-    count_near = 0;
-    count_above = 0;
-    over = 0;
+    tally = '{default: 0};
     floor_distance = real'(setting.d_min) / 256.0;
     for (int k = 0; k < 16; k++) begin
       for (int i = 0; i < 16; i++) begin
@@ -62,29 +73,32 @@ module solver_model_tb;
                   * $sqrt((4.0 * i - element) ** 2 + (4.0 * k - real'($signed(setting.probe_z)) / 256.0) ** 2);
             difference = real'(delay) - 16.0 * exact;
             difference = difference < 0 ? -difference : difference;
-            count_above++;
-            worst_above = difference > worst_above ? difference : worst_above;
+            tally.water++;
+            tally.worst_water = difference > tally.worst_water ? difference : tally.worst_water;
             continue;
           end
-          exact = brute_minimum(setting, coef, element, i, k, 0.0, best_x);
+          if (4.0 * k - spline_depth(coef, 4.0 * i) > tally.deepest) begin
+            tally.deepest = 4.0 * k - spline_depth(coef, 4.0 * i);
+          end
+          exact = brute_minimum(setting, coef, element, i, k, 0.0, best_x, grid);
           distance = $sqrt((4.0 * i - best_x) ** 2 + (4.0 * k - spline_depth(coef, best_x)) ** 2);
           if (distance < floor_distance) begin
-            clamped = brute_minimum(setting, coef, element, i, k, floor_distance, clamped_x);
+            clamped = brute_minimum(setting, coef, element, i, k, floor_distance, clamped_x, grid);
             difference = real'(delay) - 16.0 * clamped;
             difference = difference < 0 ? -difference : difference;
-            count_near++;
-            worst_near = difference > worst_near ? difference : worst_near;
-            worst_bias = 16.0 * (clamped - exact) > worst_bias ? 16.0 * (clamped - exact) : worst_bias;
+            tally.near++;
+            tally.worst_near = difference > tally.worst_near ? difference : tally.worst_near;
+            tally.bias = 16.0 * (clamped - exact) > tally.bias ? 16.0 * (clamped - exact) : tally.bias;
           end else begin
             difference = real'(delay) - 16.0 * exact;
             difference = difference < 0 ? -difference : difference;
-            count_clear++;
-            total_clear += difference;
-            worst_clear = difference > worst_clear ? difference : worst_clear;
+            tally.refracted++;
+            tally.total += difference;
+            tally.worst = difference > tally.worst ? difference : tally.worst;
           end
-          if (difference > LIMIT_LSB) begin
-            over++;
-            if (over <= 3) begin
+          if (difference > bound) begin
+            tally.over++;
+            if (tally.over <= 3) begin
               $display("  over: node (%0d, %0d) element %0d delay %0d exact %0.3f at x %0.3f",
                        i, k, e, delay, 16.0 * exact, best_x);
             end
@@ -92,15 +106,296 @@ module solver_model_tb;
         end
       end
     end
-    $display("FIGURE %s: refracted %0d worst %0.3f mean %0.3f; part leg under D_MIN %0d worst %0.3f (bias of the clamp up to %0.3f); water %0d worst %0.3f; over %0.2f: %0d (lsb = 1/16 sample)",
-             setting.name, count_clear, worst_clear, count_clear > 0 ? total_clear / count_clear : 0.0,
-             count_near, worst_near, worst_bias, count_above, worst_above, LIMIT_LSB, over);
-    if (index < PLAN_SCENES && (over > 0 || worst_above > 0.55)) begin
-      $error("scene %s: %0d delays differ by more than %0.2f lsb", setting.name, over, LIMIT_LSB);
+  endtask
+
+  // Empty when the setting lies inside the operating range, else the first limit that it breaks.
+  // The standoff rows are stretched by range_stretch.
+  function automatic string outside_range(input scene_t setting);
+    real slope;
+    real curvature;
+    real standoff_low;
+    real standoff_high;
+    real first;
+    real last;
+    real height;
+    surface_extent(setting, slope, curvature, standoff_low, standoff_high);
+    first = real'(element_x(setting.elem_x0, setting.elem_pitch, 0)) / 256.0;
+    last = real'(element_x(setting.elem_x0, setting.elem_pitch, 15)) / 256.0;
+    height = -1.0;
+    for (int row = 2; row >= 0; row--) begin
+      if (slope <= RANGE_SLOPE[row] + 1.0e-9) begin
+        height = RANGE_HEIGHT[row] * range_stretch;
+      end
+    end
+    if (real'(setting.slow_part) > RANGE_RATIO * real'(setting.slow_water)) begin
+      return "slowness ratio";
+    end
+    if (first < -RANGE_REACH || first > 64.0 + RANGE_REACH || last < -RANGE_REACH || last > 64.0 + RANGE_REACH) begin
+      return "element position";
+    end
+    if (height < 0.0) begin
+      return $sformatf("slope %0.3f", slope);
+    end
+    if (standoff_low < RANGE_STANDOFF || standoff_high > height + 1.0e-9) begin
+      return $sformatf("standoff %0.1f to %0.1f at slope %0.3f", standoff_low, standoff_high, slope);
+    end
+    if (curvature * standoff_high > RANGE_BENDING * range_stretch + 1.0e-9) begin
+      return $sformatf("curvature %0.4f at standoff %0.1f", curvature, standoff_high);
+    end
+    if (real'(setting.d_min) / 256.0 < RANGE_D_MIN) begin
+      return "D_MIN";
+    end
+    return "";
+  endfunction
+
+  // probe placed so that the largest standoff is height, rounded up to the register's 1/256 pixel
+  function automatic scene_t under_probe(input scene_t setting, input real height);
+    real slope;
+    real curvature;
+    real standoff_low;
+    real standoff_high;
+    setting.probe_z = 16'sd0;
+    surface_extent(setting, slope, curvature, standoff_low, standoff_high);
+    setting.probe_z = 16'($rtoi($ceil((standoff_high - height) * 256.0)));
+    return setting;
+  endfunction
+
+  // Corners of the range: for each standoff row, planes of either sign at the largest and the least
+  // standoff, a tilted wave and a tilted bump at the largest curvature, all with the slowness
+  // ratio at its limit and the elements spread to the reach. The last four add a ripple under a
+  // shallow probe, nodes on a sloped surface, slower and faster water, and D_MIN of 16.
+  function automatic scene_t range_scene(input int index);
+    scene_t setting;
+    int row;
+    int shape;
+    real slope;
+    real height;
+    real curvature;
+    real period;
+    real amplitude;
+    real x0;
+    real pitch;
+    real part;
+    x0 = index % 2 == 0 ? -RANGE_REACH : 64.0 + RANGE_REACH;
+    pitch = (index % 2 == 0 ? 1.0 : -1.0) * (64.0 + 2.0 * RANGE_REACH) / 15.0;
+    part = index % 3 == 2 ? 1.0 : 4.0 * RANGE_RATIO;
+    if (index < 27) begin
+      row = index / 9;
+      shape = index % 9;
+      slope = RANGE_SLOPE[row];
+      height = RANGE_HEIGHT[row] * range_stretch;
+      curvature = RANGE_BENDING * range_stretch / height;
+      case (shape)
+        0, 1: begin
+          setting = make_scene($sformatf("plane %0.2f", shape == 0 ? slope : -slope), 1, 24.0, 0.0, x0, pitch, 0.0, 4.0,
+                               part, RANGE_D_MIN, 48.0, 0.0, shape == 0 ? slope : -slope);
+          return under_probe(setting, height);
+        end
+        2, 3: begin
+          setting = make_scene($sformatf("plane %0.2f, shallow", shape == 2 ? slope : -slope), 1, 24.0, 0.0, x0, pitch,
+                               0.0, 4.0, part, RANGE_D_MIN, 48.0, 0.0, shape == 2 ? slope : -slope);
+          return under_probe(setting, RANGE_STANDOFF + 64.0 * slope + 1.0 / 256.0);
+        end
+        4, 5, 6: begin
+          // Wave and tilt share the slope, 2 pi A / P = slope / 2 and A (2 pi / P)^2 = curvature. The
+          // phases put a point of steepest wave inside the image, where the tilt adds to it.
+          period = PI * slope / curvature;
+          amplitude = curvature * (period / (2.0 * PI)) ** 2;
+          setting = make_scene($sformatf("wave P %0.1f A %0.2f", period, amplitude), 1, 24.0, amplitude, x0, pitch, 0.0,
+                               4.0, part, RANGE_D_MIN, period, shape == 4 ? 0.0 : (shape == 5 ? 32.0 : 64.0 - period / 2.0),
+                               shape == 6 ? -slope / 2.0 : slope / 2.0);
+          return under_probe(setting, height);
+        end
+        default: begin
+          // peak slope of a bump exp(-1/2) A / sigma, peak curvature A / sigma^2
+          period = slope / 2.0 / (curvature * $exp(-0.5));
+          amplitude = (shape == 7 ? -1.0 : 1.0) * curvature * period * period;
+          setting = make_scene($sformatf("bump sigma %0.1f A %0.2f", period, amplitude), 3, 24.0, amplitude, x0, pitch,
+                               0.0, 4.0, part, RANGE_D_MIN, period, 20.0 + 6.0 * row, slope / 2.0);
+          return under_probe(setting, height);
+        end
+      endcase
+    end
+    case (index)
+      27: begin
+        // ripple of 0.4 pixel under a standoff of 2.2 to 3 pixels, at the curvature limit
+        curvature = RANGE_BENDING * range_stretch / 3.0;
+        period = 2.0 * PI * $sqrt(0.4 / curvature);
+        setting = make_scene($sformatf("ripple P %0.1f A 0.40, shallow", period), 1, 30.0, 0.4, x0, pitch, 0.0, 4.0,
+                             part, RANGE_D_MIN, period, 5.0, 0.0);
+        return under_probe(setting, 3.0);
+      end
+      28: begin
+        setting = make_scene("plane 0.25 through nodes", 0, 12.0, 0.25, x0, pitch, 0.0, 4.0, part, RANGE_D_MIN);
+        return under_probe(setting, RANGE_HEIGHT[2]);
+      end
+      29: begin
+        setting = make_scene("slow water, D_MIN 16", 1, 30.0, 0.0, x0, pitch, 0.0, 12.0, 6.0, 16.0, 48.0, 0.0, 0.1);
+        return under_probe(setting, RANGE_HEIGHT[0] * range_stretch);
+      end
+      default: begin
+        setting = make_scene("fast water", 1, 4.0, 0.0, x0, pitch, 0.0, 1.0, 0.125, RANGE_D_MIN, 48.0, 0.0, 0.2);
+        return under_probe(setting, RANGE_HEIGHT[1] * range_stretch);
+      end
+    endcase
+  endfunction
+
+  // Random settings inside the range. The xorshift state starts from a fixed seed, so every run
+  // draws the same settings.
+  int unsigned draw_state;
+
+  function automatic real uniform(input real low, input real high);
+    draw_state ^= draw_state << 13;
+    draw_state ^= draw_state >> 17;
+    draw_state ^= draw_state << 5;
+    return low + (high - low) * (real'(draw_state) / 4294967296.0);
+  endfunction
+
+  function automatic scene_t random_scene(input int index);
+    scene_t setting;
+    int row;
+    int shape;
+    real slope;
+    real tilt;
+    real height;
+    real curvature;
+    real period;
+    real amplitude;
+    real water;
+    real x0;
+    real last;
+    row = $rtoi(uniform(0.0, 2.999));
+    shape = $rtoi(uniform(0.0, 2.999));
+    slope = RANGE_SLOPE[row];
+    height = uniform(RANGE_STANDOFF + 64.0 * slope + 0.01, RANGE_HEIGHT[row] * range_stretch);
+    tilt = uniform(-slope, slope);
+    curvature = uniform(0.0, RANGE_BENDING * range_stretch / height);
+    water = uniform(1.0, 12.0);
+    x0 = uniform(0.1 - RANGE_REACH, 63.9 + RANGE_REACH);
+    last = uniform(0.1 - RANGE_REACH, 63.9 + RANGE_REACH);
+    if (shape == 1) begin
+      period = uniform(16.0, 96.0);
+      amplitude = curvature * (period / (2.0 * PI)) ** 2;
+      if (amplitude * 2.0 * PI / period > 0.999 * (slope - (tilt < 0 ? -tilt : tilt))) begin
+        amplitude = 0.999 * (slope - (tilt < 0 ? -tilt : tilt)) * period / (2.0 * PI);
+      end
+    end else begin
+      period = uniform(3.0, 16.0);
+      amplitude = curvature * period * period;
+      if (amplitude * $exp(-0.5) / period > 0.999 * (slope - (tilt < 0 ? -tilt : tilt))) begin
+        amplitude = 0.999 * (slope - (tilt < 0 ? -tilt : tilt)) * period / $exp(-0.5);
+      end
+    end
+    amplitude = uniform(0.0, 1.0) < 0.5 ? -amplitude : amplitude;
+    setting = make_scene($sformatf("draw %0d", index), shape == 2 ? 3 : 1, uniform(2.0, 50.0),
+                         shape == 0 ? 0.0 : amplitude, x0, (last - x0) / 15.0, 0.0, water,
+                         water * uniform(0.1, RANGE_RATIO - 0.001), uniform(RANGE_D_MIN, 16.0), period,
+                         uniform(0.0, 64.0), tilt);
+    return under_probe(setting, height);
+  endfunction
+
+  task automatic check_scene(input int index);
+    scene_t setting;
+    tally_t tally;
+    string outside;
+    setting = scene(index);
+    compare(setting, 16, LIMIT_LSB, tally);
+
+    outside = outside_range(setting);
+    $display("FIGURE %s: refracted %0d worst %0.3f mean %0.3f; part leg under D_MIN %0d worst %0.3f (bias of the clamp up to %0.3f); water %0d worst %0.3f; over %0.2f: %0d (lsb = 1/16 sample); %s",
+             setting.name, tally.refracted, tally.worst, tally.refracted > 0 ? tally.total / tally.refracted : 0.0,
+             tally.near, tally.worst_near, tally.bias, tally.water, tally.worst_water, LIMIT_LSB, tally.over,
+             outside == "" ? "inside the range" : {"outside the range (", outside, ")"});
+    if (index < PLAN_SCENES && (tally.over > 0 || tally.worst_water > 0.55)) begin
+      $error("scene %s: %0d delays differ by more than %0.2f lsb", setting.name, tally.over, LIMIT_LSB);
       failures++;
     end
-    worst_all = worst_clear > worst_all ? worst_clear : worst_all;
-    worst_all = worst_near > worst_all ? worst_near : worst_all;
+    worst_all = tally.worst > worst_all ? tally.worst : worst_all;
+    worst_all = tally.worst_near > worst_all ? tally.worst_near : worst_all;
+  endtask
+
+  // Two settings just outside the range, one limit broken each, reported and not judged
+  task automatic report_outside();
+    scene_t setting;
+    tally_t tally;
+    string outside;
+    for (int index = 0; index < 2; index++) begin
+      if (index == 0) begin
+        setting = make_scene("plane 0.30, s_p 0.75 s_w", 1, 24.0, 0.0, -RANGE_REACH,
+                             (64.0 + 2.0 * RANGE_REACH) / 15.0, 0.0, 4.0, 3.0, RANGE_D_MIN, 48.0, 0.0,
+                             RANGE_SLOPE[2]);
+        setting = under_probe(setting, RANGE_HEIGHT[2]);
+      end else begin
+        setting = make_scene("plane 0.25 through nodes, D_MIN 0.5", 0, 12.0, 0.25, -RANGE_REACH,
+                             (64.0 + 2.0 * RANGE_REACH) / 15.0, 0.0, 4.0, 4.0 * RANGE_RATIO, 0.5);
+        setting = under_probe(setting, RANGE_HEIGHT[2]);
+      end
+
+      outside = outside_range(setting);
+      compare(setting, RANGE_GRID, LIMIT_LSB, tally);
+      $display("FIGURE outside the range (%s), %s: refracted %0d worst %0.3f, under D_MIN %0d worst %0.3f, over %0.2f: %0d (lsb = 1/16 sample)",
+               outside, setting.name, tally.refracted, tally.worst, tally.near, tally.worst_near, LIMIT_LSB, tally.over);
+      if (outside == "") begin
+        $error("setting %s lies inside the range", setting.name);
+        failures++;
+      end
+    end
+  endtask
+
+  // Every setting of the sweep must lie inside the range, and every delay of it within range_bound.
+  task automatic check_range();
+    scene_t setting;
+    tally_t tally;
+    tally_t sum;
+    string outside;
+    int settings;
+    int missed;
+    real slope;
+    real curvature;
+    real standoff_low;
+    real standoff_high;
+    sum = '{default: 0};
+    settings = 0;
+    missed = 0;
+    if (!$value$plusargs("range_seed=%d", draw_state)) begin
+      draw_state = 32'h2545_f491;
+    end
+    for (int index = 0; index < RANGE_CORNERS + range_draws; index++) begin
+      setting = index < RANGE_CORNERS ? range_scene(index) : random_scene(index - RANGE_CORNERS);
+      outside = outside_range(setting);
+      if (outside != "") begin
+        $error("range sweep %s: outside the range (%s)", setting.name, outside);
+        failures++;
+        continue;
+      end
+
+      surface_extent(setting, slope, curvature, standoff_low, standoff_high);
+      compare(setting, RANGE_GRID, range_bound, tally);
+      $display("  range %s: slope %0.3f curvature %0.4f standoff %0.1f to %0.1f s_p/s_w %0.3f D_MIN %0.2f: refracted %0d worst %0.3f, under D_MIN %0d worst %0.3f, water %0d worst %0.3f, over %0d",
+               setting.name, slope, curvature, standoff_low, standoff_high,
+               real'(setting.slow_part) / real'(setting.slow_water), real'(setting.d_min) / 256.0,
+               tally.refracted, tally.worst, tally.near, tally.worst_near, tally.water, tally.worst_water, tally.over);
+
+      settings++;
+      missed += tally.over > 0 || tally.worst_water > 0.55 ? 1 : 0;
+      sum.refracted += tally.refracted;
+      sum.total += tally.total;
+      sum.worst = tally.worst > sum.worst ? tally.worst : sum.worst;
+      sum.near += tally.near;
+      sum.worst_near = tally.worst_near > sum.worst_near ? tally.worst_near : sum.worst_near;
+      sum.water += tally.water;
+      sum.worst_water = tally.worst_water > sum.worst_water ? tally.worst_water : sum.worst_water;
+      sum.over += tally.over;
+      sum.deepest = tally.deepest > sum.deepest ? tally.deepest : sum.deepest;
+    end
+
+    $display("FIGURE range sweep: %0d settings (%0d corners, %0d drawn), refracted %0d worst %0.3f mean %0.3f; part leg under D_MIN %0d worst %0.3f; water %0d worst %0.3f; deepest node %0.1f pixels; over %0.2f: %0d (lsb = 1/16 sample)",
+             settings, RANGE_CORNERS, range_draws, sum.refracted, sum.worst, sum.refracted > 0 ? sum.total / sum.refracted : 0.0,
+             sum.near, sum.worst_near, sum.water, sum.worst_water, sum.deepest, range_bound, sum.over);
+    if (missed > 0) begin
+      $error("range sweep: %0d of %0d settings have delays more than %0.2f lsb off", missed, settings, range_bound);
+      failures++;
+    end
   endtask
 
   // Flat surface at row 20 under 60 pixels of water, s_p = s_w / 4, element 0 at x = 0 and the
@@ -169,11 +464,22 @@ module solver_model_tb;
   initial begin
     failures = 0;
     worst_all = 0.0;
+    if (!$value$plusargs("range_bound=%f", range_bound)) begin
+      range_bound = LIMIT_LSB;
+    end
+    if (!$value$plusargs("range_stretch=%f", range_stretch)) begin
+      range_stretch = 1.0;
+    end
+    if (!$value$plusargs("range_draws=%d", range_draws)) begin
+      range_draws = RANGE_DRAWS;
+    end
     for (int index = 0; index < SCENES; index++) begin
       check_scene(index);
     end
     check_far_node();
     check_clamps();
+    check_range();
+    report_outside();
     $display("FIGURE worst difference %0.3f lsb (1/16 sample) over all scenes", worst_all);
     if (failures == 0) begin
       $display("1 passed, 0 failed");

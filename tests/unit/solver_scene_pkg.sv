@@ -6,6 +6,9 @@ package solver_scene_pkg;
     int shape;
     real depth;
     real rise;
+    real period;
+    real phase;
+    real tilt;
     logic [15:0] elem_x0;
     logic [15:0] elem_pitch;
     logic [15:0] probe_z;
@@ -16,14 +19,19 @@ package solver_scene_pkg;
 
   localparam real PI = 3.14159265358979;
 
-  // shapes: 0 plane depth + rise * x, 1 wave depth + rise * sin(2 pi x / 48),
-  // 2 knots alternating between depth - rise and depth + rise
+  // shapes: 0 plane depth + rise * x, 1 wave depth + tilt * (x - 32) + rise * sin(2 pi (x - phase) / period),
+  // 2 knots alternating between depth - rise and depth + rise,
+  // 3 bump depth + tilt * (x - 32) + rise * exp(-((x - phase) / period)^2 / 2)
   function automatic real surface(input scene_t scene, input real x);
     if (scene.shape == 1) begin
-      return scene.depth + scene.rise * $sin(2.0 * PI * x / 48.0);
+      return scene.depth + scene.tilt * (x - 32.0) + scene.rise * $sin(2.0 * PI * (x - scene.phase) / scene.period);
     end
     if (scene.shape == 2) begin
       return scene.depth + ($rtoi(x / 4.0) % 2 == 0 ? -scene.rise : scene.rise);
+    end
+    if (scene.shape == 3) begin
+      return scene.depth + scene.tilt * (x - 32.0)
+           + scene.rise * $exp(-0.5 * ((x - scene.phase) / scene.period) ** 2);
     end
     return scene.depth + scene.rise * x;
   endfunction
@@ -38,12 +46,16 @@ package solver_scene_pkg;
 
   function automatic scene_t make_scene(input string name, input int shape, input real depth, input real rise,
                                         input real x0, input real pitch, input real probe,
-                                        input real water, input real part, input real dmin);
+                                        input real water, input real part, input real dmin,
+                                        input real period = 48.0, input real phase = 0.0, input real tilt = 0.0);
     scene_t scene;
     scene.name = name;
     scene.shape = shape;
     scene.depth = depth;
     scene.rise = rise;
+    scene.period = period;
+    scene.phase = phase;
+    scene.tilt = tilt;
     scene.elem_x0 = fixed16(x0, 8);
     scene.elem_pitch = fixed16(pitch, 8);
     scene.probe_z = fixed16(probe, 8);
@@ -80,6 +92,38 @@ package solver_scene_pkg;
   endfunction
 
   localparam int EXTREME_SCENES = 3;
+
+  // Largest slope and curvature of the surface over the image, by differences over 1/8 pixel, and
+  // the least and largest standoff below the probe.
+  function automatic void surface_extent(input scene_t scene, output real slope, output real curvature,
+                                         output real standoff_low, output real standoff_high);
+    real step;
+    real x;
+    real left;
+    real middle;
+    real right;
+    real value;
+    step = 0.125;
+    slope = 0.0;
+    curvature = 0.0;
+    standoff_low = 1.0e30;
+    standoff_high = -1.0e30;
+    for (int index = 0; index <= 512; index++) begin
+      x = index * step;
+      left = surface(scene, x - step);
+      middle = surface(scene, x);
+      right = surface(scene, x + step);
+      value = (right - left) / (2.0 * step);
+      value = value < 0.0 ? -value : value;
+      slope = value > slope ? value : slope;
+      value = (right - 2.0 * middle + left) / (step * step);
+      value = value < 0.0 ? -value : value;
+      curvature = value > curvature ? value : curvature;
+      value = middle - real'($signed(scene.probe_z)) / 256.0;
+      standoff_low = value < standoff_low ? value : standoff_low;
+      standoff_high = value > standoff_high ? value : standoff_high;
+    end
+  endfunction
 
   // knots refined to 1/16 row (Q8 word), x = 4k
   function automatic logic [16*17-1:0] knots(input scene_t scene);
@@ -152,9 +196,10 @@ package solver_scene_pkg;
          + real'(scene.slow_part) / 4096.0 * part;
   endfunction
 
-  // global minimum over [0, 64]: a grid of 1/16 pixel, then golden sections around the best point
+  // global minimum over [0, 64]: a grid of 1/grid pixel, then golden sections around the best point
   function automatic real brute_minimum(input scene_t scene, input logic [16*96-1:0] bus, input real element,
-                                        input int i, input int k, input real floor, output real best_x);
+                                        input int i, input int k, input real floor, output real best_x,
+                                        input int grid = 16);
     real best;
     real value;
     real low;
@@ -164,15 +209,15 @@ package solver_scene_pkg;
     real ratio;
     best = 1.0e30;
     best_x = 0.0;
-    for (int step = 0; step <= 1024; step++) begin
-      value = flight(scene, bus, element, i, k, step / 16.0, floor);
+    for (int step = 0; step <= 64 * grid; step++) begin
+      value = flight(scene, bus, element, i, k, real'(step) / grid, floor);
       if (value < best) begin
         best = value;
-        best_x = step / 16.0;
+        best_x = real'(step) / grid;
       end
     end
-    low = best_x - 0.0625 < 0.0 ? 0.0 : best_x - 0.0625;
-    high = best_x + 0.0625 > 64.0 ? 64.0 : best_x + 0.0625;
+    low = best_x - 1.0 / grid < 0.0 ? 0.0 : best_x - 1.0 / grid;
+    high = best_x + 1.0 / grid > 64.0 ? 64.0 : best_x + 1.0 / grid;
     ratio = 0.6180339887;
     for (int round = 0; round < 40; round++) begin
       left = high - ratio * (high - low);
