@@ -183,10 +183,11 @@ ci:
 	scripts/ci.sh
 
 # The whole sign-off from a clean checkout: every stage to GDS and the views, the own checks, then
-# the sign-off command on the final layout
+# the sign-off command on the final layout (SIGNOFF_FLAGS="--record" or "--release" as needed)
+SIGNOFF_FLAGS ?=
 signoff: gds views report check
-	$(MAKE) equiv xcheck scanshift powercheck PLACED_DEF=$(FINAL_DIR)/$(TOP).def
-	signoff run signoff/tfm_engine.toml -j 4
+	$(MAKE) views-check equiv xcheck scanshift powercheck PLACED_DEF=$(FINAL_DIR)/$(TOP).def
+	signoff run signoff/tfm_engine.toml -j 4 $(SIGNOFF_FLAGS)
 
 # Environment of the stages, for a shell of one's own: eval $(make -s env)
 env:

@@ -100,13 +100,47 @@ gds_INPUTS := flow/gds.py
 $(FINAL_GDS): $(FINAL_DB) $(STAMP_DIR)/gds.sha
 	$(PYTHON_EXE) flow/gds.py > $(FINAL_DIR)/gds.log 2>&1 || (tail -20 $(FINAL_DIR)/gds.log; exit 1)
 
-# Abstract and timing views for integration, one corner a session
-VIEW_FILES := $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib
+# Hand-off views for integration, each from the final database: GDS, LEF abstract, SS and FF
+# timing models (one corner a session), the netlist with its scan chains, SPEF of both corners, the
+# SDC of each mode, and the west-edge pin order, which must equal the committed order that
+# flow/pins.tcl places.
+VIEW_FILES := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_west_pins.txt \
+  $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib $(VIEWS_DIR)/$(TOP).v \
+  $(VIEWS_DIR)/$(TOP)_slow.spef $(VIEWS_DIR)/$(TOP)_fast.spef $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc
 views: $(VIEW_FILES)
-views_INPUTS := $(SDC_FILE) flow/views.tcl
+	python3 scripts/check_west_pins.py $(VIEWS_DIR)/$(TOP)_west_pins.txt flow/pins_west.txt
+views_INPUTS := $(SDC_FILE) $(SHIFT_SDC_FILE) flow/views.tcl
+view_session = mkdir -p $(VIEWS_DIR)/logs && \
+  VIEW=$(1) $(ROUTER_RUN) -log $(VIEWS_DIR)/logs/views_$(1).log flow/views.tcl > /dev/null
+$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_west_pins.txt &: $(FINAL_DB) $(STAMP_DIR)/views.sha
+	$(call view_session,abstract)
 $(VIEWS_DIR)/$(TOP)_%.lib: $(FINAL_DB) $(STAMP_DIR)/views.sha
+	$(call view_session,$*)
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(FINAL_DB) $(STAMP_DIR)/views.sha
+	$(call view_session,$*)
+$(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
-	VIEW=$* $(ROUTER_RUN) -log $(VIEWS_DIR)/views_$*.log flow/views.tcl > /dev/null
-$(VIEWS_DIR)/$(TOP).lef: $(FINAL_DB) $(STAMP_DIR)/views.sha
+	cp $< $@
+$(VIEWS_DIR)/$(TOP).v: $(FINAL_DB)
 	@mkdir -p $(@D)
-	VIEW=abstract $(ROUTER_RUN) -log $(VIEWS_DIR)/views_abstract.log flow/views.tcl > /dev/null
+	cp $(FINAL_DIR)/$(TOP).v $@
+$(VIEWS_DIR)/$(TOP)_%.spef: $(FINAL_DB)
+	@mkdir -p $(@D)
+	cp $(FINAL_DIR)/$(TOP)_$*.spef $@
+
+# Read-back of the views: the LEF and each timing model at a trial top of two instances, and the
+# netlist, SPEF and SDC timed flat, one corner a session. The views are read by OpenROAD, whose
+# timer the sign-off uses, rather than by the router that wrote them.
+VIEWS_CHECK_DIR := $(VIEWS_DIR)/check
+VIEW_TIMER_RUN = openroad -no_init -no_splash -threads $(THREADS) -exit
+VIEWS_CHECK_RUNS := model_slow model_fast flat_slow flat_fast shift_slow
+.PHONY: views-check
+views-check: views
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@for run in $(VIEWS_CHECK_RUNS); do \
+	  start=$$(date +%s); \
+	  PORT_TIMING=$$run VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) $(VIEW_TIMER_RUN) scripts/port_timing.tcl \
+	    > $(VIEWS_CHECK_DIR)/$$run.log 2>&1 || { tail -20 $(VIEWS_CHECK_DIR)/$$run.log; exit 1; }; \
+	  echo "views-check $$run: $$(( $$(date +%s) - start )) s"; \
+	done
+	python3 scripts/port_timing_table.py $(VIEWS_CHECK_DIR) $(VIEWS_CHECK_RUNS)
