@@ -1,11 +1,13 @@
 Checks beside sign-off
 ======================
 
-Three checks of our own sit beside the sign-off command. The equivalence job proves that each
+Five checks of our own sit beside the sign-off command. The equivalence job proves that each
 netlist the flow makes still computes what the RTL does. The four-state reset check shows that
 the block comes out of reset with no unknown value on a port or a unit control. The scan shift
-simulation pushes a pattern through every scan chain of the stitched netlist. Each runs from the
-Makefile, writes only under ``build/checks/`` and fails on anything but a clean pass. The
+simulation pushes a pattern through every scan chain of the stitched netlist. The power check runs
+the testbench with its chip-enable and clock-gate rules, which look inside the design. The views
+check reads the hand-off views back and compares their port timing with the block's own. Each runs
+from the Makefile, writes only under ``build/`` and fails on anything but a clean pass. The
 commands and options of the tools behind them are kept in ``tools/``.
 
 =================  ==============================================  ============================
@@ -16,6 +18,11 @@ target             what runs                                        passes when
 ``equiv``          both of the above
 ``xcheck``         four-state power-up and reset of the RTL top     all four runs print PASS
 ``scanshift``      shift simulation of the placed netlist           every chain matches
+``powercheck``     the bench's five runs with ``POWER_CHECKS``      every run passes and checked
+                                                                    at least one cycle
+``views-check``    LEF and timing models at a trial top, netlist   no warning in a read-back,
+                   timed flat at each corner                        every model figure within
+                                                                    2 ps of the flat block
 =================  ==============================================  ============================
 
 Equivalence
@@ -120,6 +127,28 @@ What it does not cover: capture and the shift timing of the routed design. The s
 delays, so hold on the chains rests on the timing of the shift mode in sign-off. A race between a
 gated and an ungated flop in the zero-delay simulation would show as a mismatch, so it cannot
 make a chain pass.
+
+Power check
+-----------
+
+The rules for the SRAM chip enables and the unit clock gates (doc/interface.rst, "Chip enables and
+clock gates") show at no port, and the sign-off's bench may not look inside the design. So
+``make powercheck`` builds the bench with ``POWER_CHECKS`` defined, runs its five runs and fails
+unless each ends with ``BENCH PASS`` and checked at least one cycle. doc/verification.rst gives
+the rules as the bench checks them. The target was seen to fail on a copy of the RTL whose spline
+gate enable was tied to 1: ``workload`` failed with "spline gate open while its unit is idle"
+and 2,301,821 cycles of that violation.
+
+Views check
+-----------
+
+``make views-check`` loads the LEF and each timing model at a trial top of two instances, placed
+as the SoC places them, and times the hand-off netlist, SPEF and SDC flat, one corner a session.
+It fails on any warning while the views are read back, on a missing figure, and on a model figure
+more than 2 ps from the flat block. doc/integration.rst gives its table. It was seen to fail on a
+model written with the SDC's driving cells kept (199 figures apart, the largest by 91.7 ps) and on a
+read-back log with a warning added. ``make views`` also fails when the west-edge pins of the layout
+differ from ``flow/pins_west.txt``, as it did on a copy of that file with two pins swapped.
 
 Results
 -------
