@@ -158,3 +158,33 @@ area without macros. The records beside this file give the paths, the causes and
      - pass (no class beyond a stock block's)
      - 18,816
      - ``signoff.rst``
+   * - solver region, four variants
+     - 8aa371b netlist
+     - placement (one variant to the final database)
+     - -36.0 to -143.5 before repair
+     - -276 to -3,554 before repair
+     -
+     - 0
+     - 0 (router, variant 4)
+     - 18,038 placed (variant 4)
+     - ``solver-region.rst``
+   * - A-scan and delay banks on the strap pitch
+     - 8aa371b netlist
+     - final, own checks pass
+     - +14.2 (-64.9 before the placement repair)
+     - 0
+     - +9.6
+     - 0
+     - 0 (router)
+     - 18,774
+     - ``ir-drop.rst``
+   * - closure: whole sign-off from a fresh clone
+     - c929f24
+     - sign-off (PASS)
+     - +21.7
+     - 0
+     - +9.6
+     - 0
+     - pass (no class beyond a stock block's)
+     - 18,774
+     - ``signoff.rst``

@@ -1,6 +1,59 @@
 Whole sign-off run
 ==================
 
+Closure run
+-----------
+
+The whole sign-off ran from a fresh clone of commit c929f24 with an empty build folder:
+``make signoff SIGNOFF_FLAGS=--record``, which built every stage to GDS and the views (four
+minutes, the same DEF as the working build, byte for byte), ran the project's own checks
+(``own-checks.rst``) and then ``signoff run signoff/tfm_engine.toml -j 4 --record``. It took 85
+minutes in all and ended SIGNOFF PASS, with 28 checks passed and six not applicable. The layout is
+the floorplan of commit 80d5b0b with the A-scan and delay banks on the strap pitch
+(``ir-drop.rst``), and the limits now carry the outline goal.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 56 s
+   PASS  structure    7 of 7 items passed, 70 s
+   PASS  placement    4 of 4 items passed, 215 s
+   PASS  bench        9 of 9 items passed, 239 s
+   PASS  crossings    7 of 7 items passed, 246 s
+   PASS  equiv        6 of 6 items passed, 268 s
+   PASS  coverage     3 of 3 items passed, 287 s
+   PASS  grid         7 of 7 items passed, 386 s
+   PASS  lvs          7 of 7 items passed, 734 s
+   PASS  rtl          7 of 7 items passed, 1344 s
+   PASS  slack        36 of 36 items passed, 1911 s
+   PASS  corners      11 of 11 items passed, 1911 s
+   PASS  power        4 of 4 items passed, 2138 s
+   PASS  gatesim      10 of 10 items passed, 2210 s
+   PASS  clocks       16 of 16 items passed, 2738 s
+   PASS  ir           2 of 2 items passed, 3062 s
+   PASS  routing      6 of 6 items passed, 3865 s
+   PASS  drc          3 of 3 items passed, 4496 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_frame_cycles=1.1493e+06 bench_turnaround_cycles=25728 synth_cells=1.1022e+05 die_area_um2=80610 core_area_um2=78173 cell_area_um2=18774 wire_length_um=6.8807e+05 power_mw=90.051 period_ns=0.889 setup_slack_ns=0.021713 hold_slack_ns=0.009571 timed_endpoints=97534 exceptions=13 excepted_endpoints=338 max_delays_ns=2
+   SIGNOFF PASS tfm_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The lines of the other passing checks (design, electrical, exceptions, constrained, sdc, macros,
+mutants) are left out above. Figures: setup slack +21.7 ps (func, SS) and hold slack +9.6 ps (FF),
+shift mode +1,609 ps and +9.6 ps. ``clk`` arrives at 295.6 ps at SS and 198.8 ps at FF on average,
+with 21.0 ps of skew, 4.5 ps of port skew at SS and 24.8 ps of clock slew. ``pclk`` arrives at
+106.4 ps at SS. 122,093 placed cells at 56.9% utilization, 18,774 um2 of cells, 688 mm of signal
+wire and 1,127,706 vias, no router violation and no DRC class beyond a stock block's. Power on the
+sustained workload at TT is 90.1 mW, 75.6 mW of it in the SRAMs and 5.1 mW in the clock tree, and
+the static IR drop is 0.95% on VDD and 0.93% on VSS (estimates on typical-only SRAM views). The
+goals hold: frame 1,149,253 cycles, turnaround 25,728 cycles and die area 80,610 um2 (80,600 to
+80,620). Mutants 27 of 30 and 18 of 20 caught, with the same survivors as before
+(``doc/verification.rst``); coverage 98.7% of lines and 96.7% of branches; the bench's five runs took 34.8 s of
+simulation beside the other checks.
+
+Two-lane run of commit 80d5b0b
+------------------------------
+
 The whole sign-off ran on the two-lane layout of commit 80d5b0b, built by ``make gds views`` and
 checked with four cores, with the project's own checks beside it for the first few minutes:
 ``signoff run signoff/tfm_engine.toml -j 4 --record``. It took 74 minutes and ended SIGNOFF PASS,

@@ -81,5 +81,11 @@ IR drop (``ir-drop.rst``). The design review of the arrangement (DR-20 to DR-25 
 stream's pins inside it. The pocket of variant 3 answered the second, and the first stays open
 with the arrangement.
 
-Each variant ran the placement stage on eight threads in a results folder of its own, from the
-two-lane synthesis. No variant went past placement.
+Variant 4 was also carried on to the final database with the flow's scripts, for the record and
+not for the decision. It ended with +10.7 ps of setup and +9.6 ps of hold, 7,486 hold cells, 124,531
+cells and 727.7 mm of routed wire, against +14.2 ps, +9.6 ps, 5,564 hold cells, 122,093 cells and
+688.1 mm for the kept floorplan. The shorter wire of global placement did not survive the repairs
+and the hold cells, most of which go to the SRAM inputs and the cross-unit paths along the fence.
+
+Each variant ran the placement stage on eight threads (variant 4's back end on four) in a results
+folder of its own, from the two-lane synthesis.
