@@ -153,8 +153,11 @@ differ from ``flow/pins_west.txt``, as it did on a copy of that file with two pi
 Results
 -------
 
-The final layout of commit 80d5b0b (two lanes) was checked with ``make equiv xcheck scanshift
-PLACED_DEF=build/flow/final/tfm_engine.def``.
+The closure run on commit c929f24 ran every own check on its final layout from a fresh clone, and
+all passed (``runs/own-checks.rst``): the views check with every model figure within 0.50 ps of the
+flat block, both proofs in 31 s and 26 s, the four reset runs, the scan shift of all 17 chains and
+the five power-check runs. Earlier, the final layout of commit 80d5b0b (two lanes) was checked with
+``make equiv xcheck scanshift PLACED_DEF=build/flow/final/tfm_engine.def``.
 
 =====================  ===================================  ====================  ===========
 check                  design                               result                proof or run

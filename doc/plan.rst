@@ -235,7 +235,7 @@ is set to two, the count that comes nearest, and ``runs/synthesis.rst`` records 
    * - synthesized, whole block with two lanes
      - about 110,000 (110,215 on the RTL of commit 8aa371b)
    * - placed, with scan, clock tree and hold repair
-     - about 120,000 (122,670 in the layout of commit 80d5b0b)
+     - about 120,000 (122,093 in the layout of commit c929f24)
 
 The unit syntheses add up to about 107,200 cells, 3% below the whole block, whose synthesis also
 holds the top level's SRAM input gates and optimizes across unit boundaries. Scan flops, clock
@@ -316,7 +316,10 @@ and the top level feeds them. Each SRAM gets a macro grid from its M4 pins to M5
 M9 and from M8 to M9 use a cut pitch of 0.114 um, which the DRC deck accepts. Signals stay on M1 to
 M7.
 
-The IR-drop limit is 2% of the supply on each rail for the block. The macro powers of the
+The IR-drop limit is 2% of the supply on each rail, shared between the block and the SoC's grid
+above it. The block's own drop is 0.95% on VDD and 0.93% on VSS with every M9 pin held at the
+supply (closure sign-off run on commit c929f24, an estimate on typical-only SRAM views), which
+leaves the SoC about 1.0% up to the block's pins. The macro powers of the
 specification (5 mW for each A-scan bank, 3 mW for each delay bank and 6 mW for each image bank,
 44 mW in all) are added to the cells' power from the sustained workload.
 

@@ -205,8 +205,10 @@ source's frames at one beat a cycle, after the reset and after the abandoned fra
 0.12 M cycles. The ``handshake`` run has no frame and takes a few milliseconds. Times are the
 sign-off bench check's wall-clock seconds in Verilator 5.046 with one thread, one run after
 another, on commit 8aa371b with a synthesis running beside it: 22.8 s for the five runs
-(``rtl_simulation_s``). The whole sign-off run measured 19.5 s, and CI, which runs the coverage and
-mutant simulations beside the bench, 35.0 s. Cycles are read from the time of each run's last
+(``rtl_simulation_s``). The whole sign-off run on commit 80d5b0b measured 19.5 s, the closure run on
+commit c929f24, whose own checks ran four at a time beside the bench, 34.8 s, and CI, which runs the
+coverage and mutant simulations beside the bench, 35.0 s. Under load the runs come close to their
+40 s budget. Cycles are read from the time of each run's last
 reset line at 889 ps.
 
 ==============================  ==========================================  ===============  ========  =========
@@ -343,7 +345,8 @@ Mutants
 
 The mutation check of the sign-off command draws 30 mutants over the whole design and 20 more in
 control logic. With this bench it catches 27 of 30 (bar 26) and 18 of 20 (bar 14), with line
-coverage at 98.7 % and branch coverage at 96.7 % (sign-off run on commit 80d5b0b). The mutants
+coverage at 98.7 % and branch coverage at 96.7 % (sign-off runs on commits 80d5b0b and c929f24, the
+same RTL and the same draw). The mutants
 below survived an earlier bench, some of them in a draw on an earlier RTL, and each now has a test
 that catches it. We checked each with the same change made by hand in a copy of the RTL, and the
 two bridge mutants are also caught by ``handshake`` in the sign-off check itself. The last four
@@ -375,7 +378,7 @@ tfm_engine.sv:514, ``extract_ibank_ce[0]`` stuck    all five, with    "image ban
 at 1 in the chip enable of image bank 0             POWER_CHECKS      then "read in phase 0 by no unit at work"
 ==================================================  ================  ==========================================
 
-The survivors of the sign-off run on commit 80d5b0b (27 of 30 and 18 of 20 caught, one mutant of
+The survivors of the sign-off runs on commits 80d5b0b and c929f24 (27 of 30 and 18 of 20 caught, one mutant of
 each draw proved equal to the design), with those of the four-lane run on commit 2ed4ac7, and why
 no output shows them:
 
