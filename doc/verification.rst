@@ -207,7 +207,8 @@ sign-off bench check's wall-clock seconds in Verilator 5.046 with one thread, on
 another, on commit 8aa371b with a synthesis running beside it: 22.8 s for the five runs
 (``rtl_simulation_s``). The whole sign-off run on commit 80d5b0b measured 19.5 s, the closure run on
 commit c929f24, whose own checks ran four at a time beside the bench, 34.8 s, and CI, which runs the
-coverage and mutant simulations beside the bench, 35.0 s. Under load the runs come close to their
+coverage and mutant simulations beside the bench, 35.0 s on commit 2881a8d and 34.8 s on commit
+d3fd2f4 with the release sign-off run beside it. Under load the runs come close to their
 40 s budget. Cycles are read from the time of each run's last
 reset line at 889 ps.
 
