@@ -1,6 +1,32 @@
 Whole sign-off run
 ==================
 
+Release run
+-----------
+
+Release 1.0 was signed off from a fresh clone of commit d3fd2f4. Nothing that the flow reads had
+changed since the closure run, so ``make gds views report check`` in that clone, with its build
+folder on the closure run's results, rebuilt nothing and only ran the floorplan check. Then
+``signoff run signoff/tfm_engine.toml --release -j 4`` applied the release bars, under which an
+open item fails, and compared the run's figures with ``runs/signoff.csv``. It took 75 minutes,
+with CI running beside it for the first 12, and ended SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 2488 s
+   PASS  ir           2 of 2 items passed, 2688 s
+   PASS  clocks       16 of 16 items passed, 3210 s
+   PASS  routing      6 of 6 items passed, 4001 s
+   PASS  mutants      2 of 2 items passed, 4416 s
+   PASS  drc          3 of 3 items passed, 4446 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_frame_cycles=1.1493e+06 bench_turnaround_cycles=25728 synth_cells=1.1022e+05 die_area_um2=80610 core_area_um2=78173 cell_area_um2=18774 wire_length_um=6.8807e+05 power_mw=90.051 period_ns=0.889 setup_slack_ns=0.021713 hold_slack_ns=0.009571 timed_endpoints=97534 exceptions=13 excepted_endpoints=338 max_delays_ns=2
+   SIGNOFF PASS tfm_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The other 21 checks passed as in the closure run, with the same figures. The commit tagged
+``v1.0`` records this run; it differs from d3fd2f4 only in documents and run records.
+
 Closure run
 -----------
 

@@ -21,7 +21,9 @@ run on commit c929f24, from a fresh clone with an empty build folder; later comm
 documents and run records. The hand-off views come from `make views` under `build/flow/views/`
 (GDS, LEF, SS and FF Liberty, the scan-inserted netlist, SPEF of both corners, the SDC of each
 mode and the west-edge pin order), `make views-check` reads them back, and `doc/integration.rst`
-holds the integration notes. `runs/signoff.rst` records the closure run and the release run.
+holds the integration notes. The release run, `signoff run --release` from a fresh clone of commit
+d3fd2f4, gave **SIGNOFF PASS** with 29 checks passed and nothing open, its figures equal to the
+closure run's; `runs/signoff.rst` records both runs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
