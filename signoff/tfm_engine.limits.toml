@@ -83,3 +83,9 @@ max = 28000
 figure = "die_area_um2"
 min = 80600
 max = 80620
+
+# Release 1.1: power on the sustained workload, with the macro powers above added,
+# at most 78 mW (90.05 mW in release 1.0)
+[[goal]]
+figure = "power_mw"
+max = 78.0
