@@ -148,7 +148,7 @@ $(FINAL_DIR)/layout.png: $(FINAL_DB) $(STAMP_DIR)/picture.sha
 
 # Placed cells of the final layout coloured by unit, with the macros named
 unit-picture: $(FINAL_DIR)/units.png
-unit_picture_INPUTS := flow/unit_picture.py
+unit_picture_INPUTS := flow/unit_picture.py flow/units.py
 $(FINAL_DIR)/units.png: $(FINAL_DB) $(STAMP_DIR)/unit_picture.sha
 	$(PYTHON_EXE) flow/unit_picture.py $(FINAL_DIR)/$(TOP).def $@ > $(FINAL_DIR)/units.log 2>&1 || (cat $(FINAL_DIR)/units.log; exit 1)
 	@cat $(FINAL_DIR)/units.log
