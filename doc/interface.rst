@@ -329,8 +329,8 @@ Chip enables and clock gates
 ----------------------------
 
 The ten SRAMs and the unit clocks take most of the block's power. Each SRAM is therefore enabled
-only in a cycle in which one of its units reads or writes it, and each unit behind a clock gate
-gets no clock edge while it is idle. None of this shows at the ports, so the rules below are
+only in a cycle in which one of its units reads or writes it, its clock pin gets an edge only at
+the end of such a cycle, and each unit behind a clock gate gets no clock edge while it is idle. None of this shows at the ports, so the rules below are
 stated on the SRAM and clock gate pins inside the block. doc/verification.rst says how the
 testbench checks them.
 
@@ -389,13 +389,26 @@ reads banks 0 and 1. The corner fetch reads the four corner words in every cycle
 the accumulator reads each image word once before its first pixel update, except in firing 0,
 which writes without reading.
 
+SRAM clocks
+~~~~~~~~~~~
+
+Each SRAM's clock pin is driven by a clock gate of its own, whose enable is the bank's chip enable
+and whose test enable is ``scan_en``. Outside scan shift the clock pin of a bank therefore rises at
+the end of exactly those cycles in which its chip enable is 1, and stays low through every other
+cycle. An idle bank, and every bank during a core reset from the third edge on, sees no clock edge
+at all. Read data stays as the last read left it while the clock is stopped, as it did when a bank
+was clocked with its chip enable at 0, so nothing at the ports changes.
+
+A check that counts edges at the SRAM clock pins against the chip enable sampled on the block's
+``clk`` fails in a cycle that has either without the other.
+
 Unit clock gates
 ~~~~~~~~~~~~~~~~
 
 A gate that is open in a cycle passes the rising edge that ends it. Outside a core reset and scan
 shift, each gate is open only in a cycle in which its unit works, and is closed in every cycle in
-which the unit is idle. The units that the table leaves out (corner fetch, image out, the frame
-sequencer, the register file and the bridge) run on the free-running clocks.
+which the unit is idle. The units that the table leaves out (the frame sequencer, the register
+file and the bridge) run on the free-running clocks.
 
 ===============  ===========================  ===================================
 gate             unit                         open only in
@@ -404,12 +417,16 @@ solver           refill sequencer and solver  phases 1 and 4
 capture          capture                      the capture steps of phases 2 and 5
 accumulate       accumulator                  the imaging steps of phases 2 and 5
 one per lane     that lane                    the imaging steps of phases 2 and 5
+corner           corner fetch                 the imaging steps of phases 2 and 5
 extract          surface extractor            phase 3
 spline           spline fit                   phase 3
+out              image out                    phase 6
 ===============  ===========================  ===================================
 
-The lane gates follow the accumulator's busy, which covers each lane's pipeline from the image
-start to its last sum. The spline gate is open while the extractor works as well as while the
+The lane gates and the corner gate follow the accumulator's busy, which covers the corner fetch
+and each lane's pipeline from the image start to its last sum. The out gate follows the image
+out's own busy, which falls only once the last beat has left the pins, so the skid buffer and
+``image_tvalid`` are at rest whenever that gate is closed. The spline gate is open while the extractor works as well as while the
 spline fit itself is busy, because the fit takes its knots from the extractor as they come.
 
 Reset and scan shift
@@ -422,7 +439,7 @@ the third edge on until the sequencer starts a unit after the reset. An access i
 before that edge is completed as usual. An APB reset alone changes no chip enable or gate.
 
 In scan shift (``scan_en`` 1) every gate is open through its test enable, whatever its unit
-does, so that every scan flop shifts. The SRAM input registers are on the chains too, so the
+does, so that every scan flop shifts. The SRAM clock gates are open too. The SRAM input registers are on the chains too, so the
 chip enables and write enables carry chain data and a bank can be read or written in any shift
 cycle. The banks' contents are undefined after scan. That does no harm, because every frame
 writes each word of a bank before it reads it. The rules of the sections above hold in

@@ -46,6 +46,8 @@ module frame_control
   output logic [LANES-1:0] lane_enable,
   output logic             extract_enable,
   output logic             spline_enable,
+  output logic             corner_enable,
+  output logic             out_enable,
 
   output logic [31:0]      frame_cycles,
   output logic [31:0]      turnaround_cycles
@@ -242,6 +244,8 @@ module frame_control
   assign accumulate_enable = image_start | accumulate_busy | rst;
   assign extract_enable = extract_start | extract_busy | rst;
   assign spline_enable = extract_start | extract_busy | spline_busy | rst;
+  assign corner_enable = image_start | accumulate_busy | rst;
+  assign out_enable = out_start | out_busy | rst;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_enable
     assign lane_enable[lane] = image_start | lane_busy[lane] | rst;

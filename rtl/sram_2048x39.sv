@@ -1,6 +1,7 @@
-// Single-port SRAM, read latency one cycle
+// Single-port SRAM, read latency one cycle, clocked only in the cycles of its chip enable
 module sram_2048x39 (
   input   logic          clk,
+  input   logic          test_enable,
   input   logic          ce,
   input   logic          we,
   input   logic [10:0]   addr,
@@ -8,8 +9,17 @@ module sram_2048x39 (
   output  logic [38:0]   rdata
 );
 
+  logic macro_clk;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (test_enable),
+    .gclk        (macro_clk)
+  );
+
   fakeram7_2048x39 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

@@ -202,6 +202,8 @@ module tfm_engine #(
   logic [LANES-1:0] lane_enable;
   logic             extract_enable;
   logic             spline_enable;
+  logic             corner_enable;
+  logic             out_enable;
 
   frame_control #(
     .LANES (LANES)
@@ -239,6 +241,8 @@ module tfm_engine #(
     .lane_enable           (lane_enable),
     .extract_enable        (extract_enable),
     .spline_enable         (spline_enable),
+    .corner_enable         (corner_enable),
+    .out_enable            (out_enable),
     .frame_cycles          (frame_cycles),
     .turnaround_cycles     (turnaround_cycles)
   );
@@ -250,6 +254,8 @@ module tfm_engine #(
   logic [LANES-1:0] lane_clk;
   logic             extract_clk;
   logic             spline_clk;
+  logic             corner_clk;
+  logic             out_clk;
 
   clock_gate u_gate_solver (
     .clk         (clk),
@@ -284,6 +290,20 @@ module tfm_engine #(
     .enable      (spline_enable),
     .test_enable (scan_en),
     .gclk        (spline_clk)
+  );
+
+  clock_gate u_gate_corner (
+    .clk         (clk),
+    .enable      (corner_enable),
+    .test_enable (scan_en),
+    .gclk        (corner_clk)
+  );
+
+  clock_gate u_gate_out (
+    .clk         (clk),
+    .enable      (out_enable),
+    .test_enable (scan_en),
+    .gclk        (out_clk)
   );
 
   for (genvar lane_index = 0; lane_index < LANES; lane_index++) begin : g_lane_gate
@@ -331,12 +351,13 @@ module tfm_engine #(
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_abank
     sram_2048x39 u_abank (
-      .clk   (clk),
-      .ce    (capture_abank_ce[bank] | lane_abank_ce[bank]),
-      .we    (capture_abank_we[bank]),
-      .addr  (capture_abank_addr[11*bank +: 11] | lane_abank_addr[11*bank +: 11]),
-      .wdata (capture_abank_wdata[39*bank +: 39]),
-      .rdata (abank_rdata[39*bank +: 39])
+      .clk         (clk),
+      .test_enable (scan_en),
+      .ce          (capture_abank_ce[bank] | lane_abank_ce[bank]),
+      .we          (capture_abank_we[bank]),
+      .addr        (capture_abank_addr[11*bank +: 11] | lane_abank_addr[11*bank +: 11]),
+      .wdata       (capture_abank_wdata[39*bank +: 39]),
+      .rdata       (abank_rdata[39*bank +: 39])
     );
   end
 
@@ -371,12 +392,13 @@ module tfm_engine #(
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_dbank
     sram_64x256 u_dbank (
-      .clk   (clk),
-      .ce    (sequencer_dbank_ce[bank] | corner_dbank_ce[bank]),
-      .we    (sequencer_dbank_we[bank]),
-      .addr  (sequencer_dbank_addr[6*bank +: 6] | corner_dbank_addr[6*bank +: 6]),
-      .wdata (sequencer_dbank_wdata[256*bank +: 256]),
-      .rdata (dbank_rdata[256*bank +: 256])
+      .clk         (clk),
+      .test_enable (scan_en),
+      .ce          (sequencer_dbank_ce[bank] | corner_dbank_ce[bank]),
+      .we          (sequencer_dbank_we[bank]),
+      .addr        (sequencer_dbank_addr[6*bank +: 6] | corner_dbank_addr[6*bank +: 6]),
+      .wdata       (sequencer_dbank_wdata[256*bank +: 256]),
+      .rdata       (dbank_rdata[256*bank +: 256])
     );
   end
 
@@ -392,7 +414,7 @@ module tfm_engine #(
   corner_fetch #(
     .LANES (LANES)
   ) u_corner_fetch (
-    .clk             (clk),
+    .clk             (corner_clk),
     .rst             (core_rst),
     .start           (image_start),
     .firing          (firing),
@@ -494,7 +516,7 @@ module tfm_engine #(
   );
 
   image_out u_image_out (
-    .clk          (clk),
+    .clk          (out_clk),
     .rst          (core_rst),
     .start        (out_start),
     .busy         (out_busy),
@@ -510,13 +532,14 @@ module tfm_engine #(
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_ibank
     sram_256x256 u_ibank (
-      .clk   (clk),
-      .ce    (accumulate_ibank_ce[bank] | extract_ibank_ce[bank] | out_ibank_ce[bank]),
-      .we    (accumulate_ibank_we[bank]),
-      .addr  (accumulate_ibank_addr[8*bank +: 8] | extract_ibank_addr[8*bank +: 8]
-              | out_ibank_addr[8*bank +: 8]),
-      .wdata (accumulate_ibank_wdata[256*bank +: 256]),
-      .rdata (ibank_rdata[256*bank +: 256])
+      .clk         (clk),
+      .test_enable (scan_en),
+      .ce          (accumulate_ibank_ce[bank] | extract_ibank_ce[bank] | out_ibank_ce[bank]),
+      .we          (accumulate_ibank_we[bank]),
+      .addr        (accumulate_ibank_addr[8*bank +: 8] | extract_ibank_addr[8*bank +: 8]
+                    | out_ibank_addr[8*bank +: 8]),
+      .wdata       (accumulate_ibank_wdata[256*bank +: 256]),
+      .rdata       (ibank_rdata[256*bank +: 256])
     );
   end
 

@@ -123,6 +123,7 @@ module imaging_harness #(
   for (genvar b = 0; b < 4; b++) begin : g_dbank
     sram_64x256 u_dbank (
       .clk   (clk),
+      .test_enable (1'b0),
       .ce    (dbank_ce[b] | load_dbank_ce[b]),
       .we    (load_dbank_we[b]),
       .addr  (dbank_addr[6*b +: 6] | load_dbank_addr),
@@ -135,6 +136,7 @@ module imaging_harness #(
   for (genvar g = 0; g < 4; g++) begin : g_abank
     sram_2048x39 u_abank (
       .clk   (clk),
+      .test_enable (1'b0),
       .ce    (abank_ce[g] | load_abank_ce[g]),
       .we    (load_abank_we[g]),
       .addr  (abank_addr[11*g +: 11] | load_abank_addr),
@@ -147,6 +149,7 @@ module imaging_harness #(
   for (genvar b = 0; b < 2; b++) begin : g_ibank
     sram_256x256 u_ibank (
       .clk   (clk),
+      .test_enable (1'b0),
       .ce    (ibank_ce[b] | load_ibank_ce[b]),
       .we    (ibank_we[b] | load_ibank_we[b]),
       .addr  (ibank_addr[8*b +: 8] | load_ibank_addr),

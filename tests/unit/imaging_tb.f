@@ -3,6 +3,8 @@ model/imaging_model_pkg.sv
 rtl/models/fakeram7_64x256.sv
 rtl/models/fakeram7_2048x39.sv
 rtl/models/fakeram7_256x256.sv
+rtl/clock_gate.sv
+tb/models/ICGx1_ASAP7_75t_R.sv
 rtl/sram_64x256.sv
 rtl/sram_2048x39.sv
 rtl/sram_256x256.sv

@@ -108,6 +108,7 @@ module stream_tb;
   for (genvar g = 0; g < 4; g++) begin : ascan_bank
     sram_2048x39 u_bank (
       .clk   (clk),
+      .test_enable (1'b0),
       .ce    (abank_ce[g] | readback_ce),
       .we    (abank_we[g]),
       .addr  (abank_addr[11 * g +: 11] | readback_addr),

@@ -80,6 +80,7 @@ module surface_tb;
   for (genvar b = 0; b < 2; b++) begin : g_bank
     sram_256x256 u_bank (
       .clk   (clk),
+      .test_enable (1'b0),
       .ce    (extract_ce[b] | load_ce[b]),
       .we    (load_ce[b]),
       .addr  (extract_addr[8 * b +: 8] | load_addr),
