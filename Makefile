@@ -155,24 +155,28 @@ $(FINAL_DIR)/units.png: $(FINAL_DB) $(STAMP_DIR)/unit_picture.sha
 
 
 # Chip-enable and clock-gate rules: the bench's five runs, built with the checks that look inside
-# the design, which the sign-off's own bench may not do
+# the design, which the sign-off's own bench may not do, and with the SRAM clock and corner and out
+# gate checks of tests/power/clock_checks.sv bound into the bench
 POWER_DIR := build/powercheck
 BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
 POWER_RUNS := workload reset_core reset_apb backpressure handshake
+CLOCK_CHECKS := tests/power/clock_checks.sv
 .PHONY: powercheck
 powercheck:
 	@mkdir -p $(POWER_DIR)
 	verilator --binary --timing -Wno-fatal -DPOWER_CHECKS --top-module tfm_tb -Mdir $(POWER_DIR)/obj -j 4 \
-	  $(RTL_FILES) rtl/models/*.sv tb/models/ICGx1_ASAP7_75t_R.sv $(BENCH_FILES) > $(POWER_DIR)/build.log 2>&1 \
+	  $(RTL_FILES) rtl/models/*.sv tb/models/ICGx1_ASAP7_75t_R.sv $(BENCH_FILES) $(CLOCK_CHECKS) > $(POWER_DIR)/build.log 2>&1 \
 	  || (tail -20 $(POWER_DIR)/build.log; exit 1)
 	@failed=0; for run in $(POWER_RUNS); do \
 	  args="+test=$$run"; if [ $$run = handshake ]; then args="$$args +core_period_ns=8"; fi; \
 	  $(POWER_DIR)/obj/Vtfm_tb $$args +period_ns=0.889 > $(POWER_DIR)/$$run.log 2>&1; \
 	  if grep -qx "BENCH PASS" $(POWER_DIR)/$$run.log && ! grep -q "BENCH FAIL" $(POWER_DIR)/$$run.log \
-	    && grep -q "^power checks: [1-9]" $(POWER_DIR)/$$run.log; then \
+	    && grep -q "^power checks: [1-9]" $(POWER_DIR)/$$run.log \
+	    && grep -q "^clock checks: [1-9]" $(POWER_DIR)/$$run.log && grep -q "^clock violations: total 0;" $(POWER_DIR)/$$run.log; then \
 	    echo "powercheck $$run: passed, $$(grep '^power checks' $(POWER_DIR)/$$run.log)"; \
+	    echo "  $$(grep '^clock checks' $(POWER_DIR)/$$run.log)"; \
 	  else \
-	    echo "powercheck $$run: FAILED"; grep -E "^power|BENCH|rror" $(POWER_DIR)/$$run.log | tail -5; failed=$$((failed + 1)); \
+	    echo "powercheck $$run: FAILED"; grep -E "^power|^clock (checks|violations|first)|BENCH|rror" $(POWER_DIR)/$$run.log | tail -8; failed=$$((failed + 1)); \
 	  fi; \
 	done; [ $$failed -eq 0 ]
 

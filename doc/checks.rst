@@ -18,8 +18,9 @@ target             what runs                                        passes when
 ``equiv``          both of the above
 ``xcheck``         four-state power-up and reset of the RTL top     all four runs print PASS
 ``scanshift``      shift simulation of the placed netlist           every chain matches
-``powercheck``     the bench's five runs with ``POWER_CHECKS``      every run passes and checked
-                                                                    at least one cycle
+``powercheck``     the bench's five runs with ``POWER_CHECKS``      every run passes, checked at
+                   and tests/power/clock_checks.sv                  least one cycle and has no
+                                                                    clock violation
 ``views-check``    LEF and timing models at a trial top, netlist   no warning in a read-back,
                    timed flat at each corner                        every model figure within
                                                                     2 ps of the flat block
@@ -138,6 +139,16 @@ unless each ends with ``BENCH PASS`` and checked at least one cycle. doc/verific
 the rules as the bench checks them. The target was seen to fail on a copy of the RTL whose spline
 gate enable was tied to 1: ``workload`` failed with "spline gate open while its unit is idle"
 and 2,301,821 cycles of that violation.
+
+The target also compiles tests/power/clock_checks.sv, bound into the bench, which counts the clock
+edges at the ten SRAM macros against their chip enables and applies the gate rule to the corner and
+out gates. Each run must end with ``clock checks:`` and at least one cycle, and with ``clock
+violations: total 0``. On the working tree (2026-12-20) all five runs passed, ``workload`` with
+2,303,642 cycles and clock duties of 41.7 to 42.4 % for the A-scan banks, 91.0 % for the delay
+banks and 1.6 % for the image banks. It failed on a copy of sram_256x256.sv with the gate enable
+tied to 1 ("clock: image 0 SRAM clock rose after a cycle without its chip enable, phase 0") and
+on a copy of frame_control.sv with ``out_enable`` tied to 1 ("clock: out gate open while its unit
+is idle, phase 0").
 
 Views check
 -----------

@@ -195,6 +195,33 @@ s for ``workload`` and from 4.06 s to 4.10 s for ``backpressure``. The five runs
 without the checks and 21 to 28 s with them, on a machine shared with other jobs. The simulator
 took 8 to 10 s for the five runs with the checks and 7 to 11 s without.
 
+The SRAM clocks and the corner and out gates (doc/interface.rst, "SRAM clocks" and "Unit clock
+gates") are checked by tests/power/clock_checks.sv, one module that ``make powercheck`` compiles
+with the bench and binds into ``tfm_tb``, so the bench is unchanged. From the first core reset on,
+in every cycle with ``scan_en`` at 0, it counts the rising edges at the clock pin of each of the ten
+SRAM macros and fails a cycle that has an edge without its chip enable, its chip enable without an
+edge, or two edges. The macro clock rises in the same time step as ``clk``, so each cycle is judged
+at the falling ``clk`` edge after it, where the chip enable saved at the falling edge before is that
+cycle's own. On the corner and out gates it applies the bench's gate rule: open in every cycle of a
+core reset, and otherwise open only while corner fetch works (image start or accumulator busy) in
+phase 2 or 5, or image out works (image out start or busy) in phase 6. A violation goes through the
+bench's ``fail()``, so the run ends in ``BENCH FAIL``. ``$error`` is not used, because the
+Verilator binary stops at the first one before any summary. After the bench's verdict the module
+prints the cycles checked with each bank's clock duty, a line for each bank, the cycles each gate
+was open, and the violations of each rule. ``make powercheck`` on the working tree (2026-12-20)
+gave for ``workload``::
+
+    clock checks: 2303642 cycles, SRAM clock duty %: A-scan 0 41.7, A-scan 1 42.4, A-scan 2 42.4, A-scan 3 41.7, delay 0 91.0, delay 1 91.0, delay 2 91.0, delay 3 91.0, image 0 1.6, image 1 1.6
+    clock violations: total 0; edge without enable 0, enable without edge 0, double edge 0, gate idle 0, gate reset 0
+
+In every bank the chip enable cycles equal the clock edges: 959,508, 975,786, 975,866 and 959,704
+for the A-scan banks, 2,097,408 for each delay bank, and 36,768 and 35,868 for the image banks.
+The check was seen to fail on two copies of the RTL. An image bank wrapper (sram_256x256.sv) with
+its gate enable tied to 1 failed ``workload`` with "clock: image 0 SRAM clock rose after a cycle
+without its chip enable, phase 0" and 4,534,648 violations. A frame sequencer with ``out_enable``
+tied to 1 failed it with "clock: out gate open while its unit is idle, phase 0" and 2,295,417
+violations. The bench's own power checks passed both copies.
+
 Runs
 ----
 
@@ -428,7 +455,9 @@ model of tb/models/ and the bench files of design.json::
         -Mdir build/tb/obj $files -j 4
     build/tb/obj/Vtfm_tb +test=workload +period_ns=0.889
 
-Leave out ``+define+POWER_CHECKS`` to build the bench as the sign-off does, with the ports alone.
+Add tests/power/clock_checks.sv to the files for the SRAM clock and gate checks, as ``make
+powercheck`` does. Leave out ``+define+POWER_CHECKS`` to build the bench as the sign-off does,
+with the ports alone.
 The simulator takes the same files, define and plusargs.
 
 Not covered
@@ -453,8 +482,10 @@ Not covered
   ECC_INJECT keeps its arm through a stream error, which is the register file's part.
 * Scan and the four-state start from power-up, which other checks cover. The power checks run
   with ``scan_en`` at 0, so the rules for scan shift in doc/interface.rst are not exercised here.
-* The power checks in the sign-off's own runs, for the reasons given under Power checks. No
-  make target runs the five runs with ``POWER_CHECKS`` yet, so they run only by the command above.
+* The power checks in the sign-off's own runs, for the reasons given under Power checks. They
+  run in ``make powercheck``, which CI and ``make signoff`` call.
+* Clock edges at the unit gates' outputs. The clock check counts edges at the SRAM clock pins
+  only, and checks the corner and out gates by their enables, as the bench does for the others.
 * Which lane reads an A-scan bank. The power checks take any read in the imaging step and bound
   the count, and a read by the wrong lane would show in the image instead. The extraction's
   reads are bounded, not counted exactly.
