@@ -7,6 +7,11 @@ fast_libs = $(foreach g,AO_$(1)VT_FF_nldm_211120.lib.gz INVBUF_$(1)VT_FF_nldm_22
   OA_$(1)VT_FF_nldm_211120.lib.gz SEQ_$(1)VT_FF_nldm_220123.lib SIMPLE_$(1)VT_FF_nldm_211120.lib.gz,$(LIB_DIR)/asap7sc7p5t_$(g))
 export FAST_LIBS := $(foreach vt,$(VT_TAGS),$(call fast_libs,$(vt)))
 
+# Typical corner views, for power
+typical_libs = $(foreach g,AO_$(1)VT_TT_nldm_211120.lib.gz INVBUF_$(1)VT_TT_nldm_220122.lib.gz \
+  OA_$(1)VT_TT_nldm_211120.lib.gz SEQ_$(1)VT_TT_nldm_220123.lib SIMPLE_$(1)VT_TT_nldm_211120.lib.gz,$(LIB_DIR)/asap7sc7p5t_$(g))
+export TYPICAL_LIBS := $(foreach vt,$(VT_TAGS),$(call typical_libs,$(vt)))
+
 export SHIFT_SDC_FILE := constraints/shift.sdc
 
 # Stage databases
@@ -30,11 +35,14 @@ export CTS_CLUSTER_DIAMETER := 40
 export CTS_MAX_SKEW := 50
 export CTS_MAX_SLEW := 45
 export SRAM_CLOCK_BUFFER := BUFx12f_ASAP7_75t_SL
+# Each SRAM's clock gate drives its macro pin alone, at x2 for a sharp edge.
+export SRAM_GATE_CELL := ICGx2_ASAP7_75t_SL
+export SRAM_GATE_DELAY := 20
 # Placement estimates put the SRAM clock buffers' wires about 25 ps later, against the registers,
 # than extraction of the routed design does, so aiming them at the registers' mean here lands
 # them about 25 ps early in the end.
 export SRAM_CLOCK_ADVANCE := 0
-export SRAM_TAP_REACH := 80
+export SRAM_TAP_REACH := 120
 export SRAM_TAP_TOLERANCE := 10
 export SRAM_TAP_ROUNDS := 4
 export SRAM_BUFFER_DELAY := 35
@@ -44,7 +52,7 @@ export SETUP_MARGIN := 5
 export HOLD_MARGIN := 10
 export HOLD_CELLS := HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 CTS_VARS := CTS_BUFFERS CTS_ROOT_BUFFER CTS_GATE_CELLS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW \
-  CTS_MAX_SLEW SRAM_CLOCK_BUFFER SRAM_CLOCK_ADVANCE SRAM_TAP_REACH SRAM_TAP_TOLERANCE SRAM_TAP_ROUNDS SRAM_BUFFER_DELAY SRAM_WIRE_DELAY \
+  CTS_MAX_SLEW SRAM_CLOCK_BUFFER SRAM_GATE_CELL SRAM_GATE_DELAY SRAM_CLOCK_ADVANCE SRAM_TAP_REACH SRAM_TAP_TOLERANCE SRAM_TAP_ROUNDS SRAM_BUFFER_DELAY SRAM_WIRE_DELAY \
   SRAM_WIRE_RC SETUP_MARGIN HOLD_MARGIN HOLD_CELLS
 
 # Routing settings
@@ -67,6 +75,21 @@ $(CTS_DB): $(PLACED_DB) $(STAMP_DIR)/cts.sha $(RESULTS_DIR)/cts.vars
 	@mkdir -p $(@D)
 	$(ROUTER_RUN) -log $(@D)/cts.log flow/cts.tcl > /dev/null
 	@$(call unmatched_gate,$(@D)/cts.log)
+
+# Power of the tree stage on a workload's activity (ACTIVITY: a sign-off power run's activity file
+# made on this stage's netlist), judged before routing
+STAGE_POWER_DIR := $(RESULTS_DIR)/cts/power
+.PHONY: cts-power
+cts-power: $(CTS_DB)
+	@test -f "$(ACTIVITY)" || (echo "cts-power: no activity file '$(ACTIVITY)'"; exit 1)
+	@mkdir -p $(STAGE_POWER_DIR)
+	STAGE_DEF=$(basename $(CTS_DB)).def ACTIVITY=$(ACTIVITY) POWER_TABLE=$(STAGE_POWER_DIR)/instances.tsv \
+	  $(VIEW_TIMER_RUN) scripts/stage_power.tcl > $(STAGE_POWER_DIR)/power.log 2>&1 \
+	  || (tail -20 $(STAGE_POWER_DIR)/power.log; exit 1)
+	@grep -E "^Total|^Clock|^Macro|^Sequential|^Combinational|stage power" $(STAGE_POWER_DIR)/power.log
+	@awk '/^stage power:/ { found = 1; share = $$NF; gsub(/[()%]/, "", share); if (share + 0 > 5) exit 1 } \
+	  END { if (!found) exit 1 }' $(STAGE_POWER_DIR)/power.log \
+	  || (echo "cts-power: more than 5% of the pins without the workload's activity, or no count"; exit 1)
 
 # Global route, antenna repair, detailed route and fill
 route: $(ROUTE_DB)

@@ -11,21 +11,34 @@ set dbu [$block getDbUnitsPerMicron]
 estimate_parasitics -placement
 slack_summary placed $stage_dir/summary.txt
 
-# SRAM clock pins off the tree
-# The tree builder would put the ten SRAMs on a macro tree of their own, clocked well before the
-# registers, so their pins are taken off here and hung on the register tree afterwards.
+# SRAM clock gates off the tree
+# The tree builder would put the ten SRAMs and their gates on a tree of their own, clocked well
+# before the registers, so each SRAM's clock gate is taken off here and hung on the register tree
+# afterwards. The gate stands beside its macro and drives the macro's clock pin alone.
 set sram_clocks {}
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set pin [$inst findITerm clk]
-  set net [$pin getNet]
+  set gate ""
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+    error "[$inst getName]/clk is not driven by a clock gate"
+  }
+  set gate_clock [$gate findITerm CLK]
+  set net [$gate_clock getNet]
   if {$net eq "NULL" || [$net getName] ne "clk"} {
-    error "[$inst getName]/clk is not on the core clock"
+    error "[$gate getName]/CLK is not on the core clock"
   }
   lappend sram_clocks $pin
-  $pin disconnect
+  dict set sram_gates [$inst getName] $gate
+  $gate_clock disconnect
 }
-puts "cts: [llength $sram_clocks] SRAM clock pins taken off the tree"
+puts "cts: [llength $sram_clocks] SRAM clock gates taken off the tree"
 
 # Tree
 # The clock gates may be resized while the tree is built. Left at x1, the solver's gate alone,
@@ -37,10 +50,11 @@ clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLE
 set_dont_use $::env(CTS_GATE_CELLS)
 
 # SRAM clock taps
-# Each SRAM clock pin gets a buffer of its own, fed from a nearby net of the ungated register tree
-# whose arrival puts the SRAM SRAM_CLOCK_ADVANCE ahead of the registers' mean. The early clock adds
-# hold margin on the SRAM inputs, which the typical-only views ask 50 ps of at every corner, and
-# gives the read paths time. The buffer stands at the tap and keeps the pin's load off the tree.
+# Each SRAM clock gate gets a buffer of its own, fed from a nearby net of the ungated register tree
+# whose arrival puts the SRAM pin SRAM_CLOCK_ADVANCE ahead of the registers' mean. The early clock
+# adds hold margin on the SRAM inputs, which the typical-only views ask 50 ps of at every corner,
+# and gives the read paths time. The buffer stands at the tap and keeps the gate's load off the
+# tree. The gate is sized up first, so that the macro pin's edge stays sharp.
 proc ungated_tree_nets {root} {
   set found [list $root]
   set nets [list $root]
@@ -76,6 +90,10 @@ foreach net [ungated_tree_nets [$block findNet clk]] {
 }
 puts [format "cts: SRAM clock target %.1f ps, %d pins on the ungated tree" $target [llength $tap_pins]]
 
+dict for {inst_name gate} $sram_gates {
+  replace_cell [get_cells [$gate getName]] $::env(SRAM_GATE_CELL)
+}
+
 set reach [expr {$::env(SRAM_TAP_REACH) * $dbu}]
 set candidates [dict create]
 foreach pin $sram_clocks {
@@ -103,7 +121,7 @@ foreach pin $sram_clocks {
     set latency [sink_latency clk slow [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
     if {$latency eq ""} continue
     set length [expr {double($distance) / $dbu}]
-    set estimate [expr {[lindex $latency 0] + $::env(SRAM_BUFFER_DELAY) \
+    set estimate [expr {[lindex $latency 0] + $::env(SRAM_BUFFER_DELAY) + $::env(SRAM_GATE_DELAY) \
       + $::env(SRAM_WIRE_DELAY) * $length + $::env(SRAM_WIRE_RC) * $length * $length}]
     lappend options [list $net $estimate $length [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   }
@@ -128,11 +146,13 @@ set chosen [dict create]
 foreach pin $sram_clocks {
   set inst_name [[$pin getInst] getName]
   lassign [best_tap [dict get $candidates $inst_name] 0 $target] net estimate length x y
-  $pin connect $net
+  set gate [dict get $sram_gates $inst_name]
+  set gate_clock [$gate findITerm CLK]
+  $gate_clock connect $net
   regsub -all {[^A-Za-z0-9]+} $inst_name _ name
-  insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins [get_pins $inst_name/clk] \
+  insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins [get_pins [$gate getName]/CLK] \
     -location [list $x $y] -buffer_name ${name}_clock_buffer -net_name ${name}_clock
-  foreach iterm [[$pin getNet] getITerms] {
+  foreach iterm [[$gate_clock getNet] getITerms] {
     if {[$iterm getIoType] eq "OUTPUT"} {
       dict set buffers $inst_name [$iterm getInst]
     }
