@@ -35,9 +35,10 @@ export CTS_CLUSTER_DIAMETER := 40
 export CTS_MAX_SKEW := 50
 export CTS_MAX_SLEW := 45
 export SRAM_CLOCK_BUFFER := BUFx12f_ASAP7_75t_SL
-# Each SRAM's clock gate drives its macro pin alone, at x2 for a sharp edge.
-export SRAM_GATE_CELL := ICGx2_ASAP7_75t_SL
-export SRAM_GATE_DELAY := 20
+# Each SRAM's clock gate drives its macro pin alone. The macro's 25 fF pin left an x2 gate's edge at
+# 100 ps at SS, where the sign-off allows 60 ps at TT, and the 5.33 size brings it to about 43 ps.
+export SRAM_GATE_CELL := ICGx5p33DC_ASAP7_75t_SL
+export SRAM_GATE_DELAY := 45
 # Placement estimates put the SRAM clock buffers' wires about 25 ps later, against the registers,
 # than extraction of the routed design does, so aiming them at the registers' mean here lands
 # them about 25 ps early in the end.

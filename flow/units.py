@@ -13,7 +13,8 @@ UNITS = [
     ("capture", "#8c564b", r"u_capture\."),
     ("image out", "#e377c2", r"u_image_out\."),
     ("control", "#b5b800",
-     r"u_regs\.|u_apb_bridge\.|u_frame_control\.|u_reset_sync\.|u_gate_\w+\.u_icg$|g_lane_gate\["),
+     r"u_regs\.|u_apb_bridge\.|u_frame_control\.|u_reset_sync\.|u_gate_\w+\.u_icg$|g_lane_gate\["
+     r"|g_[adi]bank\[\d+\]\.u_[adi]bank\.u_clock_gate\.u_icg$"),
 ]
 NEUTRAL = ("clock tree and unassigned", "#a8a8a8")
 CLOCK_GATE = re.compile(r"ICG")
