@@ -14,7 +14,8 @@ the design as it then stood. Three were already handled and got a directed test,
 (DR-18) changed the design. Rows DR-20 to DR-25 come from a review of the corrected size and of a
 floorplan that gave the solver a region of its own in the east column, with the image banks as a
 facing pair in the south-east corner. That floorplan was tried at placement and not adopted
-(``runs/solver-region.rst``).
+(``runs/solver-region.rst``). Rows DR-26 to DR-29 come from a review of release 1.1, which gates
+each SRAM's clock with its chip enable and adds clock gates to corner fetch and image out.
 
 .. list-table::
    :header-rows: 1
@@ -249,3 +250,38 @@ facing pair in the south-east corner. That floorplan was tried at placement and 
      - The plan now gives the turnaround as an estimate and the measured figure beside it.
      - Bench run ``workload``: ``FIGURE turnaround_cycles`` 25,728 in the sign-off run on
        commit 80d5b0b, against 28,000.
+   * - DR-26
+     - Each SRAM wrapper's ICGx1 drives the macro's 25 fF clock pin alone. At SS that gives about
+       196 ps of delay and a 385 ps edge, beyond the macro view's 227 ps limit, and the enable path
+       loses about 212 ps, not the 25 ps that the plan said.
+     - high
+     - The tree stage sizes each SRAM gate to ICGx5p33DC once it hangs on the tree. On the routed
+       trial layout that gave 37 to 48 ps of gate delay and a 41 to 43 ps edge at SS, with the
+       enable paths at +525 ps of slack. The plan gives the gate its own delay in the tap estimate.
+     - Sign-off clocks check (clock pin slew at TT) and electrical check; ``runs/gated-clocks.rst``.
+   * - DR-27
+     - The plan shows no breakdown of the 90.05 mW, so whether gating the SRAM clocks can reach
+       78 mW depends on whether the SRAM clock pins carry Liberty power at all (about 12.9 mW of
+       saving if they do, about 0.1 mW if only the fixed macro power counted).
+     - medium
+     - ``runs/power.rst`` breaks release 1.0 down: 30.26 of the 46.05 mW from the views is the ten
+       SRAM clock pins, and the sign-off's power check takes the gated clock's activity from its
+       own simulation of the netlist.
+     - Sign-off power check and the power goal; ``runs/power.rst``.
+   * - DR-28
+     - The SRAM clock rule said no bank sees an edge in a core reset "from the third edge on",
+       but a bank whose chip enable was 1 in the cycle before that edge still gets it.
+     - low
+     - The rule now says "after the third edge", and only the unit gates are said to be open in a
+       core reset.
+     - ``make powercheck``, run ``reset_core``: the clock check counts every SRAM edge against
+       its chip enable through each core reset.
+   * - DR-29
+     - In a scan capture cycle an SRAM whose chip enable bit is 1 is clocked, and the registers
+       that load its read data (the corner registers, the lanes' A-scan words, the accumulator's
+       read word) capture a value that pattern generation cannot know. This was so before the
+       SRAM clocks were gated.
+     - low
+     - None in this release. Pattern generation must treat those registers as unknown after a
+       capture, as doc/integration.rst says under Scan.
+     - Not covered: the scan check shifts only and runs no capture.

@@ -370,6 +370,13 @@ shift clocks start. In shift mode both clocks run at 100 MHz from separate teste
 chain crosses between them. In functional mode ``scan_en`` must be 0. The chain lengths were
 confirmed by shifting through every chain of the routed netlist (scan shift check).
 
+The SRAMs are not on the chains. In shift their clock gates are open and the banks are written
+with chain data, so their contents are undefined after scan. In a capture cycle a bank whose chip
+enable bit is 1 is read, and the registers that load its read data (the corner registers of
+corner fetch, the lanes' A-scan words and the accumulator's read word) then hold a value that
+pattern generation cannot predict. Those registers must be masked on the chains after a capture.
+The spare flops are not on the chains either.
+
 Estimates
 ---------
 

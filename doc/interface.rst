@@ -395,8 +395,8 @@ SRAM clocks
 Each SRAM's clock pin is driven by a clock gate of its own, whose enable is the bank's chip enable
 and whose test enable is ``scan_en``. Outside scan shift the clock pin of a bank therefore rises at
 the end of exactly those cycles in which its chip enable is 1, and stays low through every other
-cycle. An idle bank, and every bank during a core reset from the third edge on, sees no clock edge
-at all. Read data stays as the last read left it while the clock is stopped, as it did when a bank
+cycle. An idle bank sees no clock edge at all, and neither does any bank after the third edge of a
+core reset, which still ends an access made in the cycle before it. Read data stays as the last read left it while the clock is stopped, as it did when a bank
 was clocked with its chip enable at 0, so nothing at the ports changes.
 
 A check that counts edges at the SRAM clock pins against the chip enable sampled on the block's
