@@ -108,7 +108,8 @@ $(RESULTS_DIR)/2_floorplan.odb: $(NETLIST) $(STAMP_DIR)/floorplan.sha $(RESULTS_
 	@$(call unmatched_gate,$(RESULTS_DIR)/2_floorplan.log)
 
 # Global placement, scan stitching, repair and detailed placement
-PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/detail_place.tcl
+PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/spares.tcl \
+  flow/detail_place.tcl
 place: $(RESULTS_DIR)/3_place.odb
 place_INPUTS := $(SDC_FILE) $(PLACE_SCRIPTS)
 $(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/2_floorplan.odb $(STAMP_DIR)/place.sha $(RESULTS_DIR)/place.vars

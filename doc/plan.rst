@@ -156,15 +156,23 @@ enable.
 
 Both resets are active low and asserted asynchronously by the SoC. Each is synchronized in its own
 domain and used as a synchronous reset, and each domain's reset state is synchronized into the
-other. Every clock gate enable is ORed with its domain's synchronized reset, so an idle unit still
-sees the reset. The APB crossing is a four-phase level handshake whose request and acknowledge both
-reset to 0. :doc:`interface` states what each reset alone does.
+other. Every unit clock gate enable is ORed with its domain's synchronized reset, so an idle unit
+still sees the reset. The APB crossing is a four-phase level handshake whose request and
+acknowledge both reset to 0. :doc:`interface` states what each reset alone does.
 
 The ``clk`` tree targets at most 350 ps of insertion delay and 80 ps of skew at SS. The capture block
 and the display path exchange streams with this block without resynchronizers, on trees balanced to
 that latency at the top, so the port budgets count from the mean clock arrival at the registers.
-The SRAM clock pins hang on the register tree, tapped slightly early within the skew target,
-because the SRAM views ask 50 ps of hold on every input at every corner.
+Each SRAM's clock passes through a clock gate of its own, enabled by the bank's chip enable, so an
+idle bank sees no clock edge (:doc:`interface`, "SRAM clocks"). The gate stands beside its macro
+and drives the macro's clock pin alone. The gates are kept off the tree builder's sinks and hang on
+the ungated register tree afterwards, each through a buffer at a tap whose arrival puts the SRAM
+pin near the registers' mean. That keeps the SRAM read paths as they were and gives the hold margin
+that the SRAM views ask for (50 ps on every input at every corner). The gate is sized up in the
+tree stage to ICGx5p33DC, because the macro's 25 fF clock pin leaves a smaller gate's edge too
+slow (DR-26). The chip enable then reaches its gate about 45 ps earlier than it reached the
+macro, which those paths can spare, since each starts at a register in the unit and passes one
+OR gate at the top.
 
 Port budgets
 ------------
@@ -306,6 +314,88 @@ image banks; APB, clocks, resets, scan and ``irq`` on M7 along the north edge.
 ``scripts/check_floorplan.tcl`` holds the placed design to these rules in CI: utilization, halos,
 pin sides, macro orientation, column stacks, pin edges facing channels, row ends beside the banks
 within 1.5 um of a strap, scan chains and routing layers.
+
+Spare cells
+~~~~~~~~~~~
+
+The block carries spare gates and flops in its base layers, so that a late logic change can be
+made in the metal layers alone. They are placed in clusters right after the scan chains are
+stitched (``flow/spares.tcl``) and legalized with the other cells. Each cluster has a tie cell of
+its own that holds every input of the cluster low, and every output is left open. The level
+matters to no other cell while the outputs are open, and low gives every spare flop a known state
+from its first clock edge. All are RVT cells (``_ASAP7_75t_R``). The kit has no mux, and an AO22
+serves as one, with one of the cluster's inverters on its select.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells of one cluster
+     - Count
+     - Area (um2)
+   * - ``NAND2x1``
+     - 2
+     - 0.175
+   * - ``NOR2x1``
+     - 2
+     - 0.175
+   * - ``INVx1``, ``INVx4``
+     - 2 and 1
+     - 0.175
+   * - ``BUFx2``, ``BUFx4``
+     - 1 and 1
+     - 0.175
+   * - ``AO22x1`` (mux)
+     - 1
+     - 0.131
+   * - ``TIELOx1``
+     - 1
+     - 0.044
+   * - ``DFFHQNx1``, in every other cluster
+     - 2
+     - 0.583
+   * - cluster without and with flops
+     - 11 and 13
+     - 0.875 and 1.458
+
+The clusters follow a grid over the core of 11 x 12 squares, 24.2 x 24.5 um each, so that a
+spare of every kind lies within about 17 um of any cell, half a square's diagonal. A square gets
+a cluster when at least a tenth of it (59 um2) is rows outside the macros and their 2 um halos,
+which 113 of the 132 squares are. The squares left out lie almost wholly over macros. Late changes
+are most likely in the solver and the lanes, so a square where their registers
+(``u_refill_sequencer.solver.*`` and ``g_lane[*``) are more than half of the registers after
+global placement gets a second cluster. Only registers are counted, because flat synthesis keeps
+no other cell's name. The flops go to every other cluster in a checkerboard, and a square with two
+clusters holds one pair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spares in the layout
+     - Value
+   * - clusters
+     - 164, in 113 squares, 51 of them with two
+   * - cells
+     - 1,966: 164 tie cells, 1,640 gates and 162 flops
+   * - area
+     - 190.7 um2, 1.0% of the placed cell area
+   * - placed utilization
+     - 56.2% with the spares, 56.0% without
+
+The counts depend on the global placement and come from the placement run of ``runs/spares.rst``.
+The spares are ordinary placed cells and count in the utilization that
+``scripts/check_floorplan.tcl`` measures. The outline was frozen without them and is not moved.
+
+Every spare except the flops is dont_touch, and so are the nets of the tie cells. The repairs of
+the later stages then neither size nor remove them, and the tie-cell repair leaves their ties
+whole. The flops' D is tied low like every other input, but their clock pin is on ``clk``,
+because the placement stage's timing check reports a flop whose clock is tied, open or behind a
+clock gate held off as unclocked, and stops. They are therefore sinks of the clock tree, 162 of
+about 23,800, and a flop taken into use needs no new clock wire. The flops are left free, because
+the tree builder refuses to reconnect the clock pin of a dont_touch cell. A spare flop whose
+output is open is not a scan flop, and the floorplan check and the scan shift bench leave it off
+the chains. ``make views`` lists every spare by name, cell, origin and orientation in
+``tfm_engine_spares.txt``, and fails when a spare of the placed design is missing from the final
+database or has another cell there.
 
 Power grid
 ----------

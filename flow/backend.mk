@@ -126,11 +126,12 @@ $(FINAL_GDS): $(FINAL_DB) $(STAMP_DIR)/gds.sha
 
 # Hand-off views for integration, each from the final database: GDS, LEF abstract, SS and FF
 # timing models (one corner a session), the netlist with its scan chains, SPEF of both corners, the
-# SDC of each mode, and the west-edge pin order, which must equal the committed order that
-# flow/pins.tcl places.
+# SDC of each mode, the west-edge pin order, which must equal the committed order that
+# flow/pins.tcl places, and the list of spare cells, which fails on a spare lost since placement.
 VIEW_FILES := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_west_pins.txt \
   $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib $(VIEWS_DIR)/$(TOP).v \
-  $(VIEWS_DIR)/$(TOP)_slow.spef $(VIEWS_DIR)/$(TOP)_fast.spef $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc
+  $(VIEWS_DIR)/$(TOP)_slow.spef $(VIEWS_DIR)/$(TOP)_fast.spef $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc \
+  $(VIEWS_DIR)/$(TOP)_spares.txt
 views: $(VIEW_FILES)
 	python3 scripts/check_west_pins.py $(VIEWS_DIR)/$(TOP)_west_pins.txt flow/pins_west.txt
 views_INPUTS := $(SDC_FILE) $(SHIFT_SDC_FILE) flow/views.tcl
@@ -142,6 +143,8 @@ $(VIEWS_DIR)/$(TOP)_%.lib: $(FINAL_DB) $(STAMP_DIR)/views.sha
 	$(call view_session,$*)
 $(VIEWS_DIR)/$(TOP)_%.sdc: $(FINAL_DB) $(STAMP_DIR)/views.sha
 	$(call view_session,$*)
+$(VIEWS_DIR)/$(TOP)_spares.txt: $(FINAL_DB) $(STAMP_DIR)/views.sha
+	$(call view_session,spares)
 $(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
 	cp $< $@

@@ -267,7 +267,7 @@ proc follow {net} {
     foreach iterm [$current getITerms] {
       if {![$iterm isInputSignal]} continue
       set master_name [[[$iterm getInst] getMaster] getName]
-      if {[regexp {^(BUF|INV|HB)} $master_name]} {
+      if {[regexp {^(BUF|INV|CKINV|HB)} $master_name]} {
         set out [[$iterm getInst] findITerm Y]
         if {[$out getNet] ne "NULL"} { lappend pending [$out getNet] }
       } else {
@@ -278,14 +278,23 @@ proc follow {net} {
   list $loads $ports
 }
 
+# A spare flop stays off the chains until a change connects its output.
 set scan_flops {}
 set plain_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {[string match SDFH* $master_name]} { dict set scan_flops [$inst getName] 0 }
-  if {[regexp {^DFF|^SDFL} $master_name]} { lappend plain_flops [$inst getName] }
+  if {[regexp {^DFF|^SDFL} $master_name]} {
+    if {[string match spare_* [$inst getName]] && [[$inst findITerm QN] getNet] eq "NULL"} {
+      incr spare_flops
+    } else {
+      lappend plain_flops [$inst getName]
+    }
+  }
 }
-check [expr {[llength $plain_flops] == 0}] "every register is a scan flop ([llength $plain_flops] plain)"
+check [expr {[llength $plain_flops] == 0}] \
+  "every register is a scan flop ([llength $plain_flops] plain, $spare_flops unused spares aside)"
 
 set chain_ports {}
 for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {

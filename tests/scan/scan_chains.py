@@ -67,7 +67,7 @@ def next_steps(net, end_net, aliases, readers, inversions=0, depth=0):
     for master, name, pin, pins in readers.get(net, []):
         if SCAN_FLOP.match(master) and pin == "SI":
             found.append((name, pins, inversions))
-        elif (BUFFER.match(master) or INVERTER.match(master)) and pin == "A" and depth < 8:
+        elif (BUFFER.match(master) or INVERTER.match(master)) and pin == "A" and depth < 32:
             step = 1 if INVERTER.match(master) else 0
             found += next_steps(resolve(aliases, pins["Y"]), end_net, aliases, readers, inversions + step, depth + 1)
     return found
@@ -117,7 +117,9 @@ def main():
     results = [trace(start, end, aliases, readers) for start, end in chains]
 
     scan_flops = {name for master, name, pins in cells if SCAN_FLOP.match(master)}
-    other_flops = sorted(name for master, name, pins in cells if re.match(r"^DFF", master))
+    # A spare flop stays off the chains until a change connects its output
+    other_flops = sorted(name for master, name, pins in cells
+                         if re.match(r"^DFF", master) and not (name.startswith("spare_") and not pins.get("QN")))
     on_chains = [flop for flops, _ in results for flop in flops]
     missing = scan_flops - set(on_chains)
     problems = []
