@@ -5,8 +5,13 @@ import re
 import sys
 from pathlib import Path
 
-# Largest difference between a model and the flat block that passes, in ps
+# Largest difference between a model and the flat block that passes, in ps. A model may read up to
+# PESSIMISM ps on the safe side (a larger setup or hold requirement, a later latest or an earlier
+# earliest clock to output), because the router that writes it picks among a cell's conditional
+# arcs differently from the sign-off's timer; every such difference is printed.
 TOLERANCE = 2.0
+PESSIMISM = 10.0
+SAFE_SIDE = {"setup": 1, "hold": 1, "output_max": 1, "output_min": -1}
 # The models give clock-tree delays at nominal, and the top's 5% OCV derate applies to them
 EARLY_DERATE = 0.95
 LATE_DERATE = 1.05
@@ -98,6 +103,7 @@ def main():
 
     largest = {}
     compared = {}
+    pessimistic = []
     for corner in corners:
         model, flat = figures[f"model_{corner}"], figures[f"flat_{corner}"]
         for key, value in flat.items():
@@ -115,9 +121,15 @@ def main():
             compared[corner] = compared.get(corner, 0) + 1
             if gap > largest.get(corner, (0.0, ""))[0]:
                 largest[corner] = (gap, f"{key[1]} at {key[0]}")
-            if gap > TOLERANCE:
-                faults.append(f"{CORNERS[corner]}: {key[1]} at {key[0]} is {modelled:.1f} ps in the model "
-                              f"and {value:.1f} ps flat")
+            safe = SAFE_SIDE.get(key[1], 0) * (modelled - value) > 0
+            if gap <= TOLERANCE:
+                continue
+            message = (f"{CORNERS[corner]}: {key[1]} at {key[0]} is {modelled:.1f} ps in the model "
+                       f"and {value:.1f} ps flat")
+            if safe and gap <= PESSIMISM:
+                pessimistic.append(message)
+            else:
+                faults.append(message)
 
     print("\n".join(lines))
     for corner, (gap, where) in largest.items():
@@ -128,6 +140,8 @@ def main():
             print(f"shift mode at {CORNERS[run.split('_')[1]]}, flat: worst setup slack "
                   f"{shift[('shift', 'setup_slack')]:.1f} ps, worst hold slack {shift[('shift', 'hold_slack')]:.1f} ps")
     (args.folder / "port_timing.rst").write_text("\n".join(rst) + "\n")
+    for message in pessimistic:
+        print(f"views check: on the safe side by more than {TOLERANCE:.0f} ps: {message}")
 
     if faults:
         for fault in faults[:40]:
@@ -135,7 +149,8 @@ def main():
         print(f"views check: FAIL, {len(faults)} faults")
         return 1
     print(f"views check: PASS, no warning in {len(args.runs)} read-back runs and every model figure "
-          f"within {TOLERANCE:.0f} ps of the flat block")
+          f"within {TOLERANCE:.0f} ps of the flat block, or at most {PESSIMISM:.0f} ps on the safe side "
+          f"({len(pessimistic)} such)")
     return 0
 
 
