@@ -151,30 +151,33 @@ puts "scan chain apb: [llength $chain] flops"
 
 # scan_en buffer tree
 # Loads are cut across their wider spread into as few groups as the fan-out allows, and each group
-# gets a buffer at its centre. The buffers then form the loads of the next level up.
-proc split_groups {items limit} {
+# gets a buffer at its centre. The buffers then form the loads of the next level up. A group of
+# flops and clock gates wider than SCAN_ENABLE_SPAN is cut again, because a lone clock gate beside
+# a macro or a unit's edge would otherwise join loads 100 um away on one BUFx4 (343 ps at SS).
+proc split_groups {items limit span} {
   set count [llength $items]
-  if {$count <= $limit} {
-    return [list $items]
-  }
   set xs [lmap item $items { lindex $item 0 }]
   set ys [lmap item $items { lindex $item 1 }]
   set x_spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set y_spread [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$count <= $limit && ($count == 1 || max($x_spread, $y_spread) <= $span)} {
+    return [list $items]
+  }
   set axis [expr {$x_spread >= $y_spread ? 0 : 1}]
   set sorted [lsort -integer -index $axis $items]
-  set groups [expr {($count + $limit - 1) / $limit}]
+  set groups [expr {max(2, ($count + $limit - 1) / $limit)}]
   set first [expr {$count * ($groups / 2) / $groups}]
-  concat [split_groups [lrange $sorted 0 [expr {$first - 1}]] $limit] [split_groups [lrange $sorted $first end] $limit]
+  concat [split_groups [lrange $sorted 0 [expr {$first - 1}]] $limit $span] \
+    [split_groups [lrange $sorted $first end] $limit $span]
 }
 
 set scan_enable [port_net scan_en]
-# Buffers from the second level up drive about 20 buffers spread over up to 100 um. As BUFx4 they
-# left the level-1 inputs at 322 to 327 ps after extraction, over the 320 ps limit, so they are
-# BUFx12f.
+# Buffers above the first level drive other buffers spread over up to 100 um. With 20 of them
+# on a net, as BUFx4 and later as BUFx12f, the inputs of the level below reached 322 to 330 ps
+# after extraction, over the 320 ps limit, so those levels are BUFx12f with fewer loads each.
 set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
-set fanout $::env(SCAN_ENABLE_FANOUT)
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set loads {}
 foreach iterm [$scan_enable getITerms] {
   if {![$iterm isInputSignal]} continue
@@ -183,11 +186,13 @@ foreach iterm [$scan_enable getITerms] {
 }
 set level 0
 set buffers 0
+set fanout $::env(SCAN_ENABLE_FANOUT)
+set span [expr {round($::env(SCAN_ENABLE_SPAN) * $dbu)}]
 while {[llength $loads] > $fanout} {
   set next {}
   set index 0
-  foreach group [split_groups $loads $fanout] {
-    set buffer_master [expr {$level >= 2 ? $trunk_master : $leaf_master}]
+  foreach group [split_groups $loads $fanout $span] {
+    set buffer_master [expr {$level >= 1 ? $trunk_master : $leaf_master}]
     set buffer [odb::dbInst_create $block $buffer_master "scan_en_buffer_${level}_${index}"]
     set net [odb::dbNet_create $block "scan_en_net_${level}_${index}"]
     [$buffer findITerm Y] connect $net
@@ -211,6 +216,8 @@ while {[llength $loads] > $fanout} {
   }
   set loads $next
   incr level
+  set fanout $::env(SCAN_ENABLE_TRUNK_FANOUT)
+  set span [expr {1 << 30}]
 }
 puts "scan_en tree: $buffers buffers in $level levels"
 global_connect

@@ -131,7 +131,9 @@ output is connected (``1 plain, 161 unused spares aside`` and ``1 flops without 
    * - the same on the final DEF of the back end
      - structure 7 of 7, equiv 6 of 6, ``SIGNOFF PARTIAL``
    * - ``signoff run --only electrical`` on the final layout
-     - 19 of 19, ``fanout/func/SS: 0 pins over; worst _120341_/Y 24 (at most 24)``, 850 s
+     - failed, 17 of 19, ``slew/func/SS: 25 pins over; worst load_slew11443/A 0.3437 ns``
+   * - the same on the final layout without spares
+     - failed, 17 of 19, ``slew/func/SS: 32 pins over; worst scan_en_buffer_1_44/A 0.4022 ns``
    * - ``make views``
      - passed, ``tfm_engine_spares.txt`` with 1,966 spares
    * - ``make views`` on the layout without spares
@@ -144,8 +146,14 @@ layout. The structure check found no constant output, since every spare output i
 equivalence checks pair the design's registers (``23669 of 23669`` clocks), and the spare flops,
 which reach no output, are not among them.
 
-The electrical check found no net over the fanout limit of 24, the tie nets with up to 19 loads
-included.
+The electrical check failed with and without the spares, on the slew of the ``scan_en`` tree at
+SS (``slew/shift/SS`` the same). In both layouts the pins over the limit are inputs of level-1
+``scan_en`` buffers and the loads of one leaf buffer, ``scan_en_buffer_0_812``, whose 19 enables
+spread over about 100 x 55 um. The layout without spares is worse (0.4022 against 0.3437 ns), so
+the spares do not cause it. The scan enable tree was mended after these runs
+(``scan-enable-slew.rst``), and the layout with the spares then passed 19 of 19. On a first back end, with the clock tree stage
+before commit 1df71c2, the check passed 19 of 19 with the spares. No net was over the fanout limit
+of 24 in any of these runs, the tie nets with up to 19 loads included.
 
 Not run: the whole sign-off, its placement, slack and clock checks, and CI. The spare flops' effect
 on the tree and the slack is therefore judged only by the flow's own reports. The back-end figures
