@@ -158,14 +158,18 @@ Views check
 as the SoC places them, and times the hand-off netlist, SPEF and SDC flat, one corner a session.
 It fails on any warning while the views are read back, on a missing figure, and on a model figure
 more than 2 ps from the flat block, unless the model errs on the safe side (a larger setup or hold
-requirement, a later latest or an earlier earliest clock to output) by at most 10 ps. Each such
-figure is printed. That allowance came with release 1.1, whose first views check failed at the
-hold of ``image_tready``: 162.5 ps in the model and 156.4 ps flat at SS (130.0 and 126.3 ps at
-FF). The router that writes the model and the sign-off's timer agree on every slew and load of
-that path, but take different conditional arcs of the ``AO32x1`` in front of the skid buffer's
-data registers (27.7 and 33.2 ps from B1 falling at the same 32 ps slew and 0.5 fF), so the model
-asks for 6 ps more hold than the block needs. The check still fails on a model 3 ps optimistic
-or 11 ps pessimistic at that figure (seen on copies of the model's table). doc/integration.rst
+requirement, a later latest or an earlier earliest clock to output) by at most 20 ps. Each such
+figure is printed. That allowance came with release 1.1, whose views check failed at the hold of
+``image_tready``, the one stream input that passes logic (the skid buffer's load enables) before
+its registers. On the first layout the model asked 162.5 ps at SS against 156.4 ps flat, and on
+the layout of the closure run 134.9 ps against 119.8 ps (122.4 and 114.7 ps at FF). The router
+that writes the model and the sign-off's timer agree on every slew and load of those paths but
+not on the arcs of the ``AO32x1`` cells in front of the skid buffer's registers. For a hold path
+the router takes the fastest of a cell's conditional arcs (22.6 ps from A2 falling, in the closure
+layout), while the sign-off's timer takes the arc that the cell's other inputs allow (37.1 ps,
+with A3 on the same net as A2), so the model asks for more hold than the block needs. The check
+still fails on a model 3 ps optimistic or 21 ps pessimistic at that figure (seen on copies of the
+model's table). doc/integration.rst
 gives its table. It was seen to fail on a
 model written with the SDC's driving cells kept (199 figures apart, the largest by 91.7 ps) and on a
 read-back log with a warning added. ``make views`` also fails when the west-edge pins of the layout

@@ -188,3 +188,53 @@ area without macros. The records beside this file give the paths, the causes and
      - pass (no class beyond a stock block's)
      - 18,774
      - ``signoff.rst``
+   * - release 1.0 power breakdown
+     - 3b41b09
+     - sign-off power of release 1.0
+     -
+     -
+     -
+     -
+     -
+     - 18,774
+     - ``power.rst``
+   * - gated SRAM clocks, ICGx2 gates, taps within 80 um
+     - 2a694bb
+     - clock tree (insertion 385.1 ps, skew 92.9 ps)
+     - +29.5
+     - 0
+     - +9.8
+     - not run
+     - not run
+     -
+     - ``gated-clocks.rst``
+   * - gated SRAM clocks, taps within 120 um, with spare cells
+     - 2a694bb, fb865cd flow
+     - final, sign-off power 76.71 mW
+     - +12.1
+     - 0
+     - +8.4
+     - not kept
+     - 0 (router)
+     -
+     - ``gated-clocks.rst``, ``spares.rst``
+   * - SRAM gates at ICGx5p33DC
+     - 1df71c2
+     - final (electrical fails on the scan_en tree)
+     - +19.5
+     - 0
+     - +7.9
+     - not kept
+     - 0 (router)
+     -
+     - ``gated-clocks.rst``, ``scan-enable-slew.rst``
+   * - scan_en leaf groups within 40 um
+     - 83f22d5
+     - final, electrical passes
+     - +22.8
+     - 0
+     - +9.7
+     - 2 tracks on 2 edges
+     - 0 (router)
+     - 18,961
+     - ``scan-enable-slew.rst``

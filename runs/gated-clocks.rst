@@ -7,6 +7,16 @@ with the same frame (1,149,253 cycles) and turnaround (25,728 cycles). These run
 through the tree stage and routing on the release 1.0 floorplan, judged each step at the tree
 stage, and measured the power.
 
+Placement
+---------
+
+Global placement puts each SRAM gate where its pins pull it, and the placement stage then moves it
+to the macro's clock pin, right outside the halo on the pin's side, for detailed placement to
+legalize. At placement, with ideal clocks, the gated design gave -181.5 ps before the setup repair
+(in the solver's step divider; the floorplans of ``solver-region.rst`` read -36 to -144 ps there)
+and +38.3 ps of setup and +16.7 ps of hold after it, with 115,478 cells. The chip enable paths
+into the gates were not among the worst.
+
 Tree stage
 ----------
 

@@ -7,10 +7,11 @@ from pathlib import Path
 
 # Largest difference between a model and the flat block that passes, in ps. A model may read up to
 # PESSIMISM ps on the safe side (a larger setup or hold requirement, a later latest or an earlier
-# earliest clock to output), because the router that writes it picks among a cell's conditional
-# arcs differently from the sign-off's timer; every such difference is printed.
+# earliest clock to output), because the router that writes it takes the fastest of a cell's
+# conditional arcs for a hold path, where the sign-off's timer takes the arc that the cell's other
+# inputs allow; every such difference is printed.
 TOLERANCE = 2.0
-PESSIMISM = 10.0
+PESSIMISM = 20.0
 SAFE_SIDE = {"setup": 1, "hold": 1, "output_max": 1, "output_min": -1}
 # The models give clock-tree delays at nominal, and the top's 5% OCV derate applies to them
 EARLY_DERATE = 0.95
