@@ -26,3 +26,15 @@ whole sign-off run recorded in ``runs/signoff.rst``.
        1,149,253 cycles, turnaround 25,728 cycles
      - closure run on c929f24 (``make signoff SIGNOFF_FLAGS=--record``, SIGNOFF PASS) and release
        run on d3fd2f4 (``--release``, SIGNOFF PASS, figures equal)
+   * - 1.1
+     - the release run's, in ``runs/signoff.rst``
+     - Power: each SRAM clocked through a gate enabled by its chip enable, and clock gates for
+       corner fetch and image out, to meet the specification's new goal of at most 78 mW on the
+       sustained workload. Spare cells in the base layers (164 clusters, 1,966 cells) for later
+       metal-only changes. The SRAM gates are sized for the macro's clock pin, the scan enable
+       tree was rebuilt for the new gates, and the views check allows a model to err on the safe
+       side by up to 20 ps.
+     - power 90.05 to 76.63 mW (SRAMs from the views 31.58 to 17.52 mW), setup +31.9 ps, hold
+       +9.7 ps, ``clk`` 280.4 ps mean and 26.6 ps skew, IR drop 0.76% (VDD) and 0.85% (VSS),
+       123,193 placed cells, 683.2 mm of wire; frame and turnaround unchanged
+     - closure run on 6320e28 (``make signoff SIGNOFF_FLAGS=--record``, SIGNOFF PASS)

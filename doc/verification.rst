@@ -374,7 +374,14 @@ Mutants
 The mutation check of the sign-off command draws 30 mutants over the whole design and 20 more in
 control logic. With this bench it catches 27 of 30 (bar 26) and 18 of 20 (bar 14), with line
 coverage at 98.7 % and branch coverage at 96.7 % (sign-off runs on commits 80d5b0b and c929f24, the
-same RTL and the same draw). The mutants
+same RTL and the same draw). On the RTL of release 1.1, with the SRAM and unit gates, it catches
+28 of 30 and 18 of 20 in the closure run of release 1.1, with line coverage at 98.7 % and branch
+coverage at 96.7 %. Its survivors are the divider mutant and the ``words_written`` mutant below,
+the spline gate enable stuck open (frame_control.sv:246) and the chip enable of image bank 0 stuck
+at 1 (tfm_engine.sv:537), the last two caught by ``make powercheck`` as the table below shows for
+their earlier lines. The ``words_written`` mutant, which equals the design, was proved so and
+replaced in a run of the function checks alone on the same RTL (29 of 30), but was still
+undecided at the proof's time limit in the closure run. The mutants
 below survived an earlier bench, some of them in a draw on an earlier RTL, and each now has a test
 that catches it. We checked each with the same change made by hand in a copy of the RTL, and the
 two bridge mutants are also caught by ``handshake`` in the sign-off check itself. The last four

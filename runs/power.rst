@@ -194,32 +194,36 @@ and two layouts of the same RTL differed by 0.1 mW in the IR drop runs (``ir-dro
    * - SRAM clock pins gated by the chip enables
      - 3.026 mW times the idle fraction: A-scan 7.02, delay 1.08, image 5.96
      - -14.06
-     -
+     - -14.06 (SRAM macros, 31.58 to 17.52)
    * - SRAM clock pin load behind the gates
      - 13.8 uW (25 fF at the full rate) times the idle fraction
      - -0.06
-     -
+     - in the clock tree below
    * - twelve new clock gates
      - 0.74 uW plus 1.41 uW times the open fraction, each
      - +0.02
-     -
+     - +0.12 (19 gates draw 0.135 mW, the SRAM gates at x5.33)
    * - corner fetch clock gate
      - (1.931 + 1.105 mW) times 0.089 idle
      - -0.27
-     -
+     - -0.06 (registers -0.17, its tree +0.11)
    * - image out clock gate
      - (0.356 + 0.194 mW) times 0.996 idle
      - -0.55
-     -
+     - -0.55
    * - spare cells
      - about 170 spare flops on ``clk`` (1.32 uW at the pin and 0.73 uW of leaves, each), leakage
        0.2 uW
      - +0.35
+     - +0.93 (cells 0.22, their tree leaves 0.71)
+   * - the rest
+     - the tree and the repairs built anew, the SRAM taps, logic
      -
+     - +0.19
    * - total
      - 90.05 mW before
      - 75.48
-     -
+     - 76.63
 
 Gating an SRAM clock with its chip enable leaves the pin one rising and one falling edge in each
 access cycle and none in an idle one. The clock pin share therefore falls by the bank's idle
@@ -298,5 +302,119 @@ a group of their own in the module, while the picture still draws the gates with
 ten SRAM clock buffers as unassigned. The LEF marks the SRAM clock pins as signal pins, so those
 buffers are found by the DEF's clock nets instead.
 
-The savings are not measured. The measured column is filled in after the next release's layout is
-signed off.
+The measured column comes from the closure run of release 1.1 (below).
+
+Release 1.1
+-----------
+
+The closure run of release 1.1 (``make signoff SIGNOFF_FLAGS=--record`` from a fresh clone of
+commit 6320e28) gave 76.63 mW on the same workload: 32.63 mW from the views and the same 44 mW of
+fixed macro power. The tables below were printed by ``scripts/power_breakdown.py`` from that run's
+instance power table, its final DEF and its ``make powercheck`` counts. The activity and the
+access duties are those of release 1.0 to the access, since the function did not change.
+
+.. table:: Power by SRAM, in mW
+
+   ========  ================  =========  =====  =======  =============  =============
+   Bank      Macro             Clock pin  Other  Leakage  Liberty total  Fixed (added)
+   ========  ================  =========  =====  =======  =============  =============
+   A-scan 0  fakeram7_2048x39      1.260  0.134    0.129          1.395          5.000
+   A-scan 1  fakeram7_2048x39      1.282  0.135    0.129          1.417          5.000
+   A-scan 2  fakeram7_2048x39      1.282  0.134    0.129          1.415          5.000
+   A-scan 3  fakeram7_2048x39      1.261  0.138    0.129          1.398          5.000
+   delay 0    fakeram7_64x256      2.755  0.130    0.129          2.885          3.000
+   delay 1    fakeram7_64x256      2.755  0.130    0.129          2.885          3.000
+   delay 2    fakeram7_64x256      2.755  0.130    0.129          2.885          3.000
+   delay 3    fakeram7_64x256      2.755  0.130    0.129          2.885          3.000
+   image 0   fakeram7_256x256      0.048  0.131    0.129          0.179          6.000
+   image 1   fakeram7_256x256      0.047  0.132    0.129          0.179          6.000
+   total                          16.200  1.323    1.289         17.523         44.000
+   ========  ================  =========  =====  =======  =============  =============
+
+Each bank's clock pin now draws its full-rate 3.026 mW times its duty: 1.26 to 1.28 mW on the
+A-scan banks, 2.76 mW on the delay banks and 0.05 mW on the image banks.
+
+.. table:: Power by unit, in mW
+
+   ====================================  =========  ==========  ===============  ===========  =====  =====
+   Unit                                  Registers  Clock pins  Registers total  Logic cells  Logic  Total
+   ====================================  =========  ==========  ===============  ===========  =====  =====
+   refraction solver                         12989       0.421            0.653        54060  0.451  1.104
+   refill sequencer                           2470       0.083            0.092         6023  0.015  0.107
+   lanes                                      1091       1.255            2.038         4746  1.166  3.203
+   corner fetch                               1518       1.760            1.834         2016  0.040  1.874
+   accumulation                                906       1.095            1.138         1725  0.059  1.196
+   surface extraction and spline              2854       0.003            0.004         9704  0.008  0.012
+   capture                                     864       0.063            0.091         2889  0.039  0.130
+   image out                                   261       0.001            0.003         1050  0.001  0.004
+   control                                     716       0.870            0.891         2073  0.010  0.900
+   logic reaching only SRAM inputs                                                      1801  0.026  0.026
+   logic reaching only ports or nothing                                                    3  0.000  0.000
+   total                                     23669       5.552            6.743        86090  1.814  8.557
+   ====================================  =========  ==========  ===============  ===========  =====  =====
+
+.. table:: Clock gates and the buffers below them, in mW
+
+   ===============================  =======================  ======  ==========  =======  =============  =====
+   Gate                             Cell                     Open    Gate power  Buffers  Buffers power  Sinks
+   ===============================  =======================  ======  ==========  =======  =============  =====
+   g_abank[0].u_abank.u_clock_gate  ICGx5p33DC_ASAP7_75t_SL  0.4165       0.009        0          0.000      1
+   g_abank[1].u_abank.u_clock_gate  ICGx5p33DC_ASAP7_75t_SL  0.4236       0.010        0          0.000      1
+   g_abank[2].u_abank.u_clock_gate  ICGx5p33DC_ASAP7_75t_SL  0.4236       0.009        0          0.000      1
+   g_abank[3].u_abank.u_clock_gate  ICGx5p33DC_ASAP7_75t_SL  0.4166       0.009        0          0.000      1
+   g_dbank[0].u_dbank.u_clock_gate  ICGx5p33DC_ASAP7_75t_SL  0.9105       0.019        0          0.000      1
+   g_dbank[1].u_dbank.u_clock_gate  ICGx5p33DC_ASAP7_75t_SL  0.9105       0.019        0          0.000      1
+   g_dbank[2].u_dbank.u_clock_gate  ICGx5p33DC_ASAP7_75t_SL  0.9105       0.018        0          0.000      1
+   g_dbank[3].u_dbank.u_clock_gate  ICGx5p33DC_ASAP7_75t_SL  0.9105       0.018        0          0.000      1
+   g_ibank[0].u_ibank.u_clock_gate  ICGx5p33DC_ASAP7_75t_SL  0.0160       0.002        0          0.000      1
+   g_ibank[1].u_ibank.u_clock_gate  ICGx5p33DC_ASAP7_75t_SL  0.0156       0.002        0          0.000      1
+   g_lane_gate[0].u_gate_lane             ICGx3_ASAP7_75t_L  0.9109       0.003       39          0.591    546
+   g_lane_gate[1].u_gate_lane            ICGx2_ASAP7_75t_SL  0.9109       0.003       31          0.477    545
+   u_gate_accumulate                     ICGx2_ASAP7_75t_SL  0.9109       0.004       52          0.799    906
+   u_gate_capture                        ICGx3_ASAP7_75t_SL  0.0572       0.001       45          0.047    864
+   u_gate_corner                         ICGx2_ASAP7_75t_SL  0.9109       0.004       76          1.212   1518
+   u_gate_extract                        ICGx2_ASAP7_75t_SL  0.0007       0.001       32          0.003    480
+   u_gate_out                           ICGx8DC_ASAP7_75t_L  0.0036       0.001       14          0.002    261
+   u_gate_solver                       ICGx8DC_ASAP7_75t_SL  0.0252       0.002      702          0.392  15459
+   u_gate_spline                         ICGx2_ASAP7_75t_SL  0.0008       0.001      109          0.010   2374
+   ===============================  =======================  ======  ==========  =======  =============  =====
+
+Each SRAM gate is open in exactly its bank's duty, and draws 2 to 19 uW. Corner fetch's registers
+now sit under the corner gate, which is open in the imaging steps, 91.09% of the cycles, so they
+save little, and image out's 0.55 mW is gone.
+
+.. table:: Free-running clock tree, in mW
+
+   =====================  =======  =====  =====
+   Part                   Buffers  Sinks  Power
+   =====================  =======  =====  =====
+   leaves to clock gates       15     19  0.288
+   leaves to control           61    716  0.651
+   leaves to spare flops       75    162  0.709
+   trunk buffers               31      0  0.719
+   total                      166    897  2.366
+   =====================  =======  =====  =====
+
+The spare flops' 162 clock pins hang on 75 leaf buffers of the free-running tree, which draw
+0.71 mW, twice the estimate above: each spare cluster lies in a square of its own, so nearly every
+flop pair needs a leaf of its own.
+
+.. table:: Totals, in mW
+
+   =======================  =======  ========  =========  =======  ======
+   Group                    Cells    Internal  Switching  Leakage  Total
+   =======================  =======  ========  =========  =======  ======
+   SRAM macros                   10    16.212      0.022    1.289  17.523
+   unit registers             23669     6.297      0.430    0.016   6.743
+   unit logic                 84286     0.757      0.905    0.127   1.788
+   logic outside the units     1804     0.004      0.022    0.000   0.026
+   clock buffers               1266     3.289      2.523    0.088   5.900
+   clock gates                   19     0.053      0.081    0.001   0.135
+   inserted cells             12149     0.267      0.232    0.011   0.511
+   filler and tap cells     1007790     0.000      0.000    0.000   0.000
+   total                    1130993    26.879      4.215    1.532  32.626
+   =======================  =======  ========  =========  =======  ======
+
+Against release 1.0 the block draws 13.42 mW less. The SRAM clocks saved 14.06 mW as expected.
+The two unit gates saved 0.61 mW, and the spare cells, the twelve new gates and the rebuilt tree
+took back 1.24 mW.

@@ -1,16 +1,16 @@
 name,figure,value
 tfm_engine,bench_frame_cycles,1.14925e+06
 tfm_engine,bench_turnaround_cycles,25728
-tfm_engine,cell_area_um2,18774.1
+tfm_engine,cell_area_um2,18960.7
 tfm_engine,core_area_um2,78173.1
 tfm_engine,die_area_um2,80610.4
 tfm_engine,excepted_endpoints,338
 tfm_engine,exceptions,13
-tfm_engine,hold_slack_ns,0.009571
+tfm_engine,hold_slack_ns,0.009661
 tfm_engine,max_delays_ns,2
 tfm_engine,period_ns,0.889
-tfm_engine,power_mw,90.0505
-tfm_engine,setup_slack_ns,0.021713
-tfm_engine,synth_cells,110215
-tfm_engine,timed_endpoints,97534
-tfm_engine,wire_length_um,688068
+tfm_engine,power_mw,76.626
+tfm_engine,setup_slack_ns,0.03192
+tfm_engine,synth_cells,110143
+tfm_engine,timed_endpoints,97558
+tfm_engine,wire_length_um,683231

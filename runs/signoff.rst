@@ -1,8 +1,83 @@
 Whole sign-off run
 ==================
 
-Release run
+Release 1.1
 -----------
+
+Closure run
+~~~~~~~~~~~
+
+The whole sign-off of release 1.1 ran from a fresh clone of commit 6320e28 with an empty build
+folder: ``make signoff SIGNOFF_FLAGS=--record``, which built every stage to GDS and the views, ran
+the project's own checks (views check, both equivalence proofs, the four-state reset check, the
+scan shift of all 17 chains and the power check with the SRAM clock check, all passed) and then
+``signoff run signoff/tfm_engine.toml -j 4 --record``. It took 82 minutes in all and ended SIGNOFF
+PASS, with 28 checks passed and six not applicable, the power goal of 78 mW among the goals:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1801 s
+   PASS  clocks       16 of 16 items passed, 2511 s
+   PASS  power        4 of 4 items passed, 2597 s
+   PASS  ir           2 of 2 items passed, 3145 s
+   PASS  routing      6 of 6 items passed, 3813 s
+   PASS  mutants      2 of 2 items passed, 4287 s
+   PASS  drc          3 of 3 items passed, 4343 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_frame_cycles=1.1493e+06 bench_turnaround_cycles=25728 synth_cells=1.1014e+05 die_area_um2=80610 core_area_um2=78173 cell_area_um2=18961 wire_length_um=6.8323e+05 power_mw=76.626 period_ns=0.889 setup_slack_ns=0.03192 hold_slack_ns=0.009661 timed_endpoints=97558 exceptions=13 excepted_endpoints=338 max_delays_ns=2
+   SIGNOFF PASS tfm_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The other 20 checks (lock, size, structure, design, coverage, crossings, grid, bench, equiv, lvs,
+placement, rtl, macros, electrical, parasitics, corners, gatesim, exceptions, constrained, sdc)
+passed as well. Lines from the report:
+
+.. code-block:: text
+
+   goals power_mw : 76.626 (at most 78)
+   power total : 76.63 mW on the run test=workload, mode func, corner TT
+   setup/func/SS : 0.03192 ns, u_refill_sequencer.solver.bend_product.result[17] to ...delay_product.products.second_high[23]
+   hold/func/FF : 0.009661 ns, ...part_reciprocal.step[5].iterate.triple_out[0] to ...step[7].iterate.divisor_out[3]/SI
+   clock_latency_ns 0.2804, clock_skew_ns 0.026642, clock_slew_ps 24.526
+   port_skew/func/SS/clk : 0.0075367 ns (at most 0.04445), 0 of 138 port registers over
+   drop/VDD : 0.75571 % (at most 2); drop/VSS : 0.854 % (at most 2)
+   electrical slew/func/SS : worst 0.263 ns (at most 0.32), at the scan enable of u_gate_accumulate
+   mutants all : 28 of 30 caught; control : 18 of 20 caught
+   placed_cells 123193, utilisation_pct 57.10, wire_length_um 683231
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (closure run on c929f24)
+     - Release 1.1 (closure run on 6320e28)
+   * - power on the workload
+     - 90.05 mW
+     - 76.63 mW
+   * - setup, hold
+     - +21.7 ps, +9.6 ps
+     - +31.9 ps, +9.7 ps
+   * - ``clk`` mean arrival, skew at SS
+     - 295.6 ps, 21.0 ps
+     - 280.4 ps, 26.6 ps
+   * - IR drop, VDD and VSS
+     - 0.95%, 0.93%
+     - 0.76%, 0.85%
+   * - placed cells, cell area
+     - 122,093, 18,774 um2
+     - 123,193, 18,961 um2
+   * - wire
+     - 688.1 mm
+     - 683.2 mm
+   * - mutants caught
+     - 27 of 30, 18 of 20
+     - 28 of 30, 18 of 20
+
+Release 1.0
+-----------
+
+Release run
+~~~~~~~~~~~
 
 Release 1.0 was signed off from a fresh clone of commit d3fd2f4. Nothing that the flow reads had
 changed since the closure run, so ``make gds views report check`` in that clone, with its build
@@ -24,11 +99,11 @@ with CI running beside it for the first 12, and ended SIGNOFF PASS:
    figures: bench_frame_cycles=1.1493e+06 bench_turnaround_cycles=25728 synth_cells=1.1022e+05 die_area_um2=80610 core_area_um2=78173 cell_area_um2=18774 wire_length_um=6.8807e+05 power_mw=90.051 period_ns=0.889 setup_slack_ns=0.021713 hold_slack_ns=0.009571 timed_endpoints=97534 exceptions=13 excepted_endpoints=338 max_delays_ns=2
    SIGNOFF PASS tfm_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The other 21 checks passed as in the closure run, with the same figures. The commit tagged
-``v1.0`` records this run; it differs from d3fd2f4 only in documents and run records.
+The other 21 checks passed as in the closure run, with the same figures. Commit 3b41b09, which
+names release 1.0, records this run; it differs from d3fd2f4 only in documents and run records.
 
 Closure run
------------
+~~~~~~~~~~~
 
 The whole sign-off ran from a fresh clone of commit c929f24 with an empty build folder:
 ``make signoff SIGNOFF_FLAGS=--record``, which built every stage to GDS and the views (four

@@ -428,11 +428,13 @@ def main():
     def sinks(cell):
         return [load for load in cells.fanout[cell] if cells.is_register[load] or cells.is_macro[load]]
 
-    # The SRAM clock buffers are known only by the DEF's clock nets
-    clocked_macros = {load for cell in buffers for load in sinks(cell) if cells.is_macro[load]}
+    # The SRAM clock drivers are known only by the DEF's clock nets: a buffer, or a clock gate of the
+    # SRAM's own
+    drivers = list(buffers) + [cell for cell in range(cells.count) if cells.is_gate[cell]]
+    clocked_macros = {load for cell in drivers for load in sinks(cell) if cells.is_macro[load]}
     unclocked = [plain[cell] for cell in range(cells.count) if cells.is_macro[cell] and cell not in clocked_macros]
     if unclocked:
-        fail(f"{len(unclocked)} SRAMs have no clock buffer on a clock net of the DEF, such as {unclocked[0]}")
+        fail(f"{len(unclocked)} SRAMs have no clock buffer or gate on a clock net of the DEF, such as {unclocked[0]}")
 
     gate_rows = []
     free = {}
