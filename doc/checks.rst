@@ -178,8 +178,12 @@ differ from ``flow/pins_west.txt``, as it did on a copy of that file with two pi
 Results
 -------
 
-The closure run on commit c929f24 ran every own check on its final layout from a fresh clone, and
-all passed (``runs/own-checks.rst``): the views check with every model figure within 0.50 ps of the
+The closure run of release 1.1 on commit 6320e28 ran every own check on its final layout from a
+fresh clone, and all passed: the views check with every model figure within 0.50 ps (SS) and
+0.30 ps (FF) of the flat block but the hold of ``image_tready``, 15.1 ps and 7.7 ps on the safe
+side, both proofs in 34 s and 29 s, the four reset runs, the scan shift of all 17 chains (1,539
+bits) and the five power-check runs with the SRAM clock check. The closure run of release 1.0 on
+commit c929f24 had passed the same checks (``runs/own-checks.rst``): the views check with every model figure within 0.50 ps of the
 flat block, both proofs in 31 s and 26 s, the four reset runs, the scan shift of all 17 chains and
 the five power-check runs. Earlier, the final layout of commit 80d5b0b (two lanes) was checked with
 ``make equiv xcheck scanshift PLACED_DEF=build/flow/final/tfm_engine.def``.

@@ -238,3 +238,13 @@ area without macros. The records beside this file give the paths, the causes and
      - 0 (router)
      - 18,961
      - ``scan-enable-slew.rst``
+   * - closure of release 1.1: whole sign-off from a fresh clone
+     - 6320e28
+     - sign-off (PASS, 76.63 mW)
+     - +31.9
+     - 0
+     - +9.7
+     - 2 tracks on 2 edges
+     - pass (no class beyond a stock block's)
+     - 18,961
+     - ``signoff.rst``, ``power.rst``
