@@ -27,7 +27,7 @@ whole sign-off run recorded in ``runs/signoff.rst``.
      - closure run on c929f24 (``make signoff SIGNOFF_FLAGS=--record``, SIGNOFF PASS) and release
        run on d3fd2f4 (``--release``, SIGNOFF PASS, figures equal)
    * - 1.1
-     - the release run's, in ``runs/signoff.rst``
+     - 115093b
      - Power: each SRAM clocked through a gate enabled by its chip enable, and clock gates for
        corner fetch and image out, to meet the specification's new goal of at most 78 mW on the
        sustained workload. Spare cells in the base layers (164 clusters, 1,966 cells) for later
@@ -37,4 +37,5 @@ whole sign-off run recorded in ``runs/signoff.rst``.
      - power 90.05 to 76.63 mW (SRAMs from the views 31.58 to 17.52 mW), setup +31.9 ps, hold
        +9.7 ps, ``clk`` 280.4 ps mean and 26.6 ps skew, IR drop 0.76% (VDD) and 0.85% (VSS),
        123,193 placed cells, 683.2 mm of wire; frame and turnaround unchanged
-     - closure run on 6320e28 (``make signoff SIGNOFF_FLAGS=--record``, SIGNOFF PASS)
+     - closure run on 6320e28 (``make signoff SIGNOFF_FLAGS=--record``, SIGNOFF PASS) and release
+       run on 115093b (``--release``, SIGNOFF PASS, figures equal)

@@ -4,6 +4,34 @@ Whole sign-off run
 Release 1.1
 -----------
 
+Release run
+~~~~~~~~~~~
+
+Release 1.1 was signed off from a fresh clone of commit 115093b. Nothing that the flow reads had
+changed since the closure run, so ``make gds views report check`` in that clone, with its build
+folder on the closure run's results, rebuilt nothing and only ran the floorplan check. Then
+``signoff run signoff/tfm_engine.toml --release -j 4`` applied the release bars and compared the
+run's figures with ``runs/signoff.csv``. It took 76 minutes, with CI running beside it for the
+first 13, and ended SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1847 s
+   PASS  clocks       16 of 16 items passed, 2544 s
+   PASS  ir           2 of 2 items passed, 2990 s
+   PASS  routing      6 of 6 items passed, 3758 s
+   PASS  drc          3 of 3 items passed, 4520 s
+   PASS  mutants      2 of 2 items passed, 4521 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_frame_cycles=1.1493e+06 bench_turnaround_cycles=25728 synth_cells=1.1014e+05 die_area_um2=80610 core_area_um2=78173 cell_area_um2=18961 wire_length_um=6.8323e+05 power_mw=76.626 period_ns=0.889 setup_slack_ns=0.03192 hold_slack_ns=0.009661 timed_endpoints=97558 exceptions=13 excepted_endpoints=338 max_delays_ns=2
+   SIGNOFF PASS tfm_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The other 21 checks passed as in the closure run, with the same figures. The mutation check caught
+29 of 30 and 18 of 20 this time, because the ``words_written`` mutant was proved equal to the
+design and replaced. Commit 115093b names release 1.1; the commit that records this run differs
+from it only in documents and run records.
+
 Closure run
 ~~~~~~~~~~~
 

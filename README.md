@@ -16,8 +16,8 @@ refraction solver, two thirds of the logic, fills the east column and spreads in
 
 ## Release 1.1
 
-Release 1.1 is the commit of its release run in `runs/signoff.rst`. It cuts the block's power on the sustained workload from 90.05 mW to
-76.63 mW, against the specification's new goal of at most 78.0 mW, at the same function, clock,
+Release 1.1 is commit 115093b. It cuts the block's power on the sustained workload from 90.05 mW
+to 76.63 mW, against the specification's new goal of at most 78.0 mW, at the same function, clock,
 outline and targets, and adds spare cells for later metal-only changes:
 
 - Each SRAM is clocked through a clock gate of its own, enabled by its chip enable, so an idle
@@ -30,8 +30,10 @@ outline and targets, and adds spare cells for later metal-only changes:
   checks them with a new check (`tests/power/clock_checks.sv`).
 
 Its layout was built and signed off in the closure run on commit 6320e28, from a fresh clone
-with an empty build folder, and the release run, `signoff run --release` from a fresh clone of the
-release commit, applies the release bars to the same layout; `runs/signoff.rst` records both. Release 1.0 is commit 3b41b09, and its figures stay in `runs/` as they were.
+with an empty build folder. The release run, `signoff run --release` from a fresh clone of commit
+115093b on the same layout, gave **SIGNOFF PASS** with 29 checks passed, the record check equal
+to the closure run; `runs/signoff.rst` records both. Later commits change only run records and
+documents. Release 1.0 is commit 3b41b09, and its figures stay in `runs/` as they were.
 `doc/releases.rst` lists every release with its commit, what changed and the figures that moved.
 The hand-off views come from `make views` under `build/flow/views/`, `make views-check` reads them
 back, and `doc/integration.rst` holds the integration notes.
@@ -104,8 +106,10 @@ Weaknesses that no check fails:
 - The hand-off SPEF and models come from the flow's own extraction, whose port slacks differ from
   the sign-off's re-extraction by up to 10 ps (`doc/integration.rst`).
 
-CI's five steps (`make ci`) passed in a fresh clone of commit 7f53341 with an empty HOME in 11
-minutes 38 seconds, before the scan enable tree and the views check were mended.
+CI's five steps (`make ci`) all passed in a fresh clone of commit 115093b with an empty HOME, in
+12 minutes 41 seconds beside the release sign-off run: sign-off's function checks (mutants 28 of 30
+and 18 of 20), the flow through placement with its checks, both equivalence proofs, the power check
+with the SRAM clock check, and the early sign-off on the placed DEF.
 `runs/layout.png` shows the routed wires of the release layout.
 
 ## Building and testing
