@@ -15,7 +15,11 @@ the design as it then stood. Three were already handled and got a directed test,
 floorplan that gave the solver a region of its own in the east column, with the image banks as a
 facing pair in the south-east corner. That floorplan was tried at placement and not adopted
 (``runs/solver-region.rst``). Rows DR-26 to DR-29 come from a review of release 1.1, which gates
-each SRAM's clock with its chip enable and adds clock gates to corner fetch and image out.
+each SRAM's clock with its chip enable and adds clock gates to corner fetch and image out. Rows
+DR-30 to DR-38 come from a review of release 1.2 before its RTL was written: the specification of
+STREAM_CAUSE and the ID revision, and the plan to make them as a metal-only change on release 1.1's
+spare cells (:doc:`eco`). The reviewer simulated the planned gates against the planned RTL and
+evaluated the tapped nets on the release 1.1 netlist.
 
 .. list-table::
    :header-rows: 1
@@ -285,3 +289,85 @@ each SRAM's clock with its chip enable and adds clock gates to corner fetch and 
      - None in this release. Pattern generation must treat those registers as unknown after a
        capture, as doc/integration.rst says under Scan.
      - Not covered: the scan check shifts only and runs no capture.
+   * - DR-30
+     - The planned gates decode 0x050, not 0x054: the address tap was ``access_addr[11:8] == 0 &&
+       access_addr[3:0] == 0``, but 0x054 has 4 in its low digit. A write to 0x054 would not clear
+       STREAM_CAUSE, a read of 0x054 would return 0, and a read of STREAM_ERRS would return its
+       count ORed with the cause bits (111 for a count of 110 and cause 001). The gate model
+       mismatched the RTL in 111,413 of 200,000 random cycles, and in none with the tap fixed.
+     - high
+     - The tap is ``(access_addr & 0xF0F) == 0x004``, which release 1.1 already computes.
+     - The equivalence checks of the final netlist against the 1.2 RTL (own and sign-off's
+       ``equiv`` and ``rtl``), and the bench run ``stream_cause``, which reads 0x054 and
+       STREAM_ERRS after each abandon.
+   * - DR-31
+     - The requirements keep an ECO's frozen RTL and scripts as they are, with the RTL change as a
+       patch that make applies to a copy. The plan puts a ``REVISION`` parameter into the RTL and
+       the build files instead.
+     - high
+     - Kept as planned, with the check of DR-32: the 1.2 RTL is the design that the sign-off's
+       bench, coverage, mutation and ``rtl`` checks read from design.json, which a patched copy
+       under build/ would not give them in CI. ``REVISION = 1`` synthesizes to release 1.1's
+       netlist byte for byte, and the 1.1 scripts run unchanged with the revision as their one
+       new setting.
+     - ``make base``: the hash check of DR-32.
+   * - DR-32
+     - Nothing ties ``build/base`` to the signed-off release 1.1 layout. A base that drifted (from
+       the RTL edit, a script or a tool) would still be taken as the start of the change and of
+       the ``[frozen]`` comparison.
+     - medium
+     - ``make base`` checks the rebuilt synthesis, final DEF and final netlist against the SHA-256
+       hashes of release 1.1's own build, and fails otherwise.
+     - ``make base`` in every ``make signoff``; runs/eco.rst records the DEF and GDS comparison
+       with a clean build of release 1.1.
+   * - DR-33
+     - The scan tracers stop at a spare flop's multiplexer ("leads to nothing" at the AO22) and
+       count a used spare flop as a flop without scan. A tracer that steps through any AO22 would
+       also accept a multiplexer whose select is not the scan enable.
+     - medium
+     - tests/scan/scan_chains.py steps through an AO22 only when A1 is on the scan enable's buffer
+       tree and Y drives a plain flop's D, and checks the lengths against the change's log.
+       doc/integration.rst gives the new chain lengths.
+     - ``make scanshift`` on the final netlist, and a copy of it with the select moved off the
+       scan enable, which must fail.
+   * - DR-34
+     - Any write clears every bit. In continuous mode a host reads 001 after one abandoned frame,
+       a second frame is abandoned for a missing ``tlast`` about 4,150 cycles later, and the host's
+       clearing write then loses bit 2 while STREAM_ERRS reads 2.
+     - medium
+     - The register stays write-clear as specified, and doc/interface.rst now states the loss and
+       that STREAM_ERRS still counts those frames.
+     - Bench run ``stream_cause``: two abandons with a clearing write after both.
+   * - DR-35
+     - "The cycle in which bits are set" could mean the judging cycle or the first cycle that shows
+       the bits, and the cases before and after were not given, so a bench that sees only the ports
+       could not aim a write at it.
+     - medium
+     - doc/interface.rst states the edges: for a misplaced beat taken on edge E, the bits show from
+       E + 1, STREAM_ERRS and IRQ_STATUS change on E + 3, a write performed on E + 1 or before
+       leaves the new bits, one on E + 2 or later clears them, and an access is performed on the
+       fourth ``clk`` edge after the ``pclk`` edge that starts its access phase (fifth where a
+       synchronizer takes an extra cycle).
+     - Bench run ``stream_cause``: the write sweep against a misplaced beat.
+   * - DR-36
+     - An APB reset during the access phase of a write to 0x054 that the core has already seen
+       still performs the write, so STREAM_CAUSE reads 0 afterwards, against the table's row that
+       said an APB reset keeps it.
+     - low
+     - The row now names that exception.
+     - Bench run ``stream_cause``: APB reset with set bits, read back.
+   * - DR-37
+     - A read of 0x054 performed in the cycle in which bits are set returns the old bits, a case
+       missing from the table of requests that meet.
+     - low
+     - Row added.
+     - The equivalence proofs (the read multiplexer takes the register's present value).
+   * - DR-38
+     - ``clk`` was not a port of the patch netlist, so a standalone simulation or proof of it saw
+       unclocked flops.
+     - low
+     - ``clk`` is a port, tapped as the clock that the spare flops already have, and the file
+       sets the default net type to none. The ECO stage checks that each used spare flop's clock
+       comes from ``clk`` through buffers.
+     - flow/eco_patch.py, every ECO run.
+

@@ -67,7 +67,7 @@ register as it is.
 ==========  ============  =========  ============  ===============================================
 offset      name          access     reset value   fields
 ==========  ============  =========  ============  ===============================================
-0x000       ID            RO         0x54464D01    block identifier
+0x000       ID            RO         0x54464D02    [31:8] block identifier 0x54464D, [7:0] revision
 0x004       CTRL          RW         0x00000000    [0] START, [1] CONTINUOUS
 0x008       STATUS        RO         0x00000000    [0] busy, [3:1] phase, [7:4] firing, [8] core
                                                    in reset
@@ -95,15 +95,18 @@ offset      name          access     reset value   fields
                                                    saturating
 0x050       STREAM_ERRS   RO, WC     0x00000000    [15:0] frames abandoned for a misplaced beat,
                                                    saturating
+0x054       STREAM_CAUSE  RO, WC     0x00000000    [0] marker misplaced, [1] early ``tlast``,
+                                                   [2] missing ``tlast``
 0x080       KNOT_0        RO         0x00000000    knot 0 depth, s8.8, sign-extended to 32 bits
 0x084 ..    KNOT_1 ..     RO         0x00000000    knot k at 0x080 + 4k, as KNOT_0
 0x0C0       KNOT_16
 ==========  ============  =========  ============  ===============================================
 
 RW1C bits are cleared by writing 1 and left alone by writing 0. A WC register is cleared by any
-write, whatever the data. The reset values of the geometry registers describe a 16-element probe
-10 pixels above the image with a 4 pixel pitch, centred on the image, with a part slowness of a
-quarter of the water slowness. They give a complete frame, but a real probe must be programmed.
+write, whatever the data. ID's revision field reads 0x02. Release 1.1 read 0x01 there and had no
+STREAM_CAUSE (0x054 read 0), and was otherwise the same. The reset values of the geometry
+registers describe a 16-element probe 10 pixels above the image with a 4 pixel pitch, centred on
+the image, with a part slowness of a quarter of the water slowness. They give a complete frame, but a real probe must be programmed.
 
 Control and status
 ~~~~~~~~~~~~~~~~~~
@@ -158,6 +161,22 @@ ECC_SINGLE and ECC_DOUBLE count the A-scan reads in which a lane corrected one b
 bits in error. Several lanes can report in one cycle and each report counts. STREAM_ERRS counts
 the frames abandoned for a misplaced A-scan beat (see below).
 
+STREAM_CAUSE tells which framing rule the misplaced beats broke. Each abandoned frame sets the
+bit of every rule that its misplaced beat breaks, and the bits stay set until a write clears the
+register, so after several abandoned frames it holds the rules broken by any of them. Any write
+clears every bit, so bits set between a host's read and its clearing write are lost, while
+STREAM_ERRS still counts their frames.
+
+The capture judges a beat in the cycle after the edge on which it is taken at the pins. For a
+misplaced beat taken on edge E, STREAM_CAUSE holds the new bits from edge E + 1 on, and
+STREAM_ERRS and IRQ_STATUS bit 1 change on edge E + 3. A clearing write performed on edge E + 1
+clears the register and leaves the new bits set, as a counter keeps the increments of its own
+cycle. A write performed on edge E or before leaves the new bits set too, and one performed on
+edge E + 2 or later clears them. A read performed on edge E + 1 returns the bits from before.
+With both clocks at their nominal periods, an access is performed on the fourth ``clk`` edge after
+the ``pclk`` edge that starts its access phase, or on the fifth where a synchronizer takes an extra
+cycle (see Access latency).
+
 IRQ_STATUS bit 0 is set when a frame ends, bit 1 when a frame is abandoned and bit 2 with
 each uncorrectable A-scan read. ``irq`` is 1 while any bit of IRQ_STATUS is set together with the
 same bit of IRQ_ENABLE. It follows a change in IRQ_STATUS or IRQ_ENABLE with a delay of 3 to 4
@@ -207,11 +226,25 @@ with no beat lost or repeated. ``image_tready`` may fall and rise in any cycle.
 Abandoned frames
 ~~~~~~~~~~~~~~~~
 
-A beat that breaks the framing is misplaced: ``ascan_tuser`` on any beat but the frame's first,
-``ascan_tlast`` on a beat other than the 2048th of a firing, or no ``ascan_tlast`` on the 2048th.
-The block stores nothing from a misplaced beat on, takes at most one more beat (which it drops)
-and abandons the frame. It
-sends no image, sets IRQ_STATUS bit 1 and counts the frame in STREAM_ERRS, not in FRAME_COUNT.
+A beat that breaks the framing is misplaced. There are three rules, each with its bit in
+STREAM_CAUSE:
+
+=====  ======================================================================
+bit    rule broken
+=====  ======================================================================
+0      ``ascan_tuser`` on a beat other than the frame's first
+1      ``ascan_tlast`` on a beat other than the 2048th of a firing
+2      no ``ascan_tlast`` on the 2048th beat of a firing
+=====  ======================================================================
+
+One beat can break two rules, ``ascan_tuser`` and ``ascan_tlast`` on beat 5, say, and then sets
+bits 0 and 1 together. The block stores nothing from a misplaced beat on, takes at most one more
+beat (which it drops) and abandons the frame. It sends no image, sets IRQ_STATUS bit 1, counts the
+frame in STREAM_ERRS, not in FRAME_COUNT, and sets the STREAM_CAUSE bits of the misplaced beat.
+The beats that the block drops without abandoning a frame set nothing: those taken while it hunts
+for the marker, and the one that it may take after a misplaced beat. A marker taken during the hunt
+counts as the frame's first beat, so it breaks rule 0 never, but it breaks rule 1 if it carries
+``ascan_tlast``.
 Once the capture's last write is done, the block goes idle, or starts the next frame at once
 while CONTINUOUS is 1. That frame takes and drops the rest of the abandoned frame from the
 source, both passes, up to the next marker. FRAME_CYCLES is loaded at every frame start, so after
@@ -253,6 +286,18 @@ abandoned                                      capture's last write is done
 ECC_INJECT armed when a frame is abandoned     the arm stays and flips the next word written to
                                                its bank, in a later frame
 core reset while the block hunts for a marker  the hunt ends, the next frame hunts again
+STREAM_CAUSE write in the cycle in which a     the register is cleared and the new bits are set
+misplaced beat sets bits
+STREAM_CAUSE read in the cycle in which a      returns the bits from before, the next read shows
+misplaced beat sets bits                       the new ones
+misplaced beat breaking a rule whose bit is    the bit stays 1, the others are added
+already set
+core reset while STREAM_CAUSE holds bits       cleared to 0, like every register of the ``clk``
+                                               domain
+APB reset while STREAM_CAUSE holds bits        kept, like every register of the ``clk`` domain,
+                                               unless the reset cut off a write to STREAM_CAUSE
+                                               that the core had already seen, which is performed
+                                               and clears it
 =============================================  =====================================================
 
 Clocks and resets
