@@ -5,7 +5,9 @@
 // word a cycle. A beat for a bank comes at most every fourth cycle, so the
 // previous beat's words are drained by the time the next beat lands. A marked firing drops beats
 // until the frame marker on tuser, and a misplaced beat ends the firing with stream_error.
-module capture (
+module capture #(
+  parameter int REVISION = 2
+) (
   input  logic         clk,
   input  logic         rst,
   input  logic         start,
@@ -20,6 +22,7 @@ module capture (
 
   output logic         first_beat,
   output logic         stream_error,
+  output logic [2:0]   stream_cause_set,
 
   input  logic         inject_arm,
   input  logic [1:0]   inject_bank,
@@ -111,6 +114,18 @@ module capture (
       end
       ascan_tready <= ready_next;
     end
+  end
+
+  // Rules broken by a misplaced beat, for STREAM_CAUSE, in the cycle that it is judged
+  if (REVISION >= 2) begin : g_cause
+    logic last_index;
+
+    assign last_index = index == 11'(BEATS - 1);
+    assign stream_cause_set[0] = misplaced & beat_user & ~hunting;
+    assign stream_cause_set[1] = misplaced & beat_last & ~last_index;
+    assign stream_cause_set[2] = misplaced & ~beat_last & last_index;
+  end else begin : g_no_cause
+    assign stream_cause_set = '0;
   end
 
   // status pulses

@@ -2,7 +2,8 @@
 // frame sequencer, one clock gate per unit enable and the ten SRAM wrappers. Every SRAM input is the
 // OR of its drivers, because each driver is 0 whenever its unit does not access that SRAM.
 module tfm_engine #(
-  parameter int LANES = 2
+  parameter int LANES = 2,
+  parameter int REVISION = 2
 ) (
   input  logic        clk,
   input  logic        pclk,
@@ -106,6 +107,7 @@ module tfm_engine #(
   logic [31:0]      turnaround_cycles;
 
   logic             stream_error;
+  logic [2:0]       stream_cause_set;
   logic [LANES-1:0] sec_event;
   logic [LANES-1:0] ded_event;
   logic             inject_arm;
@@ -133,7 +135,8 @@ module tfm_engine #(
   logic [17*16-1:0] knot_y;
 
   tfm_regs #(
-    .LANES (LANES)
+    .LANES    (LANES),
+    .REVISION (REVISION)
   ) u_regs (
     .clk               (clk),
     .rst               (core_rst),
@@ -154,6 +157,7 @@ module tfm_engine #(
     .frame_cycles      (frame_cycles),
     .turnaround_cycles (turnaround_cycles),
     .stream_error      (stream_error),
+    .stream_cause_set  (stream_cause_set),
     .sec_event         (sec_event),
     .ded_event         (ded_event),
     .inject_arm        (inject_arm),
@@ -324,7 +328,9 @@ module tfm_engine #(
   logic [43:0]   lane_abank_addr;
   logic [155:0]  abank_rdata;
 
-  capture u_capture (
+  capture #(
+    .REVISION (REVISION)
+  ) u_capture (
     .clk          (capture_clk),
     .rst          (core_rst),
     .start        (capture_start),
@@ -337,6 +343,7 @@ module tfm_engine #(
     .ascan_tready (ascan_tready),
     .first_beat   (first_beat),
     .stream_error (stream_error),
+    .stream_cause_set (stream_cause_set),
     .inject_arm   (inject_arm),
     .inject_bank  (inject_bank),
     .inject_bit_a (inject_bit_a),

@@ -23,9 +23,10 @@ package tfm_pkg;
   localparam logic [11:0] REG_FRAME_CYCLES = 12'h048;
   localparam logic [11:0] REG_TURNAROUND   = 12'h04C;
   localparam logic [11:0] REG_STREAM_ERRS = 12'h050;
+  localparam logic [11:0] REG_STREAM_CAUSE = 12'h054;
   localparam logic [11:0] REG_KNOT_0       = 12'h080;
 
-  localparam logic [31:0] ID_VALUE = 32'h54464D01;
+  localparam logic [23:0] ID_BLOCK = 24'h54464D;
 
   // Reset values
   localparam logic [15:0] RESET_ELEM_X0     = 16'h0180;

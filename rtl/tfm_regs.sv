@@ -5,7 +5,8 @@
 module tfm_regs
   import tfm_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+  parameter int REVISION = 2
 ) (
   input  logic                clk,
   input  logic                rst,
@@ -29,6 +30,7 @@ module tfm_regs
   input  logic [31:0]         turnaround_cycles,
 
   input  logic                stream_error,
+  input  logic [2:0]          stream_cause_set,
   input  logic [LANES-1:0]    sec_event,
   input  logic [LANES-1:0]    ded_event,
 
@@ -84,6 +86,7 @@ module tfm_regs
   logic [15:0] ecc_single;
   logic [15:0] ecc_double;
   logic [15:0] stream_errors;
+  logic [2:0]  stream_cause;
   logic [31:0] frame_count;
 
   logic [LANES-1:0] sec_held;
@@ -152,7 +155,7 @@ module tfm_regs
   always_comb begin
     read_value = '0;
     case (access_addr)
-      REG_ID:           read_value = ID_VALUE;
+      REG_ID:           read_value = {ID_BLOCK, 8'(REVISION)};
       REG_CTRL:         read_value = {30'd0, continuous, 1'b0};
       REG_STATUS:       read_value = {24'd0, firing, phase, phase != PHASE_IDLE};
       REG_IRQ_STATUS:   read_value = {29'd0, irq_status};
@@ -179,6 +182,9 @@ module tfm_regs
         end
       end
     endcase
+    if (REVISION >= 2 && access_addr == REG_STREAM_CAUSE) begin
+      read_value = {29'd0, stream_cause};
+    end
   end
 
   // Control
@@ -356,6 +362,23 @@ module tfm_regs
     else if (error_held && stream_errors != 16'hFFFF) begin
       stream_errors <= stream_errors + 16'd1;
     end
+  end
+
+  // Rules broken by abandoned frames, kept until a write clears them
+  if (REVISION >= 2) begin : g_cause
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        stream_cause <= '0;
+      end
+      else if (write_strobe && access_addr == REG_STREAM_CAUSE) begin
+        stream_cause <= stream_cause_set;
+      end
+      else begin
+        stream_cause <= stream_cause | stream_cause_set;
+      end
+    end
+  end else begin : g_no_cause
+    assign stream_cause = '0;
   end
 
   always_ff @(posedge clk) begin

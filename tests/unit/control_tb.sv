@@ -148,6 +148,7 @@ module control_tb;
     .frame_cycles      (frame_cycles),
     .turnaround_cycles (turnaround_cycles),
     .stream_error      (stream_error | error_aligned),
+    .stream_cause_set  (3'b000),
     .sec_event         (sec_event | sec_aligned),
     .ded_event         (ded_event),
     .inject_arm        (inject_arm),
@@ -182,7 +183,7 @@ module control_tb;
   // Expected register contents
   function automatic logic [31:0] reset_value(input logic [11:0] addr);
     case (addr)
-      REG_ID:          return ID_VALUE;
+      REG_ID:          return {ID_BLOCK, 8'h02};
       REG_ELEM_X0:     return 32'(RESET_ELEM_X0);
       REG_ELEM_PITCH:  return 32'(RESET_ELEM_PITCH);
       REG_PROBE_Z:     return 32'(RESET_PROBE_Z);
@@ -410,13 +411,13 @@ module control_tb;
 
     // Read-only, unknown and unaligned addresses
     apb_write(REG_ID, 32'hFFFFFFFF);
-    check_read(REG_ID, ID_VALUE);
+    check_read(REG_ID, {ID_BLOCK, 8'h02});
     apb_write(12'h054, 32'h12345678);
     check_read(12'h054, 32'h0);
     apb_write(12'hFFC, 32'h12345678);
     check_read(12'hFFC, 32'h0);
     check_read(12'h0C4, 32'h0);
-    check_read(REG_ID + 12'd3, ID_VALUE);
+    check_read(REG_ID + 12'd3, {ID_BLOCK, 8'h02});
 
     // Status, measured figures and knots
     @(negedge clk);
@@ -816,7 +817,7 @@ module control_tb;
       end
     join_none
     apb_access(1'b0, REG_ID, '0, rdata, err, waits, done);
-    if (err || rdata !== ID_VALUE || waits < 12) begin
+    if (err || rdata !== {ID_BLOCK, 8'h02} || waits < 12) begin
       fail($sformatf("access after APB reset with acknowledge high: err %0b waits %0d", err, waits));
     end
   endtask

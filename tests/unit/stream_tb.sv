@@ -88,6 +88,7 @@ module stream_tb;
     .ascan_tready (ascan_tready),
     .first_beat   (first_beat),
     .stream_error (stream_error),
+    .stream_cause_set (),
     .inject_arm   (inject_arm),
     .inject_bank  (inject_bank),
     .inject_bit_a (inject_bit_a),

@@ -2,7 +2,8 @@
 `timescale 1ps/1ps
 
 module xcheck_tb #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+  parameter int REVISION = 2
 );
 
   localparam int RESET_PCLK_CYCLES = 10;
@@ -71,7 +72,8 @@ module xcheck_tb #(
   end
 
   tfm_engine #(
-    .LANES (LANES)
+    .LANES    (LANES),
+    .REVISION (REVISION)
   ) dut (
     .clk          (clk),
     .pclk         (pclk),
@@ -238,7 +240,7 @@ module xcheck_tb #(
   logic [11:0] addresses[$];
 
   initial begin
-    for (int offset = 'h000; offset <= 'h050; offset += 4) begin
+    for (int offset = 'h000; offset <= 'h054; offset += 4) begin
       addresses.push_back(offset);
     end
     for (int offset = 'h080; offset <= 'h0C0; offset += 4) begin
