@@ -39,7 +39,7 @@ define equiv_job
 	@test -f $(2) || (echo "equiv: no netlist $(2)"; exit 1)
 	rm -rf $(1) && mkdir -p $(1)/in
 	@echo "equiv: reference of the RTL in $(1)/in/ref.v"
-	@$(REF_TOOL) --top $(TOP) -G LANES=$(LANES) $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) \
+	@$(REF_TOOL) --top $(TOP) -G LANES=$(LANES) -G REVISION=$(REVISION) $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),--lib $(lib)) \
 	  $(foreach port,$(3),--remove-port $(port)) --threads $(CHECK_THREADS) \
 	  -o $(1)/in/ref.v --findings $(1)/in/ref.findings $(RTL_FILES) > $(1)/ref.log 2>&1 \
 	  || (tail -20 $(1)/ref.log; exit 1)
@@ -67,7 +67,8 @@ equiv-placed: placed-netlist equiv-stages
 	$(call equiv_job,$(CHECKS_DIR)/equiv/placed,$(PLACED_NETLIST),$(SCAN_PORTS))
 
 # Verilog of the placed design, taps and fill left out
-placed-netlist: place
+PLACED_TARGET ?= place
+placed-netlist: $(PLACED_TARGET)
 	@test -f $(PLACED_DEF) || (echo "placed netlist: no $(PLACED_DEF)"; exit 1)
 	mkdir -p $(dir $(PLACED_NETLIST))
 	PLACED_DEF=$(PLACED_DEF) PLACED_NETLIST=$(PLACED_NETLIST) $(NETLIST_WRITER) -threads $(CHECK_THREADS) \
@@ -88,7 +89,7 @@ xcheck:
 	    esac; \
 	    echo tests/xcheck/xcheck_tb.sv; } > $(XCHECK_DIR)/$$run.f; \
 	  case $$run in *x_data) plusargs=+x_data ;; *) plusargs= ;; esac; \
-	  $(SIM_TOOL) -f $(XCHECK_DIR)/$$run.f --top xcheck_tb -G LANES=$(LANES) --seed 1 --threads $(CHECK_THREADS) $$plusargs \
+	  $(SIM_TOOL) -f $(XCHECK_DIR)/$$run.f --top xcheck_tb -G LANES=$(LANES) -G REVISION=$(REVISION) --seed 1 --threads $(CHECK_THREADS) $$plusargs \
 	    > $(XCHECK_DIR)/$$run.log 2>&1; status=$$?; \
 	  line=$$(grep -E 'XCHECK (PASS|FAIL)' $(XCHECK_DIR)/$$run.log | tail -1); \
 	  echo "xcheck $$run: exit $$status, $${line:-no verdict}"; \

@@ -22,7 +22,7 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Design
-read_slang -top $top -G LANES=$::env(LANES) {*}$::env(RTL_FILES)
+read_slang -top $top -G LANES=$::env(LANES) -G REVISION=$::env(REVISION) {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
 # The stages guide the equivalence checker and leave the netlist as it is.
