@@ -1,5 +1,8 @@
 # Build of tfm_engine: synthesis, floorplan, placement and the placed timing report.
-# Each stage keeps its database in build/flow and reruns only when its inputs or settings change.
+# Each stage keeps its database in the results folder and reruns only when its inputs or settings
+# change. REVISION 1 is release 1.1, built in build/base. REVISION 2, the default, is release 1.2:
+# its own synthesis in build/flow, and its layout made from release 1.1's by the metal-only change
+# of flow/eco_metal.tcl, so its floorplan, placement and tree stages are those of build/base.
 
 include tools/tools.mk
 
@@ -7,7 +10,15 @@ TOP := tfm_engine
 THREADS ?= 8
 export TOP THREADS
 
+export REVISION ?= 2
+BASE_DIR := build/base
+ifeq ($(REVISION),1)
+RESULTS_DIR ?= $(BASE_DIR)
+else
 RESULTS_DIR ?= build/flow
+endif
+# A call for release 1.1's stages, which resets what this one exports
+BASE_MAKE = $(MAKE) REVISION=1 RESULTS_DIR=$(BASE_DIR) PLACED_DB=$(BASE_DIR)/3_place.odb
 SYNTH_DIR := $(RESULTS_DIR)/synth
 REPORT_DIR := $(RESULTS_DIR)/reports
 export RESULTS_DIR SYNTH_DIR REPORT_DIR
@@ -40,7 +51,7 @@ export NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 # Synthesis settings
 export SYNTH_THREADS := $(THREADS)
-SYNTH_VARS := LANES DONT_USE_CELLS
+SYNTH_VARS := LANES REVISION DONT_USE_CELLS
 
 # Floorplan settings
 export CORE_UTILIZATION := 0.53
@@ -70,7 +81,19 @@ export SCAN_ENABLE_TRUNK_FANOUT := 8
 export SCAN_ENABLE_SPAN := 40
 PLACE_VARS := PLACE_DENSITY SCAN_CHAINS SCAN_ENABLE_FANOUT SCAN_ENABLE_TRUNK_FANOUT SCAN_ENABLE_SPAN
 
-.PHONY: all synth floorplan place report check clean env FORCE
+.PHONY: all synth floorplan place report check clean env FORCE base
+
+# Stages that release 1.2 shares with release 1.1, which are built and checked in build/base. The
+# own checks of a netlist with scan take release 1.2's final layout, and its scan chains from the
+# metal-only change's log.
+ifneq ($(REVISION),1)
+BASE_STAGES := floorplan place report check cts route eco cts-power
+$(BASE_STAGES):
+	$(BASE_MAKE) $@
+PLACED_TARGET := final
+PLACED_DEF ?= $(RESULTS_DIR)/final/$(TOP).def
+PLACED_LOG ?= $(RESULTS_DIR)/metal/eco.log
+endif
 .DELETE_ON_ERROR:
 all: report check
 
@@ -103,7 +126,9 @@ $(NETLIST): $(STAMP_DIR)/synth.sha $(RESULTS_DIR)/synth.vars
 # Floorplan, pins, taps, power grid and scan swap
 FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pins_west.txt \
   flow/taps.tcl flow/pdn.tcl flow/scan_swap.tcl
+ifeq ($(REVISION),1)
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
+endif
 floorplan_INPUTS := $(SDC_FILE) $(FLOORPLAN_SCRIPTS)
 $(RESULTS_DIR)/2_floorplan.odb: $(NETLIST) $(STAMP_DIR)/floorplan.sha $(RESULTS_DIR)/floorplan.vars
 	$(ROUTER_RUN) -log $(RESULTS_DIR)/2_floorplan.log flow/floorplan.tcl > /dev/null
@@ -112,14 +137,18 @@ $(RESULTS_DIR)/2_floorplan.odb: $(NETLIST) $(STAMP_DIR)/floorplan.sha $(RESULTS_
 # Global placement, scan stitching, repair and detailed placement
 PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/spares.tcl \
   flow/detail_place.tcl
+ifeq ($(REVISION),1)
 place: $(RESULTS_DIR)/3_place.odb
+endif
 place_INPUTS := $(SDC_FILE) $(PLACE_SCRIPTS)
 $(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/2_floorplan.odb $(STAMP_DIR)/place.sha $(RESULTS_DIR)/place.vars
 	$(ROUTER_RUN) -log $(RESULTS_DIR)/3_place.log flow/place.tcl > /dev/null
 	@$(call unmatched_gate,$(RESULTS_DIR)/3_place.log)
 
 # Placed timing, congestion and picture
+ifeq ($(REVISION),1)
 report: $(REPORT_DIR)/placed_timing.rpt $(RESULTS_DIR)/placed.png
+endif
 report_INPUTS := $(SDC_FILE) flow/report.tcl tools/report_hooks.tcl
 $(REPORT_DIR)/placed_timing.rpt: $(RESULTS_DIR)/3_place.odb $(STAMP_DIR)/report.sha
 	@mkdir -p $(REPORT_DIR)
@@ -129,10 +158,12 @@ $(RESULTS_DIR)/placed.png: $(RESULTS_DIR)/3_place.odb $(STAMP_DIR)/picture.sha
 	$(VIEWER_RUN) flow/picture.tcl > $(RESULTS_DIR)/picture.log 2>&1
 
 # Own checks on the placed design
+ifeq ($(REVISION),1)
 check: $(RESULTS_DIR)/3_place.odb
 	@mkdir -p $(REPORT_DIR)
 	$(ROUTER_RUN) -log $(REPORT_DIR)/check_floorplan.log scripts/check_floorplan.tcl > /dev/null
 	python3 scripts/cell_counts.py --max-slvt 28 $(RESULTS_DIR)/3_place.def
+endif
 
 clean:
 	rm -rf $(RESULTS_DIR)

@@ -15,10 +15,16 @@ export TYPICAL_LIBS := $(foreach vt,$(VT_TAGS),$(call typical_libs,$(vt)))
 export SHIFT_SDC_FILE := constraints/shift.sdc
 
 # Stage databases
+# Release 1.2's final stage reads the metal-only change instead of the repairs of its own route.
+ifeq ($(REVISION),1)
 PLACED_DB ?= $(RESULTS_DIR)/3_place.odb
+ECO_DB := $(RESULTS_DIR)/eco/6_eco.odb
+else
+PLACED_DB ?= $(BASE_DIR)/3_place.odb
+ECO_DB := $(RESULTS_DIR)/metal/6_metal.odb
+endif
 CTS_DB := $(RESULTS_DIR)/cts/4_cts.odb
 ROUTE_DB := $(RESULTS_DIR)/route/5_route.odb
-ECO_DB := $(RESULTS_DIR)/eco/6_eco.odb
 FINAL_DIR := $(RESULTS_DIR)/final
 FINAL_DB := $(FINAL_DIR)/$(TOP).odb
 FINAL_GDS := $(FINAL_DIR)/$(TOP).gds
@@ -70,7 +76,9 @@ ECO_VARS := ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 .PHONY: cts route eco final gds views
 
 # Clock tree, SRAM clock taps, setup and hold repair
+ifeq ($(REVISION),1)
 cts: $(CTS_DB)
+endif
 cts_INPUTS := flow/corners.tcl flow/cts.tcl scripts/clock_report.tcl $(SDC_FILE)
 $(CTS_DB): $(PLACED_DB) $(STAMP_DIR)/cts.sha $(RESULTS_DIR)/cts.vars
 	@mkdir -p $(@D)
@@ -81,6 +89,7 @@ $(CTS_DB): $(PLACED_DB) $(STAMP_DIR)/cts.sha $(RESULTS_DIR)/cts.vars
 # made on this stage's netlist), judged before routing
 STAGE_POWER_DIR := $(RESULTS_DIR)/cts/power
 .PHONY: cts-power
+ifeq ($(REVISION),1)
 cts-power: $(CTS_DB)
 	@test -f "$(ACTIVITY)" || (echo "cts-power: no activity file '$(ACTIVITY)'"; exit 1)
 	@mkdir -p $(STAGE_POWER_DIR)
@@ -91,9 +100,12 @@ cts-power: $(CTS_DB)
 	@awk '/^stage power:/ { found = 1; share = $$NF; gsub(/[()%]/, "", share); if (share + 0 > 5) exit 1 } \
 	  END { if (!found) exit 1 }' $(STAGE_POWER_DIR)/power.log \
 	  || (echo "cts-power: more than 5% of the pins without the workload's activity, or no count"; exit 1)
+endif
 
 # Global route, antenna repair, detailed route and fill
+ifeq ($(REVISION),1)
 route: $(ROUTE_DB)
+endif
 route_INPUTS := flow/corners.tcl flow/route.tcl scripts/clock_report.tcl
 $(ROUTE_DB): $(CTS_DB) $(STAMP_DIR)/route.sha $(RESULTS_DIR)/route.vars
 	@mkdir -p $(@D)
@@ -101,12 +113,35 @@ $(ROUTE_DB): $(CTS_DB) $(STAMP_DIR)/route.sha $(RESULTS_DIR)/route.vars
 	@$(call unmatched_gate,$(@D)/route.log)
 
 # Last repairs on the routed database
+ifeq ($(REVISION),1)
 eco: $(ECO_DB)
 eco_INPUTS := flow/corners.tcl flow/eco.tcl
 $(ECO_DB): $(ROUTE_DB) $(STAMP_DIR)/eco.sha $(RESULTS_DIR)/route.vars $(RESULTS_DIR)/eco.vars
 	@mkdir -p $(@D)
 	$(ROUTER_RUN) -log $(@D)/eco.log flow/eco.tcl > /dev/null
 	@$(call unmatched_gate,$(@D)/eco.log)
+else
+
+# Release 1.1 to GDS in build/base, the start of the metal-only change. Its synthesis, final DEF and
+# netlist must equal those of release 1.1 (commit 115093b), whose hashes were taken from a build of
+# that commit's clean clone with sha256sum.
+export BASE_DB := $(BASE_DIR)/final/$(TOP).odb
+base:
+	$(BASE_MAKE) gds
+	sha256sum --check --strict flow/base_release_1v1.sha256
+
+# Metal-only change: the patch mapped onto release 1.1's spares, then the changed nets routed
+metal_INPUTS := flow/base_release_1v1.sha256 $(BASE_DIR)/final/$(TOP).def $(BASE_DIR)/final/$(TOP).v $(NETLIST) flow/corners.tcl \
+  flow/eco_metal.tcl flow/eco_patch.py flow/eco_stream_cause.v
+$(STAMP_DIR)/metal.sha: base $(NETLIST)
+$(ECO_DB): $(STAMP_DIR)/metal.sha $(RESULTS_DIR)/route.vars
+	@mkdir -p $(@D)
+	python3 flow/eco_patch.py --netlist $(BASE_DIR)/final/$(TOP).v --def $(BASE_DIR)/final/$(TOP).def \
+	  --patch flow/eco_stream_cause.v --synth $(NETLIST) --libs $(SLOW_LIBS) --chains $(SCAN_CHAINS) \
+	  --tcl $(@D)/edits.tcl --table $(@D)/spares_used.tsv > $(@D)/patch.log 2>&1 || (tail -20 $(@D)/patch.log; exit 1)
+	ECO_EDITS=$(@D)/edits.tcl $(ROUTER_RUN) -log $(@D)/eco.log flow/eco_metal.tcl > /dev/null
+	@$(call unmatched_gate,$(@D)/eco.log)
+endif
 
 # Final database, DEF, netlist, SDC and SPEF of each corner
 final: $(FINAL_DB)

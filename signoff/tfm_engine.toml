@@ -4,11 +4,17 @@ patience = 3
 
 [vars]
 flow = "build/flow"
+base = "build/base"
 
 [files]
 synth = "$flow/synth/tfm_engine.v"
 def = "$flow/final/tfm_engine.def"
 gds = "$flow/final/tfm_engine.gds"
+
+# Release 1.2 is a metal-only change of release 1.1's layout, which build/base holds
+[frozen]
+start = "$base/final/tfm_engine.def"
+keep = ["ports", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
 
 [[mode]]
 name = "func"

@@ -5,6 +5,8 @@ import re
 import sys
 
 SCAN_FLOP = re.compile(r"^SDF")
+SCAN_MUX = re.compile(r"^AO22")
+PLAIN_FLOP = re.compile(r"^DFF")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)")
@@ -59,7 +61,21 @@ def resolve(aliases, net):
     return net
 
 
-def next_steps(net, end_net, aliases, readers, inversions=0, depth=0):
+def buffered_nets(net, aliases, readers):
+    """A net and every net that buffers drive from it, such as a port's buffer tree."""
+    found = {net}
+    front = [net]
+    while front:
+        for master, name, pin, pins in readers.get(front.pop(), []):
+            if BUFFER.match(master) and pin == "A":
+                following = resolve(aliases, pins["Y"])
+                if following not in found:
+                    found.add(following)
+                    front.append(following)
+    return found
+
+
+def next_steps(net, end_net, aliases, readers, scan_enable, inversions=0, depth=0):
     """Scan inputs and the chain's end reached from a net, through buffers and inverters."""
     found = []
     if net == end_net:
@@ -67,19 +83,26 @@ def next_steps(net, end_net, aliases, readers, inversions=0, depth=0):
     for master, name, pin, pins in readers.get(net, []):
         if SCAN_FLOP.match(master) and pin == "SI":
             found.append((name, pins, inversions))
+        elif SCAN_MUX.match(master) and pin == "A2" and resolve(aliases, pins.get("A1", "")) in scan_enable:
+            # A spare flop that a metal-only change put on a chain: its scan multiplexer takes the
+            # chain on A2, selected by the scan enable on A1.
+            for flop_master, flop_name, flop_pin, flop_pins in readers.get(resolve(aliases, pins["Y"]), []):
+                if PLAIN_FLOP.match(flop_master) and flop_pin == "D":
+                    found.append((flop_name, flop_pins, inversions))
         elif (BUFFER.match(master) or INVERTER.match(master)) and pin == "A" and depth < 32:
             step = 1 if INVERTER.match(master) else 0
-            found += next_steps(resolve(aliases, pins["Y"]), end_net, aliases, readers, inversions + step, depth + 1)
+            found += next_steps(resolve(aliases, pins["Y"]), end_net, aliases, readers, scan_enable,
+                                inversions + step, depth + 1)
     return found
 
 
-def trace(start_port, end_port, aliases, readers):
+def trace(start_port, end_port, aliases, readers, scan_enable):
     net = resolve(aliases, start_port)
     end_net = resolve(aliases, end_port)
     flops = []
     inversions = 0
     while True:
-        steps = next_steps(net, end_net, aliases, readers)
+        steps = next_steps(net, end_net, aliases, readers, scan_enable)
         if len(steps) != 1:
             found = ", ".join(name for name, _, _ in steps) or "nothing"
             sys.exit(f"scan_chains: {start_port} after {len(flops)} flops: net {net} leads to {found}")
@@ -114,13 +137,15 @@ def main():
 
     chains = [(f"scan_in[{index}]", f"scan_out[{index}]") for index in range(args.chains)]
     chains.append(("scan_apb_in", "scan_apb_out"))
-    results = [trace(start, end, aliases, readers) for start, end in chains]
+    scan_enable = buffered_nets(resolve(aliases, "scan_en"), aliases, readers)
+    results = [trace(start, end, aliases, readers, scan_enable) for start, end in chains]
 
     scan_flops = {name for master, name, pins in cells if SCAN_FLOP.match(master)}
     # A spare flop stays off the chains until a change connects its output
-    other_flops = sorted(name for master, name, pins in cells
-                         if re.match(r"^DFF", master) and not (name.startswith("spare_") and not pins.get("QN")))
     on_chains = [flop for flops, _ in results for flop in flops]
+    other_flops = sorted(set(name for master, name, pins in cells
+                             if re.match(r"^DFF", master) and not (name.startswith("spare_") and not pins.get("QN")))
+                         - set(on_chains))
     missing = scan_flops - set(on_chains)
     problems = []
     if other_flops:
@@ -146,7 +171,8 @@ def main():
 
     for (start, end), (flops, invert) in zip(chains, results):
         print(f"{start} -> {end}: {len(flops)} flops, {'inverting' if invert else 'not inverting'}")
-    print(f"{len(on_chains)} of {len(scan_flops)} scan flops on chains")
+    print(f"{len(set(on_chains) & scan_flops)} of {len(scan_flops)} scan flops on chains, "
+          f"{len(set(on_chains) - scan_flops)} spare flops with scan multiplexers")
     for problem in problems:
         print(f"scan_chains: {problem}")
     if problems:
