@@ -43,7 +43,8 @@ define equiv_job
 	  $(foreach port,$(3),--remove-port $(port)) --threads $(CHECK_THREADS) \
 	  -o $(1)/in/ref.v --findings $(1)/in/ref.findings $(RTL_FILES) > $(1)/ref.log 2>&1 \
 	  || (tail -20 $(1)/ref.log; exit 1)
-	$(if $(3),python3 tools/eqcheck/drop_ports.py $(2) $(1)/in/net.v --top $(TOP) $(foreach port,$(3),--port $(port)),cp $(2) $(1)/in/net.v)
+	$(if $(3),python3 tools/eqcheck/drop_ports.py $(2) $(1)/in/net.v --top $(TOP) $(foreach port,$(3),--port $(port)) \
+	  $(if $(REGISTER_NAMES),--rename $(REGISTER_NAMES)),cp $(2) $(1)/in/net.v)
 	cp -r $(EQUIV_STAGES) $(1)/in/stages
 	@libs=$$(printf "'%s', " $(SLOW_LIBS) $(MACRO_LIBS)); \
 	golden_x=free; \
