@@ -93,6 +93,7 @@ $(BASE_STAGES):
 PLACED_TARGET := final
 PLACED_DEF ?= $(RESULTS_DIR)/final/$(TOP).def
 PLACED_LOG ?= $(RESULTS_DIR)/metal/eco.log
+REGISTER_NAMES ?= $(RESULTS_DIR)/metal/registers.tsv
 endif
 .DELETE_ON_ERROR:
 all: report check

@@ -138,7 +138,8 @@ $(ECO_DB): $(STAMP_DIR)/metal.sha $(RESULTS_DIR)/route.vars
 	@mkdir -p $(@D)
 	python3 flow/eco_patch.py --netlist $(BASE_DIR)/final/$(TOP).v --def $(BASE_DIR)/final/$(TOP).def \
 	  --patch flow/eco_stream_cause.v --synth $(NETLIST) --libs $(SLOW_LIBS) --chains $(SCAN_CHAINS) \
-	  --tcl $(@D)/edits.tcl --table $(@D)/spares_used.tsv > $(@D)/patch.log 2>&1 || (tail -20 $(@D)/patch.log; exit 1)
+	  --tcl $(@D)/edits.tcl --table $(@D)/spares_used.tsv --registers $(@D)/registers.tsv \
+	  > $(@D)/patch.log 2>&1 || (tail -20 $(@D)/patch.log; exit 1)
 	ECO_EDITS=$(@D)/edits.tcl $(ROUTER_RUN) -log $(@D)/eco.log flow/eco_metal.tcl > /dev/null
 	@$(call unmatched_gate,$(@D)/eco.log)
 endif

@@ -331,6 +331,7 @@ def main():
     parser.add_argument("--clock", default="clk", help="the clock port that the spare flops hang on")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--table", required=True)
+    parser.add_argument("--registers", help="write each used spare flop with the synthesized register it stands for")
     args = parser.parse_args()
 
     _, cells, aliases = read_verilog(args.netlist, "tfm_engine")
@@ -544,6 +545,12 @@ def main():
         handle.write("\n".join(lines) + "\n")
     with open(args.table, "w") as handle:
         handle.write("\n".join(table) + "\n")
+    if args.registers:
+        synth_names = {register_name(n): n for n, (m, _, _) in synth_cells.items() if re.match(r"^(SDF|DFF)", m)}
+        with open(args.registers, "w") as handle:
+            for name in flops:
+                register = patch_cells[name][2][1]
+                handle.write(f"{assigned[name]}\t{synth_names[register]}\n")
     print(f"eco_patch: {len(gates)} patch cells on spares, {len(moves) + len(breaks)} pins moved")
 
 

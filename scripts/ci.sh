@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# CI checks: sign-off's function group, the flow through placement with its own checks,
-# equivalence of the synthesized netlist, the bench with its chip-enable and clock-gate checks, and
-# early sign-off on the placed DEF.
+# CI checks: sign-off's function group, the flow through placement with its own checks (release
+# 1.1's placement, which release 1.2 keeps), equivalence of the synthesized netlist and of the final
+# netlist of the metal-only change, the bench with its chip-enable and clock-gate checks, and early
+# sign-off on the placed DEF.
 set -uo pipefail
 passed=0
 failed=0
@@ -23,7 +24,7 @@ step function signoff run signoff/tfm_engine.toml --only lock,design,bench,cover
 step flow make place report check
 step equiv make equiv
 step power make powercheck
-step early signoff run signoff/tfm_engine.toml --early build/flow/3_place.def --out build/ci/early
+step early signoff run signoff/tfm_engine.toml --early build/base/3_place.def --out build/ci/early
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

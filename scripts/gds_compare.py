@@ -2,8 +2,9 @@
 """Compares two GDS files layer by layer, timestamps aside.
 
 Every cell's own shapes are compared per layer and datatype as exact sets (with their counts),
-and every cell's instances by cell name and transformation. A layer with any shape in one file
-and not the other is a mask that changes. Usage:
+and every cell's instances by cell name and transformation. An instance in one file and not the
+other (a via, in a routed block) counts on each layer of its cell. A layer with any difference is
+a mask that changes. Usage:
 
     gds_compare.py OLD.gds NEW.gds [--expect-equal] [--table OUT.rst] [--layer-names LAYERS.lyp]
 """
@@ -27,6 +28,18 @@ def shapes_by_layer(layout, cell):
     return layers
 
 
+LAYER_CACHE = {}
+
+
+def cell_layers(layout, cell_name):
+    key = (id(layout), cell_name)
+    if key not in LAYER_CACHE:
+        cell = layout.cell(cell_name)
+        LAYER_CACHE[key] = [(layout.get_info(index).layer, layout.get_info(index).datatype)
+                            for index in layout.layer_indexes() if not cell.bbox_per_layer(index).empty()]
+    return LAYER_CACHE[key]
+
+
 def instances(cell, layout):
     counts = collections.Counter()
     for instance in cell.each_inst():
@@ -46,7 +59,7 @@ def main():
     names = {}
     if args.layer_names:
         text = open(args.layer_names).read()
-        for match in re.finditer(r"<name>\s*\d+\s*/\s*\d+\s+([^<]*?)\s+(\d+)/(\d+)@\d+\s*</name>", text):
+        for match in re.finditer(r"<name>\s*\d+\s*/\s*\d+\s+([^<]*?)\s*</name>\s*<source>\s*(\d+)/(\d+)@\d+\s*</source>", text):
             names[(int(match.group(2)), int(match.group(3)))] = match.group(1)
         if not names:
             sys.exit(f"gds_compare: no layer names in {args.layer_names}")
@@ -65,7 +78,7 @@ def main():
     only_old = sorted(set(old_cells) - set(new_cells))
     only_new = sorted(set(new_cells) - set(old_cells))
 
-    layer_rows = collections.defaultdict(lambda: [0, 0, 0, 0])
+    layer_rows = collections.defaultdict(lambda: [0, 0, 0, 0, 0, 0])
     instance_changes = 0
     changed_cells = []
     for name in sorted(set(old_cells) & set(new_cells)):
@@ -89,18 +102,24 @@ def main():
         instance_changes += moved
         if cell_changed or moved:
             changed_cells.append(name)
+        # An instance that comes or goes (a via, in a routed block) changes the masks of its cell's layers
+        for side, difference, layout in ((4, before - after, old), (5, after - before, new)):
+            for (cell_name, _, _), count in difference.items():
+                for layer in cell_layers(layout, cell_name):
+                    layer_rows[layer][side] += count
 
-    lines = ["=========  ================  ==========  ==========  =========  =========  =======",
-             "layer      name              shapes old  shapes new  removed    added      differs",
-             "=========  ================  ==========  ==========  =========  =========  ======="]
+    rule = "=========  ================  ==========  ==========  =========  =========  =========  =========  ======="
+    lines = [rule,
+             "layer      name              shapes old  shapes new  removed    added      cells out  cells in   differs",
+             rule]
     differing = []
     for layer in sorted(layer_rows):
-        total_old, total_new, removed, added = layer_rows[layer]
-        differs = removed > 0 or added > 0
+        total_old, total_new, removed, added, cells_out, cells_in = layer_rows[layer]
+        differs = removed > 0 or added > 0 or cells_out > 0 or cells_in > 0
         if differs:
             differing.append(layer)
-        lines.append(f"{layer[0]:>3}/{layer[1]:<5}  {names.get(layer, ''):<16}  {total_old:>10}  {total_new:>10}  {removed:>9}  {added:>9}  "
-                     f"{'yes' if differs else 'no':<7}")
+        lines.append(f"{layer[0]:>3}/{layer[1]:<5}  {names.get(layer, ''):<16}  {total_old:>10}  {total_new:>10}  "
+                     f"{removed:>9}  {added:>9}  {cells_out:>9}  {cells_in:>9}  {'yes' if differs else 'no':<7}")
     lines.append(lines[0])
     print("\n".join(lines))
     print(f"gds_compare: {len(only_old)} cells only in {args.old}, {len(only_new)} only in {args.new}, "
