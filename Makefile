@@ -194,7 +194,7 @@ $(FINAL_DIR)/units.png: $(FINAL_DB) $(STAMP_DIR)/unit_picture.sha
 # gate checks of tests/power/clock_checks.sv bound into the bench
 POWER_DIR := build/powercheck
 BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
-POWER_RUNS := workload reset_core reset_apb backpressure handshake
+POWER_RUNS := workload reset_core reset_apb backpressure handshake stream_cause
 CLOCK_CHECKS := tests/power/clock_checks.sv
 .PHONY: powercheck
 powercheck:

@@ -67,7 +67,9 @@
       "tb/tfm_scene_pkg.sv",
       "tb/tfm_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 22,
     "plusargs": [
@@ -75,7 +77,8 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=backpressure",
-      "+test=handshake +core_period_ns=8"
+      "+test=handshake +core_period_ns=8",
+      "+test=stream_cause"
     ],
     "timescale": "1ns/1ps"
   },

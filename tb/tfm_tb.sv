@@ -29,7 +29,7 @@ module tfm_tb;
   localparam logic [11:0] ADDR_STREAM_ERRS = 12'h050;
   localparam logic [11:0] ADDR_KNOT = 12'h080;
 
-  localparam logic [31:0] ID_VALUE = 32'h54464D01;
+  localparam logic [31:0] ID_VALUE = 32'h54464D02;
   localparam int BEATS = 2048;
   localparam int FRAME_BEATS = 2 * FIRINGS * BEATS;
   localparam int PIXELS = 4096;
@@ -276,8 +276,9 @@ module tfm_tb;
         ascan_tvalid <= 1'b1;
         ascan_tdata <= source_data(source_position);
         ascan_tlast <= ((source_position % BEATS) == BEATS - 1)
-                       ^ (source_frame == extra_tlast_frame && source_position == extra_tlast_position);
-        ascan_tuser <= source_position == 0;
+                       ^ (source_frame == extra_tlast_frame && source_position == extra_tlast_position)
+                       ^ tlast_fault(source_frame, source_position);
+        ascan_tuser <= (source_position == 0) ^ tuser_fault(source_frame, source_position);
       end else begin
         ascan_tvalid <= 1'b0;
       end
@@ -1725,6 +1726,8 @@ module tfm_tb;
     reg_expect(ADDR_ID, ID_VALUE, "ID after the APB resets");
   endtask
 
+`include "tb/tfm_tb_cause.svh"
+
   // Watchdog, in simulated time: two frames take about 1.2 ms
   initial begin
     #(3_000_000.0);
@@ -1741,6 +1744,7 @@ module tfm_tb;
       "reset_apb": test_reset_apb();
       "backpressure": test_backpressure();
       "handshake": test_handshake();
+      "stream_cause": test_stream_cause();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
