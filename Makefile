@@ -189,7 +189,7 @@ $(FINAL_DIR)/units.png: $(FINAL_DB) $(STAMP_DIR)/unit_picture.sha
 	@cat $(FINAL_DIR)/units.log
 
 
-# Chip-enable and clock-gate rules: the bench's five runs, built with the checks that look inside
+# Chip-enable and clock-gate rules: the bench's runs, built with the checks that look inside
 # the design, which the sign-off's own bench may not do, and with the SRAM clock and corner and out
 # gate checks of tests/power/clock_checks.sv bound into the bench
 POWER_DIR := build/powercheck

@@ -371,3 +371,49 @@ evaluated the tapped nets on the release 1.1 netlist.
        comes from ``clk`` through buffers.
      - flow/eco_patch.py, every ECO run.
 
+The same review worked these cases of release 1.2 through the RTL and the planned gates and found
+them correct. Each is answered by a test or a run too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Case worked
+     - Covered by
+   * - The planned set gates equal the capture's ``misplaced`` terms, and the tap of
+       ``stream_error``'s D equals ``~rst & misplaced`` over all 2^18 states of its inputs.
+     - The equivalence proofs of the final netlist, and flow/eco_patch.py's check of each tap.
+   * - Beats dropped during the hunt set nothing, ``tlast`` included. A marker that carries
+       ``tlast`` sets bit 1 only, and ``tuser`` on a later beat sets bit 0.
+     - Bench run ``stream_cause``.
+   * - Two rules on one beat: ``tuser`` and ``tlast`` on beat 5 give 011, ``tuser`` without
+       ``tlast`` on beat 2047 gives 101.
+     - Bench run ``stream_cause``.
+   * - The beat taken after a misplaced beat sets nothing, even with ``tuser`` and ``tlast``. At
+       beat 2047 no further beat is taken.
+     - Bench run ``stream_cause``.
+   * - With the capture's clock gate closed, ``receiving`` is 0, so ``misplaced`` is 0 and nothing
+       is set, and when the gate opens ``beat_ready`` is 0 in the start cycle, so stale pin flops
+       are never judged.
+     - Bench runs (every frame start), and the equivalence proofs.
+   * - A core reset clears the register on its third edge, safe with unknown inputs, and undoes a
+       write cut off by it. An APB reset alone leaves it.
+     - Bench run ``stream_cause``, and ``make xcheck``.
+   * - The first access after a core reset ends with an error while the bridge sees the core in
+       reset, and later reads give 0 at 0x054 and 0x54464D02 in ID.
+     - Bench runs ``reset_core`` and ``stream_cause``.
+   * - ID bits 0 and 1 are right in the gates, and with ``REVISION = 1`` a read of 0x054 returns 0.
+     - The equivalence proofs of both revisions' netlists, and ``make base``.
+   * - In continuous mode, beats dropped in the next frame's hunt set nothing and several abandons
+       OR their bits together.
+     - Bench run ``stream_cause``.
+   * - The set path from the capture's gated clock to the spare flops on ``clk`` had 433 ps of slack
+       in release 1.1, and the spare flops are balanced sinks of the tree (290 to 296 ps against
+       297 ps at the capture's flops).
+     - Sign-off ``slack`` and ``clocks``, and the new paths' timing in runs/eco.rst.
+   * - The scan multiplexer's function and the chain's inversion count are right, and scan capture
+       behaves as in the RTL.
+     - ``make scanshift`` on the final netlist.
+   * - 1,044 of the 1,266 scan enable leaves carry 20 loads, and 12 carry 23 or 24, the limit.
+     - flow/eco_patch.py taps only leaves with room under the limit; sign-off ``electrical``.
+
