@@ -1,7 +1,8 @@
 Checks beside sign-off
 ======================
 
-Five checks of our own sit beside the sign-off command. The equivalence job proves that each
+Five checks of our own sit beside the sign-off command, and three more guard the metal-only
+change of release 1.2 (see below). The equivalence job proves that each
 netlist the flow makes still computes what the RTL does. The four-state reset check shows that
 the block comes out of reset with no unknown value on a port or a unit control. The scan shift
 simulation pushes a pattern through every scan chain of the stitched netlist. The power check runs
@@ -18,7 +19,7 @@ target             what runs                                        passes when
 ``equiv``          both of the above
 ``xcheck``         four-state power-up and reset of the RTL top     all four runs print PASS
 ``scanshift``      shift simulation of the placed netlist           every chain matches
-``powercheck``     the bench's five runs with ``POWER_CHECKS``      every run passes, checked at
+``powercheck``     the bench's six runs with ``POWER_CHECKS``       every run passes, checked at
                    and tests/power/clock_checks.sv                  least one cycle and has no
                                                                     clock violation
 ``views-check``    LEF and timing models at a trial top, netlist   no warning in a read-back,
@@ -102,6 +103,13 @@ samples. With the kit's gate model alone the same copy passed, which is why both
 What it does not cover: only the idle state after a reset from power-up is checked. A reset in the
 middle of a frame and each reset on its own are left to the top-level testbench.
 
+Release 1.2's final netlist holds three spare flops that the metal-only change made into the
+STREAM_CAUSE registers, still under their spares' names. The checker's copy of the netlist gives
+each the name of the register that synthesis made (from ``registers.tsv``, which
+flow/eco_patch.py writes), so that the proof pairs them. Renaming changes nothing that is proved.
+Without it the proof was still searching after 14 minutes. With it the job ends equivalent in
+33 s.
+
 Scan shift simulation
 ---------------------
 
@@ -117,7 +125,9 @@ The chain lengths and their inversion come from ``tests/scan/scan_chains.py``, w
 chain in the netlist from its scan input port through the scan inputs and inverted outputs, and
 through any buffer or inverter on the way, to its scan output port. It fails if a chain forks or
 stops, if a scan flop is on no chain, if a plain flop is left, or if a length differs from the
-stitcher's report in the placement log. The kit models only its regular threshold cells, so the
+stitcher's report in the placement log (for release 1.2, in the log of the metal-only change).
+A spare flop is followed when an AO22 reads the chain on A2, with A1 on the scan enable's buffer
+tree, and drives the flop's D. The kit models only its regular threshold cells, so the
 low and super-low threshold names are copies of those models under ``build/checks/scan/cells/``.
 
 The check was seen to fail once, on a copy of a stitched netlist in which one scan flop of chain 2
@@ -125,10 +135,35 @@ The check was seen to fail once, on a copy of a stitched netlist in which one sc
 load. The tracer still found the chain whole, and the simulation failed with every one of the 65
 compared bits of ``scan_out[2]`` unknown, because the flop loaded its functional input.
 
+A copy of release 1.2's netlist with one spare flop's multiplexer select moved from the scan
+enable to a functional net failed the tracer with ``scan_in[2] after 1167 flops: net _004304_
+leads to nothing``.
+
 What it does not cover: capture and the shift timing of the routed design. The simulation has no
 delays, so hold on the chains rests on the timing of the shift mode in sign-off. A race between a
 gated and an ungated flop in the zero-delay simulation would show as a mismatch, so it cannot
 make a chain pass.
+
+Checks of the metal-only change
+-------------------------------
+
+Release 1.2 is built from release 1.1's layout (doc/eco.rst), and three checks guard that path.
+
+* ``make base`` compares the SHA-256 hashes of the rebuilt release 1.1 synthesis, final DEF and
+  final netlist with flow/base_release_1v1.sha256 and fails on any difference. It failed on a copy
+  of the DEF with one cell moved by a site.
+* flow/eco_patch.py evaluates every net that the patch taps as a function of the registers it
+  names, over all their values, and stops if no net of the base computes it. It also stops if the
+  registers that the 1.2 synthesis adds to release 1.1's differ from the patch's, if a spare of
+  the needed kind is missing, if a spare flop's clock does not come from ``clk`` through buffers,
+  or if a tap would exceed the fanout limit. A patch asking for ``access_addr == 0x123`` stopped
+  with ``no net of the base computes``.
+* flow/eco_metal.tcl fails if any cell, fill included, changed its master, place or orientation,
+  if a moved pin was not on the net the patch expected, or if the router's report cannot be read.
+
+Two scripts make the records of the change and judge nothing: ``scripts/gds_compare.py`` compares
+two GDS files layer by layer (and with ``--expect-equal`` fails on a difference), and
+``scripts/def_route_diff.py`` lists the nets whose wiring differs between two DEFs.
 
 Power check
 -----------

@@ -378,6 +378,10 @@ clusters holds one pair.
      - 1,966: 164 tie cells, 1,640 gates and 162 flops
    * - area
      - 190.7 um2, 1.0% of the placed cell area
+
+Release 1.2 used 48 of them, in 13 clusters between the capture's control registers and the
+register file, for STREAM_CAUSE (runs/eco.rst): 45 gates and 3 flops. 159 flops and 160 AO22
+cells are still free.
    * - placed utilization
      - 56.2% with the spares, 56.0% without
 
@@ -460,6 +464,9 @@ hunt for the marker, abandoned     the block took a held beat as beat 0 and stay
 frames on a misplaced beat         with the source for good
 ``LANES`` 4 to 2, outline          runs/synthesis.rst: two lanes come 4,633 synthesized cells
 derived again                      (4.0%) nearer the planned 50,000 than four
+STREAM_CAUSE and ID revision 0x02  release 1.2: a host could not tell which framing rule an
+(release 1.2)                      abandoned frame broke, nor release 1.2 from 1.1. Made in the
+                                   metal layers on release 1.1's spares (doc/eco.rst)
 =================================  ================================================================
 
 The frame marker adds one west pin, and synthesis gave 114,848 cells against 114,941 before it

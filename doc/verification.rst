@@ -28,8 +28,10 @@ A-scan source          the 16 firings of a frame twice (surface pass, then flaw 
                        beats each, ``ascan_tuser`` on the first beat of each frame,
                        ``ascan_tvalid`` whenever it has a beat, optional random gaps, an idle
                        cycle in front of beat 2047 of chosen firings, a stray ``ascan_tlast`` in
-                       one chosen frame, and a pause at a chosen beat. A core reset does not
-                       reach it, so it keeps its place and holds the beat it offers
+                       one chosen frame, framing faults (``ascan_tuser`` or ``ascan_tlast``
+                       inverted) on chosen beats of chosen source frames, a pause at a chosen
+                       beat, and a restart at a chosen position while paused. A core reset does
+                       not reach it, so it keeps its place and holds the beat it offers
 image sink             ``image_tready`` always 1, or 1, 1, 0 for the first half of the image and
                        random (60 %) for the second
 image checker          every beat against the model: pixel order z outer and x inner, each pixel
@@ -134,9 +136,15 @@ abandoned frame                a stray ``ascan_tlast`` ends the frame: ``ascan_t
                                within 40 cycles and not before, STREAM_ERRS 1 and cleared by a
                                write, FRAME_COUNT unchanged, no image, and with CONTINUOUS set
                                the next frame in its water fill at once
+STREAM_CAUSE                   after each abandoned frame exactly the bits of the rules that its
+                               misplaced beat broke, none from dropped beats, bits adding up over
+                               frames until any write clears them, kept by an APB reset and
+                               cleared by a core reset, and the edges of a clearing write and of
+                               a read against a misplaced beat two cycles before STREAM_ERRS's
 ready before beat 2047         after an idle cycle in front of beat 2047, ``ascan_tready`` is 1
                                in that cycle, 0 in the next and 1 again in the one after
-registers                      geometry read back, reset values after a core reset, ID read-only,
+registers                      geometry read back, reset values after a core reset, ID 0x54464D02
+                               and read-only,
                                an unmapped offset reads 0 without PSLVERR
 resets                         see the runs below
 chip enables and clock gates   with ``POWER_CHECKS``, the rules of doc/interface.rst, "Chip
@@ -247,7 +255,11 @@ run                             scene                                       revi
 ``reset_apb``                   slope 0.2, elements from -12 to 78          3, 5, 11         1.15 M    5.2
 ``backpressure``                slope 0.3, elements from 0 to 82.5          2, 5, 6, 12, 17  1.18 M    4.6
 ``handshake``, ``clk`` at 8 ns  none                                        3                750       0.01
+``stream_cause``                flat, frames abandoned in firing 0 or 1     30, 34 to 36     0.22 M    1.4
 ==============================  ==========================================  ===============  ========  =========
+
+The ``stream_cause`` time is from Verilator runs one after another on the working tree, where
+the six runs took 22.7 to 33.9 s under a load of 3.5 to 5.
 
 ``workload`` runs two frames back to back in CONTINUOUS mode at full stream rate and prints the
 figures. STATUS is polled through the first frame, CONTINUOUS is cleared early in the second, and
@@ -319,13 +331,48 @@ issued. By the time the slow core samples the request, the master has already pu
 ``pwrite`` and ``pwdata`` on the bus. A cut read must leave the register as it was, and a cut
 write must leave either the old value or its own.
 
+``stream_cause`` abandons 14 frames, each one water fill long, because the source pauses after the
+misplaced beat and restarts at the frame's first beat, so no hunt follows. Each rule is broken
+alone in a frame of its own (``ascan_tuser`` on beat 3, ``ascan_tlast`` on beat 3, no
+``ascan_tlast`` on beat 2047), then two on one beat (``ascan_tuser`` and ``ascan_tlast`` on beat 5
+gives 011, ``ascan_tuser`` without ``ascan_tlast`` on beat 2047 gives 101), and a marker carrying
+``ascan_tlast`` gives 010. After each, STREAM_CAUSE, STREAM_ERRS, IRQ_STATUS and FRAME_COUNT are
+read, and clearing writes of 0, all ones and single bits must each give 0. The beat taken after a
+misplaced one breaks the other rules and must add nothing. Four frames back to back in
+CONTINUOUS mode give 001, 001, 011 and 111, reads clear nothing, and an APB reset that cuts a read
+keeps 111. A hunt of 3000 beats with two early ``ascan_tlast``, one missing and the natural one
+must leave 0. A core reset while a frame waits for its first beat clears the register.
+
+The bench cannot see the cycle in which the register file performs an access, so the timing of
+DR-35 is checked against STREAM_ERRS. APB accesses start on a ``clk`` edge whose phase against
+``pclk`` repeats exactly, so every access of a sweep is performed in the same cycle, and the
+misplaced beat moves one cycle a step. For each register the run finds the first beat offset from
+which new bits (or the increment) survive a clearing write, and the first from which a read no
+longer sees them. STREAM_ERRS's two edges are found first, by bisection, and both of
+STREAM_CAUSE's must lie exactly two offsets later, as doc/interface.rst states. The write steps
+alternate between rules 0 and 1, so the write in the cycle of the set meets the other bit and
+must clear it.
+
+The run was seen to fail on 14 copies of the RTL, each changed by hand in one place: a marker
+in the hunt setting bit 0, bit 1 without the last-beat term, bit 2 without the ``tlast`` term, a
+clearing write that wins over new bits, a write ignored, a same-cycle write ignored, the bits set
+a cycle late, with and without the write winning, and two cycles late, no core reset of the
+register, the beat after a misplaced one setting bit 1, a hunt beat setting bit 1, ID's revision
+at 1, a marker allowed on a firing's first beat, and an APB reset clearing the register. Its
+weak points: the edges are checked against STREAM_ERRS's, not at the pins; IRQ_STATUS bit 1 is
+checked for its value, not swept; the test of the beat after a misplaced one needs that beat to
+be taken, which this design does though the specification allows none; and rule 0 on the flaw
+pass's first beat and the beat after a missing ``tlast`` are left out for time.
+
 Results
 ~~~~~~~
 
 All five runs pass in Verilator and in the simulator (seed 1), with and without
 ``POWER_CHECKS``, and in the sign-off bench check, which builds the bench without them (21.0 s and
 22.4 s for the five runs in two runs of ``signoff run --only design,bench`` on this bench). The
-workload prints::
+sixth run, ``stream_cause``, passes in Verilator with and without ``POWER_CHECKS`` and in the
+sign-off bench check, and the five others print the same lines on the release 1.2 RTL as on
+release 1.1's, Verilator's timing lines aside. The workload prints::
 
     FIGURE frame_cycles 1149253
     FIGURE turnaround_cycles 25728
