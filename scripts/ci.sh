@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# CI checks: sign-off's function group, the flow through placement with its own checks (release
+# CI checks: sign-off's function group with the faults planted in the STREAM_CAUSE logic, the flow through placement with its own checks (release
 # 1.1's placement, which release 1.2 keeps), equivalence of the synthesized netlist and of the final
 # netlist of the metal-only change, the bench with its chip-enable and clock-gate checks, and early
 # sign-off on the placed DEF.
@@ -20,7 +20,7 @@ step() {
   fi
 }
 
-step function signoff run signoff/tfm_engine.toml --only lock,design,bench,coverage,mutants --out build/ci/function
+step function signoff run signoff/tfm_engine.toml --only lock,design,bench,coverage,mutants,faults --out build/ci/function
 step flow make place report check
 step equiv make equiv
 step power make powercheck

@@ -42,6 +42,19 @@ ports = ["scan_in*", "scan_out*", "scan_apb_in", "scan_apb_out"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after the floorplan"
 
+# Faults in the STREAM_CAUSE logic of release 1.2, which the bench must catch
+[[fault]]
+patch = "tests/faults/cause_ignores_last_index.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/cause_clear_wins.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/cause_no_core_reset.patch"
+fails = "bench"
+
 # Clock-domain crossings
 [[crossing]]
 scheme = "reset"
