@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
-# CI checks: sign-off's function group with the faults planted in the STREAM_CAUSE logic, the flow through placement with its own checks (release
-# 1.1's placement, which release 1.2 keeps), equivalence of the synthesized netlist and of the final
-# netlist of the metal-only change, the bench with its chip-enable and clock-gate checks, and early
-# sign-off on the placed DEF.
+# CI checks: sign-off's function group with the faults planted in the STREAM_CAUSE logic, the
+# flow through placement with its own checks (release 1.1's placement, which release 1.2 keeps),
+# equivalence of the synthesized netlist and of the final netlist of the metal-only change, the
+# bench with its chip-enable and clock-gate checks, and early sign-off on the placed DEF.
 set -uo pipefail
 passed=0
 failed=0
