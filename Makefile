@@ -181,6 +181,16 @@ $(FINAL_DIR)/layout.png: $(FINAL_DB) $(STAMP_DIR)/picture.sha
 	PICTURE_DEF=$(FINAL_DIR)/$(TOP).def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.5 \
 	  $(VIEWER_RUN) flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
 
+# The nets that the metal-only change routed again, around the register file and the capture.
+# Selecting nets needs the viewer's window, here on an offscreen display.
+VIEWER_GUI_RUN = QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(shell mkdir -p -m 700 $(RESULTS_DIR)/xdg && realpath $(RESULTS_DIR)/xdg) \
+  openroad -no_init -no_splash -gui -threads $(THREADS)
+eco-picture: $(FINAL_DIR)/eco.png
+$(FINAL_DIR)/eco.png: $(FINAL_DB) scripts/eco_picture.tcl
+	PICTURE_DEF=$(FINAL_DIR)/$(TOP).def PICTURE_NETS=$(RESULTS_DIR)/metal/rerouted_nets.txt \
+	  PICTURE_AREA="45 170 170 250" PICTURE_PNG=$@ $(VIEWER_GUI_RUN) scripts/eco_picture.tcl > $(FINAL_DIR)/eco_picture.log 2>&1 \
+	  || (tail -20 $(FINAL_DIR)/eco_picture.log; exit 1)
+
 # Placed cells of the final layout coloured by unit, with the macros named
 unit-picture: $(FINAL_DIR)/units.png
 unit_picture_INPUTS := flow/unit_picture.py flow/units.py
@@ -217,7 +227,7 @@ powercheck:
 
 # Continuous integration: sign-off's function group, the flow through placement with its own
 # checks, equivalence of the synthesized and placed netlists, and early sign-off on the placed DEF
-.PHONY: ci signoff layout-picture unit-picture
+.PHONY: ci signoff layout-picture unit-picture eco-picture
 ci:
 	scripts/ci.sh
 
