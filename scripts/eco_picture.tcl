@@ -1,4 +1,4 @@
-# Picture of a metal-only change: the nets that it routed again, highlighted over the layout with
+# Picture of a metal-only change: the nets that it routed again, highlighted in magenta over the layout with
 # the other nets hidden. The selection needs the viewer's window, so this runs with -gui on an
 # offscreen display.
 read_lef $::env(TECH_LEF)
@@ -11,7 +11,7 @@ set channel [open $::env(PICTURE_NETS)]
 set names [split [string trim [read $channel]] \n]
 close $channel
 foreach name $names {
-  select -type Net -name $name -highlight 0
+  select -type Net -name $name -highlight 3
 }
 
 save_image -area $::env(PICTURE_AREA) -resolution 0.12 \
