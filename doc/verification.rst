@@ -428,8 +428,12 @@ the spline gate enable stuck open (frame_control.sv:246) and the chip enable of 
 at 1 (tfm_engine.sv:537), the last two caught by ``make powercheck`` as the table below shows for
 their earlier lines. The ``words_written`` mutant, which equals the design, was proved so and
 replaced in a run of the function checks alone on the same RTL (29 of 30), but was still
-undecided at the proof's time limit in the closure run. The mutants
-below survived an earlier bench, some of them in a draw on an earlier RTL, and each now has a test
+undecided at the proof's time limit in the closure run. On the RTL of release 1.2 the closure
+run of release 1.2 caught 29 of 30 and 18 of 20, with line coverage at 98.8 % and branch coverage
+at 96.9 %. Its survivors are the divider mutant, the spline gate enable stuck open
+(frame_control.sv:246) and the chip enable of image bank 0 stuck at 1 (tfm_engine.sv:544, the
+line of 537 moved by the lines that release 1.2 added above it); the ``words_written`` mutant was
+proved equal and redrawn. The mutants below survived an earlier bench, some of them in a draw on an earlier RTL, and each now has a test
 that catches it. We checked each with the same change made by hand in a copy of the RTL, and the
 two bridge mutants are also caught by ``handshake`` in the sign-off check itself. The last four
 change only power and are caught by the power checks alone, in Verilator and in the simulator.

@@ -248,3 +248,33 @@ area without macros. The records beside this file give the paths, the causes and
      - pass (no class beyond a stock block's)
      - 18,961
      - ``signoff.rst``, ``power.rst``
+   * - release 1.1 rebuilt from the release 1.2 commit (``make base``, ``REVISION = 1``)
+     - 1852e92
+     - final, GDS (synthesis, DEF and netlist equal to a fresh build of 115093b)
+     - +22.8
+     - 0
+     - +9.7
+     - 2 tracks on 2 edges
+     - 0 (router)
+     - 18,961
+     - ``eco.rst``
+   * - metal-only change of release 1.2 on release 1.1's spares (48 used)
+     - 1852e92
+     - final, GDS, views
+     - +22.8 (new paths +40.2)
+     - 0
+     - +9.7 (new paths +22.8)
+     - none (incremental)
+     - 0 (router), 0 antenna
+     - 18,961 (no cell changed)
+     - ``eco.rst``
+   * - closure of release 1.2: whole sign-off from a fresh clone
+     - c73dee6
+     - sign-off (PASS, 76.63 mW, frozen passed)
+     - +31.9
+     - 0
+     - +9.7
+     - 2 tracks on 2 edges (release 1.1's)
+     - pass (no class beyond a stock block's)
+     - 18,961
+     - ``signoff.rst``, ``eco.rst``

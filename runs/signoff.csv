@@ -9,8 +9,8 @@ tfm_engine,exceptions,13
 tfm_engine,hold_slack_ns,0.009661
 tfm_engine,max_delays_ns,2
 tfm_engine,period_ns,0.889
-tfm_engine,power_mw,76.626
+tfm_engine,power_mw,76.6289
 tfm_engine,setup_slack_ns,0.03192
-tfm_engine,synth_cells,110143
-tfm_engine,timed_endpoints,97558
-tfm_engine,wire_length_um,683231
+tfm_engine,synth_cells,110025
+tfm_engine,timed_endpoints,97564
+tfm_engine,wire_length_um,684117

@@ -1,6 +1,125 @@
 Whole sign-off run
 ==================
 
+Release 1.2
+-----------
+
+Closure run
+~~~~~~~~~~~
+
+The whole sign-off of release 1.2 ran from a fresh clone of commit c73dee6 with an empty build
+folder: ``make signoff SIGNOFF_FLAGS=--record``. It built release 1.1 in ``build/base`` from the
+same checkout (``REVISION = 1``) and checked its synthesized netlist, final DEF and final netlist
+against release 1.1's hashes (all three ``OK``), synthesized release 1.2, applied the metal-only
+change on release 1.1's routed database, and wrote the final database, GDS and views. It then ran
+the project's own checks on that layout, all passed: the views check, both equivalence proofs (40 s
+and 42 s), the four-state reset check (four runs, 41 registers), the scan shift of all 17 chains
+(1,541 bits, the three new flops on chains 2 and 3) and the power check with the SRAM clock check
+over six bench runs. Last came ``signoff run signoff/tfm_engine.toml -j 4 --record``. The whole
+took 2 h 2 min, with CI running beside it for the first 23 minutes, and ended SIGNOFF PASS with
+29 checks passed and five not applicable, ``frozen`` and the power goal of 78 mW among the passed:
+
+.. code-block:: text
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  size         2 of 2 items passed, 75 s
+   PASS  structure    7 of 7 items passed, 111 s
+   PASS  design       14 of 14 items passed, 135 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  bench        10 of 10 items passed, 249 s
+   PASS  placement    4 of 4 items passed, 275 s
+   PASS  coverage     3 of 3 items passed, 402 s
+   PASS  grid         7 of 7 items passed, 411 s
+   PASS  crossings    7 of 7 items passed, 556 s
+   PASS  frozen       6 of 6 items passed, 611 s
+   PASS  equiv        6 of 6 items passed, 2126 s
+   PASS  rtl          7 of 7 items passed, 2315 s
+   PASS  lvs          7 of 7 items passed, 2457 s
+   PASS  macros       15 of 15 items passed, 2731 s
+   PASS  power        4 of 4 items passed, 3153 s
+   PASS  electrical   19 of 19 items passed, 3251 s
+   PASS  parasitics   3 of 3 items passed, 3255 s
+   PASS  slack        36 of 36 items passed, 3260 s
+   PASS  corners      11 of 11 items passed, 3260 s
+   PASS  gatesim      12 of 12 items passed, 3262 s
+   PASS  exceptions   3 of 3 items passed, 4103 s
+   PASS  clocks       16 of 16 items passed, 4104 s
+   PASS  constrained  19 of 19 items passed, 4104 s
+   PASS  sdc          23 of 23 items passed, 4104 s
+   PASS  ir           2 of 2 items passed, 4119 s
+   PASS  routing      6 of 6 items passed, 5055 s
+   PASS  drc          3 of 3 items passed, 5801 s
+   PASS  mutants      2 of 2 items passed, 5982 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 309 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_frame_cycles=1.1493e+06 bench_turnaround_cycles=25728 synth_cells=1.1002e+05 die_area_um2=80610 core_area_um2=78173 cell_area_um2=18961 wire_length_um=6.8412e+05 power_mw=76.629 period_ns=0.889 setup_slack_ns=0.03192 hold_slack_ns=0.009661 timed_endpoints=97564 exceptions=13 excepted_endpoints=338 max_delays_ns=2
+   SIGNOFF PASS tfm_engine: 29 passed; not applicable: lock, antenna, rebuilt, levels, record
+
+The clone stood outside the workspace that holds the specification's locked files, so ``lock``
+had nothing to compare there. ``signoff run signoff/tfm_engine.toml --only lock`` in the working
+checkout of the same commit passed (3 of 3 items), and the release run compares the lock again.
+Lines from the report:
+
+.. code-block:: text
+
+   frozen : ports, base_layers, pins, pin_order, outline, clock_tree: 0 changes each
+   frozen figures : cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 90
+   goals power_mw : 76.629 (at most 78)
+   power total : 76.63 mW on the run test=workload, mode func, corner TT
+   setup/func/SS : 0.03192 ns, u_refill_sequencer.solver.bend_product.result[17] to ...delay_product.products.second_high[23]
+   hold/func/FF : 0.009661 ns, ...part_reciprocal.step[5].iterate.triple_out[0] to ...step[7].iterate.divisor_out[3]/SI
+   clock_latency_ns 0.2804, clock_skew_ns 0.026649, clock_slew_ps 24.523, 23841 clock pins
+   port_skew/func/SS/clk : 0.0075026 ns (at most 0.04445), 0 of 138 port registers over
+   drop/VDD : 0.75629 % (at most 2); drop/VSS : 0.854 % (at most 2)
+   electrical slew/func/SS : worst 0.2631 ns (at most 0.32), at the scan enable of u_gate_accumulate
+   mutants all : 29 of 30 caught; control : 18 of 20 caught
+   faults : cause_clear_wins, cause_ignores_last_index, cause_no_core_reset caught by test=stream_cause
+   placed_cells 123193, utilisation_pct 57.10, wire_length_um 684117
+
+The sign-off counts 90 nets rerouted against release 1.1's final DEF; the change's own count in
+``runs/eco.rst`` is 91 nets with other wiring, one of them ``eco_read_bit_0``, a new net with no
+wire, since the gate that drives it has no load (``runs/eco.rst``). The worst setup and hold
+slacks of ``func`` are release 1.1's to the fs, the clock figures within 0.1 ps, the IR drop
+within 0.001 points and the power within 0.003 mW. What moved is the wire, up by 885 um, six
+more timed endpoints, and the setup slack of shift mode at SS, from 1,562.0 ps to 1,558.1 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (closure run on 6320e28)
+     - Release 1.2 (closure run on c73dee6)
+   * - power on the workload
+     - 76.63 mW (76.626)
+     - 76.63 mW (76.629)
+   * - setup, hold
+     - +31.9 ps, +9.7 ps
+     - +31.9 ps, +9.7 ps
+   * - ``clk`` mean arrival, skew at SS
+     - 280.4 ps, 26.6 ps
+     - 280.4 ps, 26.6 ps
+   * - IR drop, VDD and VSS
+     - 0.76%, 0.85%
+     - 0.76%, 0.85%
+   * - placed cells, cell area
+     - 123,193, 18,961 um2
+     - 123,193, 18,961 um2
+   * - wire
+     - 683.2 mm
+     - 684.1 mm
+   * - timed endpoints
+     - 97,558
+     - 97,564
+   * - synthesized cells
+     - 110,143
+     - 110,025
+   * - mutants caught
+     - 28 of 30, 18 of 20
+     - 29 of 30, 18 of 20
+
 Release 1.1
 -----------
 
