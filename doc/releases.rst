@@ -39,3 +39,18 @@ whole sign-off run recorded in ``runs/signoff.rst``.
        123,193 placed cells, 683.2 mm of wire; frame and turnaround unchanged
      - closure run on 6320e28 (``make signoff SIGNOFF_FLAGS=--record``, SIGNOFF PASS) and release
        run on 115093b (``--release``, SIGNOFF PASS, figures equal)
+   * - 1.2
+     - the release run's, in ``runs/signoff.rst``
+     - Metal-only change on release 1.1's base layers: STREAM_CAUSE at 0x054, which names the
+       framing rules that abandoned frames broke, and ID 0x54464D02 with the revision in its low
+       byte, so that a host can tell a misplaced marker from a miscounted firing and this release
+       from 1.1. 48 of release 1.1's spares (three of them flops, on scan chains 2 and 3) took the
+       change, and 83 nets were routed again; no cell was added, moved, resized or removed, and
+       masks M1 to M7 and V1 to V6 change. Release 1.1 stays buildable as ``REVISION = 1``
+       (``make base``), checked against its hashes.
+     - wire 683.2 to 684.1 mm, power 76.626 to 76.629 mW, timed endpoints 97,558 to 97,564,
+       synthesized cells 110,143 to 110,025, shift-mode setup at SS +1,562.0 to +1,558.1 ps;
+       setup +31.9 ps, hold +9.7 ps, ``clk`` 280.4 ps mean and 26.6 ps skew, IR drop 0.76% (VDD)
+       and 0.85% (VSS), 123,193 placed cells, frame and turnaround unchanged
+     - closure run on c73dee6 (``make signoff SIGNOFF_FLAGS=--record``, SIGNOFF PASS) and release
+       run (``--release``), both in ``runs/signoff.rst``

@@ -14,38 +14,52 @@ The picture shows the final layout's cells by unit (`make unit-picture`). The A-
 banks stand in two columns with a lane in each channel, the image banks at the east edge, and the
 refraction solver, two thirds of the logic, fills the east column and spreads into the channels.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 115093b. It cuts the block's power on the sustained workload from 90.05 mW
-to 76.63 mW, against the specification's new goal of at most 78.0 mW, at the same function, clock,
-outline and targets, and adds spare cells for later metal-only changes:
+Release 1.2 is the commit of its release run in `runs/signoff.rst`. It is a metal-only change on
+release 1.1's base layers: every cell, fill included, keeps the master, place and orientation that
+release 1.1 gave it, and only the routing layers M1 to M7 and the vias V1 to V6 change. It adds
+what a host needs after an abandoned frame, and a revision in ID (`doc/interface.rst`):
 
-- Each SRAM is clocked through a clock gate of its own, enabled by its chip enable, so an idle
-  bank's clock pin no longer toggles. The gates stand beside their macros and hang on the register
-  tree at taps that keep the SRAM pins near the registers' mean arrival (`runs/gated-clocks.rst`).
-- Corner fetch and image out, which ran on the free clock, sit behind unit clock gates.
-- 164 clusters of spare cells, 1,966 cells in all (162 of them flops), lie in the base layers,
-  kept through every repair and listed by `make views` (`runs/spares.rst`).
-- The specification's power rules gain the SRAM clocks and the two gates, and `make powercheck`
-  checks them with a new check (`tests/power/clock_checks.sv`).
+- STREAM_CAUSE at 0x054 (RO, write to clear) names the framing rules that the misplaced beats of
+  abandoned frames broke: bit 0 a marker on a later beat, bit 1 an early `ascan_tlast`, bit 2 a
+  missing one. A core reset clears it; an APB reset alone leaves it.
+- ID reads 0x54464D02, its low byte the revision (0x01 in release 1.1).
+- The change took 48 of release 1.1's 1,966 spare cells in 13 of its 164 clusters, among them
+  three spare flops for the new register with scan multiplexers built from spares, stitched into
+  chains 2 and 3 in metal. 83 nets were routed again, 885 um of wire added, and no cell was
+  added, moved, resized or removed (`runs/eco.rst`, with the masks that change).
+- The bench gains a STREAM_CAUSE run with framing faults from the source (`tb/tfm_tb_cause.svh`),
+  and three faults planted in the new logic join CI through the sign-off's faults check.
 
-Its layout was built and signed off in the closure run on commit 6320e28, from a fresh clone
-with an empty build folder. The release run, `signoff run --release` from a fresh clone of commit
-115093b on the same layout, gave **SIGNOFF PASS** with 29 checks passed, the record check equal
-to the closure run; `runs/signoff.rst` records both. Later commits change only run records and
-documents. Release 1.0 is commit 3b41b09, and its figures stay in `runs/` as they were.
-`doc/releases.rst` lists every release with its commit, what changed and the figures that moved.
-The hand-off views come from `make views` under `build/flow/views/`, `make views-check` reads them
-back, and `doc/integration.rst` holds the integration notes.
+The closure run on commit c73dee6 built release 1.1 from this checkout, checked it against
+release 1.1's hashes, applied the change and gave **SIGNOFF PASS** with 29 checks passed and five not applicable, the
+`frozen` check among them: ports, pins, pin order, outline, base layers and clock tree are release
+1.1's. The release run, `signoff run --release` from a fresh clone of the release commit on the
+same layout, is recorded there as well. Release 1.1 is commit 115093b and release 1.0 commit 3b41b09; their
+figures stay in `runs/` as they were. `doc/releases.rst` lists every release with its commit,
+what changed and the figures that moved. The hand-off views come from `make views` under
+`build/flow/views/`, `make views-check` reads them back, and `doc/integration.rst` holds the
+integration notes, with what the SoC sees of this release.
+
+Each revision builds from this checkout (`REVISION` in the make call; `doc/eco.rst`):
+
+| Revision | Command | Results | Layout |
+|---|---|---|---|
+| 1.2, the default | `make gds views` (`REVISION=2`) | `build/flow/` | release 1.1's from `build/base/`, then the metal-only change (`flow/eco_metal.tcl`) |
+| 1.1 | `make base`, or `make REVISION=1 gds views` | `build/base/` | the whole flow from release 1.1's RTL (`REVISION = 1`); `make base` checks its synthesis, final DEF and netlist against release 1.1's hashes |
+
+The figures below are release 1.2's, from its closure run; release 1.1's were the same where
+this release did not change them, and `doc/releases.rst` gives those that moved.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| power, sustained workload | at most 78.0 mW | 76.63 mW (90.05 mW in release 1.0; estimate: typical-only SRAM views) | closure sign-off, power check and goals |
+| power, sustained workload | at most 78.0 mW | 76.63 mW (76.63 in release 1.1, 90.05 in release 1.0; estimate: typical-only SRAM views) | closure sign-off, power check and goals |
 | frame, sustained workload | at most 1,800,000 cycles | 1,149,253 cycles | closure sign-off, bench `test=workload` |
 | surface turnaround | at most 28,000 cycles | 25,728 cycles | closure sign-off, bench `test=workload` |
 | setup at SS, 889 ps, 5% OCV, 25 ps uncertainty | no negative slack | +31.9 ps worst slack, both modes | closure sign-off, slack check |
 | hold at FF, 8 ps uncertainty | no negative slack | +9.7 ps worst slack, both modes | closure sign-off, slack check |
-| clk insertion delay at SS | at most 350 ps | 280.4 ps mean arrival; 293.0 ps latest of 23,758 sinks, SRAM pins included | closure sign-off, clocks check; `scripts/clock_report.tcl` |
+| clk insertion delay at SS | at most 350 ps | 280.4 ps mean arrival; 293.1 ps latest of 23,758 sinks, SRAM pins included | closure sign-off, clocks check; `scripts/clock_report.tcl` |
 | clk skew at SS | at most 80 ps | 26.6 ps; 35.0 ps over every sink | closure sign-off, clocks check; `scripts/clock_report.tcl` |
 | A-scan stream, west edge | 320 ps in and out | met, 7.5 ps port skew at SS | closure sign-off, slack and clocks checks |
 | image stream, east edge | 445 ps in and out | met | closure sign-off, slack check |
@@ -55,8 +69,9 @@ back, and `doc/integration.rst` holds the integration notes.
 | static IR drop per rail | at most 2% | 0.76% on VDD, 0.85% on VSS (estimate: typical-only SRAM views) | closure sign-off, ir check |
 | SLVT share of cells | at most 28% | 11.6% in the final layout | `scripts/cell_counts.py` |
 | maximum fanout | 24 | 24 at most | closure sign-off, electrical check |
-| placed cells | about 50,000 in the requirements, corrected to about 120,000 in the plan | 123,193 in the final layout, 1,966 spare cells among them | closure sign-off, placement check; `doc/plan.rst` |
-| lane count | the one nearest 50,000 cells | two lanes, 110,143 synthesized cells (four lanes gave 114,848 at the choice) | closure sign-off, size check; `runs/synthesis.rst` |
+| placed cells | about 50,000 in the requirements, corrected to about 120,000 in the plan | 123,193 in the final layout, 1,966 spare cells among them, 48 of them in use since release 1.2 | closure sign-off, placement check; `doc/plan.rst` |
+| metal-only change | release 1.1's base layers, ports, pins, pin order, outline and clock tree kept | 0 cells added, removed, resized or moved; 90 nets routed again; masks M1 to M7 and V1 to V6 change | closure sign-off, frozen check; `runs/eco.rst` |
+| lane count | the one nearest 50,000 cells | two lanes, 110,025 synthesized cells in release 1.2 and 110,143 in release 1.1 (four lanes gave 114,848 at the choice) | closure sign-off, size check; `runs/synthesis.rst` |
 
 Power by bank on the workload, from the Liberty views at TT in the sign-off runs, with the
 specification's fixed macro power (5, 3 and 6 mW a bank) on top (`runs/power.rst`):
@@ -71,21 +86,27 @@ specification's fixed macro power (5, 3 and 6 mW a bank) on top (`runs/power.rst
 
 ## State
 
-Closed: the closure run gave **SIGNOFF PASS** with 28 checks passed and six not applicable,
-the power goal and every earlier target held, and the release run passed the release bars on the
-same layout. The project's own checks passed on that layout: the views check, the equivalence of
-the synthesized and routed netlists with the RTL, the four-state reset check, the scan shift
-through all 17 chains and the power check with the new SRAM clock check. Nothing is listed in
+Closed: the closure run of release 1.2 gave **SIGNOFF PASS** with 29 checks passed and five not
+applicable (`lock`, whose locked files lay outside that clone and which passed in the working
+checkout of the same commit; `antenna`, `rebuilt`, `levels`, `record`), `frozen` and the power
+goal among the passed, and every earlier target held. The project's own checks passed on that
+layout: the views check, the equivalence of the synthesized and routed netlists with the RTL, the
+four-state reset check, the scan shift through all 17 chains with the three new flops, and the
+power check with the SRAM clock check. Release 1.1 rebuilt from this checkout equals release 1.1
+(its synthesis, final DEF and netlist by hash, its GDS layer by layer). Nothing is listed in
 `signoff/pending`. The block is flat, so its own timing is its flat timing.
 
 Open, with nothing in `signoff/pending`:
 
 - The sign-off's mutation check counts two mutants that only add power as survivors (the spline
   gate's enable and image bank 0's chip enable stuck at 1), because its bench may not look inside
-  the design. `make powercheck` catches both (`doc/verification.rst`).
+  the design. `make powercheck` catches both (`doc/verification.rst`). Its third survivor, in the
+  step divider, is caught by the arithmetic unit bench.
 - The timing model asks up to 15.1 ps more hold at `image_tready` than the block needs, because
   the router that writes it picks the fastest of a cell's conditional arcs. The views check allows
   that on the safe side, up to 20 ps, and prints it (`doc/checks.rst`).
+- The sign-off's own mutant draw did not land in the new STREAM_CAUSE logic. Three faults planted
+  there by its faults check (`tests/faults/`) are caught by the bench in CI and in the whole run.
 
 Weaknesses that no check fails:
 
@@ -105,25 +126,36 @@ Weaknesses that no check fails:
   are estimates.
 - The hand-off SPEF and models come from the flow's own extraction, whose port slacks differ from
   the sign-off's re-extraction by up to 10 ps (`doc/integration.rst`).
+- One of the 48 spares that release 1.2 used, `spare_x04y09a_nor2_1` (`u_read_bit_0` of the
+  patch), drives nothing: bit 0 of the new read data takes another path. It holds a spare that a
+  later change could have used, and the patch script does not look for gates without a load
+  (`runs/eco.rst`).
+- The metal-only change follows a gate-level patch written by hand (`flow/eco_stream_cause.v`),
+  whose taps the patch script checks by function on the base netlist; the equivalence proofs and
+  the sign-off's `equiv` compare the result with the synthesized 1.2 RTL.
 
-CI's five steps (`make ci`) all passed in a fresh clone of commit 115093b with an empty HOME, in
-12 minutes 41 seconds beside the release sign-off run: sign-off's function checks (mutants 28 of 30
-and 18 of 20), the flow through placement with its checks, both equivalence proofs, the power check
-with the SRAM clock check, and the early sign-off on the placed DEF.
-`runs/layout.png` shows the routed wires of the release layout.
+CI's five steps (`make ci`) all passed in a fresh clone of commit c73dee6 with an empty HOME, in
+22 minutes 40 seconds beside the closure run: sign-off's function checks (mutants 28 of 30 and 18
+of 20, the three STREAM_CAUSE faults caught), the flow through placement with its checks, both
+equivalence proofs, the power check with the SRAM clock check, and the early sign-off on the
+placed DEF. `runs/layout.png` shows the routed wires of release 1.1's layout, and `runs/eco.png`
+the nets that release 1.2 routed again.
 
 ## Building and testing
 
-`make` runs the flow through placement with its reports and checks; `make gds views` carries it
-to the GDS and the hand-off views under `build/flow/`, and `make views-check` reads the views back.
-Each stage keeps its database and reruns only when its inputs change.
+`make` runs the flow through placement with its reports and checks; release 1.2 shares its
+floorplan, placement and tree with release 1.1, so these stages run in `build/base/`. `make gds
+views` carries the flow to release 1.1's routed layout, applies the metal-only change
+(`flow/eco_metal.tcl`) and writes release 1.2's GDS and hand-off views under `build/flow/`, and
+`make views-check` reads the views back. `make eco-picture` draws the nets that the change routed
+again. Each stage keeps its database and reruns only when its inputs change.
 
 The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off command's function checks (lock, design, bench, coverage, mutants), the flow
-through placement with the floorplan and scan check, the equivalence proofs of the synthesized
+It runs the sign-off command's function checks (lock, design, bench, coverage, mutants, faults),
+the flow through placement with the floorplan and scan check, the equivalence proofs of the synthesized
 and placed netlists, the bench with its chip-enable and clock-gate checks, and early sign-off on
 the placed DEF. `make cts-power ACTIVITY=FILE` prices the tree stage on a workload's activity.
 `make signoff` rebuilds every stage from a clean checkout, runs the project's own
@@ -139,6 +171,7 @@ Verilator and KLayout do the rest.
 
 `doc/plan.rst` is the specification's top page (frame, units, clocks, floorplan and sizes), with
 `doc/interface.rst` for ports, registers and the chip-enable and clock-gate rules, and a document
-for each unit. `doc/releases.rst` lists the releases. `doc/integration.rst` is written for the SoC team. `doc/design_review.rst` holds
-the review table, `doc/verification.rst` the bench runs and `doc/checks.rst` the project's own
-checks.
+for each unit. `doc/releases.rst` lists the releases and `doc/eco.rst` is the plan of release
+1.2's metal-only change. `doc/integration.rst` is written for the SoC team. `doc/design_review.rst`
+holds the review table, `doc/verification.rst` the bench runs and `doc/checks.rst` the project's
+own checks. `runs/README.rst` lists the runs that decided something, with their records.
