@@ -40,7 +40,7 @@ whole sign-off run recorded in ``runs/signoff.rst``.
      - closure run on 6320e28 (``make signoff SIGNOFF_FLAGS=--record``, SIGNOFF PASS) and release
        run on 115093b (``--release``, SIGNOFF PASS, figures equal)
    * - 1.2
-     - the release run's, in ``runs/signoff.rst``
+     - 1215291
      - Metal-only change on release 1.1's base layers: STREAM_CAUSE at 0x054, which names the
        framing rules that abandoned frames broke, and ID 0x54464D02 with the revision in its low
        byte, so that a host can tell a misplaced marker from a miscounted firing and this release
@@ -53,4 +53,4 @@ whole sign-off run recorded in ``runs/signoff.rst``.
        setup +31.9 ps, hold +9.7 ps, ``clk`` 280.4 ps mean and 26.6 ps skew, IR drop 0.76% (VDD)
        and 0.85% (VSS), 123,193 placed cells, frame and turnaround unchanged
      - closure run on c73dee6 (``make signoff SIGNOFF_FLAGS=--record``, SIGNOFF PASS) and release
-       run (``--release``), both in ``runs/signoff.rst``
+       run on 1215291 (``--release``, SIGNOFF PASS, figures equal)

@@ -4,6 +4,63 @@ Whole sign-off run
 Release 1.2
 -----------
 
+Release run
+~~~~~~~~~~~
+
+Release 1.2 was signed off from a fresh clone of commit 1215291, in the workspace that holds the
+specification's locked files. Nothing that the flow reads had changed since the closure run on
+c73dee6 (the commits between change documents, run records, the picture script and its picture),
+so ``make gds views report check`` in that clone, with its build folder on the closure run's
+results, rebuilt nothing: it checked release 1.1's three hashes again (all ``OK``), the west pins
+and the floorplan. Then ``signoff run signoff/tfm_engine.toml --release -j 4`` applied the release
+bars, compared the locked files (3 of 3 items) and compared the run's figures with
+``runs/signoff.csv``. It took 1 h 43 min, with CI running beside it for the first 21 minutes, and
+ended SIGNOFF PASS with 31 checks passed, ``lock``, ``frozen`` and ``record`` among them:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  size         2 of 2 items passed, 63 s
+   PASS  structure    7 of 7 items passed, 102 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  design       14 of 14 items passed, 129 s
+   PASS  bench        10 of 10 items passed, 170 s
+   PASS  coverage     3 of 3 items passed, 354 s
+   PASS  frozen       6 of 6 items passed, 487 s
+   PASS  grid         7 of 7 items passed, 681 s
+   PASS  equiv        6 of 6 items passed, 748 s
+   PASS  crossings    7 of 7 items passed, 830 s
+   PASS  lvs          7 of 7 items passed, 994 s
+   PASS  rtl          7 of 7 items passed, 1748 s
+   PASS  placement    4 of 4 items passed, 2331 s
+   PASS  electrical   19 of 19 items passed, 2604 s
+   PASS  parasitics   3 of 3 items passed, 2606 s
+   PASS  slack        36 of 36 items passed, 2612 s
+   PASS  corners      11 of 11 items passed, 2612 s
+   PASS  power        4 of 4 items passed, 2879 s
+   PASS  gatesim      12 of 12 items passed, 3673 s
+   PASS  exceptions   3 of 3 items passed, 3893 s
+   PASS  constrained  19 of 19 items passed, 3894 s
+   PASS  clocks       16 of 16 items passed, 3894 s
+   PASS  sdc          23 of 23 items passed, 3894 s
+   PASS  macros       15 of 15 items passed, 3948 s
+   PASS  ir           2 of 2 items passed, 3982 s
+   PASS  routing      6 of 6 items passed, 5025 s
+   PASS  drc          3 of 3 items passed, 5721 s
+   PASS  mutants      2 of 2 items passed, 5865 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 272 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_frame_cycles=1.1493e+06 bench_turnaround_cycles=25728 synth_cells=1.1002e+05 die_area_um2=80610 core_area_um2=78173 cell_area_um2=18961 wire_length_um=6.8412e+05 power_mw=76.629 period_ns=0.889 setup_slack_ns=0.03192 hold_slack_ns=0.009661 timed_endpoints=97564 exceptions=13 excepted_endpoints=338 max_delays_ns=2
+   SIGNOFF PASS tfm_engine: 31 passed; not applicable: antenna, rebuilt, levels
+
+Every recorded figure equalled the closure run's. The mutation check caught 29 of 30 and 18 of 20,
+the survivors those of the closure run, and the faults check caught the three STREAM_CAUSE faults.
+Commit 1215291 names release 1.2; the commit that records this run differs from it only in run
+records and documents.
+
 Closure run
 ~~~~~~~~~~~
 

@@ -16,10 +16,10 @@ refraction solver, two thirds of the logic, fills the east column and spreads in
 
 ## Release 1.2
 
-Release 1.2 is the commit of its release run in `runs/signoff.rst`. It is a metal-only change on
-release 1.1's base layers: every cell, fill included, keeps the master, place and orientation that
-release 1.1 gave it, and only the routing layers M1 to M7 and the vias V1 to V6 change. It adds
-what a host needs after an abandoned frame, and a revision in ID (`doc/interface.rst`):
+Release 1.2 is commit 1215291. It is a metal-only change on release 1.1's base layers: every
+cell, fill included, keeps the master, place and orientation that release 1.1 gave it, and only
+the routing layers M1 to M7 and the vias V1 to V6 change. It adds what a host needs after an
+abandoned frame, and a revision in ID (`doc/interface.rst`):
 
 - STREAM_CAUSE at 0x054 (RO, write to clear) names the framing rules that the misplaced beats of
   abandoned frames broke: bit 0 a marker on a later beat, bit 1 an early `ascan_tlast`, bit 2 a
@@ -33,10 +33,12 @@ what a host needs after an abandoned frame, and a revision in ID (`doc/interface
   and three faults planted in the new logic join CI through the sign-off's faults check.
 
 The closure run on commit c73dee6 built release 1.1 from this checkout, checked it against
-release 1.1's hashes, applied the change and gave **SIGNOFF PASS** with 29 checks passed and five not applicable, the
-`frozen` check among them: ports, pins, pin order, outline, base layers and clock tree are release
-1.1's. The release run, `signoff run --release` from a fresh clone of the release commit on the
-same layout, is recorded there as well. Release 1.1 is commit 115093b and release 1.0 commit 3b41b09; their
+release 1.1's hashes, applied the change and gave **SIGNOFF PASS** with 29 checks passed and five
+not applicable, the `frozen` check among the passed: ports, pins, pin order, outline, base layers
+and clock tree are release 1.1's. The release run, `signoff run --release` from a fresh clone of commit 1215291 on the same
+layout, gave **SIGNOFF PASS** with 31 checks passed, `lock` and the record check among them, every
+figure equal to the closure run's; `runs/signoff.rst` records both. Later commits change only run
+records and documents. Release 1.1 is commit 115093b and release 1.0 commit 3b41b09; their
 figures stay in `runs/` as they were. `doc/releases.rst` lists every release with its commit,
 what changed and the figures that moved. The hand-off views come from `make views` under
 `build/flow/views/`, `make views-check` reads them back, and `doc/integration.rst` holds the
@@ -134,8 +136,9 @@ Weaknesses that no check fails:
   whose taps the patch script checks by function on the base netlist; the equivalence proofs and
   the sign-off's `equiv` compare the result with the synthesized 1.2 RTL.
 
-CI's five steps (`make ci`) all passed in a fresh clone of commit c73dee6 with an empty HOME, in
-22 minutes 40 seconds beside the closure run: sign-off's function checks (mutants 28 of 30 and 18
+CI's five steps (`make ci`) all passed in a fresh clone of commit 1215291 with an empty HOME, in
+21 minutes 13 seconds beside the release sign-off run (and in 22 minutes 40 seconds on c73dee6
+beside the closure run): sign-off's function checks (mutants 28 of 30 and 18
 of 20, the three STREAM_CAUSE faults caught), the flow through placement with its checks, both
 equivalence proofs, the power check with the SRAM clock check, and the early sign-off on the
 placed DEF. `runs/layout.png` shows the routed wires of release 1.1's layout, and `runs/eco.png`
