@@ -11,7 +11,7 @@ NETLIST_WRITER := openroad -no_init -no_splash -exit
 CHECK_THREADS := 4
 
 # The equivalence checker refuses paths through a symbolic link, and build is one.
-CHECKS_DIR := $(shell realpath -m build)/checks
+CHECKS_DIR ?= $(shell realpath -m build)/checks
 
 EQUIV_WALL_S ?= 3600
 EQUIV_STAGES = $(SYNTH_DIR)/stages
