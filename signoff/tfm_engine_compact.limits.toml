@@ -1,0 +1,91 @@
+# Waccamaw-TFM compact derivative limits, from the specification: the function, clocks,
+# modes, ports and budgets of the block (release 1.2's RTL) in an outline at least 20% smaller
+kind = "block"
+kit = "asap7"
+cells = 100000
+
+[limits]
+ir_drop_pct = 2.0
+
+[timing]
+max_delay_ns = 2.0
+max_fanout = 24
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.889
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "pclk"
+modes = ["func"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.port]]
+name = "ascan_*"
+modes = ["func"]
+input_ns = [0.0, 0.320]
+output_ns = [0.0, 0.320]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2.0
+
+[[timing.port]]
+name = "image_*"
+modes = ["func"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw.fakeram7_2048x39 = 5.0
+macro_mw.fakeram7_256x256 = 6.0
+macro_mw.fakeram7_64x256 = 3.0
+
+[[goal]]
+figure = "bench_frame_cycles"
+max = 1800000
+
+[[goal]]
+figure = "bench_turnaround_cycles"
+max = 28000
+
+# Outline of the compact derivative: at most 64,500 um2 of die, 80% of the block's
+# 80,610 um2 (270.432 x 298.080 um); the shape, about 1.1:1 and taller than wide, is the
+# specification's and is measured by the project's own floorplan check
+[[goal]]
+figure = "die_area_um2"
+max = 64500
+
+# Power on the sustained workload, with the macro powers above added, as for the block
+[[goal]]
+figure = "power_mw"
+max = 78.0
