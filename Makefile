@@ -1,8 +1,10 @@
 # Build of tfm_engine: synthesis, floorplan, placement and the placed timing report.
 # Each stage keeps its database in the results folder and reruns only when its inputs or settings
-# change. REVISION 1 is release 1.1, built in build/base. REVISION 2, the default, is release 1.2:
-# its own synthesis in build/flow, and its layout made from release 1.1's by the metal-only change
-# of flow/eco_metal.tcl, so its floorplan, placement and tree stages are those of build/base.
+# change. CONFIG=block, the default, is the block. Its REVISION 1 is release 1.1, built in
+# build/base. REVISION 2, the default, is release 1.2: its own synthesis in build/flow, and its
+# layout made from release 1.1's by the metal-only change of flow/eco_metal.tcl, so its floorplan,
+# placement and tree stages are those of build/base. CONFIG=compact is the compact derivative of
+# release 1.3: release 1.2's RTL laid out in an outline of its own, every stage in build/compact.
 
 include tools/tools.mk
 
@@ -10,15 +12,31 @@ TOP := tfm_engine
 THREADS ?= 8
 export TOP THREADS
 
+CONFIG ?= block
 export REVISION ?= 2
 BASE_DIR := build/base
+ifeq ($(CONFIG),compact)
+ifneq ($(REVISION),2)
+$(error the compact derivative is built from REVISION 2 only)
+endif
+RESULTS_DIR ?= build/compact
+OWN_LAYOUT := 1
+CHECKS_DIR := $(shell realpath -m $(RESULTS_DIR))/checks
+SIGNOFF_CONFIG := signoff/tfm_engine_compact.toml
+else ifeq ($(CONFIG),block)
 ifeq ($(REVISION),1)
 RESULTS_DIR ?= $(BASE_DIR)
+OWN_LAYOUT := 1
 else
 RESULTS_DIR ?= build/flow
+OWN_LAYOUT := 0
+endif
+SIGNOFF_CONFIG := signoff/tfm_engine.toml
+else
+$(error CONFIG is block or compact)
 endif
 # A call for release 1.1's stages, which resets what this one exports
-BASE_MAKE = $(MAKE) REVISION=1 RESULTS_DIR=$(BASE_DIR) PLACED_DB=$(BASE_DIR)/3_place.odb
+BASE_MAKE = $(MAKE) CONFIG=block REVISION=1 RESULTS_DIR=$(BASE_DIR) PLACED_DB=$(BASE_DIR)/3_place.odb
 SYNTH_DIR := $(RESULTS_DIR)/synth
 REPORT_DIR := $(RESULTS_DIR)/reports
 export RESULTS_DIR SYNTH_DIR REPORT_DIR
@@ -54,14 +72,28 @@ export SYNTH_THREADS := $(THREADS)
 SYNTH_VARS := LANES REVISION DONT_USE_CELLS
 
 # Floorplan settings
-export CORE_UTILIZATION := 0.53
 export ASPECT_RATIO := 1.1
+ifeq ($(CONFIG),compact)
+# Outline of the compact derivative: a die of at most 64,500 um2 at 1.1:1, with both rows of
+# macros packed from the west edge and narrower A-scan lane channels (doc/plan.rst)
+export CORE_UTILIZATION := 0.665
+export CORE_WIDTH := 237.6
+export CORE_HEIGHT := 261.36
+export WEST_BAND := 6.48
+export ASCAN_CHANNEL := 15.12
+export MACRO_ROWS := packed
+export PLACED_UTILIZATION_MAX := 0.75
+else
+export CORE_UTILIZATION := 0.53
 # Outline of the two-lane synthesis: 15,923 um2 of cells and 25,358 um2 of macros at 53%.
 # Empty values derive the outline from the current netlist.
 export CORE_WIDTH ?= 266.112
 export CORE_HEIGHT ?= 293.76
 export WEST_BAND := 19.44
 export ASCAN_CHANNEL := 21.6
+export MACRO_ROWS := columns
+export PLACED_UTILIZATION_MAX := 0.70
+endif
 export DELAY_CHANNEL := 15.12
 export PAIR_GAP := 4.32
 export CORNER_BAND := 12.96
@@ -69,7 +101,7 @@ export IMAGE_GAP := 4.32
 export MACRO_HALO := 2.0
 export TAP_DISTANCE := 25
 FLOORPLAN_VARS := SCAN_CHAINS CORE_UTILIZATION ASPECT_RATIO CORE_WIDTH CORE_HEIGHT WEST_BAND ASCAN_CHANNEL \
-  DELAY_CHANNEL PAIR_GAP CORNER_BAND IMAGE_GAP MACRO_HALO TAP_DISTANCE
+  DELAY_CHANNEL PAIR_GAP CORNER_BAND IMAGE_GAP MACRO_HALO TAP_DISTANCE MACRO_ROWS
 
 # Placement settings
 # Cells gather at 75% around their nets although the core holds them at about a third, because
@@ -86,7 +118,7 @@ PLACE_VARS := PLACE_DENSITY SCAN_CHAINS SCAN_ENABLE_FANOUT SCAN_ENABLE_TRUNK_FAN
 # Stages that release 1.2 shares with release 1.1, which are built and checked in build/base. The
 # own checks of a netlist with scan take release 1.2's final layout, and its scan chains from the
 # metal-only change's log.
-ifneq ($(REVISION),1)
+ifneq ($(OWN_LAYOUT),1)
 BASE_STAGES := floorplan place report check cts route eco cts-power
 $(BASE_STAGES):
 	$(BASE_MAKE) $@
@@ -127,7 +159,7 @@ $(NETLIST): $(STAMP_DIR)/synth.sha $(RESULTS_DIR)/synth.vars
 # Floorplan, pins, taps, power grid and scan swap
 FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pins_west.txt \
   flow/taps.tcl flow/pdn.tcl flow/scan_swap.tcl
-ifeq ($(REVISION),1)
+ifeq ($(OWN_LAYOUT),1)
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
 endif
 floorplan_INPUTS := $(SDC_FILE) $(FLOORPLAN_SCRIPTS)
@@ -138,7 +170,7 @@ $(RESULTS_DIR)/2_floorplan.odb: $(NETLIST) $(STAMP_DIR)/floorplan.sha $(RESULTS_
 # Global placement, scan stitching, repair and detailed placement
 PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/spares.tcl \
   flow/detail_place.tcl
-ifeq ($(REVISION),1)
+ifeq ($(OWN_LAYOUT),1)
 place: $(RESULTS_DIR)/3_place.odb
 endif
 place_INPUTS := $(SDC_FILE) $(PLACE_SCRIPTS)
@@ -147,7 +179,7 @@ $(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/2_floorplan.odb $(STAMP_DIR)/place.sh
 	@$(call unmatched_gate,$(RESULTS_DIR)/3_place.log)
 
 # Placed timing, congestion and picture
-ifeq ($(REVISION),1)
+ifeq ($(OWN_LAYOUT),1)
 report: $(REPORT_DIR)/placed_timing.rpt $(RESULTS_DIR)/placed.png
 endif
 report_INPUTS := $(SDC_FILE) flow/report.tcl tools/report_hooks.tcl
@@ -159,7 +191,7 @@ $(RESULTS_DIR)/placed.png: $(RESULTS_DIR)/3_place.odb $(STAMP_DIR)/picture.sha
 	$(VIEWER_RUN) flow/picture.tcl > $(RESULTS_DIR)/picture.log 2>&1
 
 # Own checks on the placed design
-ifeq ($(REVISION),1)
+ifeq ($(OWN_LAYOUT),1)
 check: $(RESULTS_DIR)/3_place.odb
 	@mkdir -p $(REPORT_DIR)
 	$(ROUTER_RUN) -log $(REPORT_DIR)/check_floorplan.log scripts/check_floorplan.tcl > /dev/null
@@ -236,7 +268,7 @@ ci:
 SIGNOFF_FLAGS ?=
 signoff: gds views report check
 	$(MAKE) views-check equiv xcheck scanshift powercheck PLACED_DEF=$(FINAL_DIR)/$(TOP).def
-	signoff run signoff/tfm_engine.toml -j 4 $(SIGNOFF_FLAGS)
+	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS)
 
 # Environment of the stages, for a shell of one's own: eval $(make -s env)
 env:

@@ -16,7 +16,7 @@ export SHIFT_SDC_FILE := constraints/shift.sdc
 
 # Stage databases
 # Release 1.2's final stage reads the metal-only change instead of the repairs of its own route.
-ifeq ($(REVISION),1)
+ifeq ($(OWN_LAYOUT),1)
 PLACED_DB ?= $(RESULTS_DIR)/3_place.odb
 ECO_DB := $(RESULTS_DIR)/eco/6_eco.odb
 else
@@ -76,7 +76,7 @@ ECO_VARS := ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 .PHONY: cts route eco final gds views
 
 # Clock tree, SRAM clock taps, setup and hold repair
-ifeq ($(REVISION),1)
+ifeq ($(OWN_LAYOUT),1)
 cts: $(CTS_DB)
 endif
 cts_INPUTS := flow/corners.tcl flow/cts.tcl scripts/clock_report.tcl $(SDC_FILE)
@@ -89,7 +89,7 @@ $(CTS_DB): $(PLACED_DB) $(STAMP_DIR)/cts.sha $(RESULTS_DIR)/cts.vars
 # made on this stage's netlist), judged before routing
 STAGE_POWER_DIR := $(RESULTS_DIR)/cts/power
 .PHONY: cts-power
-ifeq ($(REVISION),1)
+ifeq ($(OWN_LAYOUT),1)
 cts-power: $(CTS_DB)
 	@test -f "$(ACTIVITY)" || (echo "cts-power: no activity file '$(ACTIVITY)'"; exit 1)
 	@mkdir -p $(STAGE_POWER_DIR)
@@ -103,7 +103,7 @@ cts-power: $(CTS_DB)
 endif
 
 # Global route, antenna repair, detailed route and fill
-ifeq ($(REVISION),1)
+ifeq ($(OWN_LAYOUT),1)
 route: $(ROUTE_DB)
 endif
 route_INPUTS := flow/corners.tcl flow/route.tcl scripts/clock_report.tcl
@@ -113,7 +113,7 @@ $(ROUTE_DB): $(CTS_DB) $(STAMP_DIR)/route.sha $(RESULTS_DIR)/route.vars
 	@$(call unmatched_gate,$(@D)/route.log)
 
 # Last repairs on the routed database
-ifeq ($(REVISION),1)
+ifeq ($(OWN_LAYOUT),1)
 eco: $(ECO_DB)
 eco_INPUTS := flow/corners.tcl flow/eco.tcl
 $(ECO_DB): $(ROUTE_DB) $(STAMP_DIR)/eco.sha $(RESULTS_DIR)/route.vars $(RESULTS_DIR)/eco.vars
@@ -129,6 +129,14 @@ export BASE_DB := $(BASE_DIR)/final/$(TOP).odb
 base:
 	$(BASE_MAKE) gds
 	sha256sum --check --strict flow/base_release_1v1.sha256
+
+# Release 1.2's final DEF and GDS, which later releases must leave as they are. The hashes were
+# taken from the build of release 1.2's closure run (a clean clone of commit c73dee6, whose scripts
+# release 1.2, commit 1215291, keeps), the GDS with its dates set to zero.
+.PHONY: released
+released: base $(FINAL_GDS)
+	sha256sum --check --strict flow/release_1v2.sha256
+	python3 scripts/gds_digest.py $(FINAL_GDS) | diff - flow/release_1v2_gds.sha256 && echo "$(FINAL_GDS): OK"
 
 # Metal-only change: the patch mapped onto release 1.1's spares, then the changed nets routed
 metal_INPUTS := flow/base_release_1v1.sha256 $(BASE_DIR)/final/$(TOP).def $(BASE_DIR)/final/$(TOP).v $(NETLIST) flow/corners.tcl \

@@ -70,6 +70,19 @@ set image_gap $::env(IMAGE_GAP)
 
 set pair_width [expr {max(2 * $delay_width + $delay_channel, 2 * $ascan_width + $ascan_channel)}]
 set east_logic [expr {$core_width - $image_width - $west_band - 2 * $pair_width - $pair_gap}]
+
+# Packed rows
+# The compact outline has no room for two columns of the delay pairs' width beside the image
+# column. Each row is then packed from the west edge on its own pitch: the delay row runs over the
+# image column, which ends below it, and the narrower A-scan row leaves the east column wider.
+set packed_rows [expr {[info exists ::env(MACRO_ROWS)] && $::env(MACRO_ROWS) eq "packed"}]
+if {$packed_rows} {
+  set delay_pitch [expr {2 * $delay_width + $delay_channel + $pair_gap}]
+  set delay_start [expr {$core_x0 + $::env(MACRO_HALO) + $delay_width + $delay_channel / 2}]
+  set ascan_pitch [expr {2 * $ascan_width + $ascan_channel + $pair_gap}]
+  set ascan_start [expr {$core_x0 + $west_band + $ascan_width + $ascan_channel / 2}]
+  set east_logic [expr {$core_width - $image_width - $west_band - 2 * $ascan_pitch + $pair_gap}]
+}
 if {$east_logic < 20} {
   error "east logic column of [format %.1f $east_logic] um is too narrow for the accumulator"
 }
@@ -83,6 +96,9 @@ if {$ascan_y - $core_y0 < 30} {
 
 for {set pair 0} {$pair < 2} {incr pair} {
   set axis [expr {$core_x0 + $west_band + $pair_width / 2 + $pair * ($pair_width + $pair_gap)}]
+  if {$packed_rows} {
+    set axis [expr {$ascan_start + $pair * $ascan_pitch}]
+  }
   set west_ascan [lindex $ascan_banks [expr {2 * $pair}]]
   set east_ascan [lindex $ascan_banks [expr {2 * $pair + 1}]]
   set west_x [align [expr {$axis - $ascan_channel / 2 - $ascan_width}] $ascan_width down]
@@ -90,6 +106,9 @@ for {set pair 0} {$pair < 2} {incr pair} {
   put_macro $east_ascan [align [expr {$west_x + $ascan_width + $ascan_channel}] $ascan_width up] $ascan_y R0
   set west_delay [lindex $delay_banks [expr {2 * $pair}]]
   set east_delay [lindex $delay_banks [expr {2 * $pair + 1}]]
+  if {$packed_rows} {
+    set axis [expr {$delay_start + $pair * $delay_pitch}]
+  }
   set west_x [align [expr {$axis - $delay_channel / 2 - $delay_width}] $delay_width]
   put_macro $west_delay $west_x $delay_y MY
   put_macro $east_delay [align [expr {$west_x + $delay_width + $delay_channel}] $delay_width up] $delay_y R0

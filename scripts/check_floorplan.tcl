@@ -54,7 +54,9 @@ if {[file exists $::results/2_floorplan.log]} {
 check [expr {$start ne "" && abs($start - 100 * $::env(CORE_UTILIZATION)) <= 1.5}] \
   "starting utilization '$start%' of synthesized cells and macros within 1.5 points of [expr {100 * $::env(CORE_UTILIZATION)}]%"
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-check [expr {$utilization <= 0.70}] [format "placed utilization %.1f%% (cells, taps and macros) at most 70%%" [expr {100 * $utilization}]]
+set utilization_max $::env(PLACED_UTILIZATION_MAX)
+check [expr {$utilization <= $utilization_max}] [format "placed utilization %.1f%% (cells, taps and macros) at most %.0f%%" \
+  [expr {100 * $utilization}] [expr {100 * $utilization_max}]]
 
 # Macros: orientation, columns and grid
 proc box_of {inst} {
