@@ -19,7 +19,9 @@ each SRAM's clock with its chip enable and adds clock gates to corner fetch and 
 DR-30 to DR-38 come from a review of release 1.2 before its RTL was written: the specification of
 STREAM_CAUSE and the ID revision, and the plan to make them as a metal-only change on release 1.1's
 spare cells (:doc:`eco`). The reviewer simulated the planned gates against the planned RTL and
-evaluated the tapped nets on the release 1.1 netlist.
+evaluated the tapped nets on the release 1.1 netlist. Rows DR-39 to DR-48 come from a review of
+the compact derivative's floorplan (:doc:`compact`) before its first placement, by a reviewer who
+had the requirements, the plan and the kit's macro views.
 
 .. list-table::
    :header-rows: 1
@@ -370,6 +372,86 @@ evaluated the tapped nets on the release 1.1 netlist.
        sets the default net type to none. The ECO stage checks that each used spare flop's clock
        comes from ``clk`` through buffers.
      - flow/eco_patch.py, every ECO run.
+
+   * - DR-39
+     - The requirements fix the outline at a starting utilization of 53%. The same cells and
+       macros at 53% need 77,889 um2 of core, the derivative's die cap allows about 62,100, so the
+       derivative starts at 66.5%, which the plan listed without calling it a departure. A
+       floorplan check held to 52.8% would fail it.
+     - high
+     - The plan states that 66.5% is the derivative's own start, forced by the specification's die
+       cap. The floorplan check holds each configuration to its own start and placed utilization
+       (75% for the derivative, 70% for the block).
+     - ``make CONFIG=compact check``, in CI and every whole run.
+   * - DR-40
+     - The plan took the block's drop as 0.76% and 0.85%, while the block's plan still gave the
+       0.95% and 0.93% of release 1.0, which leaves about 0.05% inside a 1.0% share. With 18% more
+       current a strap (11 straps against 13) or 26% more a unit of area, the drop could reach
+       1.12 to 1.20% and, with the SoC's 1.0%, pass the 2% limit.
+     - high
+     - Releases 1.1 and 1.2 measured 0.76% and 0.85%, so the same scaling gives 0.90 to 1.07%.
+       The plan holds the derivative's share to 1.0%; a drop above it in the first routed run gets
+       a denser M8 and M9 pitch over the east column before closure.
+     - Sign-off ``ir`` of the derivative's closure run, compared with 1.0% in runs/compact.rst.
+   * - DR-41
+     - The corner band has 1,337 um2 of rows over the A-scan row, not the 1,875 um2 that the 46%
+       counted, because 538 um2 under delay banks 2 and 3 were also counted in the east column.
+       The corner registers fill 63% of the first alone, 84% at the target density, and their
+       overflow would go to the delay pin channels.
+     - medium
+     - The plan budgets both parts and takes the 538 um2 out of the solver's room. If the band is
+       too full at placement, it grows by one 2.16 um step from the south band.
+     - Placed density of the corner band and delay channels in each floorplan's record
+       (runs/compact.rst).
+   * - DR-42
+     - The east column's budget left out the accumulator and image out at the image banks' pins
+       (736 um2), and nothing fences the solver. With them the column is 95% full at the target
+       density, so the solver's overflow goes to the corner band, delay channel 1 and the south
+       band.
+     - medium
+     - Budget corrected in the plan. The first placement is judged on the solver's share outside
+       the east column and on the slack before and after repair.
+     - The unit count and picture of each floorplan in runs/compact.rst.
+   * - DR-43
+     - The plan does not say which RTL the derivative builds. Release 1.2 was a metal-only change,
+       so the frozen RTL could give revision 1 without STREAM_CAUSE.
+     - medium
+     - The RTL carries both revisions (DR-31), and the derivative synthesizes ``REVISION = 2``,
+       the default, to the same netlist as release 1.2's synthesis. The plan now says so.
+     - The bench run ``stream_cause`` on the derivative's netlist (ID 0x54464D02) and the
+       equivalence proofs against the RTL with ``REVISION = 2``.
+   * - DR-44
+     - A-scan banks 1 and 2 stand 1.27 um apart, inside each other's 2 um halo.
+     - low
+     - Kept: they stand back to back, no pin faces the gap, and the halo is a keep-out for
+       standard cells. The plan says so.
+     - The floorplan check's halo keep-out, and the router's check at the macros.
+   * - DR-45
+     - With a west band of 1.78 um of rows, the A-scan input flops may stand across bank 0 in
+       lane channel 0, 28 um from the pins, and neither plan derived that path.
+     - low
+     - The plan gives the path: 889 - 320 - 25 = 544 ps, of which a 30 um crossing on M5 to M7
+       takes about 15 ps.
+     - Sign-off port budgets (``slack``, ``clocks``) and the views check's port timing.
+   * - DR-46
+     - Hold at FF is not covered, although the sequencer's write registers stand next to delay
+       channel 1, whose 512 write pins want 50 ps of hold.
+     - low
+     - The plan names the case, and each floorplan's record gives the hold buffers and those on
+       SRAM inputs beside the block's.
+     - Hold at FF in the closure run; hold cell counts in runs/compact.rst.
+   * - DR-47
+     - The spare grid and cluster count were not given for the smaller core.
+     - low
+     - The plan gives the grid (10 x 10 squares of 23.76 x 26.14 um) and the expected count.
+     - The placement stage's spare count and ``make views``' spare list, in runs/compact.rst.
+   * - DR-48
+     - Figures of the plan disagreed with the block's: the block's west and south bands, the move
+       of the west pins (32.4 um, not 37), the delay row's extent and the grid step's wording.
+     - low
+     - Corrected from the block's floorplan log. The M7 straps at 21.6 um are in the block's grid
+       (flow/pdn.tcl); the block's plan names only the other layers.
+     - None needed beyond the plan.
 
 The same review worked these cases of release 1.2 through the RTL and the planned gates and found
 them correct. Each is answered by a test or a run too.
