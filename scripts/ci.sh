@@ -2,7 +2,9 @@
 # CI checks: sign-off's function group with the faults planted in the STREAM_CAUSE logic, the
 # flow through placement with its own checks (release 1.1's placement, which release 1.2 keeps),
 # equivalence of the synthesized netlist and of the final netlist of the metal-only change, the
-# bench with its chip-enable and clock-gate checks, and early sign-off on the placed DEF.
+# bench with its chip-enable and clock-gate checks, and early sign-off on the placed DEF. The
+# compact derivative joins with its own flow through placement, its floorplan check and its early
+# sign-off.
 set -uo pipefail
 passed=0
 failed=0
@@ -20,11 +22,27 @@ step() {
   fi
 }
 
+# The compact derivative's steps run beside the block's, with their output kept until they end
+compact() {
+  make CONFIG=compact place report check \
+    && signoff run signoff/tfm_engine_compact.toml --early build/compact/3_place.def --out build/ci/compact-early
+}
+mkdir -p build/ci
+compact > build/ci/compact.log 2>&1 &
+compact_job=$!
+finish_compact() {
+  wait "$compact_job"
+  local status=$?
+  cat build/ci/compact.log
+  return $status
+}
+
 step function signoff run signoff/tfm_engine.toml --only lock,design,bench,coverage,mutants,faults --out build/ci/function
 step flow make place report check
 step equiv make equiv
 step power make powercheck
 step early signoff run signoff/tfm_engine.toml --early build/base/3_place.def --out build/ci/early
+step compact finish_compact
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
