@@ -83,6 +83,7 @@ export WEST_BAND := 6.48
 export ASCAN_CHANNEL := 15.12
 export MACRO_ROWS := packed
 export PLACED_UTILIZATION_MAX := 0.75
+UNIT_PICTURE_FLAGS := --east-of ascan
 else
 export CORE_UTILIZATION := 0.53
 # Outline of the two-lane synthesis: 15,923 um2 of cells and 25,358 um2 of macros at 53%.
@@ -227,7 +228,7 @@ $(FINAL_DIR)/eco.png: $(FINAL_DB) scripts/eco_picture.tcl
 unit-picture: $(FINAL_DIR)/units.png
 unit_picture_INPUTS := flow/unit_picture.py flow/units.py
 $(FINAL_DIR)/units.png: $(FINAL_DB) $(STAMP_DIR)/unit_picture.sha
-	$(PYTHON_EXE) flow/unit_picture.py $(FINAL_DIR)/$(TOP).def $@ > $(FINAL_DIR)/units.log 2>&1 || (cat $(FINAL_DIR)/units.log; exit 1)
+	$(PYTHON_EXE) flow/unit_picture.py $(FINAL_DIR)/$(TOP).def $@ $(UNIT_PICTURE_FLAGS) > $(FINAL_DIR)/units.log 2>&1 || (cat $(FINAL_DIR)/units.log; exit 1)
 	@cat $(FINAL_DIR)/units.log
 
 

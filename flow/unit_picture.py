@@ -21,6 +21,8 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("png_file")
     parser.add_argument("--size", type=int, default=1400, help="long side of the picture in pixels")
+    parser.add_argument("--east-of", choices=["ascan", "banks"], default="banks",
+                        help="the solver's column starts east of the A-scan banks or of all of them")
     arguments = parser.parse_args()
     start = time.time()
 
@@ -53,10 +55,12 @@ def main():
     die = design["die"]
     macros = [cell for cell in range(count) if is_macro[cell]]
 
-    # East column: east of the delay and A-scan banks
+    # East column: east of the delay and A-scan banks, or of the A-scan banks where the delay row
+    # runs over the east column
     east_column = None
+    column_banks = r"g_abank" if arguments.east_of == "ascan" else r"g_[ad]bank"
     for cell in macros:
-        if re.match(r"g_[ad]bank", names[cell].replace("\\", "")) and design["places"][cell]:
+        if re.match(column_banks, names[cell].replace("\\", "")) and design["places"][cell]:
             width, height = cell_masters[cell]["size"]
             if design["places"][cell][2] in ROTATED:
                 width = height
