@@ -84,6 +84,9 @@ export ASCAN_CHANNEL := 15.12
 export MACRO_ROWS := packed
 export PLACED_UTILIZATION_MAX := 0.75
 UNIT_PICTURE_FLAGS := --east-of ascan
+# The sign-off read one address net of delay bank 0, 96 um long, at 320.9 ps against 320 ps
+# (runs/compact.rst), so the last slew repair keeps 5% in hand.
+export ECO_SLEW_MARGIN := 5
 else
 export CORE_UTILIZATION := 0.53
 # Outline of the two-lane synthesis: 15,923 um2 of cells and 25,358 um2 of macros at 53%.

@@ -36,7 +36,13 @@ set before [cell_states]
 # The margins are sign-off's own here, since the wires are final. The earlier stages kept some
 # slack in hand for the wires to come.
 global_route -start_incremental
-repair_design
+# A slew margin, where one is set, covers the sign-off's own extraction, which can read a long net
+# a picosecond slower than this one.
+set design_margins {}
+if {$::env(ECO_SLEW_MARGIN) > 0} {
+  set design_margins [list -slew_margin $::env(ECO_SLEW_MARGIN)]
+}
+repair_design {*}$design_margins
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
@@ -44,7 +50,7 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 # A hold cell can be left driving a long wire that the smallest one is too weak for (an HB1 on
 # 17.5 fF of a scan input gave 405 ps against the 320 ps limit). The delay cells stay usable here, so the fix can size them up, and hold is then
 # repaired again for what the larger cells gave back.
-repair_design
+repair_design {*}$design_margins
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 set_dont_use $::env(HOLD_CELLS)
 
