@@ -271,6 +271,7 @@ ci:
 # the sign-off command on the final layout (SIGNOFF_FLAGS="--record" or "--release" as needed)
 SIGNOFF_FLAGS ?=
 signoff: gds views report check
+	python3 scripts/cell_counts.py --max-slvt 28 $(FINAL_DIR)/$(TOP).def
 	$(MAKE) views-check equiv xcheck scanshift powercheck PLACED_DEF=$(FINAL_DIR)/$(TOP).def
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS)
 
