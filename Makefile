@@ -19,7 +19,9 @@ ifeq ($(CONFIG),compact)
 ifneq ($(REVISION),2)
 $(error the compact derivative is built from REVISION 2 only)
 endif
-RESULTS_DIR ?= build/compact
+# Set here rather than by default, so that a call from the block's own make, which exports its
+# results folder, cannot send the derivative's stages there
+RESULTS_DIR := build/compact
 OWN_LAYOUT := 1
 CHECKS_DIR := $(shell realpath -m $(RESULTS_DIR))/checks
 SIGNOFF_CONFIG := signoff/tfm_engine_compact.toml
@@ -97,6 +99,7 @@ export WEST_BAND := 19.44
 export ASCAN_CHANNEL := 21.6
 export MACRO_ROWS := columns
 export PLACED_UTILIZATION_MAX := 0.70
+export ECO_SLEW_MARGIN := 0
 endif
 export DELAY_CHANNEL := 15.12
 export PAIR_GAP := 4.32

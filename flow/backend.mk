@@ -17,7 +17,7 @@ export SHIFT_SDC_FILE := constraints/shift.sdc
 # Stage databases
 # Release 1.2's final stage reads the metal-only change instead of the repairs of its own route.
 ifeq ($(OWN_LAYOUT),1)
-PLACED_DB ?= $(RESULTS_DIR)/3_place.odb
+PLACED_DB := $(RESULTS_DIR)/3_place.odb
 ECO_DB := $(RESULTS_DIR)/eco/6_eco.odb
 else
 PLACED_DB ?= $(BASE_DIR)/3_place.odb
