@@ -161,6 +161,19 @@ Release 1.2 is built from release 1.1's layout (doc/eco.rst), and three checks g
 * flow/eco_metal.tcl fails if any cell, fill included, changed its master, place or orientation,
   if a moved pin was not on the net the patch expected, or if the router's report cannot be read.
 
+Released layouts
+----------------
+
+A later release or a derivative must leave the released layouts as they are. ``make released``
+rebuilds release 1.1 (``make base``, with its hashes) and release 1.2 from the checkout and
+compares release 1.2's final DEF with the SHA-256 hash in flow/release_1v2.sha256 and its GDS with
+the digest in flow/release_1v2_gds.sha256. Both were taken from the build of release 1.2's closure
+run. ``scripts/gds_digest.py`` hashes the GDS stream with the dates of the library and of every
+structure set to zero, because the GDS writer stamps the time of each build. A copy of release
+1.2's GDS with every date changed gave the recorded digest, and a copy with one coordinate of one
+shape changed by one database unit did not, so the check failed on it. The digest script also
+fails on a stream cut short or without its end record.
+
 Two scripts make the records of the change and judge nothing: ``scripts/gds_compare.py`` compares
 two GDS files layer by layer (and with ``--expect-equal`` fails on a difference), and
 ``scripts/def_route_diff.py`` lists the nets whose wiring differs between two DEFs.

@@ -313,7 +313,9 @@ which also goes to the capture block's team; the image stream on M4 at the east 
 image banks; APB, clocks, resets, scan and ``irq`` on M7 along the north edge.
 ``scripts/check_floorplan.tcl`` holds the placed design to these rules in CI: utilization, halos,
 pin sides, macro orientation, column stacks, pin edges facing channels, row ends beside the banks
-within 1.5 um of a strap, scan chains and routing layers.
+within 1.5 um of a strap, scan chains and routing layers. The compact derivative of release 1.3
+puts the same design into a smaller outline of its own, with the macro rows packed from the west
+edge (:doc:`compact`), and the same check holds it to its own settings.
 
 Spare cells
 ~~~~~~~~~~~
