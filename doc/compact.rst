@@ -213,9 +213,10 @@ with that. The macro powers of the specification (44 mW) are the same.
 Taps stand every 25 um. The spare clusters follow the block's rule, so their density per area is
 the block's, for metal-only changes of the derivative's own: the core is cut into 10 x 10 squares
 of 23.76 x 26.14 um, a square gets a cluster when at least a tenth of it is rows, and a second one
-where solver or lane registers are the majority. The counts follow the global placement. About 90
-squares qualify, and with the solver packed into fewer squares about 30 get a second cluster, for
-about 120 clusters and 140 um2.
+where solver or lane registers are the majority. The counts follow the global placement: the
+placement of floorplan 1 gave 121 clusters in 77 squares, 44 of them with two, with 1,455 cells
+(121 tie cells, 1,210 gates and 124 flops) and 142.0 um2, against 164 clusters and 190.7 um2 in
+the block. That is 3.7 clusters per 1,000 um2 of rows, against 3.4 in the block.
 
 Scan and clock
 --------------
@@ -241,4 +242,9 @@ the count of hold buffers beside the block's.
 Floorplans tried
 ----------------
 
-Each floorplan is judged at placement and at global route before it is routed (runs/compact.rst).
+Two floorplans were judged at placement and at global route, then carried through routing
+(runs/compact.rst). They differ in the lane channels: 17.47 um, as above, or the block's 22.87 um,
+which leaves the east column 68.2 um wide. The narrower channels gave the better slack after repair
+(+29.3 against +24.0 ps placed, +24.7 against +19.2 ps routed), shorter wire, 800 fewer hold cells,
+and 19% of the solver outside its column against 39%. The floorplan above is the first, and the
+derivative is built from it.

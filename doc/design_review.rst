@@ -453,6 +453,18 @@ had the requirements, the plan and the kit's macro views.
        (flow/pdn.tcl); the block's plan names only the other layers.
      - None needed beyond the plan.
 
+What the derivative's runs answered (runs/compact.rst, and the closure run on a1b3bea in
+runs/signoff.rst): DR-39, the floorplan check passed at a start of 66.5% and a placed utilization
+of 70.6%. DR-40, the sign-off drop was 0.84% on VDD and 0.80% on VSS, inside the 1.0% share, so the
+grid kept the block's pitches. DR-41, the corner band placed at 60.5% over the A-scan row and 67.4%
+under delay banks 2 and 3, and the delay pin channels at 69.1% and 73.2%, so the band kept its
+width. DR-42, 19.3% of the solver lay outside the east column in the floorplan kept, against 39.0%
+in the other. DR-43, the sign-off's bench and gate-level runs passed six of six with ID
+0x54464D02, and both equivalence proofs passed against ``REVISION = 2``. DR-44, the halo check and
+the router (0 violations) passed. DR-45, every port budget was met, 5.6 ps of port skew at SS.
+DR-46, hold at FF was +7.6 ps after 3,983 hold cells (1,879 on SRAM inputs, against 2,476 in the
+block). DR-47, 121 spare clusters with 1,455 cells, all in ``tfm_engine_spares.txt``.
+
 The same review worked these cases of release 1.2 through the RTL and the planned gates and found
 them correct. Each is answered by a test or a run too.
 

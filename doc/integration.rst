@@ -6,8 +6,9 @@ probe port. Each instance takes the A-scan stream from its own capture block, wh
 edge, and sends the image to the display path from its east edge. APB, the interrupt, both clocks,
 both resets and the scan pins sit on the north edge. Supply comes in only through its M9 straps.
 Everything here holds for release 1.2, whose layout is release 1.1's with a change of the routing
-layers only. Each figure names the run that gave it, and all of them are collected at the end, so
-that a later run can replace them in one place.
+layers only, and for the compact derivative of release 1.3 but for the figures of its own section
+(`Compact derivative`_). Each figure names the run that gave it, and all of them are collected at
+the end, so that a later run can replace them in one place.
 
 Release 1.2
 -----------
@@ -37,6 +38,122 @@ do not. The SoC sees no other difference:
   netlist and SPEF (new nets and wiring), the timing models (port figures within 0.1 ps), and the
   spare list, which now marks the 48 spares in use.
 * Two scan chains are one flop longer (see Scan), since the three new registers are on them.
+
+Compact derivative
+------------------
+
+``tfm_engine_compact`` (release 1.3) is release 1.2's design in a smaller hard macro of
+241.920 x 265.680 um (64,273 um2 against 80,610), for an SoC that wants the area. It has the same
+module name, ports, registers, ID (0x54464D02), function, port budgets and clocking rules as the
+block, and everything in this document holds for it but the figures that this section gives. Its
+views are built by ``make CONFIG=compact views`` into ``build/compact/views/``, with the same file
+names as the block's, and ``make CONFIG=compact views-check`` reads them back. A top uses either
+macro, never a mix of the two sets of views. doc/compact.rst gives its floorplan.
+
+What the SoC sees differently:
+
+* The outline is 28.5 um narrower and 32.4 um lower. Orientations, edges and pin layers are the
+  block's, and the A-scan pins keep their order and pitch.
+* The west pins stand 32.4 um lower, at y = |c_west_low| to |c_west_high| um, so the capture block
+  must line its pins up with the derivative's LEF or ``tfm_engine_west_pins.txt``, not with the
+  block's. The east pins are at y = |c_east_low| to |c_east_high| um, as in the block, and the north
+  pins span x = |c_north_low| to |c_north_high| um.
+* The supply pins are 11 VDD and 11 VSS straps on M9, 1.6 um wide, VSS at x = 3.36 + 21.6 k um and
+  VDD at x = 6.56 + 21.6 k um (k = 0 to 10), running from y = 2.151 um to the north edge of the
+  core.
+* The clock tree is the derivative's own. The mean ``clk`` arrival at the registers is |c_clk_ss| at
+  SS and |c_clk_ff| at FF, the port registers lie within |c_port_skew| of it, and the stream port
+  registers see a mean of |c_pin_mean_ss| (SS) and |c_pin_mean_ff| (FF) from the pin, which is what a
+  top balances its capture and display trees to.
+* The scan chains hold the same flops in another order: 15 ``clk`` chains of 1,475 flops, one of
+  1,464 and the ``pclk`` chain of 83. Patterns must be generated from the derivative's netlist.
+* The base layers carry their own spares: 1,455 cells in 121 clusters (1,210 gates, 124 flops,
+  121 tie cells), all free, listed in ``tfm_engine_spares.txt``.
+* The block's own IR drop is |c_ir_vdd| on VDD and |c_ir_vss| on VSS, so the SoC may lose at most
+  |c_ir_left_vdd| and |c_ir_left_vss| at its straps. Power on the sustained workload is |c_power| per
+  instance at TT (|c_power_macros| in the SRAMs, |c_power_clock| in the clock tree, |c_power_leak| of
+  leakage).
+
+Port timing of the derivative's views, from ``make CONFIG=compact views-check`` on the closure
+layout, counted from the ``clk`` edge at the pin as in `Port timing`_:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - SS model
+     - SS flat
+     - FF model
+     - FF flat
+   * - A-scan inputs, setup (worst)
+     - -2.3
+     - -2.5
+     - -60.6
+     - -60.6
+   * - A-scan inputs, hold (worst)
+     - 150.9
+     - 151.1
+     - 133.0
+     - 133.1
+   * - image_tready, setup
+     - 75.4
+     - 75.0
+     - -7.6
+     - -7.8
+   * - image_tready, hold
+     - 139.0
+     - 139.0
+     - 121.1
+     - 121.1
+   * - ascan_tready, clock to output, latest
+     - 511.0
+     - 510.6
+     - 299.3
+     - 299.1
+   * - ascan_tready, clock to output, earliest
+     - 425.8
+     - 426.1
+     - 257.2
+     - 257.3
+   * - image outputs, clock to output, latest
+     - 487.7
+     - 487.4
+     - 290.5
+     - 290.3
+   * - image outputs, clock to output, earliest
+     - 392.1
+     - 392.5
+     - 244.6
+     - 244.8
+   * - clk insertion, earliest sink
+     - 230.0
+     - 230.1
+     - 161.8
+     - 161.8
+   * - clk insertion, latest sink
+     - 293.5
+     - 293.7
+     - 206.7
+     - 206.8
+   * - clk mean at the stream port registers
+     -
+     - 266.6
+     -
+     - 184.0
+
+The models agree with the flat block within 0.60 ps at SS and 0.30 ps at FF over all 210 figures
+of each corner, ``image_tready`` hold included, and the shift-mode SDC read back flat at SS gives
++1,666.3 ps of setup and +29.7 ps of hold. Against the block, an A-scan beat may reach the pin
+3.6 ps later at SS, and ``ascan_tready`` changes 28.4 ps later. Its flop stands in the lane
+channel across A-scan bank 0 from the pins, as in the block, but its clock arrives 7.6 ps later and
+an INVx1 instead of an INVx2 drives the 6.1 fF wire to the pin's buffer, 21.8 ps slower from the
+flop to the pin (the flow's extraction of both layouts at SS). With the trees balanced, the capture block may spend
+889 - 25 + 2.3 - 266.6 = 599.7 ps on clock to output and wire, and ``ascan_tready`` changes
+511.0 - 266.6 = 244.4 ps after the capture block's own edge, which leaves it 889 - 25 - 244.4 =
+619.6 ps, both against the budget of 320 ps.
+
+The derivative's figures come from its closure run (``runs/signoff.rst``, "Release 1.3") and the
+views check on the same layout, on commit |c_commit|.
 
 Views
 -----
@@ -528,3 +645,23 @@ The runs, all on the layout of the release 1.2 closure run on commit c73dee6:
 .. |chain_2| replace:: 1,477
 .. |chain_3| replace:: 1,476
 .. |chain_apb| replace:: 83
+.. |c_west_low| replace:: 104.556
+.. |c_west_high| replace:: 168.876
+.. |c_east_low| replace:: 180.828
+.. |c_east_high| replace:: 194.268
+.. |c_north_low| replace:: 4.432
+.. |c_north_high| replace:: 234.064
+.. |c_clk_ss| replace:: 284.4 ps
+.. |c_clk_ff| replace:: 191.8 ps
+.. |c_port_skew| replace:: 5.6 ps (SS) and 5.0 ps (FF)
+.. |c_pin_mean_ss| replace:: 266.6 ps
+.. |c_pin_mean_ff| replace:: 184.0 ps
+.. |c_ir_vdd| replace:: 0.84% (5.8 mV)
+.. |c_ir_vss| replace:: 0.80% (5.6 mV)
+.. |c_ir_left_vdd| replace:: 1.16%
+.. |c_ir_left_vss| replace:: 1.20%
+.. |c_power| replace:: 76.0 mW
+.. |c_power_macros| replace:: 61.5 mW
+.. |c_power_clock| replace:: 5.6 mW
+.. |c_power_leak| replace:: 1.5 mW
+.. |c_commit| replace:: a1b3bea

@@ -433,7 +433,10 @@ run of release 1.2 caught 29 of 30 and 18 of 20, with line coverage at 98.8 % an
 at 96.9 %. Its survivors are the divider mutant, the spline gate enable stuck open
 (frame_control.sv:246) and the chip enable of image bank 0 stuck at 1 (tfm_engine.sv:544, the
 line of 537 moved by the lines that release 1.2 added above it); the ``words_written`` mutant was
-proved equal and redrawn. The mutants below survived an earlier bench, some of them in a draw on an earlier RTL, and each now has a test
+proved equal and redrawn. The closure run of the compact derivative of release 1.3, on the same
+RTL, caught 28 of 30 and 18 of 20, with line coverage at 98.8 % and branch coverage at 96.9 %; its
+survivors are those four, the ``words_written`` mutant among them, which this run neither proved
+equal nor caught. The mutants below survived an earlier bench, some of them in a draw on an earlier RTL, and each now has a test
 that catches it. We checked each with the same change made by hand in a copy of the RTL, and the
 two bridge mutants are also caught by ``handshake`` in the sign-off check itself. The last four
 change only power and are caught by the power checks alone, in Verilator and in the simulator.

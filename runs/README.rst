@@ -278,3 +278,43 @@ area without macros. The records beside this file give the paths, the causes and
      - pass (no class beyond a stock block's)
      - 18,961
      - ``signoff.rst``, ``eco.rst``
+   * - compact derivative, floorplan 1 (lane channels 17.47 um)
+     - 28ccc97 flow, first ECO stage
+     - final; sign-off slack, clocks, power, IR pass, electrical fails (320.9 ps slew on one net)
+     - +24.7 (sign-off +33.5)
+     - 0
+     - +7.5 (sign-off +7.1)
+     - 3 tracks on 3 edges
+     - 0 (router)
+     - 18,825
+     - ``compact.rst``
+   * - compact derivative, floorplan 2 (lane channels 22.87 um)
+     - 28ccc97 flow
+     - final
+     - +19.2
+     - 0
+     - +9.0
+     - 5 tracks on 5 edges
+     - 0 (router)
+     -
+     - ``compact.rst``
+   * - compact derivative, floorplan 1, ECO slew margin 5%
+     - 28ccc97
+     - final, views; sign-off electrical passes
+     - +24.7
+     - 0
+     - +7.9
+     - 3 tracks on 3 edges
+     - 0 (router)
+     - 18,825
+     - ``compact.rst``
+   * - closure of the compact derivative: whole sign-off from a fresh clone
+     - a1b3bea
+     - sign-off (PASS, 76.02 mW, die 64,273 um2)
+     - +33.5
+     - 0
+     - +7.6
+     - 3 tracks on 3 edges
+     - pass (no class beyond a stock block's)
+     - 18,825
+     - ``signoff.rst``, ``compact.rst``

@@ -119,3 +119,96 @@ near timing:
 Floorplan 1 was kept: it has the better slack after repair and routing, the shorter wire, 800 fewer
 hold cells and the solver twice as close together. The narrower lane channels cost nothing that
 the runs show, because a lane (516 um2) and the capture (636 um2) need well under their rows.
+
+A slew miss found by a trial sign-off
+-------------------------------------
+
+A trial sign-off of floorplan 1's final layout (``signoff run --only`` on the flow of 28ccc97)
+passed slack, clocks, power and IR drop, and failed one item of ``electrical``: 320.9 ps of slew at
+SS against the limit of 320 ps, on a 96 um net from a hold buffer's driver, a NAND2x1 in the east
+column at x = 137 um, to address pin ``addr_in[4]`` of delay bank 0. The flow's own extraction read the
+same net just under the limit, so its repair left it. The ECO stage's last design repair now keeps a margin on slew where a configuration
+sets one (``ECO_SLEW_MARGIN``, 5% for the derivative; the block sets none, so its command and its
+hashes are unchanged). It resized the driver to the super-low threshold NAND2x1, and the net's slew
+fell to about 228 ps; the final layout's worst slew at SS is 290.7 ps, at the input of a hold
+buffer (``hold10522/A``).
+
+Closure
+-------
+
+The closure run took a fresh clone of commit a1b3bea with an empty build folder. ``make released``
+built release 1.1 and release 1.2 and found their synthesized netlist, final DEF and final netlist
+(1.1), final DEF (1.2) and GDS digest (1.2) equal to the released ones (6 min). ``make signoff
+CONFIG=compact SIGNOFF_FLAGS=--record`` then ran the derivative's whole flow (synthesis, floorplan,
+placement with scan, tree, routing, ECO repair on the routed database, fill, GDS and views), the
+project's own checks on the final layout and ``signoff run signoff/tfm_engine_compact.toml -j 4
+--record``. It ended SIGNOFF PASS with 28 checks passed (``runs/signoff.rst``, "Release 1.3"); the
+final DEF (SHA-256 31b7b9cc...) is the one that the earlier runs of the same commit built on this
+machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (closure run on c73dee6)
+     - Compact derivative (closure run on a1b3bea)
+   * - die, core
+     - 80,610 um2, 78,173 um2
+     - 64,273 um2, 62,099 um2
+   * - utilization: at the start (floorplan check), final (sign-off)
+     - 52.8%, 57.1%
+     - 66.5%, 71.6%
+   * - placed cells, cell area
+     - 123,193, 18,961 um2
+     - 121,547, 18,825 um2
+   * - wire
+     - 684.1 mm
+     - 663.5 mm
+   * - power on the workload (estimate: typical-only SRAM views)
+     - 76.63 mW
+     - 76.02 mW
+   * - setup at SS, hold at FF
+     - +31.9 ps, +9.7 ps
+     - +33.5 ps, +7.6 ps
+   * - ``clk`` mean arrival at SS, skew, clock slew
+     - 280.4 ps, 26.6 ps, 24.5 ps
+     - 284.4 ps, 21.5 ps, 19.9 ps
+   * - port skew of ``clk`` at SS
+     - 7.5 ps
+     - 5.6 ps
+   * - IR drop, VDD and VSS (estimate)
+     - 0.76%, 0.85%
+     - 0.84%, 0.80%
+   * - hold cells (on SRAM inputs)
+     - 4,580 (2,476)
+     - 3,983 (1,879)
+   * - SLVT share, final layout
+     - 11.6%
+     - 7.1%
+
+The worst setup path runs from corner fetch to lane 1's A-scan address (+33.5 ps), and the worst
+hold path at FF is ``presetn`` into the APB reset synchronizer (+7.6 ps). The drop peaks over
+delay bank 2 on both rails (5.85 mV on VDD, 5.62 mV on VSS), inside the share of 1.0% a rail that
+the plan set aside
+(DR-40 of doc/design_review.rst). The power is 0.6 mW lower than the block's, with 5.55 mW in the
+clock tree against 6.0 mW.
+
+The flow's clock report of the final layout gives 280.2 ps mean, 291.2 ps latest and 26.1 ps of
+skew over 23,723 sinks at SS (``build/compact/final/clock_tree.txt``); the SRAM clock pins lie at
+265.2 to 290.2 ps. The sign-off's clock figures count from its own ideal clock through the
+specification's driving cell, 4.2 ps later here.
+
+Own checks on the same layout, all passed: the floorplan check (outline 237.60 x 261.36 um, ratio
+1.100, starting utilization 66.5% within 1.5 points of the configuration's, placed utilization
+70.6% at most 75%, every macro on the grid with its pin edge facing a channel, rows ending within
+1.38 um of a strap, no cell in a halo, the 68 west pins in order, 17 chains with every scan flop on
+one), the SLVT share (13.0% synthesized, 6.3% placed, 7.1% final, at most 28%), the views check
+(five read-back runs; models within 0.60 ps at SS and 0.30 ps at FF of the flat block over 210
+figures each; shift mode +1,666.3 ps setup and +29.7 ps hold), both equivalence proofs (synthesized
+netlist 35 s, placed netlist 33 s), the four-state reset check (four runs, 41 registers), the scan
+shift (17 chains, 1,539 bits, chains of 1,464 to 1,475 flops and the ``pclk`` chain of 83) and the
+power check with the SRAM clock check over six bench runs.
+
+Pictures of the final layout, drawn by ``make CONFIG=compact unit-picture layout-picture`` from
+the same DEF: ``compact-units.png`` (cells by unit, the SRAMs named) and ``compact-layout.png``
+(routed wires). ``compact-fp2-units.png`` is floorplan 2's placement, for the comparison above.

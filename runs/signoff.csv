@@ -14,3 +14,18 @@ tfm_engine,setup_slack_ns,0.03192
 tfm_engine,synth_cells,110025
 tfm_engine,timed_endpoints,97564
 tfm_engine,wire_length_um,684117
+tfm_engine_compact,bench_frame_cycles,1.14925e+06
+tfm_engine_compact,bench_turnaround_cycles,25728
+tfm_engine_compact,cell_area_um2,18825.3
+tfm_engine_compact,core_area_um2,62099.1
+tfm_engine_compact,die_area_um2,64273.3
+tfm_engine_compact,excepted_endpoints,338
+tfm_engine_compact,exceptions,13
+tfm_engine_compact,hold_slack_ns,0.007646
+tfm_engine_compact,max_delays_ns,2
+tfm_engine_compact,period_ns,0.889
+tfm_engine_compact,power_mw,76.0245
+tfm_engine_compact,setup_slack_ns,0.033542
+tfm_engine_compact,synth_cells,110025
+tfm_engine_compact,timed_endpoints,97570
+tfm_engine_compact,wire_length_um,663527

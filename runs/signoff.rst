@@ -1,6 +1,138 @@
 Whole sign-off run
 ==================
 
+Release 1.3
+-----------
+
+Release 1.3 is the compact derivative ``tfm_engine_compact``: release 1.2's RTL laid out in its
+own outline of 64,273 um2 (``make CONFIG=compact``, doc/compact.rst). It signs off with
+``signoff/tfm_engine_compact.toml`` and records under its own name in ``runs/signoff.csv``,
+beside the block's rows, which it leaves as they were.
+
+Closure run
+~~~~~~~~~~~
+
+The whole sign-off of the derivative ran from a fresh clone of commit a1b3bea with an empty build
+folder. ``make released`` first built releases 1.1 and 1.2 of the block and found them equal to
+the released layouts: release 1.1's synthesized netlist, final DEF and final netlist, release
+1.2's final DEF and its GDS digest, all ``OK`` (6 min). Then ``make signoff CONFIG=compact
+SIGNOFF_FLAGS=--record`` synthesized release 1.2's RTL, ran the derivative's floorplan,
+placement with scan, tree, routing, ECO repair, fill, GDS and views in ``build/compact``, and the
+project's own checks on that layout, all passed: the floorplan check, the SLVT share (7.1%), the
+views check, both equivalence proofs (35 s and 33 s), the four-state reset check (four runs, 41
+registers), the scan shift of all 17 chains (1,539 bits) and the power check with the SRAM clock
+check over six bench runs. Last came ``signoff run signoff/tfm_engine_compact.toml -j 4
+--record``. The whole took 1 h 48 min after ``make released`` and ended SIGNOFF PASS with 28 checks
+passed and six not applicable:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  size         2 of 2 items passed, 55 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    7 of 7 items passed, 93 s
+   PASS  design       14 of 14 items passed, 123 s
+   PASS  placement    4 of 4 items passed, 144 s
+   PASS  grid         7 of 7 items passed, 449 s
+   PASS  lvs          7 of 7 items passed, 569 s
+   PASS  equiv        6 of 6 items passed, 572 s
+   PASS  crossings    7 of 7 items passed, 659 s
+   PASS  coverage     3 of 3 items passed, 1165 s
+   PASS  electrical   19 of 19 items passed, 1461 s
+   PASS  parasitics   3 of 3 items passed, 1464 s
+   PASS  slack        36 of 36 items passed, 1470 s
+   PASS  corners      11 of 11 items passed, 1470 s
+   PASS  rtl          7 of 7 items passed, 1515 s
+   PASS  bench        10 of 10 items passed, 2357 s
+   PASS  exceptions   3 of 3 items passed, 2957 s
+   PASS  constrained  19 of 19 items passed, 2959 s
+   PASS  clocks       16 of 16 items passed, 2959 s
+   PASS  sdc          23 of 23 items passed, 2960 s
+   PASS  power        4 of 4 items passed, 2960 s
+   PASS  macros       15 of 15 items passed, 3140 s
+   PASS  ir           2 of 2 items passed, 3453 s
+   PASS  routing      6 of 6 items passed, 3735 s
+   PASS  gatesim      12 of 12 items passed, 3794 s
+   PASS  drc          3 of 3 items passed, 5193 s
+   PASS  mutants      2 of 2 items passed, 5426 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 310 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_frame_cycles=1.1493e+06 bench_turnaround_cycles=25728 synth_cells=1.1002e+05 die_area_um2=64273 core_area_um2=62099 cell_area_um2=18825 wire_length_um=6.6353e+05 power_mw=76.025 period_ns=0.889 setup_slack_ns=0.033542 hold_slack_ns=0.007646 timed_endpoints=97570 exceptions=13 excepted_endpoints=338 max_delays_ns=2
+   SIGNOFF PASS tfm_engine_compact: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+
+The derivative freezes nothing of the block, so ``frozen`` does not apply to it. The clone stood
+outside the workspace that holds the specification's locked files, so ``lock`` had nothing to
+compare there; ``signoff run signoff/tfm_engine_compact.toml --only lock`` in the working checkout
+of the same commit passed (3 of 3 items), and the release run compares the lock again. Lines from
+the report:
+
+.. code-block:: text
+
+   goals die_area_um2 : 64273 (at most 64500)
+   goals power_mw : 76.025 (at most 78)
+   power total : 76.02 mW on the run test=workload, mode func, corner TT
+   setup/func/SS : 0.033542 ns, u_corner_fetch.g_transmit[1].delay[0] to g_lane[1].u_lane.abank_addr[0]/D
+   hold/func/FF : 0.007646 ns, presetn to u_reset_sync.u_apb_sync.meta/D
+   setup/shift/SS : 1.6654 ns; hold/shift/FF : 0.007646 ns
+   clock_latency_ns 0.2844, clock_skew_ns 0.02148, clock_slew_ps 19.897, 23806 clock pins
+   port_skew/func/SS/clk : 0.0056465 ns (at most 0.04445), 0 of 138 port registers over
+   port_skew/func/FF/clk : 0.0049954 ns, mean 0.1918
+   drop/VDD : 0.83543 % (at most 2); drop/VSS : 0.80229 % (at most 2), both at g_dbank[2]
+   electrical slew/func/SS : worst 0.2907 ns (at most 0.32), at hold10522/A; fanout 24 (at most 24)
+   mutants all : 28 of 30 caught (1 proved equivalent, 1 set aside); control : 18 of 20 caught
+   coverage : lines 98.77 %, branches 96.87 %
+   faults : cause_clear_wins, cause_ignores_last_index, cause_no_core_reset caught by test=stream_cause
+   placed_cells 121547, utilisation_pct 71.57, wire_length_um 663527, router_violations 0
+
+Beside release 1.2's closure run, on the same RTL and synthesis (110,025 cells):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (closure run on c73dee6)
+     - Release 1.3, compact (closure run on a1b3bea)
+   * - die, core
+     - 80,610 um2, 78,173 um2
+     - 64,273 um2, 62,099 um2
+   * - utilization at the start, final
+     - 52.8%, 57.1%
+     - 66.5%, 71.6%
+   * - power on the workload (estimate)
+     - 76.63 mW
+     - 76.02 mW
+   * - setup, hold
+     - +31.9 ps, +9.7 ps
+     - +33.5 ps, +7.6 ps
+   * - ``clk`` mean arrival, skew at SS
+     - 280.4 ps, 26.6 ps
+     - 284.4 ps, 21.5 ps
+   * - IR drop, VDD and VSS (estimate)
+     - 0.76%, 0.85%
+     - 0.84%, 0.80%
+   * - placed cells, cell area
+     - 123,193, 18,961 um2
+     - 121,547, 18,825 um2
+   * - wire
+     - 684.1 mm
+     - 663.5 mm
+   * - timed endpoints
+     - 97,564
+     - 97,570
+   * - mutants caught
+     - 29 of 30, 18 of 20
+     - 28 of 30, 18 of 20
+
+The mutation check's survivors are the divider mutant and the ``words_written`` mutant of the
+whole draw, and the spline gate enable stuck open and image bank 0's chip enable stuck at 1 of the
+control draw, the four known from release 1.1 (doc/verification.rst). In release 1.2's closure run
+the ``words_written`` mutant, which equals the design, was proved so and redrawn; here it stayed a
+survivor, as in release 1.1's closure run. The bars are 85% and 70%.
+
 Release 1.2
 -----------
 
