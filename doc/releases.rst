@@ -3,8 +3,11 @@ Releases
 
 Each release of ``tfm_engine`` is one commit of this repository, named by its hash, whose
 checkout rebuilds the released layout with ``make signoff`` and passes ``signoff run
-signoff/tfm_engine.toml --release``. The layout and the figures of a release come from the
-whole sign-off run recorded in ``runs/signoff.rst``.
+signoff/tfm_engine.toml --release``. Release 1.3 is a derivative, ``tfm_engine_compact``, built
+with ``make signoff CONFIG=compact`` and passing ``signoff run signoff/tfm_engine_compact.toml
+--release``; its commit still builds releases 1.1 and 1.2 to their hashes (``make released``).
+The layout and the figures of a release come from the whole sign-off run recorded in
+``runs/signoff.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -54,3 +57,21 @@ whole sign-off run recorded in ``runs/signoff.rst``.
        and 0.85% (VSS), 123,193 placed cells, frame and turnaround unchanged
      - closure run on c73dee6 (``make signoff SIGNOFF_FLAGS=--record``, SIGNOFF PASS) and release
        run on 1215291 (``--release``, SIGNOFF PASS, figures equal)
+   * - 1.3
+     - the release run's, in ``runs/signoff.rst``
+     - The compact derivative ``tfm_engine_compact``: release 1.2's RTL and synthesis in an
+       outline 20% smaller, for an SoC that places the block twice and wants the area back. Core
+       237.600 x 261.360 um, the macro rows packed from the west edge, the A-scan lane channels
+       5.4 um narrower and the solver's east column 79 um wide (doc/compact.rst; the other of
+       two floorplans tried is in runs/compact.rst). Its own spares (121 clusters, 1,455 cells),
+       scan chains, clock tree and views; the ECO stage's last repair keeps a 5% slew margin for
+       it. The block's configuration and its released layouts are unchanged, and ``make
+       released`` checks them against release 1.1's and 1.2's hashes.
+     - against release 1.2: die 80,610 to 64,273 um2, core 78,173 to 62,099 um2, utilization
+       52.8% to 66.5% at the start and 57.1% to 71.6% final, wire 684.1 to 663.5 mm, power 76.63
+       to 76.02 mW, setup +31.9 to +33.5 ps, hold +9.7 to +7.6 ps, ``clk`` 280.4 to 284.4 ps mean
+       and 26.6 to 21.5 ps skew, IR drop 0.76% to 0.84% (VDD) and 0.85% to 0.80% (VSS), placed
+       cells 123,193 to 121,547; frame and turnaround unchanged
+     - closure run on a1b3bea (``make released``, then ``make signoff CONFIG=compact
+       SIGNOFF_FLAGS=--record``, SIGNOFF PASS) and release run (``--release``), both in
+       ``runs/signoff.rst``

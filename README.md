@@ -14,6 +14,72 @@ The picture shows the final layout's cells by unit (`make unit-picture`). The A-
 banks stand in two columns with a lane in each channel, the image banks at the east edge, and the
 refraction solver, two thirds of the logic, fills the east column and spreads into the channels.
 
+## Release 1.3: the compact derivative
+
+Release 1.3 is the commit of its release run in `runs/signoff.rst`. It is a derivative of release
+1.2 in another outline: `tfm_engine_compact`, the same RTL, synthesis, function, ports, clocks,
+constraints and limits as release 1.2's block, laid out again in a die 20% smaller for an SoC that
+places the block twice (`doc/compact.rst`). Its limits are the block's with the die area capped at
+64,500 um2. It builds with `make CONFIG=compact` into `build/compact/`, signs off with
+`signoff/tfm_engine_compact.toml` and records under its own name in `runs/signoff.csv`, beside
+the block's rows. The block's own configuration and released layouts do not change:
+`make released` builds releases 1.1 and 1.2 from this checkout and checks them against their
+hashes (`doc/checks.rst`).
+
+- Outline: core 237.600 x 261.360 um, die 241.920 x 265.680 um (64,273 um2), height over width
+  1.100. The macro rows are packed from the west edge: A-scan banks by the capture at the west
+  edge, delay banks along the north edge, image banks on the east edge, and the solver in a 79 um
+  east column that reaches the delay banks it fills. Two floorplans were judged at placement and
+  global route and carried through routing; the one with 17.47 um lane channels was kept
+  (`runs/compact.rst`, with `runs/compact-units.png` and `runs/compact-layout.png`).
+- The starting utilization is 66.5%, the derivative's own: the block's 53% at RTL freeze would
+  need 77,900 um2 of core, and the die cap allows 62,100 (`doc/design_review.rst`, DR-39).
+- Its own spares at release 1.1's density (121 clusters, 1,455 cells), its own scan chain order,
+  clock tree and views. The SoC takes its pin coordinates, clock latency and port timing from the
+  derivative's own views (`doc/integration.rst`, Compact derivative).
+- The ECO stage's last design repair keeps a 5% slew margin for the derivative
+  (`ECO_SLEW_MARGIN`), after a trial sign-off read one net at 320.9 ps against 320 ps; the block
+  sets none, and its hashes hold.
+
+The closure run on commit a1b3bea, from a fresh clone with an empty build folder, ran
+`make released` (all five hashes `OK`) and `make signoff CONFIG=compact SIGNOFF_FLAGS=--record`,
+which gave **SIGNOFF PASS** with 28 checks passed and six not applicable (`lock`, whose locked
+files lay outside that clone and which passed in the working checkout of the same commit;
+`frozen`, since the derivative freezes nothing; `antenna`, `rebuilt`, `levels`, `record`). The
+release run, `signoff run signoff/tfm_engine_compact.toml --release` from a fresh clone of the
+release commit on the same layout, is recorded in `runs/signoff.rst` with the commit it names.
+
+Figures of the derivative beside release 1.2's, each from its closure sign-off run:
+
+| Figure | Limit | Release 1.2 (c73dee6) | Release 1.3, compact (a1b3bea) |
+|---|---|---|---|
+| die area | block: 80,600 to 80,620 um2, frozen at RTL freeze; derivative: at most 64,500 um2 | 80,610 um2 | 64,273 um2 |
+| core area, height / width | about 1.1:1, taller than wide | 78,173 um2, 1.104 | 62,099 um2, 1.100 |
+| utilization at the start, final | 53% at the start for the block | 52.8%, 57.1% | 66.5%, 71.6% |
+| placed cells, cell area | | 123,193, 18,961 um2 | 121,547, 18,825 um2 |
+| wire | | 684.1 mm | 663.5 mm |
+| power, sustained workload (estimate) | at most 78.0 mW | 76.63 mW | 76.02 mW |
+| setup at SS, both modes | no negative slack | +31.9 ps | +33.5 ps |
+| hold at FF, both modes | no negative slack | +9.7 ps | +7.6 ps |
+| `clk` mean arrival (insertion) at SS | at most 350 ps | 280.4 ps | 284.4 ps |
+| `clk` skew at SS | at most 80 ps | 26.6 ps | 21.5 ps |
+| port skew of `clk` at SS | at most 44.45 ps | 7.5 ps | 5.6 ps |
+| static IR drop, VDD and VSS (estimate) | at most 2% per rail | 0.76%, 0.85% | 0.84%, 0.80% |
+| SLVT share, final layout | at most 28% | 11.6% | 7.1% |
+| frame, turnaround | at most 1,800,000 and 28,000 cycles | 1,149,253, 25,728 | 1,149,253, 25,728 |
+| maximum fanout | 24 | 24 | 24 |
+
+Each release builds from this checkout:
+
+| Release | Command | Results | Layout |
+|---|---|---|---|
+| 1.3, the compact derivative | `make CONFIG=compact gds views`; `make signoff CONFIG=compact` for the whole run | `build/compact/` | the whole flow in the derivative's outline, from release 1.2's RTL |
+| 1.2, the block, the default | `make gds views` (`REVISION=2`) | `build/flow/` | release 1.1's from `build/base/`, then the metal-only change (`flow/eco_metal.tcl`) |
+| 1.1 | `make base`, or `make REVISION=1 gds views` | `build/base/` | the whole flow from release 1.1's RTL (`REVISION = 1`); `make base` checks its synthesis, final DEF and netlist against release 1.1's hashes |
+
+`make released` builds 1.1 and 1.2 and checks release 1.2's final DEF and GDS (timestamps aside)
+against the hashes of a clean build of its release commit 1215291 as well.
+
 ## Release 1.2
 
 Release 1.2 is commit 1215291. It is a metal-only change on release 1.1's base layers: every
@@ -44,12 +110,8 @@ what changed and the figures that moved. The hand-off views come from `make view
 `build/flow/views/`, `make views-check` reads them back, and `doc/integration.rst` holds the
 integration notes, with what the SoC sees of this release.
 
-Each revision builds from this checkout (`REVISION` in the make call; `doc/eco.rst`):
-
-| Revision | Command | Results | Layout |
-|---|---|---|---|
-| 1.2, the default | `make gds views` (`REVISION=2`) | `build/flow/` | release 1.1's from `build/base/`, then the metal-only change (`flow/eco_metal.tcl`) |
-| 1.1 | `make base`, or `make REVISION=1 gds views` | `build/base/` | the whole flow from release 1.1's RTL (`REVISION = 1`); `make base` checks its synthesis, final DEF and netlist against release 1.1's hashes |
+The block's two revisions build from this checkout as the table in Release 1.3 shows (`REVISION`
+in the make call; `doc/eco.rst`).
 
 The figures below are release 1.2's, from its closure run; release 1.1's were the same where
 this release did not change them, and `doc/releases.rst` gives those that moved.
@@ -88,7 +150,30 @@ specification's fixed macro power (5, 3 and 6 mW a bank) on top (`runs/power.rst
 
 ## State
 
-Closed: the closure run of release 1.2 gave **SIGNOFF PASS** with 29 checks passed and five not
+Closed for release 1.3: the derivative's closure run gave **SIGNOFF PASS** with 28 checks passed,
+every target of its limits met (setup at SS and hold at FF in both modes, 76.02 mW against 78,
+IR drop 0.84% and 0.80% against 2%, port budgets, die area 64,273 against 64,500 um2, fanout,
+frame and turnaround), and the project's own checks passed on the same layout: the floorplan check
+with the shape and the starting utilization, the SLVT share, the views check, both equivalence
+proofs, the four-state reset check, the scan shift through all 17 chains and the power check with
+the SRAM clock check. `make released` found releases 1.1 and 1.2 built from this checkout equal
+to their released layouts. Nothing is listed in `signoff/pending`.
+
+Open for release 1.3, beside the items of release 1.2 below, which hold for the derivative too:
+
+- The mutation check of the derivative's closure run left the `words_written` mutant, which
+  equals the design, as a survivor (28 of 30 caught); release 1.2's run had proved it equal and
+  redrawn it. It is not caught because it changes nothing (`doc/verification.rst`).
+- `signoff/tfm_engine_compact.toml` repeats most of the block's `signoff/tfm_engine.toml` (modes,
+  macros, crossings, faults), because the derivative must not change the block's sign-off
+  configuration, which the release runs of 1.1 and 1.2 read; a change to one must be made in both.
+- The derivative holds the block's timing closely but not to the picosecond: `ascan_tready` leaves
+  its pin 28.4 ps later than the block's at SS, and its west pins stand 32.4 um lower, so the
+  capture block must be placed and timed to the derivative's own views (`doc/integration.rst`).
+- 19.3% of the solver still lies outside its column (32.7% in the block), and the placement
+  stage's repair makes up for the long wires (`runs/compact.rst`).
+
+Closed for release 1.2: the closure run of release 1.2 gave **SIGNOFF PASS** with 29 checks passed and five not
 applicable (`lock`, whose locked files lay outside that clone and which passed in the working
 checkout of the same commit; `antenna`, `rebuilt`, `levels`, `record`), `frozen` and the power
 goal among the passed, and every earlier target held. The project's own checks passed on that
@@ -136,7 +221,11 @@ Weaknesses that no check fails:
   whose taps the patch script checks by function on the base netlist; the equivalence proofs and
   the sign-off's `equiv` compare the result with the synthesized 1.2 RTL.
 
-CI's five steps (`make ci`) all passed in a fresh clone of commit 1215291 with an empty HOME, in
+CI now has six steps: the five below and the compact derivative's flow through placement with
+its floorplan and scan check and its early sign-off on the placed DEF, which runs beside the
+block's steps; its routing and whole sign-off are left to `make signoff CONFIG=compact`, for
+CI's time. Its run on the release commit is recorded in `runs/signoff.rst`.
+Release 1.2's CI, five steps (`make ci`), all passed in a fresh clone of commit 1215291 with an empty HOME, in
 21 minutes 13 seconds beside the release sign-off run (and in 22 minutes 40 seconds on c73dee6
 beside the closure run): sign-off's function checks (mutants 28 of 30 and 18
 of 20, the three STREAM_CAUSE faults caught), the flow through placement with its checks, both
@@ -151,7 +240,9 @@ floorplan, placement and tree with release 1.1, so these stages run in `build/ba
 views` carries the flow to release 1.1's routed layout, applies the metal-only change
 (`flow/eco_metal.tcl`) and writes release 1.2's GDS and hand-off views under `build/flow/`, and
 `make views-check` reads the views back. `make eco-picture` draws the nets that the change routed
-again. Each stage keeps its database and reruns only when its inputs change.
+again. Each stage keeps its database and reruns only when its inputs change. `make CONFIG=compact`
+does the same for the compact derivative in `build/compact/`, every stage in its own outline, and
+`make released` checks that releases 1.1 and 1.2 still build to their hashes.
 
 The test command, which CI runs through `.ci/run`, is:
 
@@ -160,9 +251,11 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the sign-off command's function checks (lock, design, bench, coverage, mutants, faults),
 the flow through placement with the floorplan and scan check, the equivalence proofs of the synthesized
 and placed netlists, the bench with its chip-enable and clock-gate checks, and early sign-off on
-the placed DEF. `make cts-power ACTIVITY=FILE` prices the tree stage on a workload's activity.
+the placed DEF, and the compact derivative's flow through placement, floorplan check and early
+sign-off beside them. `make cts-power ACTIVITY=FILE` prices the tree stage on a workload's activity.
 `make signoff` rebuilds every stage from a clean checkout, runs the project's own
-checks and then the whole sign-off (`SIGNOFF_FLAGS=--record` or `--release`). `make unit` runs each
+checks and then the whole sign-off (`SIGNOFF_FLAGS=--record` or `--release`); `make signoff
+CONFIG=compact` does so for the derivative. `make unit` runs each
 unit's own bench under `tests/unit/`.
 
 The project needs the installed `signoff` command, which is its sign-off; only SIGNOFF PASS is
@@ -174,7 +267,8 @@ Verilator and KLayout do the rest.
 
 `doc/plan.rst` is the specification's top page (frame, units, clocks, floorplan and sizes), with
 `doc/interface.rst` for ports, registers and the chip-enable and clock-gate rules, and a document
-for each unit. `doc/releases.rst` lists the releases and `doc/eco.rst` is the plan of release
-1.2's metal-only change. `doc/integration.rst` is written for the SoC team. `doc/design_review.rst`
+for each unit. `doc/releases.rst` lists the releases, `doc/eco.rst` is the plan of release
+1.2's metal-only change and `doc/compact.rst` the floorplan plan of release 1.3's compact
+derivative, whose floorplans and closure `runs/compact.rst` records. `doc/integration.rst` is written for the SoC team. `doc/design_review.rst`
 holds the review table, `doc/verification.rst` the bench runs and `doc/checks.rst` the project's
 own checks. `runs/README.rst` lists the runs that decided something, with their records.
