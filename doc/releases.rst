@@ -58,7 +58,7 @@ The layout and the figures of a release come from the whole sign-off run recorde
      - closure run on c73dee6 (``make signoff SIGNOFF_FLAGS=--record``, SIGNOFF PASS) and release
        run on 1215291 (``--release``, SIGNOFF PASS, figures equal)
    * - 1.3
-     - the release run's, in ``runs/signoff.rst``
+     - c6d1c0c
      - The compact derivative ``tfm_engine_compact``: release 1.2's RTL and synthesis in an
        outline 20% smaller, for an SoC that places the block twice and wants the area back. Core
        237.600 x 261.360 um, the macro rows packed from the west edge, the A-scan lane channels
@@ -73,5 +73,5 @@ The layout and the figures of a release come from the whole sign-off run recorde
        and 26.6 to 21.5 ps skew, IR drop 0.76% to 0.84% (VDD) and 0.85% to 0.80% (VSS), placed
        cells 123,193 to 121,547; frame and turnaround unchanged
      - closure run on a1b3bea (``make released``, then ``make signoff CONFIG=compact
-       SIGNOFF_FLAGS=--record``, SIGNOFF PASS) and release run (``--release``), both in
-       ``runs/signoff.rst``
+       SIGNOFF_FLAGS=--record``, SIGNOFF PASS) and release run on c6d1c0c (``--release``,
+       SIGNOFF PASS, figures equal)

@@ -9,6 +9,70 @@ own outline of 64,273 um2 (``make CONFIG=compact``, doc/compact.rst). It signs o
 ``signoff/tfm_engine_compact.toml`` and records under its own name in ``runs/signoff.csv``,
 beside the block's rows, which it leaves as they were.
 
+Release run
+~~~~~~~~~~~
+
+Release 1.3 was signed off from a fresh clone of commit c6d1c0c, in the workspace that holds the
+specification's locked files. Nothing that the flow reads had changed since the closure run on
+a1b3bea (the commits between record that run and change documents), so ``make CONFIG=compact gds
+views report check`` in that clone, with its build folder on the closure run's results, rebuilt
+nothing and ran only the west pin, floorplan and cell count checks again, and ``make released``
+checked releases 1.1 and 1.2 against their hashes and GDS digest again (all five ``OK``). Then
+``signoff run signoff/tfm_engine_compact.toml --release -j 4`` applied the release bars, compared
+the locked files (3 of 3 items) and compared the run's figures with the derivative's rows of
+``runs/signoff.csv``. It took 1 h 38 min, with CI running beside it for the first 22 minutes, and
+ended SIGNOFF PASS with 30 checks passed, ``lock`` and ``record`` among them:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  size         2 of 2 items passed, 42 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    7 of 7 items passed, 80 s
+   PASS  design       14 of 14 items passed, 94 s
+   PASS  placement    4 of 4 items passed, 203 s
+   PASS  grid         7 of 7 items passed, 434 s
+   PASS  lvs          7 of 7 items passed, 503 s
+   PASS  equiv        6 of 6 items passed, 512 s
+   PASS  crossings    7 of 7 items passed, 647 s
+   PASS  bench        10 of 10 items passed, 1818 s
+   PASS  electrical   19 of 19 items passed, 1839 s
+   PASS  parasitics   3 of 3 items passed, 1842 s
+   PASS  slack        36 of 36 items passed, 1848 s
+   PASS  corners      11 of 11 items passed, 1848 s
+   PASS  coverage     3 of 3 items passed, 1874 s
+   PASS  rtl          7 of 7 items passed, 1975 s
+   PASS  power        4 of 4 items passed, 2032 s
+   PASS  ir           2 of 2 items passed, 2713 s
+   PASS  macros       15 of 15 items passed, 3062 s
+   PASS  exceptions   3 of 3 items passed, 3069 s
+   PASS  clocks       16 of 16 items passed, 3070 s
+   PASS  constrained  19 of 19 items passed, 3070 s
+   PASS  sdc          23 of 23 items passed, 3071 s
+   PASS  gatesim      12 of 12 items passed, 3635 s
+   PASS  routing      6 of 6 items passed, 4123 s
+   PASS  drc          3 of 3 items passed, 5241 s
+   PASS  mutants      2 of 2 items passed, 5540 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 287 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_frame_cycles=1.1493e+06 bench_turnaround_cycles=25728 synth_cells=1.1002e+05 die_area_um2=64273 core_area_um2=62099 cell_area_um2=18825 wire_length_um=6.6353e+05 power_mw=76.025 period_ns=0.889 setup_slack_ns=0.033542 hold_slack_ns=0.007646 timed_endpoints=97570 exceptions=13 excepted_endpoints=338 max_delays_ns=2
+   SIGNOFF PASS tfm_engine_compact: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Every recorded figure equalled the closure run's. The mutation check caught 28 of 30 and 18 of
+20, the survivors those of the closure run, and the faults check caught the three STREAM_CAUSE
+faults. Commit c6d1c0c names release 1.3; the commit that records this run differs from it only
+in run records and documents.
+
+CI (``.ci/run``, all six steps) passed in a fresh clone of c6d1c0c with an empty HOME in 22 min
+11 s beside the release run: the function checks (mutants 28 of 30 and 18 of 20, the three
+faults caught), the block's flow through placement with its checks, both equivalence proofs, the
+power check, the block's early sign-off, and the derivative's flow through placement with its
+floorplan check and early sign-off (placement, exceptions, constrained and sdc passed).
+
 Closure run
 ~~~~~~~~~~~
 

@@ -16,7 +16,7 @@ refraction solver, two thirds of the logic, fills the east column and spreads in
 
 ## Release 1.3: the compact derivative
 
-Release 1.3 is the commit of its release run in `runs/signoff.rst`. It is a derivative of release
+Release 1.3 is commit c6d1c0c. It is a derivative of release
 1.2 in another outline: `tfm_engine_compact`, the same RTL, synthesis, function, ports, clocks,
 constraints and limits as release 1.2's block, laid out again in a die 20% smaller for an SoC that
 places the block twice (`doc/compact.rst`). Its limits are the block's with the die area capped at
@@ -46,8 +46,10 @@ The closure run on commit a1b3bea, from a fresh clone with an empty build folder
 which gave **SIGNOFF PASS** with 28 checks passed and six not applicable (`lock`, whose locked
 files lay outside that clone and which passed in the working checkout of the same commit;
 `frozen`, since the derivative freezes nothing; `antenna`, `rebuilt`, `levels`, `record`). The
-release run, `signoff run signoff/tfm_engine_compact.toml --release` from a fresh clone of the
-release commit on the same layout, is recorded in `runs/signoff.rst` with the commit it names.
+release run, `signoff run signoff/tfm_engine_compact.toml --release` from a fresh clone of commit
+c6d1c0c on the same layout, gave **SIGNOFF PASS** with 30 checks passed, `lock` and the record
+check among them, every figure equal to the closure run's; `runs/signoff.rst` records both. Later
+commits change only run records and documents.
 
 Figures of the derivative beside release 1.2's, each from its closure sign-off run:
 
@@ -224,7 +226,8 @@ Weaknesses that no check fails:
 CI now has six steps: the five below and the compact derivative's flow through placement with
 its floorplan and scan check and its early sign-off on the placed DEF, which runs beside the
 block's steps; its routing and whole sign-off are left to `make signoff CONFIG=compact`, for
-CI's time. Its run on the release commit is recorded in `runs/signoff.rst`.
+CI's time. All six passed in a fresh clone of commit c6d1c0c with an empty HOME, in 22 minutes
+11 seconds beside the release sign-off run (`runs/signoff.rst`).
 Release 1.2's CI, five steps (`make ci`), all passed in a fresh clone of commit 1215291 with an empty HOME, in
 21 minutes 13 seconds beside the release sign-off run (and in 22 minutes 40 seconds on c73dee6
 beside the closure run): sign-off's function checks (mutants 28 of 30 and 18
