@@ -5,6 +5,8 @@
 # layout made from release 1.1's by the metal-only change of flow/eco_metal.tcl, so its floorplan,
 # placement and tree stages are those of build/base. CONFIG=compact is the compact derivative of
 # release 1.3: release 1.2's RTL laid out in an outline of its own, every stage in build/compact.
+# CONFIG=fast is the speed grade of release 1.4: release 1.2's block at 800 ps in the block's
+# outline, every stage in build/fast.
 
 include tools/tools.mk
 
@@ -25,6 +27,26 @@ RESULTS_DIR := build/compact
 OWN_LAYOUT := 1
 CHECKS_DIR := $(shell realpath -m $(RESULTS_DIR))/checks
 SIGNOFF_CONFIG := signoff/tfm_engine_compact.toml
+CLOCK_PERIOD_PS := 889
+CLOCK_PERIOD_NS := 0.889
+else ifeq ($(CONFIG),fast)
+ifneq ($(REVISION),2)
+$(error the speed grade is built from REVISION 2 only)
+endif
+# FAST_RESULTS keeps a trial's stages apart from build/fast
+FAST_RESULTS ?= build/fast
+RESULTS_DIR := $(FAST_RESULTS)
+OWN_LAYOUT := 1
+CHECKS_DIR := $(shell realpath -m $(RESULTS_DIR))/checks
+SIGNOFF_CONFIG := signoff/tfm_engine_fast.toml
+CLOCK_PERIOD_PS := 800
+CLOCK_PERIOD_NS := 0.800
+# Placement and its report list every endpoint within 100 ps of failing, for the timing plan's
+# classes (scripts/slack_classes.py)
+export ENDPOINT_SLACK := 100
+# Its outline and pins must equal release 1.2's: the floorplan places the pins from the list that
+# scripts/def_pins.py took from that release's final DEF (make released), and make views compares
+export PINS_REFERENCE := flow/pins_release_1v2.txt
 else ifeq ($(CONFIG),block)
 ifeq ($(REVISION),1)
 RESULTS_DIR ?= $(BASE_DIR)
@@ -34,9 +56,13 @@ RESULTS_DIR ?= build/flow
 OWN_LAYOUT := 0
 endif
 SIGNOFF_CONFIG := signoff/tfm_engine.toml
+CLOCK_PERIOD_PS := 889
+CLOCK_PERIOD_NS := 0.889
 else
-$(error CONFIG is block or compact)
+$(error CONFIG is block, compact or fast)
 endif
+# The core clock's period, which constraints/func.sdc reads, and the bench's in ns
+export CLOCK_PERIOD_PS
 # A call for release 1.1's stages, which resets what this one exports
 BASE_MAKE = $(MAKE) CONFIG=block REVISION=1 RESULTS_DIR=$(BASE_DIR) PLACED_DB=$(BASE_DIR)/3_place.odb
 SYNTH_DIR := $(RESULTS_DIR)/synth
@@ -71,7 +97,7 @@ export NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 # Synthesis settings
 export SYNTH_THREADS := $(THREADS)
-SYNTH_VARS := LANES REVISION DONT_USE_CELLS
+SYNTH_VARS := LANES REVISION DONT_USE_CELLS CLOCK_PERIOD_PS
 
 # Floorplan settings
 export ASPECT_RATIO := 1.1
@@ -118,7 +144,7 @@ export SCAN_CHAINS := 16
 export SCAN_ENABLE_FANOUT := 20
 export SCAN_ENABLE_TRUNK_FANOUT := 8
 export SCAN_ENABLE_SPAN := 40
-PLACE_VARS := PLACE_DENSITY SCAN_CHAINS SCAN_ENABLE_FANOUT SCAN_ENABLE_TRUNK_FANOUT SCAN_ENABLE_SPAN
+PLACE_VARS := CLOCK_PERIOD_PS ENDPOINT_SLACK PLACE_DENSITY SCAN_CHAINS SCAN_ENABLE_FANOUT SCAN_ENABLE_TRUNK_FANOUT SCAN_ENABLE_SPAN
 
 .PHONY: all synth floorplan place report check clean env FORCE base
 
@@ -164,7 +190,7 @@ $(NETLIST): $(STAMP_DIR)/synth.sha $(RESULTS_DIR)/synth.vars
 	@cat $(SYNTH_DIR)/cell_summary.txt
 
 # Floorplan, pins, taps, power grid and scan swap
-FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pins_west.txt \
+FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pins_west.txt $(PINS_REFERENCE) \
   flow/taps.tcl flow/pdn.tcl flow/scan_swap.tcl
 ifeq ($(OWN_LAYOUT),1)
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
@@ -176,7 +202,7 @@ $(RESULTS_DIR)/2_floorplan.odb: $(NETLIST) $(STAMP_DIR)/floorplan.sha $(RESULTS_
 
 # Global placement, scan stitching, repair and detailed placement
 PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/spares.tcl \
-  flow/detail_place.tcl
+  flow/detail_place.tcl flow/endpoint_slack.tcl
 ifeq ($(OWN_LAYOUT),1)
 place: $(RESULTS_DIR)/3_place.odb
 endif
@@ -189,7 +215,7 @@ $(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/2_floorplan.odb $(STAMP_DIR)/place.sh
 ifeq ($(OWN_LAYOUT),1)
 report: $(REPORT_DIR)/placed_timing.rpt $(RESULTS_DIR)/placed.png
 endif
-report_INPUTS := $(SDC_FILE) flow/report.tcl tools/report_hooks.tcl
+report_INPUTS := $(SDC_FILE) flow/report.tcl tools/report_hooks.tcl flow/endpoint_slack.tcl
 $(REPORT_DIR)/placed_timing.rpt: $(RESULTS_DIR)/3_place.odb $(STAMP_DIR)/report.sha
 	@mkdir -p $(REPORT_DIR)
 	$(ROUTER_RUN) -log $(RESULTS_DIR)/4_report.log flow/report.tcl > /dev/null
@@ -213,6 +239,15 @@ FORCE:
 # Clock tree, routing and hand-off views
 include flow/backend.mk
 include tools/checks.mk
+
+# Setup slack by class at placement, before and after its repair, and on the final layout
+.PHONY: slack-classes
+slack-classes: $(FINAL_DB)
+	ENDPOINT_SLACK=100 $(ROUTER_RUN) -log $(REPORT_DIR)/endpoints_final.log scripts/final_endpoint_slack.tcl > /dev/null
+	python3 scripts/slack_classes.py "placed, before repair=$(REPORT_DIR)/endpoints_before_repair.tsv" \
+	  "placed, after repair=$(REPORT_DIR)/endpoints_placed.tsv" "final=$(REPORT_DIR)/endpoints_final.tsv" \
+	  > $(REPORT_DIR)/slack_classes.rst
+	@cat $(REPORT_DIR)/slack_classes.rst
 
 # Small picture of the routed layout for the README
 layout-picture: $(FINAL_DIR)/layout.png
@@ -253,7 +288,7 @@ powercheck:
 	  || (tail -20 $(POWER_DIR)/build.log; exit 1)
 	@failed=0; for run in $(POWER_RUNS); do \
 	  args="+test=$$run"; if [ $$run = handshake ]; then args="$$args +core_period_ns=8"; fi; \
-	  $(POWER_DIR)/obj/Vtfm_tb $$args +period_ns=0.889 > $(POWER_DIR)/$$run.log 2>&1; \
+	  $(POWER_DIR)/obj/Vtfm_tb $$args +period_ns=$(CLOCK_PERIOD_NS) > $(POWER_DIR)/$$run.log 2>&1; \
 	  if grep -qx "BENCH PASS" $(POWER_DIR)/$$run.log && ! grep -q "BENCH FAIL" $(POWER_DIR)/$$run.log \
 	    && grep -q "^power checks: [1-9]" $(POWER_DIR)/$$run.log \
 	    && grep -q "^clock checks: [1-9]" $(POWER_DIR)/$$run.log && grep -q "^clock violations: total 0;" $(POWER_DIR)/$$run.log; then \
@@ -280,4 +315,4 @@ signoff: gds views report check
 
 # Environment of the stages, for a shell of one's own: eval $(make -s env)
 env:
-	@$(foreach v,PLATFORM_DIR SLOW_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS PLACE_SITE TAP_CELL DONT_USE_CELLS SDC_FILE NETLIST RESULTS_DIR REPORT_DIR TOP REPORT_HOOKS $(FLOORPLAN_VARS) $(PLACE_VARS),echo "export $(v)='$($(v))';";)
+	@$(foreach v,CLOCK_PERIOD_PS PLATFORM_DIR SLOW_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS PLACE_SITE TAP_CELL DONT_USE_CELLS SDC_FILE NETLIST RESULTS_DIR REPORT_DIR TOP REPORT_HOOKS $(FLOORPLAN_VARS) $(PLACE_VARS),echo "export $(v)='$($(v))';";)

@@ -1,7 +1,10 @@
 # Functional mode of tfm_engine. Times in ps and loads in fF, as in the ASAP7 libraries.
 
 # Clocks
-create_clock -name clk -period 889 [get_ports clk]
+# The core clock is 889 ps in the block and the compact derivative; the speed grade sets
+# CLOCK_PERIOD_PS to 800 (make CONFIG=fast, and its sign-off configuration's modes).
+set clk_period [expr {[info exists ::env(CLOCK_PERIOD_PS)] ? $::env(CLOCK_PERIOD_PS) : 889}]
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name pclk -period 5000 [get_ports pclk]
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]

@@ -4,7 +4,8 @@
 # equivalence of the synthesized netlist and of the final netlist of the metal-only change, the
 # bench with its chip-enable and clock-gate checks, and early sign-off on the placed DEF. The
 # compact derivative joins with its own flow through placement, its floorplan check and its early
-# sign-off.
+# sign-off; the speed grade with its bench at 800 ps, its flow through placement, its floorplan
+# check and its early sign-off.
 set -uo pipefail
 passed=0
 failed=0
@@ -27,13 +28,20 @@ compact() {
   make CONFIG=compact place report check \
     && signoff run signoff/tfm_engine_compact.toml --early build/compact/3_place.def --out build/ci/compact-early
 }
+fast() {
+  signoff run signoff/tfm_engine_fast.toml --only lock,design,bench --out build/ci/fast-function \
+    && make CONFIG=fast place report check \
+    && signoff run signoff/tfm_engine_fast.toml --early build/fast/3_place.def --out build/ci/fast-early
+}
 mkdir -p build/ci
 compact > build/ci/compact.log 2>&1 &
 compact_job=$!
-finish_compact() {
-  wait "$compact_job"
+fast > build/ci/fast.log 2>&1 &
+fast_job=$!
+finish() {
+  wait "$1"
   local status=$?
-  cat build/ci/compact.log
+  cat "$2"
   return $status
 }
 
@@ -42,7 +50,8 @@ step flow make place report check
 step equiv make equiv
 step power make powercheck
 step early signoff run signoff/tfm_engine.toml --early build/base/3_place.def --out build/ci/early
-step compact finish_compact
+step compact finish "$compact_job" build/ci/compact.log
+step fast finish "$fast_job" build/ci/fast.log
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -219,7 +219,7 @@ if {$source eq "model"} {
   # As in the block's own SDC, less its driving cells. The top's 5% OCV derate reaches the model's
   # delay arcs, which are nominal, but not its setup and hold constraints, which hold the block's
   # own derates already.
-  create_clock -name clk -period 889 [get_ports {p0_clk p1_clk}]
+  create_clock -name clk -period $::env(CLOCK_PERIOD_PS) [get_ports {p0_clk p1_clk}]
   create_clock -name pclk -period 5000 [get_ports {p0_pclk p1_pclk}]
   set_clock_uncertainty -setup 25 [all_clocks]
   set_clock_uncertainty -hold 8 [all_clocks]
