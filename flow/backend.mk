@@ -134,10 +134,16 @@ base:
 # Release 1.2's final DEF and GDS, which later releases must leave as they are. The hashes were
 # taken from the build of release 1.2's closure run (a clean clone of commit c73dee6, whose scripts
 # release 1.2, commit 1215291, keeps), the GDS with its dates set to zero.
+# Release 1.3's, the compact derivative's, were taken the same way from a build of a clean clone of
+# its commit c6d1c0c (make CONFIG=compact gds).
 .PHONY: released
 released: base $(FINAL_GDS)
 	sha256sum --check --strict flow/release_1v2.sha256
 	python3 scripts/gds_digest.py $(FINAL_GDS) | diff - flow/release_1v2_gds.sha256 && echo "$(FINAL_GDS): OK"
+	$(MAKE) CONFIG=compact gds
+	sha256sum --check --strict flow/release_1v3.sha256
+	python3 scripts/gds_digest.py build/compact/final/$(TOP).gds | diff - flow/release_1v3_gds.sha256 \
+	  && echo "build/compact/final/$(TOP).gds: OK"
 
 # Metal-only change: the patch mapped onto release 1.1's spares, then the changed nets routed
 metal_INPUTS := flow/base_release_1v1.sha256 $(BASE_DIR)/final/$(TOP).def $(BASE_DIR)/final/$(TOP).v $(NETLIST) flow/corners.tcl \
@@ -179,6 +185,12 @@ VIEW_FILES := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP
   $(VIEWS_DIR)/$(TOP)_spares.txt
 views: $(VIEW_FILES)
 	python3 scripts/check_west_pins.py $(VIEWS_DIR)/$(TOP)_west_pins.txt flow/pins_west.txt
+ifneq ($(PINS_REFERENCE),)
+	python3 scripts/def_pins.py $(FINAL_DIR)/$(TOP).def > $(VIEWS_DIR)/$(TOP)_pins.txt
+	grep -v '^#' $(PINS_REFERENCE) | diff - $(VIEWS_DIR)/$(TOP)_pins.txt > $(VIEWS_DIR)/pins.diff \
+	  || (head -20 $(VIEWS_DIR)/pins.diff; echo "pins: the outline or pins differ from $(PINS_REFERENCE)"; exit 1)
+	@echo "pins: outline and all $$(($$(grep -vc '^#' $(PINS_REFERENCE)) - 2)) pins equal to $(PINS_REFERENCE)"
+endif
 views_INPUTS := $(SDC_FILE) $(SHIFT_SDC_FILE) flow/views.tcl
 view_session = mkdir -p $(VIEWS_DIR)/logs && \
   VIEW=$(1) $(ROUTER_RUN) -log $(VIEWS_DIR)/logs/views_$(1).log flow/views.tcl > /dev/null

@@ -1,5 +1,40 @@
 # Pins by interface and edge
 
+# Pins of another layout
+# The speed grade must keep release 1.2's pins exactly, so it takes each signal pin's layer, shape
+# and place from that release's list instead of placing them anew.
+if {[info exists ::env(PINS_REFERENCE)] && $::env(PINS_REFERENCE) ne ""} {
+  set block [ord::get_db_block]
+  set pin_file [open $::env(PINS_REFERENCE)]
+  set pin_pattern {^(\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL \+ PORT \+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) \+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N$}
+  set placed 0
+  foreach line [split [read $pin_file] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#" || [regexp {^(UNITS|DIEAREA) } $line]
+        || [regexp {\+ USE (POWER|GROUND) } $line]} continue
+    if {![regexp $pin_pattern $line -> name layer x1 y1 x2 y2 status x y]} {
+      error "$::env(PINS_REFERENCE): unparsed pin: $line"
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "$::env(PINS_REFERENCE): $name is not a port"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] \
+      [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+    # The database calls DEF's FIXED status FIRM
+    $bpin setPlacementStatus [expr {$status eq "FIXED" ? "FIRM" : $status}]
+    incr placed
+  }
+  close $pin_file
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] != 1} {
+      error "port [$bterm getName] has [llength [$bterm getBPins]] pins after $::env(PINS_REFERENCE)"
+    }
+  }
+  puts "pins: $placed pins placed from $::env(PINS_REFERENCE)"
+  return
+}
+
 # A-scan stream, west edge
 # The order is committed in pins_west.txt for the capture block, which abuts this edge.
 # Pins start level with the A-scan write pins and stand 20 M4 tracks apart.
