@@ -19,6 +19,11 @@ detailed_placement
 report_wns
 report_tns
 report_checks -path_delay max -group_path_count 12 -format end
+if {[info exists ::env(ENDPOINT_SLACK)]} {
+  source flow/endpoint_slack.tcl
+  file mkdir $::env(REPORT_DIR)
+  write_endpoint_slack $::env(REPORT_DIR)/endpoints_before_repair.tsv $::env(ENDPOINT_SLACK)
+}
 repair_timing -setup -setup_margin 0 -skip_last_gasp
 detailed_placement
 optimize_mirroring

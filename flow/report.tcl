@@ -22,6 +22,10 @@ close $summary
 report_tns
 report_wns
 report_design_area
+if {[info exists ::env(ENDPOINT_SLACK)]} {
+  source flow/endpoint_slack.tcl
+  write_endpoint_slack $reports/endpoints_placed.tsv $::env(ENDPOINT_SLACK)
+}
 
 # Congestion from a global route of the placed cells
 global_route -congestion_iterations 30 -allow_congestion \
