@@ -5,7 +5,7 @@
 # bench with its chip-enable and clock-gate checks, and early sign-off on the placed DEF. The
 # compact derivative joins with its own flow through placement, its floorplan check and its early
 # sign-off; the speed grade with its bench at 800 ps, its flow through placement, its floorplan
-# check and its early sign-off.
+# check, equivalence of its own synthesized and placed netlists and its early sign-off.
 set -uo pipefail
 passed=0
 failed=0
@@ -31,6 +31,7 @@ compact() {
 fast() {
   signoff run signoff/tfm_engine_fast.toml --only lock,design,bench --out build/ci/fast-function \
     && make CONFIG=fast place report check \
+    && make CONFIG=fast equiv \
     && signoff run signoff/tfm_engine_fast.toml --early build/fast/3_place.def --out build/ci/fast-early
 }
 mkdir -p build/ci
