@@ -165,14 +165,29 @@ Released layouts
 ----------------
 
 A later release or a derivative must leave the released layouts as they are. ``make released``
-rebuilds release 1.1 (``make base``, with its hashes) and release 1.2 from the checkout and
-compares release 1.2's final DEF with the SHA-256 hash in flow/release_1v2.sha256 and its GDS with
-the digest in flow/release_1v2_gds.sha256. Both were taken from the build of release 1.2's closure
-run. ``scripts/gds_digest.py`` hashes the GDS stream with the dates of the library and of every
-structure set to zero, because the GDS writer stamps the time of each build. A copy of release
-1.2's GDS with every date changed gave the recorded digest, and a copy with one coordinate of one
-shape changed by one database unit did not, so the check failed on it. The digest script also
+rebuilds release 1.1 (``make base``, with its hashes), release 1.2 and release 1.3 from the
+checkout. It compares release 1.2's final DEF with the SHA-256 hash in flow/release_1v2.sha256 and
+its GDS with the digest in flow/release_1v2_gds.sha256, both taken from the build of release 1.2's
+closure run. It then builds the compact derivative (``make CONFIG=compact gds``) and compares its
+final DEF and GDS digest with flow/release_1v3.sha256 and flow/release_1v3_gds.sha256, taken from a
+build of a clean clone of release 1.3's commit. ``scripts/gds_digest.py`` hashes the GDS stream
+with the dates of the library and of every structure set to zero, because the GDS writer stamps
+the time of each build. A copy of release 1.2's GDS with every date changed gave the recorded
+digest, and a copy with one coordinate of one shape changed by one database unit did not, so the
+check failed on it. The digest script also
 fails on a stream cut short or without its end record.
+
+The speed grade must keep release 1.2's outline and pins. ``scripts/def_pins.py`` writes a DEF's
+units, die area and pins, one pin a line, and fails on a PINS section it cannot read or whose count
+differs from the pins found (seen on a DEF with one pin's first line removed). Its list of release
+1.2's final DEF is flow/pins_release_1v2.txt, from which the speed grade's floorplan places every
+signal pin, and ``make CONFIG=fast views`` compares the final DEF's list with it and fails on any
+difference. It failed on the speed grade's first attempt, whose north pins the router had placed
+anew (21 pins up to 9.6 um away), and passes on every layout since.
+
+``scripts/slack_classes.py`` sorts the endpoint tables that placement and ``make CONFIG=fast
+slack-classes`` write into the speed grade's timing classes. It fails on a line it cannot read, a
+table without its header and a path that no class takes (each seen on a bad table).
 
 Two scripts make the records of the change and judge nothing: ``scripts/gds_compare.py`` compares
 two GDS files layer by layer (and with ``--expect-equal`` fails on a difference), and

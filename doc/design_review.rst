@@ -21,7 +21,10 @@ STREAM_CAUSE and the ID revision, and the plan to make them as a metal-only chan
 spare cells (:doc:`eco`). The reviewer simulated the planned gates against the planned RTL and
 evaluated the tapped nets on the release 1.1 netlist. Rows DR-39 to DR-48 come from a review of
 the compact derivative's floorplan (:doc:`compact`) before its first placement, by a reviewer who
-had the requirements, the plan and the kit's macro views.
+had the requirements, the plan and the kit's macro views. Rows DR-49 to DR-62 come from a review of
+the speed grade's timing plan (:doc:`fast`), before any RTL change, by a reviewer who had the
+requirements, the plan, the first attempt's layout with its slack classes and a trial sign-off of
+it, and who ran the bench at 0.8 ns.
 
 .. list-table::
    :header-rows: 1
@@ -451,6 +454,109 @@ had the requirements, the plan and the kit's macro views.
      - low
      - Corrected from the block's floorplan log. The M7 straps at 21.6 um are in the block's grid
        (flow/pdn.tcl); the block's plan names only the other layers.
+     - None needed beyond the plan.
+   * - DR-49
+     - The plan's RTL fallback for the solver split the reciprocals' double stages, which would add
+       three stages. The solver's ring is 48 cycles from issue to write-back and the sequencer
+       reissues each slot exactly 48 cycles later, so x would come back after its next issue and
+       the results would be wrong. The plan's cost (96 cycles a frame) was also wrong: a 51-cycle
+       ring costs 1,536 refill cycles a frame.
+     - high
+     - Candidate removed. The plan states that the solver's stages can only trade steps between
+       neighbours inside the ring.
+     - The solver's write-back assertion in every bench run that refills.
+   * - DR-50
+     - Every figure of the plan came from attempt 1, whose 21 north pins the router placed anew, up
+       to 9.6 um from release 1.2's places, although the plan called the pins equal by
+       construction.
+     - high
+     - The floorplan takes each signal pin from release 1.2's final DEF, and the plan's figures
+       were taken again on that layout (attempt 2).
+     - ``make CONFIG=fast views`` compares the outline and all 227 pins; the closure run.
+   * - DR-51
+     - The worst path at sign-off was ``image_tready`` to the skid buffer's enables (+21.7 ps in
+       the trial), which the plan counted as covered by the placed port slack. Its real room is
+       258.5 ps, not 330 ps, since the input delay counts from the late-derated mean, the capture
+       clock is early-derated, setup comes off and a port path gets no reconvergence credit. A hold
+       cell sat on it.
+     - high
+     - The plan derives the port room from the trial's path, gives ``image_tready`` a class of its
+       own and names the levers for it (later skid clock within the port skew, SLVT port buffer,
+       copied enable, the hold cell).
+     - ``make CONFIG=fast slack-classes`` and the sign-off's slack check of the closure run.
+   * - DR-52
+     - The plan judged "no RTL change" on placement slack only, although the final layout lost up
+       to 11 ps in the solver classes and 55 ps in the stream port class, and it named no sign-off
+       slack below which the fallbacks start.
+     - medium
+     - The class table has the final layout's column, and the plan names the trigger (sign-off
+       below +10 ps at SS).
+     - ``make CONFIG=fast slack-classes``; the closure run's slack check.
+   * - DR-53
+     - The trial read 1.03% on VSS, above the block's customary 1.0% share of the 2% limit, at a
+       clock trunk buffer, while the plan expected about 0.9%.
+     - medium
+     - The plan quotes the trial, and the integration notes give the SoC the share the closure
+       leaves it.
+     - The closure run's ir check; doc/integration.rst.
+   * - DR-54
+     - The speed grade's own netlists were not planned to be proved equal to the RTL, and its CI
+       job had no equivalence step.
+     - medium
+     - CI proves the speed grade's synthesized and placed netlists; the closure proves the
+       synthesized and final ones and runs the sign-off's equiv, rtl, gatesim and structure.
+     - ``make CONFIG=fast equiv`` in CI and in ``make signoff CONFIG=fast``.
+   * - DR-55
+     - The remaining fallbacks named no parameter, no reset of a new write-enable stage (a core
+       reset in mid-refill would leave a write pending) and no new frame or turnaround figure, and
+       the change of constraints/func.sdc and the Makefile had no ``make released`` behind it.
+     - medium
+     - The plan gives each candidate's parameter rule, resets and cycle cost. ``make released``
+       runs in the closure clone.
+     - ``make released`` (releases 1.1, 1.2 and 1.3 to their hashes).
+   * - DR-56
+     - The plan did not tell the SoC that the speed grade's mean clock arrival moved (292.0 ps at SS
+       against 280.4 ps), nor which views it delivers, and the views' corner names (``_fast``)
+       can be taken for the speed grade's name.
+     - medium
+     - A section of the integration notes for the speed grade: its views, their folder and what
+       ``_slow`` and ``_fast`` name, the new arrivals and the port timing.
+     - ``make CONFIG=fast views views-check``; doc/integration.rst.
+   * - DR-57
+     - The plan gave the port register skew bar as 30 ps; the sign-off's is 5% of the period,
+       40 ps.
+     - low
+     - Corrected, and the 36 ps left by the trial's 3.8 ps named as a lever.
+     - The clocks check.
+   * - DR-58
+     - Clock insertion was quoted from the block, not measured on the new tree.
+     - low
+     - The plan quotes the trial (292.0 ps mean, 304.8 ps latest, 27.2 ps skew at SS) and says the
+       mean is what the limit is judged on.
+     - The clocks check; ``scripts/clock_report.tcl``.
+   * - DR-59
+     - The SLVT share was quoted at placement (10.6%) and the gain of a swap understated; how the
+       share is counted was not said.
+     - low
+     - The plan quotes the final share, the room to 28% and what the count includes.
+     - ``scripts/cell_counts.py --max-slvt 28`` on the final DEF, in ``make signoff``.
+   * - DR-60
+     - The power room was 6.5 mW by the plan's scaling; the trial measured 80.48 mW, 6.1 mW under
+       the limit.
+     - low
+     - The plan quotes the trial.
+     - The closure run's power check and goals.
+   * - DR-61
+     - The plan said hold gets harder, with no figure; the first attempt had fewer hold cells than
+       release 1.2 (4,485 against 4,580) and its run record did not exist.
+     - low
+     - The plan quotes the hold cells and slack; runs/fast.rst records the attempts.
+     - Each stage's summary; the closure run's slack check at FF.
+   * - DR-62
+     - The plan said both modes set the period variable (only ``func`` does, ``shift`` keeps
+       10 ns) and did not say that the trial was partial.
+     - low
+     - Corrected; runs/fast.rst says what the trial ran and what it did not.
      - None needed beyond the plan.
 
 What the derivative's runs answered (runs/compact.rst, and the closure run on a1b3bea in

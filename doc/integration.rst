@@ -6,9 +6,10 @@ probe port. Each instance takes the A-scan stream from its own capture block, wh
 edge, and sends the image to the display path from its east edge. APB, the interrupt, both clocks,
 both resets and the scan pins sit on the north edge. Supply comes in only through its M9 straps.
 Everything here holds for release 1.2, whose layout is release 1.1's with a change of the routing
-layers only, and for the compact derivative of release 1.3 but for the figures of its own section
-(`Compact derivative`_). Each figure names the run that gave it, and all of them are collected at
-the end, so that a later run can replace them in one place.
+layers only, and for the compact derivative of release 1.3 and the speed grade of release 1.4 but
+for the figures of their own sections (`Compact derivative`_, `Speed grade`_). Each figure names
+the run that gave it, and all of them are collected at the end, so that a later run can replace
+them in one place.
 
 Release 1.2
 -----------
@@ -154,6 +155,117 @@ flop to the pin (the flow's extraction of both layouts at SS). With the trees ba
 
 The derivative's figures come from its closure run (``runs/signoff.rst``, "Release 1.3") and the
 views check on the same layout, on commit |c_commit|.
+
+Speed grade
+-----------
+
+``tfm_engine_fast`` (release 1.4) is release 1.2's design with ``clk`` at 800 ps (1.25 GHz) in the
+block's outline, for the instrument's high-end variant. It has the same module name, outline,
+pins (each at release 1.2's coordinates, on the same edge and layer and in the same order), ports,
+registers, ID (0x54464D02), function, port budgets and clocking rules as the block, so an SoC
+floorplan built for the block takes it as it stands. Its layout, netlist, clock tree and timing are
+its own. Its views are built by ``make CONFIG=fast views`` into ``build/fast/views/`` with the
+block's file names, so ``tfm_engine_slow.lib`` and ``tfm_engine_fast.lib`` there are the speed
+grade's SS and FF models and the suffix names the corner, not the speed grade. Keep each
+configuration's views in a folder of its own, and never mix two sets in one top. ``make CONFIG=fast
+views-check`` reads them back, and doc/fast.rst gives the timing plan.
+
+What the SoC sees differently:
+
+* The SoC's ``clk`` is 800 ps at the block's pin. The port budgets stay as absolute delays
+  (``ascan_*`` 320 ps, ``image_*`` 445 ps, the rest 2.0 ns), so a capture block and a display path
+  built for the block keep their share and the block's side takes the whole cut of the period.
+* The clock tree is the speed grade's own. The mean ``clk`` arrival at the registers is |f_clk_ss|
+  at SS and |f_clk_ff| at FF, the port registers lie within |f_port_skew| of it, and the stream
+  port registers see a mean of |f_pin_mean_ss| (SS) and |f_pin_mean_ff| (FF) from the pin, which is
+  what a top balances its capture and display trees to. A top built to release 1.2's figures
+  must move its trees by the difference.
+* The scan chains hold the same flops in another order: 15 ``clk`` chains of 1,475 flops, one of
+  1,464 and the ``pclk`` chain of 83. Patterns must be generated from the speed grade's netlist.
+* The base layers carry their own spares, on release 1.1's grid: 2,027 cells in 169 clusters
+  (1,690 gates, 168 flops, 169 tie cells), all free, listed in ``tfm_engine_spares.txt``.
+* The block's own IR drop is |f_ir_vdd| on VDD and |f_ir_vss| on VSS, so the SoC may lose at most
+  |f_ir_left_vdd| and |f_ir_left_vss| at its straps. Power on the sustained workload is |f_power|
+  per instance at TT (|f_power_macros| in the SRAMs, |f_power_clock| in the clock tree,
+  |f_power_leak| of leakage), |f_energy| per cycle.
+
+Port timing of the speed grade's views, from ``make CONFIG=fast views-check`` on the closure
+layout, counted from the ``clk`` edge at the pin as in `Port timing`_:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - SS model
+     - SS flat
+     - FF model
+     - FF flat
+   * - A-scan inputs, setup (worst)
+     - -13.1
+     - -13.2
+     - -64.8
+     - -64.8
+   * - A-scan inputs, hold (worst)
+     - 161.4
+     - 161.6
+     - 135.4
+     - 135.6
+   * - image_tready, setup
+     - -14.7
+     - -14.9
+     - -42.6
+     - -42.6
+   * - image_tready, hold
+     - 196.0
+     - 195.8
+     - 144.8
+     - 144.8
+   * - ascan_tready, clock to output, latest
+     - 470.1
+     - 469.8
+     - 284.5
+     - 284.3
+   * - ascan_tready, clock to output, earliest
+     - 398.5
+     - 398.8
+     - 246.0
+     - 246.1
+   * - image outputs, clock to output, latest
+     - 477.3
+     - 477.3
+     - 293.4
+     - 293.3
+   * - image outputs, clock to output, earliest
+     - 374.9
+     - 375.2
+     - 241.2
+     - 241.5
+   * - clk insertion, earliest sink
+     - 230.6
+     - 230.8
+     - 160.4
+     - 160.5
+   * - clk insertion, latest sink
+     - 304.6
+     - 304.8
+     - 211.4
+     - 211.5
+   * - clk mean at the stream port registers
+     -
+     - 270.2
+     -
+     - 185.5
+
+The models agree with the flat block within 0.70 ps at SS and 0.30 ps at FF over all 210 figures
+of each corner, and the shift-mode SDC read back flat at SS gives +1,620.7 ps of setup and
++34.0 ps of hold. The stream paths inside the block are faster than release 1.2's, because the
+repair worked them to the shorter period. With the trees balanced, the capture block may spend
+800 - 25 + 13.1 - 270.2 = 517.9 ps on clock to output and wire, and ``ascan_tready`` changes
+470.1 - 270.2 = 199.9 ps after the capture block's own edge, which leaves it 800 - 25 - 199.9 =
+575.1 ps, both against the budget of 320 ps.
+
+The speed grade's figures come from its closure run (``runs/signoff.rst``, "Release 1.4") and the
+views check on the same layout, on commit |f_commit|.
 
 Views
 -----

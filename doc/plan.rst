@@ -315,7 +315,9 @@ image banks; APB, clocks, resets, scan and ``irq`` on M7 along the north edge.
 pin sides, macro orientation, column stacks, pin edges facing channels, row ends beside the banks
 within 1.5 um of a strap, scan chains and routing layers. The compact derivative of release 1.3
 puts the same design into a smaller outline of its own, with the macro rows packed from the west
-edge (:doc:`compact`), and the same check holds it to its own settings.
+edge (:doc:`compact`), and the same check holds it to its own settings. The speed grade of
+release 1.4 keeps the block's floorplan and release 1.2's pins with ``clk`` at 800 ps
+(:doc:`fast`).
 
 Spare cells
 ~~~~~~~~~~~

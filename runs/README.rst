@@ -318,3 +318,24 @@ area without macros. The records beside this file give the paths, the causes and
      - pass (no class beyond a stock block's)
      - 18,825
      - ``signoff.rst``, ``compact.rst``
+   * - speed grade, attempt 1: release 1.2's RTL at 800 ps, router's pins
+     - ba3deb0 flow
+     - final; trial sign-off of slack, electrical, clocks, sdc, power, IR pass (80.48 mW)
+     - +18.2 (sign-off +21.7)
+     - 0
+     - +8.8 (sign-off +8.5)
+     - 3 tracks on 3 edges
+     - 0 (router)
+     - 18,390 placed
+     - ``fast.rst``
+   * - speed grade, attempt 2: release 1.2's pins
+     - f5887ad
+     - final, views; own checks pass
+     - +16.5
+     - 0
+     - +9.9
+     - 1 track on 1 edge
+     - 0 (router)
+     - 18,380 placed
+     - ``fast.rst``
+
