@@ -571,6 +571,21 @@ the router (0 violations) passed. DR-45, every port budget was met, 5.6 ps of po
 DR-46, hold at FF was +7.6 ps after 3,983 hold cells (1,879 on SRAM inputs, against 2,476 in the
 block). DR-47, 121 spare clusters with 1,455 cells, all in ``tfm_engine_spares.txt``.
 
+What the speed grade's runs answered (runs/fast.rst, and the closure run on 875adf1 in
+runs/signoff.rst): DR-49, no RTL change was made, so the solver's ring and every bench run that
+refills are release 1.2's, and all six runs passed at 0.8 ns. DR-50, ``make CONFIG=fast views``
+found the outline and all 227 pins equal to release 1.2's. DR-51 and DR-52, the sign-off's setup
+slack was +21.8 ps at SS, inside the solver, above the +10 ps trigger, and ``image_tready`` to the
+image registers held +35.1 ps in the final layout's class table, so no lever was applied. DR-53,
+the drop was 0.78% on VDD and 0.96% on VSS, inside the 1.0% share, and doc/integration.rst gives
+the SoC 1.22% and 1.04%. DR-54, both equivalence proofs of the speed grade's netlists passed (42 s
+and 46 s) and the sign-off's equiv, rtl, gatesim and structure passed. DR-55, ``make released``
+found releases 1.1, 1.2 and 1.3 equal to their hashes (all seven ``OK``). DR-56, the views check
+passed on the speed grade's views and doc/integration.rst has its section. DR-57, 4.3 ps of port
+skew at SS against 40 ps. DR-58, 296.7 ps mean arrival and 37.1 ps of skew at SS against 350 and
+80 ps. DR-59, 18.0% SLVT in the final layout. DR-60, 80.51 mW against 86.6 mW. DR-61, hold +9.2 ps
+at FF after 4,190 hold cells. DR-62, the trial is recorded as partial in runs/fast.rst.
+
 The same review worked these cases of release 1.2 through the RTL and the planned gates and found
 them correct. Each is answered by a test or a run too.
 

@@ -253,3 +253,17 @@ grade's own netlists, the four-state reset check, the scan shift through every c
 with its power and clock-gate checks at 0.8 ns, then the whole sign-off. CI runs the speed grade's
 bench, its flow through placement with the floorplan check, both equivalence proofs and the early
 sign-off.
+
+What the closure read
+---------------------
+
+The closure run on commit 875adf1 (runs/signoff.rst, "Release 1.4") signed off the kept layout
+whole: SIGNOFF PASS. Its sign-off setup slack at SS was +21.8 ps, inside the solver
+(``leg_29`` to ``total_product``), well above the +10 ps below which the levers above would have
+been applied, so none was. The ``image_tready`` class held +35.1 ps in the flow's table of the
+final layout. Hold at FF was +9.2 ps (``paddr[8]`` into the APB bridge), power on the workload
+80.51 mW (estimate) against 86.6 mW, 64.4 pJ per cycle, the mean ``clk`` arrival 296.7 ps at SS
+with 37.1 ps of skew and 4.3 ps among the port registers, the SLVT share 18.0%, and the IR drop
+0.78% on VDD and 0.96% on VSS, the worst VSS point again a clock trunk buffer in the corner band.
+The frame and the turnaround are release 1.2's 1,149,253 and 25,728 cycles, 919.4 us and 20.6 us
+at 800 ps.

@@ -175,19 +175,21 @@ What the SoC sees differently:
 * The SoC's ``clk`` is 800 ps at the block's pin. The port budgets stay as absolute delays
   (``ascan_*`` 320 ps, ``image_*`` 445 ps, the rest 2.0 ns), so a capture block and a display path
   built for the block keep their share and the block's side takes the whole cut of the period.
-* The clock tree is the speed grade's own. The mean ``clk`` arrival at the registers is |f_clk_ss|
-  at SS and |f_clk_ff| at FF, the port registers lie within |f_port_skew| of it, and the stream
-  port registers see a mean of |f_pin_mean_ss| (SS) and |f_pin_mean_ff| (FF) from the pin, which is
-  what a top balances its capture and display trees to. A top built to release 1.2's figures
+* The clock tree is the speed grade's own. The mean ``clk`` arrival at the registers is 296.7 ps
+  at SS and 198.6 ps at FF in the sign-off's clocks check (280.4 and 189.8 ps in release 1.2), the
+  port registers lie within 4.3 ps of it at SS and 4.6 ps at FF, and the stream port registers
+  see a mean of 270.2 ps (SS) and 185.5 ps (FF) from the pin in the views check, which is what a
+  top balances its capture and display trees to. A top built to release 1.2's figures
   must move its trees by the difference.
 * The scan chains hold the same flops in another order: 15 ``clk`` chains of 1,475 flops, one of
   1,464 and the ``pclk`` chain of 83. Patterns must be generated from the speed grade's netlist.
 * The base layers carry their own spares, on release 1.1's grid: 2,027 cells in 169 clusters
   (1,690 gates, 168 flops, 169 tie cells), all free, listed in ``tfm_engine_spares.txt``.
-* The block's own IR drop is |f_ir_vdd| on VDD and |f_ir_vss| on VSS, so the SoC may lose at most
-  |f_ir_left_vdd| and |f_ir_left_vss| at its straps. Power on the sustained workload is |f_power|
-  per instance at TT (|f_power_macros| in the SRAMs, |f_power_clock| in the clock tree,
-  |f_power_leak| of leakage), |f_energy| per cycle.
+* The speed grade's own static IR drop is 0.78% on VDD and 0.96% on VSS (estimate), against
+  0.76% and 0.85% in release 1.2, so the SoC may lose at most 1.22% and 1.04% up to the block's
+  supply pins. Power on the sustained workload is 80.51 mW per instance at TT (estimate: 63.33 mW
+  in the SRAMs with their fixed power, 6.85 mW in the clock tree, 1.63 mW of leakage), or 64.4 pJ
+  per cycle, against 86.6 mW allowed.
 
 Port timing of the speed grade's views, from ``make CONFIG=fast views-check`` on the closure
 layout, counted from the ``clk`` edge at the pin as in `Port timing`_:
@@ -265,7 +267,7 @@ repair worked them to the shorter period. With the trees balanced, the capture b
 575.1 ps, both against the budget of 320 ps.
 
 The speed grade's figures come from its closure run (``runs/signoff.rst``, "Release 1.4") and the
-views check on the same layout, on commit |f_commit|.
+views check on the same layout, on commit 875adf1.
 
 Views
 -----

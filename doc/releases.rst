@@ -6,6 +6,9 @@ checkout rebuilds the released layout with ``make signoff`` and passes ``signoff
 signoff/tfm_engine.toml --release``. Release 1.3 is a derivative, ``tfm_engine_compact``, built
 with ``make signoff CONFIG=compact`` and passing ``signoff run signoff/tfm_engine_compact.toml
 --release``; its commit still builds releases 1.1 and 1.2 to their hashes (``make released``).
+Release 1.4 is a speed grade, ``tfm_engine_fast``, built with ``make signoff CONFIG=fast`` and
+passing ``signoff run signoff/tfm_engine_fast.toml --release``; its commit still builds releases
+1.1, 1.2 and 1.3 to their hashes.
 The layout and the figures of a release come from the whole sign-off run recorded in
 ``runs/signoff.rst``.
 
@@ -75,3 +78,22 @@ The layout and the figures of a release come from the whole sign-off run recorde
      - closure run on a1b3bea (``make released``, then ``make signoff CONFIG=compact
        SIGNOFF_FLAGS=--record``, SIGNOFF PASS) and release run on c6d1c0c (``--release``,
        SIGNOFF PASS, figures equal)
+   * - 1.4
+     - the release run's, in ``runs/signoff.rst``
+     - The speed grade ``tfm_engine_fast``: release 1.2's RTL with ``clk`` at 800 ps (1.25 GHz)
+       instead of 889 ps, for the instrument's high-end variant, in the block's outline with every
+       signal pin at release 1.2's place, so that the SoC floorplan takes it unchanged. Synthesis
+       maps the RTL for the shorter clock and every later stage is built again; the floorplan takes
+       the pins from release 1.2's final DEF. No RTL change was needed: placement's repair closed
+       every class of the timing plan (doc/fast.rst; runs/fast.rst). Its own spares (169 clusters,
+       2,027 cells), scan chains, clock tree and views. What the two derivatives' sign-off
+       configurations share moved into ``signoff/derivatives.toml``; the block's configuration and
+       its released layouts, and release 1.3's, are unchanged (``make released``).
+     - against release 1.2: period 889 to 800 ps, synthesized cells 110,025 to 111,129, setup +31.9 ps
+       to +21.8 ps, hold +9.7 ps to +9.2 ps, SLVT share 11.6% to 18.0%, placed cells 123,193 to
+       123,637, cell area 18,961 to 19,060 um2, wire 684.1 to 683.9 mm, power 76.63 to 80.51 mW
+       (68.1 to 64.4 pJ per cycle), ``clk`` 280.4 to 296.7 ps mean and 26.6 to 37.1 ps skew, IR drop
+       0.76% to 0.78% (VDD) and 0.85% to 0.96% (VSS); frame and turnaround unchanged in cycles,
+       1,021.7 to 919.4 us and 22.9 to 20.6 us
+     - closure run on 875adf1 (``make released``, then ``make signoff CONFIG=fast
+       SIGNOFF_FLAGS=--record``, SIGNOFF PASS) and the release run in ``runs/signoff.rst``

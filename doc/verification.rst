@@ -436,7 +436,9 @@ line of 537 moved by the lines that release 1.2 added above it); the ``words_wri
 proved equal and redrawn. The closure run of the compact derivative of release 1.3, on the same
 RTL, caught 28 of 30 and 18 of 20, with line coverage at 98.8 % and branch coverage at 96.9 %; its
 survivors are those four, the ``words_written`` mutant among them, which this run neither proved
-equal nor caught. The mutants below survived an earlier bench, some of them in a draw on an earlier RTL, and each now has a test
+equal nor caught. The closure run of release 1.4's speed grade, on the same RTL with the bench at
+0.8 ns, caught 28 of 30 and 18 of 20, with line coverage at 98.8 % and branch coverage at 96.9 %,
+and the same four survivors. The mutants below survived an earlier bench, some of them in a draw on an earlier RTL, and each now has a test
 that catches it. We checked each with the same change made by hand in a copy of the RTL, and the
 two bridge mutants are also caught by ``handshake`` in the sign-off check itself. The last four
 change only power and are caught by the power checks alone, in Verilator and in the simulator.

@@ -338,4 +338,13 @@ area without macros. The records beside this file give the paths, the causes and
      - 0 (router)
      - 18,380 placed
      - ``fast.rst``
-
+   * - closure of the speed grade: whole sign-off from a fresh clone
+     - 875adf1
+     - sign-off (PASS, 80.51 mW at 800 ps)
+     - +21.8
+     - 0
+     - +9.2
+     - 1 track on 1 edge
+     - pass (no class beyond a stock block's)
+     - 19,060
+     - ``signoff.rst``, ``fast.rst``

@@ -56,9 +56,9 @@ die area.
    * - final SLVT share
      -
      - 18.0%
-   * - power on the workload
+   * - power on the workload (estimate)
      - 80.5 mW (trial sign-off below)
-     - see the closure run
+     - 80.51 mW (closure run)
 
 The global route's table had no overflow on any layer in either attempt. The tracks above are the
 router's own count of gcell edges short of a track, at the north pins over the delay banks, as in
@@ -92,3 +92,34 @@ The run ended SIGNOFF FAIL, as a partial run must here: the goals check found no
 or die area figure, which only the bench and placement checks measure, and 27 checks were not run.
 Its figures served the timing plan's review (doc/design_review.rst, DR-49 to DR-62), and the
 closure run below judged the kept layout whole.
+
+Closure
+-------
+
+The closure run built attempt 2's flow again from a fresh clone of commit 875adf1 with an empty
+build folder (``make signoff CONFIG=fast SIGNOFF_FLAGS=--record``, runs/signoff.rst). Its placed
+and final slack by class, its unit picture and its layout picture were the same as attempt 2's,
+byte for byte, and the class table above comes from that run's build. The sign-off read:
+
+.. code-block:: text
+
+   setup/func/SS : 0.021752 ns, u_refill_sequencer.solver.leg_29[3]$_DFF_P_/QN to u_refill_sequencer.solver.total_product.products.second_low[18]$_DFF_P_/D
+   hold/func/FF : 0.009192 ns, paddr[8] to u_apb_bridge.req_addr[8]$_DFFE_PP_/D
+   setup/shift/SS : 1.625386 ns; hold/shift/FF : 0.009192 ns
+   power total : 80.51 mW on the run test=workload, mode func, corner TT (goal at most 86.6)
+   power : internal 30.03, switching 4.86, leakage 1.63, clock 6.85, macros 63.33 mW
+   clock_latency_ns 0.2967, clock_skew_ns 0.03706, clock_slew_ps 20.422, 23850 clock pins
+   port_skew/func/SS/clk : 0.0043134 ns (at most 0.04), mean 0.2967; 0 of 138 port registers over
+   drop/VDD : 0.781 % (at most 2), 5.47 mV at g_dbank[1].u_dbank.u_macro
+   drop/VSS : 0.964 % (at most 2), 6.75 mV at clkbuf_5_0_0_clk (80.136, 245.7)
+   electrical slew/func/SS : worst hold13017/A 0.2736 ns (at most 0.32); fanout 24 (at most 24)
+   placed_cells 123637, cell_area_um2 19060, utilisation_pct 57.23, wire_length_um 683910, router_violations 0
+
+The speed grade's layout:
+
+.. image:: fast-layout.png
+
+and its cells by unit (the solver 34.0% outside the east column, which the unit picture script
+measures):
+
+.. image:: fast-units.png

@@ -29,3 +29,18 @@ tfm_engine_compact,setup_slack_ns,0.033542
 tfm_engine_compact,synth_cells,110025
 tfm_engine_compact,timed_endpoints,97570
 tfm_engine_compact,wire_length_um,663527
+tfm_engine_fast,bench_frame_cycles,1.14925e+06
+tfm_engine_fast,bench_turnaround_cycles,25728
+tfm_engine_fast,cell_area_um2,19060.5
+tfm_engine_fast,core_area_um2,78173.1
+tfm_engine_fast,die_area_um2,80610.4
+tfm_engine_fast,excepted_endpoints,338
+tfm_engine_fast,exceptions,13
+tfm_engine_fast,hold_slack_ns,0.009192
+tfm_engine_fast,max_delays_ns,2
+tfm_engine_fast,period_ns,0.8
+tfm_engine_fast,power_mw,80.5102
+tfm_engine_fast,setup_slack_ns,0.021752
+tfm_engine_fast,synth_cells,111129
+tfm_engine_fast,timed_endpoints,97570
+tfm_engine_fast,wire_length_um,683910

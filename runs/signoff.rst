@@ -1,6 +1,146 @@
 Whole sign-off run
 ==================
 
+Release 1.4
+-----------
+
+Release 1.4 is the speed grade ``tfm_engine_fast``: release 1.2's RTL with ``clk`` at 800 ps in
+the block's outline, with release 1.2's pins (``make CONFIG=fast``, doc/fast.rst). It signs off
+with ``signoff/tfm_engine_fast.toml`` and records under its own name in ``runs/signoff.csv``,
+beside the rows of ``tfm_engine`` and ``tfm_engine_compact``, which it leaves as they were.
+
+Closure run
+~~~~~~~~~~~
+
+The whole sign-off of the speed grade ran from a fresh clone of commit 875adf1 in the workspace
+that holds the specification's locked files, with an empty build folder. ``make released`` ran
+beside it and built releases 1.1, 1.2 and 1.3 of this checkout and found them equal to the
+released layouts: release 1.1's synthesized netlist, final DEF and final netlist, release 1.2's
+and release 1.3's final DEF and GDS digest, all seven ``OK`` (11 min). ``make signoff CONFIG=fast
+SIGNOFF_FLAGS=--record`` synthesized release 1.2's RTL at 800 ps (111,129 cells), ran the floorplan
+with release 1.2's pins, placement with scan and spares, tree, routing, ECO repair, fill, GDS and
+views in ``build/fast``, and the project's own checks on that layout, all passed: the outline and
+all 227 pins equal to release 1.2's, the floorplan check (52.9% at the start, 56.4% placed, at most
+70%), the SLVT share (17.5% synthesized, 9.8% placed, 18.0% final, at most 28%), the views check
+(models within 0.70 ps of the flat block at SS and 0.30 ps at FF, shift mode +1,620.7 ps setup and
++34.0 ps hold), both equivalence proofs (42 s and 46 s), the four-state reset check (four runs, 41
+registers), the scan shift of all 17 chains (1,539 bits) and the power check with the SRAM clock
+check over six bench runs at 0.8 ns. Last came ``signoff run signoff/tfm_engine_fast.toml -j 4
+--record``. The whole took 2 h 6 min and ended SIGNOFF PASS with 29 checks passed and five not
+applicable:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 86 s
+   PASS  size         2 of 2 items passed, 90 s
+   PASS  structure    7 of 7 items passed, 122 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  equiv        6 of 6 items passed, 407 s
+   PASS  crossings    7 of 7 items passed, 412 s
+   PASS  coverage     3 of 3 items passed, 645 s
+   PASS  bench        10 of 10 items passed, 722 s
+   PASS  lvs          7 of 7 items passed, 1346 s
+   PASS  grid         7 of 7 items passed, 2611 s
+   PASS  rtl          7 of 7 items passed, 2850 s
+   PASS  gatesim      12 of 12 items passed, 3265 s
+   PASS  placement    4 of 4 items passed, 3414 s
+   PASS  parasitics   3 of 3 items passed, 3564 s
+   PASS  electrical   19 of 19 items passed, 3564 s
+   PASS  slack        36 of 36 items passed, 3571 s
+   PASS  corners      11 of 11 items passed, 3571 s
+   PASS  macros       15 of 15 items passed, 3583 s
+   PASS  power        4 of 4 items passed, 3812 s
+   PASS  exceptions   3 of 3 items passed, 4574 s
+   PASS  constrained  19 of 19 items passed, 4574 s
+   PASS  clocks       16 of 16 items passed, 4575 s
+   PASS  sdc          23 of 23 items passed, 4575 s
+   PASS  ir           2 of 2 items passed, 4839 s
+   PASS  routing      6 of 6 items passed, 5623 s
+   PASS  drc          3 of 3 items passed, 6149 s
+   PASS  mutants      2 of 2 items passed, 6319 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 296 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_frame_cycles=1.1493e+06 bench_turnaround_cycles=25728 synth_cells=1.1113e+05 die_area_um2=80610 core_area_um2=78173 cell_area_um2=19060 wire_length_um=6.8391e+05 power_mw=80.51 period_ns=0.8 setup_slack_ns=0.021752 hold_slack_ns=0.009192 timed_endpoints=97570 exceptions=13 excepted_endpoints=338 max_delays_ns=2
+   SIGNOFF PASS tfm_engine_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+The speed grade freezes nothing of the block, so ``frozen`` does not apply to it; ``lock``
+compared the locked files (3 of 3 items). Lines from the report:
+
+.. code-block:: text
+
+   goals power_mw : 80.51 (at most 86.6)
+   goals die_area_um2 : 80610 (80600 to 80620); bench_frame_cycles 1.1493e+06; bench_turnaround_cycles 25728
+   bench clock/clk : period_ns is 0.8; the runs applied 0.8, 8.0 ns
+   power total : 80.51 mW on the run test=workload, mode func, corner TT
+   setup/func/SS : 0.021752 ns, u_refill_sequencer.solver.leg_29[3]$_DFF_P_/QN to ...total_product.products.second_low[18]$_DFF_P_/D
+   hold/func/FF : 0.009192 ns, paddr[8] to u_apb_bridge.req_addr[8]$_DFFE_PP_/D
+   setup/shift/SS : 1.625386 ns; hold/shift/FF : 0.009192 ns
+   clock_latency_ns 0.2967, clock_skew_ns 0.03706, clock_slew_ps 20.422, 23850 clock pins
+   port_skew/func/SS/clk : 0.0043134 ns (at most 0.04), 0 of 138 port registers over
+   port_skew/func/FF/clk : 0.0045932 ns, mean 0.1986
+   drop/VDD : 0.781 % (at most 2), at g_dbank[1]; drop/VSS : 0.964 % (at most 2), at clkbuf_5_0_0_clk
+   electrical slew/func/SS : worst 0.2736 ns (at most 0.32), at hold13017/A; fanout 24 (at most 24)
+   mutants all : 28 of 30 caught (1 proved equivalent, 1 set aside); control : 18 of 20 caught
+   coverage : lines 98.77 %, branches 96.87 %
+   faults : cause_clear_wins, cause_ignores_last_index, cause_no_core_reset caught by test=stream_cause
+   placed_cells 123637, utilisation_pct 57.23, wire_length_um 683910, vias 1111883, router_violations 0
+
+Beside release 1.2's closure run, on the same RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (closure run on c73dee6)
+     - Release 1.4, speed grade (closure run on 875adf1)
+   * - ``clk`` period
+     - 889 ps
+     - 800 ps
+   * - synthesized cells
+     - 110,025
+     - 111,129
+   * - power on the workload (estimate), energy per cycle
+     - 76.63 mW, 68.1 pJ
+     - 80.51 mW, 64.4 pJ
+   * - setup, hold
+     - +31.9 ps, +9.7 ps
+     - +21.8 ps, +9.2 ps
+   * - ``clk`` mean arrival, skew at SS
+     - 280.4 ps, 26.6 ps
+     - 296.7 ps, 37.1 ps
+   * - port skew at SS
+     - 7.5 ps
+     - 4.3 ps
+   * - IR drop, VDD and VSS (estimate)
+     - 0.76%, 0.85%
+     - 0.78%, 0.96%
+   * - placed cells, cell area
+     - 123,193, 18,961 um2
+     - 123,637, 19,060 um2
+   * - SLVT share, final
+     - 11.6%
+     - 18.0%
+   * - wire
+     - 684.1 mm
+     - 683.9 mm
+   * - timed endpoints
+     - 97,564
+     - 97,570
+   * - mutants caught
+     - 29 of 30, 18 of 20
+     - 28 of 30, 18 of 20
+
+The mutation check's survivors are the four known from release 1.1: the divider mutant and the
+``words_written`` mutant of the whole draw, which equals the design and was neither proved equal
+nor caught here, and the spline gate enable stuck open and image bank 0's chip enable stuck at 1
+of the control draw, which ``make powercheck`` catches (doc/verification.rst). The bars are 85%
+and 70%.
+
 Release 1.3
 -----------
 

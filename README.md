@@ -6,13 +6,84 @@ AXI4-Stream, images the part surface with straight water delays, fits a cubic sp
 surface, solves the refracted delay of every element to every node of a 16 x 16 grid with six
 Newton iterations, images the flaw region through the surface, and streams the 64 x 64 image out
 on a 32-bit AXI4-Stream. It is one flat block on ASAP7 at 1.125 GHz with ten SRAMs, and the SoC
-places it twice.
+places it twice; a speed grade of it runs at 1.25 GHz in the same outline (release 1.4).
 
 ![Placed cells coloured by unit, with the SRAMs named](runs/units.png)
 
 The picture shows the final layout's cells by unit (`make unit-picture`). The A-scan and delay
 banks stand in two columns with a lane in each channel, the image banks at the east edge, and the
 refraction solver, two thirds of the logic, fills the east column and spreads into the channels.
+
+## Release 1.4: the speed grade
+
+Release 1.4 is the commit of its release run in `runs/signoff.rst`. It is a speed grade of release 1.2: `tfm_engine_fast`, release
+1.2's RTL (`REVISION = 2`, two lanes, ID 0x54464D02), synthesis for the shorter clock, and the
+whole flow again with the core clock `clk` at 800 ps (1.25 GHz) instead of 889 ps, in the block's
+outline with every signal pin at release 1.2's place, edge, layer and order, so that the SoC
+floorplan takes it unchanged (`doc/fast.rst`). Its limits are the block's with `clk` at 800 ps
+and power on the workload at most 86.6 mW, the block's 78 mW held to the same energy per cycle.
+It builds with `make CONFIG=fast` into `build/fast/`, signs off with
+`signoff/tfm_engine_fast.toml` (its bench runs at 0.8 ns through `designs/tfm_engine_fast.json`)
+and records under its own name in `runs/signoff.csv`, beside the block's and the compact
+derivative's rows. What the two derivatives' sign-off configurations share is one included file,
+`signoff/derivatives.toml`; the block's configuration is unchanged.
+
+- No RTL change was needed. Release 1.2's RTL placed at 800 ps missed by at most 31.3 ps before
+  placement's repair (145 endpoints, TNS -1,559.5 ps) and met with +20.5 ps after it, every class
+  with 20 ps or more to spare (`runs/fast.rst`, `runs/fast-classes.rst`). The RTL changes the
+  timing plan weighed, and why the solver cannot take a stage, are in `doc/fast.rst`; the frame
+  and the turnaround stay release 1.2's cycle counts, which now take 919.4 us and 20.6 us.
+- Two attempts were judged at placement and global route and carried through routing. The first
+  let the router place the north pins anew, and 21 of them moved up to 9.6 um; the second, kept,
+  takes every signal pin from release 1.2's final DEF (`flow/pins_release_1v2.txt`), and
+  `make CONFIG=fast views` finds the outline and all 227 pins equal to release 1.2's.
+- Its own clock tree (mean 296.7 ps at SS, 37.1 ps skew), spares at release 1.1's density (169
+  clusters, 2,027 cells), scan chains and views; the SoC takes its clock latency and port timing
+  from the speed grade's views (`doc/integration.rst`, Speed grade).
+- `make released` builds releases 1.1, 1.2 and 1.3 from this checkout and checks them against
+  their hashes, release 1.3's final DEF and GDS digest among them: all seven `OK` in the closure
+  run and again in the release run.
+
+The closure run on commit 875adf1, from a fresh clone with an empty build folder, ran
+`make released` (all seven hashes `OK`) and `make signoff CONFIG=fast SIGNOFF_FLAGS=--record`,
+which gave **SIGNOFF PASS** with 29 checks passed and five not applicable (`frozen`, since the speed grade freezes nothing; `antenna`, `rebuilt`, `levels`, `record`). The
+release run, `signoff run signoff/tfm_engine_fast.toml --release` from a fresh clone of the
+release commit on the same layout, is recorded in `runs/signoff.rst` beside the closure run.
+
+Figures of the speed grade beside releases 1.2 and 1.3, each from its closure sign-off run:
+
+| Figure | Limit | Release 1.2 (c73dee6) | Release 1.3, compact (a1b3bea) | Release 1.4, speed grade (875adf1) |
+|---|---|---|---|---|
+| `clk` period | 889 ps; the speed grade 800 ps | 889 ps (1.125 GHz) | 889 ps | 800 ps (1.25 GHz) |
+| setup at SS, both modes | no negative slack | +31.9 ps | +33.5 ps | +21.8 ps |
+| hold at FF, both modes | no negative slack | +9.7 ps | +7.6 ps | +9.2 ps |
+| SLVT share, final layout | at most 28% | 11.6% | 7.1% | 18.0% |
+| synthesized cells | | 110,025 | 110,025 | 111,129 |
+| placed cells, cell area | | 123,193, 18,961 um2 | 121,547, 18,825 um2 | 123,637, 19,060 um2 |
+| die area | block and speed grade: 80,600 to 80,620 um2; compact: at most 64,500 | 80,610 um2 | 64,273 um2 | 80,610 um2 |
+| wire | | 684.1 mm | 663.5 mm | 683.9 mm |
+| power, sustained workload (estimate) | at most 78.0 mW; the speed grade 86.6 mW | 76.63 mW | 76.02 mW | 80.51 mW |
+| energy per cycle (estimate) | 69.3 pJ | 68.1 pJ | 67.6 pJ | 64.4 pJ |
+| `clk` mean arrival (insertion) at SS | at most 350 ps | 280.4 ps | 284.4 ps | 296.7 ps |
+| `clk` skew at SS | at most 80 ps | 26.6 ps | 21.5 ps | 37.1 ps |
+| port skew of `clk` at SS | at most 5% of the period | 7.5 ps | 5.6 ps | 4.3 ps |
+| static IR drop, VDD and VSS (estimate) | at most 2% per rail | 0.76%, 0.85% | 0.84%, 0.80% | 0.78%, 0.96% |
+| frame | at most 1,800,000 cycles | 1,149,253 cycles, 1,021.7 us | 1,149,253, 1,021.7 us | 1,149,253, 919.4 us |
+| turnaround | at most 28,000 cycles | 25,728 cycles, 22.9 us | 25,728, 22.9 us | 25,728, 20.6 us |
+| maximum fanout | 24 | 24 | 24 | 24 |
+
+Each release builds from this checkout:
+
+| Release | Command | Results | Layout |
+|---|---|---|---|
+| 1.4, the speed grade | `make CONFIG=fast gds views`; `make signoff CONFIG=fast` for the whole run | `build/fast/` | the whole flow at 800 ps in the block's outline with release 1.2's pins, from release 1.2's RTL |
+| 1.3, the compact derivative | `make CONFIG=compact gds views`; `make signoff CONFIG=compact` for the whole run | `build/compact/` | the whole flow in the derivative's outline, from release 1.2's RTL |
+| 1.2, the block, the default | `make gds views` (`REVISION=2`) | `build/flow/` | release 1.1's from `build/base/`, then the metal-only change (`flow/eco_metal.tcl`) |
+| 1.1 | `make base`, or `make REVISION=1 gds views` | `build/base/` | the whole flow from release 1.1's RTL (`REVISION = 1`); `make base` checks its synthesis, final DEF and netlist against release 1.1's hashes |
+
+`make released` builds 1.1, 1.2 and 1.3 and checks release 1.2's and release 1.3's final DEF and
+GDS (timestamps aside) against the hashes of clean builds of their release commits 1215291 and
+c6d1c0c as well.
 
 ## Release 1.3: the compact derivative
 
@@ -71,16 +142,7 @@ Figures of the derivative beside release 1.2's, each from its closure sign-off r
 | frame, turnaround | at most 1,800,000 and 28,000 cycles | 1,149,253, 25,728 | 1,149,253, 25,728 |
 | maximum fanout | 24 | 24 | 24 |
 
-Each release builds from this checkout:
-
-| Release | Command | Results | Layout |
-|---|---|---|---|
-| 1.3, the compact derivative | `make CONFIG=compact gds views`; `make signoff CONFIG=compact` for the whole run | `build/compact/` | the whole flow in the derivative's outline, from release 1.2's RTL |
-| 1.2, the block, the default | `make gds views` (`REVISION=2`) | `build/flow/` | release 1.1's from `build/base/`, then the metal-only change (`flow/eco_metal.tcl`) |
-| 1.1 | `make base`, or `make REVISION=1 gds views` | `build/base/` | the whole flow from release 1.1's RTL (`REVISION = 1`); `make base` checks its synthesis, final DEF and netlist against release 1.1's hashes |
-
-`make released` builds 1.1 and 1.2 and checks release 1.2's final DEF and GDS (timestamps aside)
-against the hashes of a clean build of its release commit 1215291 as well.
+The table in Release 1.4 shows how each release builds from this checkout.
 
 ## Release 1.2
 
@@ -112,7 +174,7 @@ what changed and the figures that moved. The hand-off views come from `make view
 `build/flow/views/`, `make views-check` reads them back, and `doc/integration.rst` holds the
 integration notes, with what the SoC sees of this release.
 
-The block's two revisions build from this checkout as the table in Release 1.3 shows (`REVISION`
+The block's two revisions build from this checkout as the table in Release 1.4 shows (`REVISION`
 in the make call; `doc/eco.rst`).
 
 The figures below are release 1.2's, from its closure run; release 1.1's were the same where
@@ -152,6 +214,35 @@ specification's fixed macro power (5, 3 and 6 mW a bank) on top (`runs/power.rst
 
 ## State
 
+Closed for release 1.4: the speed grade's closure run gave **SIGNOFF PASS** with 29 checks passed,
+every target of its limits met (setup +21.8 ps at SS and hold +9.2 ps at FF in both modes, 80.51 mW
+against 86.6, IR drop 0.78% and 0.96% against 2%, port budgets with 4.3 ps of port skew, die area
+80,610 um2, fanout, frame and turnaround), and the project's own checks passed on the same layout:
+the floorplan check (52.9% at the start, 56.4% placed), the SLVT share (18.0%), the views check
+with the outline and all 227 pins equal to release 1.2's, both equivalence proofs, the four-state
+reset check, the scan shift through all 17 chains and the power check with the SRAM clock check.
+`make released` found releases 1.1, 1.2 and 1.3 built from this checkout equal to their released
+layouts. Nothing is listed in `signoff/pending`.
+
+Open for release 1.4, beside the items of releases 1.2 and 1.3 below, which hold for the speed
+grade too:
+
+- The worst setup path at SS is inside the solver (+21.8 ps, `leg_29` to `total_product`), and
+  `image_tready` to the image registers holds +35.1 ps in the flow's own table; neither needed
+  the levers of `doc/fast.rst` (later skid clock, SLVT port buffer, copied enable), so none was
+  applied. A top whose capture or display tree misses the balance that the views give spends the
+  `image_tready` margin first.
+- The speed grade's VSS drop, 0.96%, is at a clock trunk buffer and close to the customary 1.0%
+  share of the block; the SoC may lose at most 1.04% on VSS and 1.22% on VDD up to the pins
+  (`doc/integration.rst`, Speed grade).
+- 34.0% of the solver lies outside its east column (32.7% in the block), and placement's repair
+  makes up for the long wires (`runs/fast.rst`).
+- The mutation check left the `words_written` mutant, which equals the design, as a survivor in
+  the speed grade's closure run too (28 of 30), beside the three survivors known from release 1.1.
+- The timing models' suffixes `_slow` and `_fast` name the corner, so the speed grade's FF model
+  is `tfm_engine_fast.lib` under `build/fast/views/`; the file names are the block's, kept so that
+  the SoC's scripts read every configuration alike (`doc/integration.rst`).
+
 Closed for release 1.3: the derivative's closure run gave **SIGNOFF PASS** with 28 checks passed,
 every target of its limits met (setup at SS and hold at FF in both modes, 76.02 mW against 78,
 IR drop 0.84% and 0.80% against 2%, port budgets, die area 64,273 against 64,500 um2, fanout,
@@ -166,9 +257,10 @@ Open for release 1.3, beside the items of release 1.2 below, which hold for the 
 - The mutation check of the derivative's closure run left the `words_written` mutant, which
   equals the design, as a survivor (28 of 30 caught); release 1.2's run had proved it equal and
   redrawn it. It is not caught because it changes nothing (`doc/verification.rst`).
-- `signoff/tfm_engine_compact.toml` repeats most of the block's `signoff/tfm_engine.toml` (modes,
-  macros, crossings, faults), because the derivative must not change the block's sign-off
-  configuration, which the release runs of 1.1 and 1.2 read; a change to one must be made in both.
+- The derivatives' sign-off configurations share `signoff/derivatives.toml` since release 1.4, but
+  the block's `signoff/tfm_engine.toml` still repeats what it holds (macros, crossings, faults),
+  because the block's configuration, which the release runs of 1.1 and 1.2 read, must not change;
+  a change to one must be made in both.
 - The derivative holds the block's timing closely but not to the picosecond: `ascan_tready` leaves
   its pin 28.4 ps later than the block's at SS, and its west pins stand 32.4 um lower, so the
   capture block must be placed and timed to the derivative's own views (`doc/integration.rst`).
@@ -223,7 +315,12 @@ Weaknesses that no check fails:
   whose taps the patch script checks by function on the base netlist; the equivalence proofs and
   the sign-off's `equiv` compare the result with the synthesized 1.2 RTL.
 
-CI now has six steps: the five below and the compact derivative's flow through placement with
+CI now has seven steps. The seventh is the speed grade's: its bench at 800 ps with the lock, its
+flow through placement with the floorplan and scan check, both of its equivalence proofs of the
+synthesized and placed netlists, and its early sign-off on the placed DEF, beside the block's
+steps; its routing and whole sign-off are left to `make signoff CONFIG=fast`, for CI's time.
+Its run on the release commit is recorded in `runs/signoff.rst`.
+Release 1.3's CI had six steps: the five below and the compact derivative's flow through placement with
 its floorplan and scan check and its early sign-off on the placed DEF, which runs beside the
 block's steps; its routing and whole sign-off are left to `make signoff CONFIG=compact`, for
 CI's time. All six passed in a fresh clone of commit c6d1c0c with an empty HOME, in 22 minutes
@@ -244,8 +341,9 @@ views` carries the flow to release 1.1's routed layout, applies the metal-only c
 (`flow/eco_metal.tcl`) and writes release 1.2's GDS and hand-off views under `build/flow/`, and
 `make views-check` reads the views back. `make eco-picture` draws the nets that the change routed
 again. Each stage keeps its database and reruns only when its inputs change. `make CONFIG=compact`
-does the same for the compact derivative in `build/compact/`, every stage in its own outline, and
-`make released` checks that releases 1.1 and 1.2 still build to their hashes.
+does the same for the compact derivative in `build/compact/`, every stage in its own outline,
+`make CONFIG=fast` for the speed grade in `build/fast/`, every stage at 800 ps, and
+`make released` checks that releases 1.1, 1.2 and 1.3 still build to their hashes.
 
 The test command, which CI runs through `.ci/run`, is:
 
@@ -254,11 +352,12 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the sign-off command's function checks (lock, design, bench, coverage, mutants, faults),
 the flow through placement with the floorplan and scan check, the equivalence proofs of the synthesized
 and placed netlists, the bench with its chip-enable and clock-gate checks, and early sign-off on
-the placed DEF, and the compact derivative's flow through placement, floorplan check and early
-sign-off beside them. `make cts-power ACTIVITY=FILE` prices the tree stage on a workload's activity.
+the placed DEF, and beside them the compact derivative's flow through placement, floorplan check
+and early sign-off, and the speed grade's bench at 800 ps, flow through placement, floorplan
+check, equivalence proofs and early sign-off. `make cts-power ACTIVITY=FILE` prices the tree stage on a workload's activity.
 `make signoff` rebuilds every stage from a clean checkout, runs the project's own
 checks and then the whole sign-off (`SIGNOFF_FLAGS=--record` or `--release`); `make signoff
-CONFIG=compact` does so for the derivative. `make unit` runs each
+CONFIG=compact` and `make signoff CONFIG=fast` do so for the derivative and the speed grade. `make unit` runs each
 unit's own bench under `tests/unit/`.
 
 The project needs the installed `signoff` command, which is its sign-off; only SIGNOFF PASS is
@@ -270,7 +369,8 @@ Verilator and KLayout do the rest.
 
 `doc/plan.rst` is the specification's top page (frame, units, clocks, floorplan and sizes), with
 `doc/interface.rst` for ports, registers and the chip-enable and clock-gate rules, and a document
-for each unit. `doc/releases.rst` lists the releases, `doc/eco.rst` is the plan of release
+for each unit. `doc/releases.rst` lists the releases, `doc/fast.rst` is the timing plan of
+release 1.4's speed grade, whose attempts `runs/fast.rst` records, `doc/eco.rst` is the plan of release
 1.2's metal-only change and `doc/compact.rst` the floorplan plan of release 1.3's compact
 derivative, whose floorplans and closure `runs/compact.rst` records. `doc/integration.rst` is written for the SoC team. `doc/design_review.rst`
 holds the review table, `doc/verification.rst` the bench runs and `doc/checks.rst` the project's
