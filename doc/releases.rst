@@ -79,7 +79,7 @@ The layout and the figures of a release come from the whole sign-off run recorde
        SIGNOFF_FLAGS=--record``, SIGNOFF PASS) and release run on c6d1c0c (``--release``,
        SIGNOFF PASS, figures equal)
    * - 1.4
-     - the release run's, in ``runs/signoff.rst``
+     - 5bc0727
      - The speed grade ``tfm_engine_fast``: release 1.2's RTL with ``clk`` at 800 ps (1.25 GHz)
        instead of 889 ps, for the instrument's high-end variant, in the block's outline with every
        signal pin at release 1.2's place, so that the SoC floorplan takes it unchanged. Synthesis
@@ -96,4 +96,5 @@ The layout and the figures of a release come from the whole sign-off run recorde
        0.76% to 0.78% (VDD) and 0.85% to 0.96% (VSS); frame and turnaround unchanged in cycles,
        1,021.7 to 919.4 us and 22.9 to 20.6 us
      - closure run on 875adf1 (``make released``, then ``make signoff CONFIG=fast
-       SIGNOFF_FLAGS=--record``, SIGNOFF PASS) and the release run in ``runs/signoff.rst``
+       SIGNOFF_FLAGS=--record``, SIGNOFF PASS) and release run on 5bc0727 (``--release``,
+       SIGNOFF PASS, figures equal)

@@ -9,6 +9,72 @@ the block's outline, with release 1.2's pins (``make CONFIG=fast``, doc/fast.rst
 with ``signoff/tfm_engine_fast.toml`` and records under its own name in ``runs/signoff.csv``,
 beside the rows of ``tfm_engine`` and ``tfm_engine_compact``, which it leaves as they were.
 
+Release run
+~~~~~~~~~~~
+
+Release 1.4 was signed off from a fresh clone of commit 5bc0727, in the workspace that holds the
+specification's locked files. Nothing that the flow reads had changed since the closure run on
+875adf1 (the commit between records that run and changes documents), so ``make CONFIG=fast gds
+views report check`` in that clone, with its build folder on the closure run's results, rebuilt
+nothing and ran only the west pin, pin and floorplan checks and the cell counts again, and ``make
+released`` checked releases 1.1, 1.2 and 1.3 against their hashes and GDS digests again (all seven
+``OK``). Then ``signoff run signoff/tfm_engine_fast.toml --release -j 4`` applied the release
+bars, compared the locked files (3 of 3 items) and compared the run's figures with the speed
+grade's rows of ``runs/signoff.csv``. It took 1 h 44 min, with CI running beside it for the first
+21 minutes, and ended SIGNOFF PASS with 30 checks passed, ``lock`` and ``record`` among them:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  size         2 of 2 items passed, 64 s
+   PASS  design       14 of 14 items passed, 71 s
+   PASS  structure    7 of 7 items passed, 85 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 173 s
+   PASS  bench        10 of 10 items passed, 256 s
+   PASS  equiv        6 of 6 items passed, 291 s
+   PASS  coverage     3 of 3 items passed, 299 s
+   PASS  grid         7 of 7 items passed, 382 s
+   PASS  rtl          7 of 7 items passed, 1560 s
+   PASS  crossings    7 of 7 items passed, 2091 s
+   PASS  lvs          7 of 7 items passed, 2159 s
+   PASS  electrical   19 of 19 items passed, 2449 s
+   PASS  parasitics   3 of 3 items passed, 2450 s
+   PASS  slack        36 of 36 items passed, 2456 s
+   PASS  corners      11 of 11 items passed, 2456 s
+   PASS  power        4 of 4 items passed, 2742 s
+   PASS  gatesim      12 of 12 items passed, 2790 s
+   PASS  macros       15 of 15 items passed, 2952 s
+   PASS  exceptions   3 of 3 items passed, 3652 s
+   PASS  constrained  19 of 19 items passed, 3653 s
+   PASS  clocks       16 of 16 items passed, 3653 s
+   PASS  sdc          23 of 23 items passed, 3654 s
+   PASS  ir           2 of 2 items passed, 4038 s
+   PASS  routing      6 of 6 items passed, 5031 s
+   PASS  drc          3 of 3 items passed, 5637 s
+   PASS  mutants      2 of 2 items passed, 5839 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 363 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_frame_cycles=1.1493e+06 bench_turnaround_cycles=25728 synth_cells=1.1113e+05 die_area_um2=80610 core_area_um2=78173 cell_area_um2=19060 wire_length_um=6.8391e+05 power_mw=80.51 period_ns=0.8 setup_slack_ns=0.021752 hold_slack_ns=0.009192 timed_endpoints=97570 exceptions=13 excepted_endpoints=338 max_delays_ns=2
+   SIGNOFF PASS tfm_engine_fast: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Every recorded figure equalled the closure run's. The mutation check caught 28 of 30 and 18 of
+20, the survivors those of the closure run, and the faults check caught the three STREAM_CAUSE
+faults. Commit 5bc0727 names release 1.4; the commit that records this run differs from it only
+in run records and documents.
+
+CI (``.ci/run``, all seven steps) passed in a fresh clone of 5bc0727 with an empty HOME in 21 min
+22 s beside the release run: the function checks (mutants 28 of 30 and 18 of 20, the three faults
+caught), the block's flow through placement with its checks, both equivalence proofs, the power
+check, the block's early sign-off, the compact derivative's flow through placement with its
+floorplan check and early sign-off, and the speed grade's lock, design and bench at 0.8 ns (10 of
+10), its flow through placement with its floorplan check, both of its equivalence proofs and its
+early sign-off (placement, exceptions, constrained and sdc passed).
+
 Closure run
 ~~~~~~~~~~~
 
@@ -69,7 +135,9 @@ applicable:
    SIGNOFF PASS tfm_engine_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
 The speed grade freezes nothing of the block, so ``frozen`` does not apply to it; ``lock``
-compared the locked files (3 of 3 items). Lines from the report:
+compared the locked files (3 of 3 items). The flow's own clock report of the final stage
+(``scripts/clock_report.tcl``) read 291.2 ps mean, 305.1 ps at the latest of 23,767 sinks (SRAM
+clock pins included) and 36.3 ps of skew at SS, against 350 and 80 ps. Lines from the report:
 
 .. code-block:: text
 

@@ -16,7 +16,7 @@ refraction solver, two thirds of the logic, fills the east column and spreads in
 
 ## Release 1.4: the speed grade
 
-Release 1.4 is the commit of its release run in `runs/signoff.rst`. It is a speed grade of release 1.2: `tfm_engine_fast`, release
+Release 1.4 is commit 5bc0727. It is a speed grade of release 1.2: `tfm_engine_fast`, release
 1.2's RTL (`REVISION = 2`, two lanes, ID 0x54464D02), synthesis for the shorter clock, and the
 whole flow again with the core clock `clk` at 800 ps (1.25 GHz) instead of 889 ps, in the block's
 outline with every signal pin at release 1.2's place, edge, layer and order, so that the SoC
@@ -47,8 +47,10 @@ derivative's rows. What the two derivatives' sign-off configurations share is on
 The closure run on commit 875adf1, from a fresh clone with an empty build folder, ran
 `make released` (all seven hashes `OK`) and `make signoff CONFIG=fast SIGNOFF_FLAGS=--record`,
 which gave **SIGNOFF PASS** with 29 checks passed and five not applicable (`frozen`, since the speed grade freezes nothing; `antenna`, `rebuilt`, `levels`, `record`). The
-release run, `signoff run signoff/tfm_engine_fast.toml --release` from a fresh clone of the
-release commit on the same layout, is recorded in `runs/signoff.rst` beside the closure run.
+release run, `signoff run signoff/tfm_engine_fast.toml --release` from a fresh clone of commit
+5bc0727 on the same layout, gave **SIGNOFF PASS** with 30 checks passed, `lock` and the record check among
+them, every figure equal to the closure run's; `runs/signoff.rst` records both. Later commits change
+only run records and documents.
 
 Figures of the speed grade beside releases 1.2 and 1.3, each from its closure sign-off run:
 
@@ -319,7 +321,10 @@ CI now has seven steps. The seventh is the speed grade's: its bench at 800 ps wi
 flow through placement with the floorplan and scan check, both of its equivalence proofs of the
 synthesized and placed netlists, and its early sign-off on the placed DEF, beside the block's
 steps; its routing and whole sign-off are left to `make signoff CONFIG=fast`, for CI's time.
-Its run on the release commit is recorded in `runs/signoff.rst`.
+All seven passed in a fresh clone of commit 5bc0727 with an empty HOME, in 21 minutes 22 seconds
+beside the release sign-off run (mutants 28 of 30 and 18 of 20, the three faults caught; the
+speed grade's bench 10 of 10 at 0.8 ns, both of its equivalence proofs, its floorplan check and
+its early sign-off).
 Release 1.3's CI had six steps: the five below and the compact derivative's flow through placement with
 its floorplan and scan check and its early sign-off on the placed DEF, which runs beside the
 block's steps; its routing and whole sign-off are left to `make signoff CONFIG=compact`, for
