@@ -89,3 +89,13 @@ max = 64500
 [[goal]]
 figure = "power_mw"
 max = 78.0
+
+# Core clock tree: insertion delay (mean arrival at the registers) at most 350 ps and skew at
+# most 80 ps, in every mode and corner
+[[goal]]
+figure = "clock_latency_ns"
+max = 0.350
+
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.080
