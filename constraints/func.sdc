@@ -88,3 +88,11 @@ set_max_delay 2000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks
 set_max_delay 2000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# APB request payload
+# The bridge loads the payload on the pclk edge that raises req, and the register file samples it
+# on the clk edge two periods after the first one that can take req (1,600 ps at 800 ps). Bounded
+# to 1,000 ps, the payload has settled by then even where req arrives at once, which leaves 600 ps
+# for the capture's setup and the clock arrivals of the synchronizer and the payload registers.
+set_max_delay 1000 -ignore_clock_latency -to [get_clocks clk] \
+  -from [get_cells {u_apb_bridge.req_write* u_apb_bridge.req_addr* u_apb_bridge.req_wdata*}]
