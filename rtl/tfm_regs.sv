@@ -122,7 +122,8 @@ module tfm_regs
     end
   end
 
-  // The payload has been stable since before req rose, so it is sampled once here.
+  // The payload is loaded on the pclk edge that raises req, and its paths are bounded well below
+  // the two clk periods from req's arrival to this edge (constraints/func.sdc), so it is sampled once here.
   always_ff @(posedge clk) begin
     if (req_sync && !ack && !pending) begin
       access_write <= req_write;
@@ -134,12 +135,11 @@ module tfm_regs
   assign write_strobe = pending & access_write;
   assign read_strobe = pending & ~access_write;
 
-  // Read data, held while ack is high
+  // Read data, held until the next access
+  // The core reset leaves it alone. The bridge can still take an acknowledge raised before the
+  // reset, and must then read the value that the access read.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      ack_rdata <= '0;
-    end
-    else if (read_strobe) begin
+    if (read_strobe) begin
       ack_rdata <= read_value;
     end
     else if (write_strobe) begin

@@ -55,12 +55,12 @@ reason = "four-phase request and acknowledge of the register access, and the int
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_bridge.req_write", "u_apb_bridge.req_addr", "u_apb_bridge.req_wdata"]
-reason = "held stable from before the request rises until the acknowledge is seen"
+reason = "loaded on the pclk edge that raises the request and held until the acknowledge is seen; the register file samples it two clk periods after the first clk edge that can take the request, and constraints/func.sdc bounds its paths to 1 ns, below those two periods"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.ack_rdata"]
-reason = "held stable from before the acknowledge rises until the request falls"
+reason = "loaded on the clk edge that raises the acknowledge and held, through a core reset too, until the next access, which starts only after the request falls; the bridge samples it two pclk periods after the first pclk edge that can take the acknowledge"
 
 [[allow]]
 what = "unread_input"

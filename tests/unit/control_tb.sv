@@ -14,11 +14,13 @@ module control_tb;
   logic presetn = 1'b0;
   int   seed = 1;
   int   pclk_offset;
+  int   core_period_ps = 889;
 
   initial begin
+    void'($value$plusargs("core_period_ps=%d", core_period_ps));
     forever begin
-      #444 clk = 1'b1;
-      #445 clk = 1'b0;
+      #(core_period_ps / 2) clk = 1'b1;
+      #(core_period_ps - core_period_ps / 2) clk = 1'b0;
     end
   end
 
@@ -91,6 +93,10 @@ module control_tb;
   logic        req_write;
   logic [11:0] req_addr;
   logic [31:0] req_wdata;
+  logic        req_late;
+  logic        req_write_late;
+  logic [11:0] req_addr_late;
+  logic [31:0] req_wdata_late;
   logic        ack;
   logic [31:0] ack_rdata;
   logic        irq_level;
@@ -128,14 +134,18 @@ module control_tb;
     .irq           (irq)
   );
 
+  // Request and payload as the register file sees them, delayed only in test_late_payload
+  int request_delay_ps = 0;
+  int payload_delay_ps = 0;
+
   tfm_regs #(.LANES(LANES)) u_regs (
     .clk               (clk),
     .rst               (core_rst),
     .apb_in_reset      (apb_in_reset_core),
-    .req               (req),
-    .req_write         (req_write),
-    .req_addr          (req_addr),
-    .req_wdata         (req_wdata),
+    .req               (req_late),
+    .req_write         (req_write_late),
+    .req_addr          (req_addr_late),
+    .req_wdata         (req_wdata_late),
     .ack               (ack),
     .ack_rdata         (ack_rdata),
     .irq_level         (irq_level),
@@ -714,6 +724,117 @@ module control_tb;
     repeat (6) @(posedge pclk);
   endtask
 
+  // Core reset swept across a read in steps of a sixteenth of a clk period, from before the
+  // request to after the read has ended
+  task automatic test_core_reset_sweep(input logic [11:0] addr);
+    logic [31:0] held;
+    int kept = 0;
+    int reset = 0;
+    int refused = 0;
+
+    for (int offset = 5000; offset <= 30000; offset += core_period_ps / 16) begin
+      held = reset_value(addr);
+      if (write_mask(addr) != '0) begin
+        held = ($urandom() & write_mask(addr)) | 32'h1;
+        if (held == reset_value(addr)) begin
+          held = held ^ 32'h2;
+        end
+        apb_write(addr, held);
+      end
+
+      @(posedge pclk);
+      #100;
+      background_access(1'b0, addr, '0);
+      #(offset - 100);
+      rst_n = 1'b0;
+      wait (!bg_running);
+      if (!bg_done) begin
+        fail($sformatf("read of 0x%03h with the core reset at %0d ps did not end", addr, offset));
+      end
+      else if (bg_err && bg_rdata === '0) begin
+        refused++;
+      end
+      else if (!bg_err && bg_rdata === held) begin
+        kept++;
+      end
+      else if (!bg_err && bg_rdata === reset_value(addr)) begin
+        reset++;
+      end
+      else begin
+        fail($sformatf("read of 0x%03h with the core reset at %0d ps: PSLVERR %0b, data 0x%08h, held 0x%08h",
+                       addr, offset, bg_err, bg_rdata, held));
+      end
+
+      // Reset held for 8 pclk cycles at least, then recovery
+      repeat (9) @(posedge pclk);
+      rst_n = 1'b1;
+      repeat (6) @(posedge pclk);
+      check_read(addr, reset_value(addr));
+    end
+
+    $display("core reset across reads of 0x%03h: %0d held value, %0d reset value, %0d errors",
+             addr, kept, reset, refused);
+    if (kept + reset == 0 || refused == 0) begin
+      fail($sformatf("core reset sweep of 0x%03h did not reach both outcomes", addr));
+    end
+  endtask
+
+  // Request payload arriving late against the request
+  int   requests_taken = 0;
+  int   capture_least = 0;
+  int   capture_most = 0;
+  logic late_watch = 1'b0;
+  time  request_time;
+
+  task automatic test_late_payload();
+    logic [11:0] addrs[] = '{REG_ELEM_X0, REG_ELEM_PITCH, REG_PROBE_Z, REG_SLOW_WATER, REG_SLOW_PART,
+                             REG_SURF_GATE, REG_FLAW_GATE, REG_SURF_WINDOW, REG_D_MIN};
+    logic [31:0] expected[];
+    logic [31:0] value;
+    int          request_ps = 100;
+    int          payload_ps = 1000;
+    int          writes = 96;
+
+    expected = new[addrs.size()];
+    void'($value$plusargs("request_delay_ps=%d", request_ps));
+    void'($value$plusargs("payload_delay_ps=%d", payload_ps));
+    request_delay_ps = request_ps;
+    payload_delay_ps = payload_ps;
+    repeat (2) @(posedge pclk);
+    late_watch = 1'b1;
+
+    // Each read-back's payload differs from its write's only in pwrite, and each write's from
+    // the read before it in address, so a payload taken late performs the wrong access
+    for (int i = 0; i < writes; i++) begin
+      int slot = (i * 4) % addrs.size();
+      value = ($urandom() & write_mask(addrs[slot])) | 32'h1;
+      apb_write(addrs[slot], value);
+      check_read(addrs[slot], value);
+      expected[slot] = value;
+    end
+
+    late_watch = 1'b0;
+    repeat (2) @(posedge pclk);
+    request_delay_ps = 0;
+    payload_delay_ps = 0;
+    repeat (2) @(posedge pclk);
+    foreach (addrs[i]) begin
+      check_read(addrs[i], expected[i]);
+    end
+
+    $display("payload %0d ps, request %0d ps late: %0d requests taken %0d to %0d ps after rising, margin %0d ps",
+             payload_ps, request_ps, requests_taken, capture_least, capture_most,
+             capture_least - payload_ps);
+    if (requests_taken != 2 * writes) begin
+      fail($sformatf("%0d requests taken for %0d accesses", requests_taken, 2 * writes));
+    end
+
+    // Pclk edges reach only four clk phases at 800 ps, so the closest one lies within a quarter period
+    if (capture_least > request_ps + 2 * core_period_ps + core_period_ps / 4) begin
+      fail("no request met the clk phase that leaves the payload least time");
+    end
+  endtask
+
   // APB reset alone during an access, then an access at its end
   int apb_reset_written = 0;
   int apb_reset_dropped = 0;
@@ -846,14 +967,14 @@ module control_tb;
 
   // Watchdog
   initial begin
-    #(400_000_000);
+    #(1_000_000_000);
     $error("BENCH FAIL watchdog");
     $finish;
   end
 
   initial begin
     logic [31:0] rdata;
-    $display("seed %0d, pclk offset %0d ps", seed, pclk_offset);
+    $display("seed %0d, pclk offset %0d ps, clk period %0d ps", seed, pclk_offset, core_period_ps);
     clk_cycles(20);
     rst_n = 1'b1;
     presetn = 1'b1;
@@ -895,6 +1016,12 @@ module control_tb;
     test_apb_reset_with_ack();
     test_both_resets();
 
+    test_core_reset_sweep(REG_ID);
+    test_core_reset_sweep(REG_SLOW_WATER);
+    test_core_reset_sweep(REG_PROBE_Z);
+    test_core_reset_sweep(REG_FLAW_GATE);
+    test_late_payload();
+
     apb_read(REG_ID, rdata);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -903,6 +1030,32 @@ module control_tb;
       $error("BENCH FAIL %0d errors", errors);
     end
     $finish;
+  end
+
+  // Transport delays and request timing
+  // These processes stay below the main sequence, because a process declared above it changes the
+  // random data that the main sequence draws.
+  always @(req) req_late <= #(request_delay_ps) req;
+  always @(req_write) req_write_late <= #(payload_delay_ps) req_write;
+  always @(req_addr) req_addr_late <= #(payload_delay_ps) req_addr;
+  always @(req_wdata) req_wdata_late <= #(payload_delay_ps) req_wdata;
+
+  always @(posedge req) begin
+    request_time = $time;
+  end
+
+  always @(posedge clk) begin
+    int elapsed;
+    if (late_watch && u_regs.req_sync && !u_regs.ack && !u_regs.pending) begin
+      elapsed = int'($time - request_time);
+      if (requests_taken == 0 || elapsed < capture_least) begin
+        capture_least = elapsed;
+      end
+      if (elapsed > capture_most) begin
+        capture_most = elapsed;
+      end
+      requests_taken++;
+    end
   end
 
 endmodule
