@@ -213,7 +213,8 @@ $(VIEWS_DIR)/$(TOP)_%.spef: $(FINAL_DB)
 	cp $(FINAL_DIR)/$(TOP)_$*.spef $@
 
 # Read-back of the views: the LEF and each timing model at a trial top of two instances, and the
-# netlist, SPEF and SDC timed flat, one corner a session. The views are read by OpenROAD, whose
+# netlist, SPEF and SDC timed flat, one corner a session. The SDC is read without the build's
+# CLOCK_PERIOD_PS, as a top level reads it, and its clock periods must be the configuration's. The views are read by OpenROAD, whose
 # timer the sign-off uses, rather than by the router that wrote them.
 VIEWS_CHECK_DIR := $(VIEWS_DIR)/check
 VIEW_TIMER_RUN = openroad -no_init -no_splash -threads $(THREADS) -exit
@@ -223,7 +224,8 @@ views-check: views
 	@mkdir -p $(VIEWS_CHECK_DIR)
 	@for run in $(VIEWS_CHECK_RUNS); do \
 	  start=$$(date +%s); \
-	  PORT_TIMING=$$run VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) $(VIEW_TIMER_RUN) scripts/port_timing.tcl \
+	  env -u CLOCK_PERIOD_PS CORE_PERIOD_PS=$(CLOCK_PERIOD_PS) PORT_TIMING=$$run VIEWS_CHECK_DIR=$(VIEWS_CHECK_DIR) \
+	    $(VIEW_TIMER_RUN) scripts/port_timing.tcl \
 	    > $(VIEWS_CHECK_DIR)/$$run.log 2>&1 || { tail -20 $(VIEWS_CHECK_DIR)/$$run.log; exit 1; }; \
 	  echo "views-check $$run: $$(( $$(date +%s) - start )) s"; \
 	done

@@ -185,6 +185,21 @@ regsub -all -line {^\s*source\s+\S*/sdc\.tcl\s*$} $text "set_propagated_clock \[
 if {[regexp {at_mean_arrival|sdc\.tcl} $text]} {
   error "$sdc_file: a call of the sign-off helper is left in the hand-off constraints"
 }
+
+# Clock periods as numbers
+# The committed SDC takes the core clock's period from the environment of the build. The hand-off
+# copy states the period that this layout was closed at, so a top-level session reads no variable.
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set period [format %g [get_property $clock period]]
+  regsub -all -line "^(\\s*create_clock\\s+-name\\s+$name\\s+-period\\s+)\\S+" $text "\\1$period" text
+}
+regsub -all -line {^\s*set\s+\w+\s+\[expr\s+\{\[info\s+exists\s+::env\(.*$\n} $text "" text
+foreach line [split $text "\n"] {
+  if {[regexp {^\s*[^#\s]} $line] && [string match {*::env(*} $line]} {
+    error "$sdc_file: the hand-off constraints still read the environment: $line"
+  }
+}
 set channel [open $views_dir/${top}_$view.sdc w]
 puts $channel "# Written by flow/views.tcl from $sdc_file for the final layout"
 puts -nonewline $channel $text

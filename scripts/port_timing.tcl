@@ -9,6 +9,23 @@ set libs [expr {$corner eq "slow" ? $::env(SLOW_LIBS) : $::env(FAST_LIBS)}]
 set stream_inputs {ascan_tdata[*] ascan_tvalid ascan_tlast ascan_tuser image_tready}
 set stream_outputs {ascan_tready image_tdata[*] image_tvalid image_tlast image_tuser}
 
+# Clock periods that the hand-off SDC of each mode must state, in ps. The check runs without the
+# build's CLOCK_PERIOD_PS, so that an SDC which still reads it fails here.
+if {[info exists ::env(CLOCK_PERIOD_PS)]} {
+  error "CLOCK_PERIOD_PS is set: the hand-off constraints must be read without it"
+}
+set periods [dict create func [dict create clk $::env(CORE_PERIOD_PS) pclk 5000] shift [dict create clk 10000 pclk 10000]]
+
+proc check_periods {mode} {
+  foreach {name expected} [dict get $::periods $mode] {
+    set period [get_property [get_clocks $name] period]
+    if {abs($period - $expected) > 0.001} {
+      error "$mode constraints: clock $name has period $period ps, the configuration's is $expected ps"
+    }
+    puts "$mode constraints: clock $name period $period ps, as configured"
+  }
+}
+
 # Edges at the pins, in ps
 # The model and the flat block both see these edges in place of the SDC's driving cells, so that
 # every figure counts from the clock edge at the block's own clock pin.
@@ -219,7 +236,7 @@ if {$source eq "model"} {
   # As in the block's own SDC, less its driving cells. The top's 5% OCV derate reaches the model's
   # delay arcs, which are nominal, but not its setup and hold constraints, which hold the block's
   # own derates already.
-  create_clock -name clk -period $::env(CLOCK_PERIOD_PS) [get_ports {p0_clk p1_clk}]
+  create_clock -name clk -period $::env(CORE_PERIOD_PS) [get_ports {p0_clk p1_clk}]
   create_clock -name pclk -period 5000 [get_ports {p0_pclk p1_pclk}]
   set_clock_uncertainty -setup 25 [all_clocks]
   set_clock_uncertainty -hold 8 [all_clocks]
@@ -294,6 +311,7 @@ set ::clock_tree_built 1
 # Scan shift mode, read as handed off
 if {$source eq "shift"} {
   read_sdc $views_dir/${top}_shift.sdc
+  check_periods shift
   read_spef $spef
   figure shift setup_slack [expr {1e12 * [sta::worst_slack_cmd max]}]
   figure shift hold_slack [expr {1e12 * [sta::worst_slack_cmd min]}]
@@ -311,6 +329,7 @@ set channel [open $sdc w]
 puts $channel [join $kept "\n"]
 close $channel
 read_sdc $sdc
+check_periods func
 set_input_transition $clock_edge [get_ports {clk pclk}]
 set_input_transition $data_edge [get_ports $stream_inputs]
 read_spef $spef
