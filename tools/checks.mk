@@ -136,4 +136,16 @@ unit:
 	  if [ $$status -ne 0 ]; then failed=$$((failed + 1)); tail -5 $(UNIT_DIR)/$$bench.log; fi; \
 	done; [ $$failed -eq 0 ]
 
+# The bridge and register file's bench at the block's and the speed grade's core period
+.PHONY: unit-control
+unit-control:
+	@mkdir -p $(UNIT_DIR)
+	@failed=0; for period in 889 800; do \
+	  $(SIM_TOOL) -f tests/unit/control_tb.f --top control_tb --seed 1 +seed=1 +core_period_ps=$$period \
+	    --threads $(CHECK_THREADS) > $(UNIT_DIR)/control_tb_$$period.log 2>&1; status=$$?; \
+	  echo "unit control_tb at $$period ps: exit $$status"; \
+	  if [ $$status -ne 0 ] || ! grep -q "BENCH PASS" $(UNIT_DIR)/control_tb_$$period.log; then \
+	    failed=$$((failed + 1)); tail -5 $(UNIT_DIR)/control_tb_$$period.log; fi; \
+	done; [ $$failed -eq 0 ]
+
 .DEFAULT_GOAL := $(checks_default_goal)
