@@ -1,12 +1,9 @@
 # Build of tfm_engine: synthesis, floorplan, placement and the placed timing report.
 # Each stage keeps its database in the results folder and reruns only when its inputs or settings
-# change. CONFIG=block, the default, is the block. Its REVISION 1 is release 1.1, built in
-# build/base. REVISION 2, the default, is release 1.2: its own synthesis in build/flow, and its
-# layout made from release 1.1's by the metal-only change of flow/eco_metal.tcl, so its floorplan,
-# placement and tree stages are those of build/base. CONFIG=compact is the compact derivative of
-# release 1.3: release 1.2's RTL laid out in an outline of its own, every stage in build/compact.
-# CONFIG=fast is the speed grade of release 1.4: release 1.2's block at 800 ps in the block's
-# outline, every stage in build/fast.
+# change. CONFIG=block, the default, is the block, every stage in build/flow. CONFIG=compact is the
+# compact derivative, the block's RTL in an outline of its own, every stage in build/compact.
+# CONFIG=fast is the speed grade, the block at 800 ps in the block's outline, every stage in
+# build/fast. Earlier releases are built from their own commits (make released).
 
 include tools/tools.mk
 
@@ -15,28 +12,19 @@ THREADS ?= 8
 export TOP THREADS
 
 CONFIG ?= block
-export REVISION ?= 2
-BASE_DIR := build/base
+export REVISION := 2
 ifeq ($(CONFIG),compact)
-ifneq ($(REVISION),2)
-$(error the compact derivative is built from REVISION 2 only)
-endif
 # Set here rather than by default, so that a call from the block's own make, which exports its
 # results folder, cannot send the derivative's stages there
 RESULTS_DIR := build/compact
-OWN_LAYOUT := 1
 CHECKS_DIR := $(shell realpath -m $(RESULTS_DIR))/checks
 SIGNOFF_CONFIG := signoff/tfm_engine_compact.toml
 CLOCK_PERIOD_PS := 889
 CLOCK_PERIOD_NS := 0.889
 else ifeq ($(CONFIG),fast)
-ifneq ($(REVISION),2)
-$(error the speed grade is built from REVISION 2 only)
-endif
 # FAST_RESULTS keeps a trial's stages apart from build/fast
 FAST_RESULTS ?= build/fast
 RESULTS_DIR := $(FAST_RESULTS)
-OWN_LAYOUT := 1
 CHECKS_DIR := $(shell realpath -m $(RESULTS_DIR))/checks
 SIGNOFF_CONFIG := signoff/tfm_engine_fast.toml
 CLOCK_PERIOD_PS := 800
@@ -45,17 +33,13 @@ CLOCK_PERIOD_NS := 0.800
 # classes (scripts/slack_classes.py)
 export ENDPOINT_SLACK := 100
 # Its outline and pins must equal release 1.2's: the floorplan places the pins from the list that
-# scripts/def_pins.py took from that release's final DEF (make released), and make views compares
+# scripts/def_pins.py took from that release's final DEF, and make views compares
 export PINS_REFERENCE := flow/pins_release_1v2.txt
 else ifeq ($(CONFIG),block)
-ifeq ($(REVISION),1)
-RESULTS_DIR ?= $(BASE_DIR)
-OWN_LAYOUT := 1
-else
 RESULTS_DIR ?= build/flow
-OWN_LAYOUT := 0
-endif
 SIGNOFF_CONFIG := signoff/tfm_engine.toml
+# Outline and pins as in release 1.2
+export PINS_REFERENCE := flow/pins_release_1v2.txt
 CLOCK_PERIOD_PS := 889
 CLOCK_PERIOD_NS := 0.889
 else
@@ -63,8 +47,6 @@ $(error CONFIG is block, compact or fast)
 endif
 # The core clock's period, which constraints/func.sdc reads, and the bench's in ns
 export CLOCK_PERIOD_PS
-# A call for release 1.1's stages, which resets what this one exports
-BASE_MAKE = $(MAKE) CONFIG=block REVISION=1 RESULTS_DIR=$(BASE_DIR) PLACED_DB=$(BASE_DIR)/3_place.odb
 SYNTH_DIR := $(RESULTS_DIR)/synth
 REPORT_DIR := $(RESULTS_DIR)/reports
 export RESULTS_DIR SYNTH_DIR REPORT_DIR
@@ -146,20 +128,8 @@ export SCAN_ENABLE_TRUNK_FANOUT := 8
 export SCAN_ENABLE_SPAN := 40
 PLACE_VARS := CLOCK_PERIOD_PS ENDPOINT_SLACK PLACE_DENSITY SCAN_CHAINS SCAN_ENABLE_FANOUT SCAN_ENABLE_TRUNK_FANOUT SCAN_ENABLE_SPAN
 
-.PHONY: all synth floorplan place report check clean env FORCE base
+.PHONY: all synth floorplan place report check clean env FORCE
 
-# Stages that release 1.2 shares with release 1.1, which are built and checked in build/base. The
-# own checks of a netlist with scan take release 1.2's final layout, and its scan chains from the
-# metal-only change's log.
-ifneq ($(OWN_LAYOUT),1)
-BASE_STAGES := floorplan place report check cts route eco cts-power
-$(BASE_STAGES):
-	$(BASE_MAKE) $@
-PLACED_TARGET := final
-PLACED_DEF ?= $(RESULTS_DIR)/final/$(TOP).def
-PLACED_LOG ?= $(RESULTS_DIR)/metal/eco.log
-REGISTER_NAMES ?= $(RESULTS_DIR)/metal/registers.tsv
-endif
 .DELETE_ON_ERROR:
 all: report check
 
@@ -192,9 +162,7 @@ $(NETLIST): $(STAMP_DIR)/synth.sha $(RESULTS_DIR)/synth.vars
 # Floorplan, pins, taps, power grid and scan swap
 FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pins_west.txt $(PINS_REFERENCE) \
   flow/taps.tcl flow/pdn.tcl flow/scan_swap.tcl
-ifeq ($(OWN_LAYOUT),1)
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
-endif
 floorplan_INPUTS := $(SDC_FILE) $(FLOORPLAN_SCRIPTS)
 $(RESULTS_DIR)/2_floorplan.odb: $(NETLIST) $(STAMP_DIR)/floorplan.sha $(RESULTS_DIR)/floorplan.vars
 	$(ROUTER_RUN) -log $(RESULTS_DIR)/2_floorplan.log flow/floorplan.tcl > /dev/null
@@ -203,18 +171,14 @@ $(RESULTS_DIR)/2_floorplan.odb: $(NETLIST) $(STAMP_DIR)/floorplan.sha $(RESULTS_
 # Global placement, scan stitching, repair and detailed placement
 PLACE_SCRIPTS := flow/setup.tcl flow/place.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/spares.tcl \
   flow/detail_place.tcl flow/endpoint_slack.tcl
-ifeq ($(OWN_LAYOUT),1)
 place: $(RESULTS_DIR)/3_place.odb
-endif
 place_INPUTS := $(SDC_FILE) $(PLACE_SCRIPTS)
 $(RESULTS_DIR)/3_place.odb: $(RESULTS_DIR)/2_floorplan.odb $(STAMP_DIR)/place.sha $(RESULTS_DIR)/place.vars
 	$(ROUTER_RUN) -log $(RESULTS_DIR)/3_place.log flow/place.tcl > /dev/null
 	@$(call unmatched_gate,$(RESULTS_DIR)/3_place.log)
 
 # Placed timing, congestion and picture
-ifeq ($(OWN_LAYOUT),1)
 report: $(REPORT_DIR)/placed_timing.rpt $(RESULTS_DIR)/placed.png
-endif
 report_INPUTS := $(SDC_FILE) flow/report.tcl tools/report_hooks.tcl flow/endpoint_slack.tcl
 $(REPORT_DIR)/placed_timing.rpt: $(RESULTS_DIR)/3_place.odb $(STAMP_DIR)/report.sha
 	@mkdir -p $(REPORT_DIR)
@@ -224,12 +188,10 @@ $(RESULTS_DIR)/placed.png: $(RESULTS_DIR)/3_place.odb $(STAMP_DIR)/picture.sha
 	$(VIEWER_RUN) flow/picture.tcl > $(RESULTS_DIR)/picture.log 2>&1
 
 # Own checks on the placed design
-ifeq ($(OWN_LAYOUT),1)
 check: $(RESULTS_DIR)/3_place.odb
 	@mkdir -p $(REPORT_DIR)
 	$(ROUTER_RUN) -log $(REPORT_DIR)/check_floorplan.log scripts/check_floorplan.tcl > /dev/null
 	python3 scripts/cell_counts.py --max-slvt 28 $(RESULTS_DIR)/3_place.def
-endif
 
 clean:
 	rm -rf $(RESULTS_DIR)
@@ -254,16 +216,6 @@ layout-picture: $(FINAL_DIR)/layout.png
 $(FINAL_DIR)/layout.png: $(FINAL_DB) $(STAMP_DIR)/picture.sha
 	PICTURE_DEF=$(FINAL_DIR)/$(TOP).def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.5 \
 	  $(VIEWER_RUN) flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
-
-# The nets that the metal-only change routed again, around the register file and the capture.
-# Selecting nets needs the viewer's window, here on an offscreen display.
-VIEWER_GUI_RUN = QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(shell mkdir -p -m 700 $(RESULTS_DIR)/xdg && realpath $(RESULTS_DIR)/xdg) \
-  openroad -no_init -no_splash -gui -threads $(THREADS)
-eco-picture: $(FINAL_DIR)/eco.png
-$(FINAL_DIR)/eco.png: $(FINAL_DB) scripts/eco_picture.tcl
-	PICTURE_DEF=$(FINAL_DIR)/$(TOP).def PICTURE_NETS=$(RESULTS_DIR)/metal/rerouted_nets.txt \
-	  PICTURE_AREA="45 170 170 250" PICTURE_PNG=$@ $(VIEWER_GUI_RUN) scripts/eco_picture.tcl > $(FINAL_DIR)/eco_picture.log 2>&1 \
-	  || (tail -20 $(FINAL_DIR)/eco_picture.log; exit 1)
 
 # Placed cells of the final layout coloured by unit, with the macros named
 unit-picture: $(FINAL_DIR)/units.png
@@ -301,7 +253,7 @@ powercheck:
 
 # Continuous integration: sign-off's function group, the flow through placement with its own
 # checks, equivalence of the synthesized and placed netlists, and early sign-off on the placed DEF
-.PHONY: ci signoff layout-picture unit-picture eco-picture
+.PHONY: ci signoff layout-picture unit-picture
 ci:
 	scripts/ci.sh
 

@@ -15,14 +15,8 @@ export TYPICAL_LIBS := $(foreach vt,$(VT_TAGS),$(call typical_libs,$(vt)))
 export SHIFT_SDC_FILE := constraints/shift.sdc
 
 # Stage databases
-# Release 1.2's final stage reads the metal-only change instead of the repairs of its own route.
-ifeq ($(OWN_LAYOUT),1)
 PLACED_DB := $(RESULTS_DIR)/3_place.odb
 ECO_DB := $(RESULTS_DIR)/eco/6_eco.odb
-else
-PLACED_DB ?= $(BASE_DIR)/3_place.odb
-ECO_DB := $(RESULTS_DIR)/metal/6_metal.odb
-endif
 CTS_DB := $(RESULTS_DIR)/cts/4_cts.odb
 ROUTE_DB := $(RESULTS_DIR)/route/5_route.odb
 FINAL_DIR := $(RESULTS_DIR)/final
@@ -77,9 +71,7 @@ ECO_VARS := ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN
 .PHONY: cts route eco final gds views
 
 # Clock tree, SRAM clock taps, setup and hold repair
-ifeq ($(OWN_LAYOUT),1)
 cts: $(CTS_DB)
-endif
 cts_INPUTS := flow/corners.tcl flow/cts.tcl scripts/clock_report.tcl $(SDC_FILE)
 $(CTS_DB): $(PLACED_DB) $(STAMP_DIR)/cts.sha $(RESULTS_DIR)/cts.vars
 	@mkdir -p $(@D)
@@ -90,7 +82,6 @@ $(CTS_DB): $(PLACED_DB) $(STAMP_DIR)/cts.sha $(RESULTS_DIR)/cts.vars
 # made on this stage's netlist), judged before routing
 STAGE_POWER_DIR := $(RESULTS_DIR)/cts/power
 .PHONY: cts-power
-ifeq ($(OWN_LAYOUT),1)
 cts-power: $(CTS_DB)
 	@test -f "$(ACTIVITY)" || (echo "cts-power: no activity file '$(ACTIVITY)'"; exit 1)
 	@mkdir -p $(STAGE_POWER_DIR)
@@ -101,12 +92,9 @@ cts-power: $(CTS_DB)
 	@awk '/^stage power:/ { found = 1; share = $$NF; gsub(/[()%]/, "", share); if (share + 0 > 5) exit 1 } \
 	  END { if (!found) exit 1 }' $(STAGE_POWER_DIR)/power.log \
 	  || (echo "cts-power: more than 5% of the pins without the workload's activity, or no count"; exit 1)
-endif
 
 # Global route, antenna repair, detailed route and fill
-ifeq ($(OWN_LAYOUT),1)
 route: $(ROUTE_DB)
-endif
 route_INPUTS := flow/corners.tcl flow/route.tcl scripts/clock_report.tcl
 $(ROUTE_DB): $(CTS_DB) $(STAMP_DIR)/route.sha $(RESULTS_DIR)/route.vars
 	@mkdir -p $(@D)
@@ -114,50 +102,31 @@ $(ROUTE_DB): $(CTS_DB) $(STAMP_DIR)/route.sha $(RESULTS_DIR)/route.vars
 	@$(call unmatched_gate,$(@D)/route.log)
 
 # Last repairs on the routed database
-ifeq ($(OWN_LAYOUT),1)
 eco: $(ECO_DB)
 eco_INPUTS := flow/corners.tcl flow/eco.tcl
 $(ECO_DB): $(ROUTE_DB) $(STAMP_DIR)/eco.sha $(RESULTS_DIR)/route.vars $(RESULTS_DIR)/eco.vars
 	@mkdir -p $(@D)
 	$(ROUTER_RUN) -log $(@D)/eco.log flow/eco.tcl > /dev/null
 	@$(call unmatched_gate,$(@D)/eco.log)
-else
 
-# Release 1.1 to GDS in build/base, the start of the metal-only change. Its synthesis, final DEF and
-# netlist must equal those of release 1.1 (commit 115093b), whose hashes were taken from a build of
-# that commit's clean clone with sha256sum.
-export BASE_DB := $(BASE_DIR)/final/$(TOP).odb
-base:
-	$(BASE_MAKE) gds
-	sha256sum --check --strict flow/base_release_1v1.sha256
-
-# Release 1.2's final DEF and GDS, which later releases must leave as they are. The hashes were
-# taken from the build of release 1.2's closure run (a clean clone of commit c73dee6, whose scripts
-# release 1.2, commit 1215291, keeps), the GDS with its dates set to zero.
-# Release 1.3's, the compact derivative's, were taken the same way from a build of a clean clone of
-# its commit c6d1c0c (make CONFIG=compact gds).
+# Released layouts, each rebuilt from its own release commit in build/released and checked against
+# the hashes of its closure build, the GDS with its dates set to zero. Release 1.4's tree builds
+# and checks releases 1.1 to 1.3 itself (its make released), then its own speed grade. The build
+# gets a clean environment, so that nothing this make exports reaches the older Makefile.
+RELEASE_1V4 := 5bc0727
+RELEASED_DIR := build/released
+RELEASED_ENV := env -i PATH="$$PATH" HOME="$$HOME" TMPDIR=/tmp LANG=C.UTF-8 FLOW_HOME="$$FLOW_HOME" \
+  PDK_ROOT="$$PDK_ROOT" PYTHON_EXE="$$PYTHON_EXE"
 .PHONY: released
-released: base $(FINAL_GDS)
-	sha256sum --check --strict flow/release_1v2.sha256
-	python3 scripts/gds_digest.py $(FINAL_GDS) | diff - flow/release_1v2_gds.sha256 && echo "$(FINAL_GDS): OK"
-	$(MAKE) CONFIG=compact gds
-	sha256sum --check --strict flow/release_1v3.sha256
-	python3 scripts/gds_digest.py build/compact/final/$(TOP).gds | diff - flow/release_1v3_gds.sha256 \
-	  && echo "build/compact/final/$(TOP).gds: OK"
-
-# Metal-only change: the patch mapped onto release 1.1's spares, then the changed nets routed
-metal_INPUTS := flow/base_release_1v1.sha256 $(BASE_DIR)/final/$(TOP).def $(BASE_DIR)/final/$(TOP).v $(NETLIST) flow/corners.tcl \
-  flow/eco_metal.tcl flow/eco_patch.py flow/eco_stream_cause.v
-$(STAMP_DIR)/metal.sha: base $(NETLIST)
-$(ECO_DB): $(STAMP_DIR)/metal.sha $(RESULTS_DIR)/route.vars
-	@mkdir -p $(@D)
-	python3 flow/eco_patch.py --netlist $(BASE_DIR)/final/$(TOP).v --def $(BASE_DIR)/final/$(TOP).def \
-	  --patch flow/eco_stream_cause.v --synth $(NETLIST) --libs $(SLOW_LIBS) --chains $(SCAN_CHAINS) \
-	  --tcl $(@D)/edits.tcl --table $(@D)/spares_used.tsv --registers $(@D)/registers.tsv \
-	  > $(@D)/patch.log 2>&1 || (tail -20 $(@D)/patch.log; exit 1)
-	ECO_EDITS=$(@D)/edits.tcl $(ROUTER_RUN) -log $(@D)/eco.log flow/eco_metal.tcl > /dev/null
-	@$(call unmatched_gate,$(@D)/eco.log)
-endif
+released:
+	rm -rf $(RELEASED_DIR)/1v4
+	mkdir -p $(RELEASED_DIR)/1v4
+	git archive $(RELEASE_1V4) | tar -x -C $(RELEASED_DIR)/1v4
+	$(RELEASED_ENV) $(MAKE) -C $(RELEASED_DIR)/1v4 released
+	$(RELEASED_ENV) $(MAKE) -C $(RELEASED_DIR)/1v4 CONFIG=fast gds
+	cd $(RELEASED_DIR)/1v4 && sha256sum --check --strict $(CURDIR)/flow/release_1v4.sha256
+	python3 scripts/gds_digest.py $(RELEASED_DIR)/1v4/build/fast/final/$(TOP).gds | diff - flow/release_1v4_gds.sha256 \
+	  && echo "release 1.4 build/fast/final/$(TOP).gds: OK"
 
 # Final database, DEF, netlist, SDC and SPEF of each corner
 final: $(FINAL_DB)

@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # CI checks: sign-off's function group with the faults planted in the STREAM_CAUSE logic, the
-# flow through placement with its own checks (release 1.1's placement, which release 1.2 keeps),
-# equivalence of the synthesized netlist and of the final netlist of the metal-only change, the
-# bench with its chip-enable and clock-gate checks, and early sign-off on the placed DEF. The
+# flow through placement with its own checks, equivalence of the synthesized and placed netlists,
+# the bench with its chip-enable and clock-gate checks, the bridge and register file's unit bench at
+# both core periods, and early sign-off on the placed DEF. The
 # compact derivative joins with its own flow through placement, its floorplan check and its early
 # sign-off; the speed grade with its bench at 800 ps, its flow through placement, its floorplan
 # check, equivalence of its own synthesized and placed netlists and its early sign-off.
@@ -50,7 +50,8 @@ step function signoff run signoff/tfm_engine.toml --only lock,design,bench,cover
 step flow make place report check
 step equiv make equiv
 step power make powercheck
-step early signoff run signoff/tfm_engine.toml --early build/base/3_place.def --out build/ci/early
+step control make unit-control
+step early signoff run signoff/tfm_engine.toml --early build/flow/3_place.def --out build/ci/early
 step compact finish "$compact_job" build/ci/compact.log
 step fast finish "$fast_job" build/ci/fast.log
 

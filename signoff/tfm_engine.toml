@@ -4,17 +4,11 @@ patience = 3
 
 [vars]
 flow = "build/flow"
-base = "build/base"
 
 [files]
 synth = "$flow/synth/tfm_engine.v"
 def = "$flow/final/tfm_engine.def"
 gds = "$flow/final/tfm_engine.gds"
-
-# Release 1.2 is a metal-only change of release 1.1's layout, which build/base holds
-[frozen]
-start = "$base/final/tfm_engine.def"
-keep = ["ports", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
 
 [[mode]]
 name = "func"
@@ -75,12 +69,12 @@ reason = "four-phase request and acknowledge of the register access, and the int
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_bridge.req_write", "u_apb_bridge.req_addr", "u_apb_bridge.req_wdata"]
-reason = "held stable from before the request rises until the acknowledge is seen"
+reason = "loaded on the pclk edge that raises the request and held until the acknowledge is seen; the register file samples it two clk periods after the first clk edge that can take the request, and constraints/func.sdc bounds its paths to 1 ns, below those two periods"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.ack_rdata"]
-reason = "held stable from before the acknowledge rises until the request falls"
+reason = "loaded on the clk edge that raises the acknowledge and held, through a core reset too, until the next access, which starts only after the request falls; the bridge samples it two pclk periods after the first pclk edge that can take the acknowledge"
 
 [[allow]]
 what = "unread_input"
