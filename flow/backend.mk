@@ -125,8 +125,8 @@ released:
 	$(RELEASED_ENV) $(MAKE) -C $(RELEASED_DIR)/1v4 released
 	$(RELEASED_ENV) $(MAKE) -C $(RELEASED_DIR)/1v4 CONFIG=fast gds
 	cd $(RELEASED_DIR)/1v4 && sha256sum --check --strict $(CURDIR)/flow/release_1v4.sha256
-	python3 scripts/gds_digest.py $(RELEASED_DIR)/1v4/build/fast/final/$(TOP).gds | diff - flow/release_1v4_gds.sha256 \
-	  && echo "release 1.4 build/fast/final/$(TOP).gds: OK"
+	cd $(RELEASED_DIR)/1v4 && python3 $(CURDIR)/scripts/gds_digest.py build/fast/final/$(TOP).gds \
+	  | diff - $(CURDIR)/flow/release_1v4_gds.sha256 && echo "build/fast/final/$(TOP).gds: OK"
 
 # Final database, DEF, netlist, SDC and SPEF of each corner
 final: $(FINAL_DB)
