@@ -351,8 +351,8 @@ it, and who ran the bench at 0.8 ns.
      - doc/interface.rst states the edges: for a misplaced beat taken on edge E, the bits show from
        E + 1, STREAM_ERRS and IRQ_STATUS change on E + 3, a write performed on E + 1 or before
        leaves the new bits, one on E + 2 or later clears them, and an access is performed on the
-       fourth ``clk`` edge after the ``pclk`` edge that starts its access phase (fifth where a
-       synchronizer takes an extra cycle).
+       fourth ``clk`` edge after the first ``pclk`` edge at which ``psel`` and ``penable`` are both
+       1 (fifth where a synchronizer takes an extra cycle).
      - Bench run ``stream_cause``: the write sweep against a misplaced beat.
    * - DR-36
      - An APB reset during the access phase of a write to 0x054 that the core has already seen

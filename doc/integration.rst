@@ -584,9 +584,11 @@ after the pin falls, and the domain leaves reset on the second or third edge aft
 Core reset alone (``rst_n``)
    The frame in progress is abandoned and every ``clk`` register returns to its reset value, the
    geometry working set and the knots included. ``ascan_tready`` and ``image_tvalid`` are 0, so
-   the capture block holds its beat and no image beat is taken. Every APB access ends at once with
-   ``pslverr`` 1 and read data 0, and ``irq`` falls within 4 ``pclk`` cycles. The SRAMs keep their
-   contents, which the next frame overwrites.
+   the capture block holds its beat and no image beat is taken. Every APB access that the bridge
+   starts or waits on once it sees the core reset ends at once with ``pslverr`` 1 and read data 0.
+   One that the core performed before its reset, and whose acknowledge the bridge sees first,
+   completes normally, a read with the value that it read. ``irq`` falls within 4 ``pclk`` cycles.
+   The SRAMs keep their contents, which the next frame overwrites.
 
 APB reset alone (``presetn``)
    The bridge drops its request and holds ``pready``, ``pslverr``, ``prdata`` and ``irq`` at 0. An
@@ -614,9 +616,10 @@ states through ``pready``. Every access is a full 32-bit word at a word address 
 takes an extra cycle. Reads have no side effects. The register map is in :doc:`interface`.
 
 ``irq`` is an active-high level from a ``pclk`` flop. It is 1 while any bit of IRQ_STATUS is set
-together with the same bit of IRQ_ENABLE (frame done, stream error, uncorrectable A-scan read),
-and it follows a change of either register 3 to 4 ``pclk`` cycles and one ``clk`` cycle later. The
-handler clears the bits by writing 1 to them.
+together with the same bit of IRQ_ENABLE (frame done, stream error, uncorrectable A-scan read).
+After a change of either register, ``irq`` changes on the third ``pclk`` edge after the ``clk`` edge
+that follows the change, or on the fourth where a synchronizer takes an extra cycle. The handler
+clears the bits by writing 1 to them.
 
 Scan
 ----

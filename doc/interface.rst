@@ -174,14 +174,15 @@ clears the register and leaves the new bits set, as a counter keeps the incremen
 cycle. A write performed on edge E or before leaves the new bits set too, and one performed on
 edge E + 2 or later clears them. A read performed on edge E + 1 returns the bits from before.
 With both clocks at their nominal periods, an access is performed on the fourth ``clk`` edge after
-the ``pclk`` edge that starts its access phase, or on the fifth where a synchronizer takes an extra
-cycle (see Access latency).
+the first ``pclk`` edge at which ``psel`` and ``penable`` are both 1, or on the fifth where a
+synchronizer takes an extra cycle (see Access latency).
 
 IRQ_STATUS bit 0 is set when a frame ends, bit 1 when a frame is abandoned and bit 2 with
 each uncorrectable A-scan read. ``irq`` is 1 while any bit of IRQ_STATUS is set together with the
-same bit of IRQ_ENABLE. It follows a change in IRQ_STATUS or IRQ_ENABLE with a delay of 3 to 4
-``pclk`` cycles and one ``clk`` cycle. A host that clears IRQ_STATUS can therefore still see ``irq``
-high in the next few ``pclk`` cycles after its write ends.
+same bit of IRQ_ENABLE. After a change in IRQ_STATUS or IRQ_ENABLE, ``irq`` changes on the third
+``pclk`` edge after the ``clk`` edge that follows the change, or on the fourth where a synchronizer
+takes an extra cycle. A host that clears IRQ_STATUS can therefore still see ``irq`` high in the
+next few ``pclk`` cycles after its write ends.
 
 Error injection
 ~~~~~~~~~~~~~~~
@@ -303,6 +304,9 @@ APB reset while STREAM_CAUSE holds bits        kept, like every register of the 
 Clocks and resets
 -----------------
 
+``clk`` runs at 889 ps (800 ps in the speed grade) and ``pclk`` at 5 ns, in any phase. Other
+periods are not supported.
+
 Each reset is asserted asynchronously by the system and is sampled by a two-flop synchronizer in
 its own domain. The block then uses it as a synchronous reset. A reset takes effect on the third
 rising edge of its clock after the pin falls, and the domain leaves reset on the second or third
@@ -329,7 +333,9 @@ are overwritten before use by the next frame. While the core is in reset:
 * every APB access that the bridge starts or waits on while it sees the core in reset ends at once,
   on the next ``pclk`` edge, with ``pready`` 1, ``pslverr`` 1 and ``prdata`` 0. A write in such an
   access may or may not have been performed before the reset, and the reset undoes it in either
-  case. This state takes priority over an acknowledge from the core.
+  case. This state takes priority over an acknowledge from the core. An access that the core
+  performed before its reset, and whose acknowledge the bridge sees before it sees the reset,
+  completes normally, a read with the value that it read.
 * ``irq`` falls within 4 ``pclk`` cycles, because IRQ_STATUS and IRQ_ENABLE are 0.
 
 The first access after a core reset ends with an error while the bridge still sees the core in

@@ -318,7 +318,7 @@ Accuracy
 Within the operating range below, every refracted delay lies within 0.75/16 sample (0.047 sample)
 of the least flight time. The reference is a brute-force minimum of T over x in [0, 64], in real
 arithmetic on the rounded spline coefficients: a grid, then golden sections around its best point.
-For a pair whose part leg at that minimum is shorter than D_MIN the reference is the minimum of T
+For a pair whose part leg at that minimum is shorter than low the reference is the minimum of T
 with the solver's quadratic leg, which lies up to s_p low / 2 above the true minimum (see Nodes above
 and near the surface). The bench prints that bias, up to 28/16 sample on the plan's surfaces. The rounding of the delay field alone accounts for 0.5/16. Figures below are
 in 1/16 sample.
@@ -337,25 +337,38 @@ slowness        s_p at most s_w / 2 (steel under water is about s_w / 4)
 elements        x_e from -36 to 100 pixels, so at most 36 pixels beyond either side of the image
 D_MIN           at least 2 pixels (a D_MIN above 16 pixels acts as 16)
 slope           abs(z') at most 0.3
-standoff        at least 2 pixels, and at most 64, 48 or 32 pixels where abs(z') stays within
-                0.1, 0.2 or 0.3
+standoff        at least 2 pixels, and at most the largest standoff in the table below
+water delay     s_w times the largest standoff at most 256 samples
 curvature       abs(z'') times the largest standoff at most 0.25
 nodes           any depth below the surface, from nodes on it to the bottom row of the grid
 ==============  ==================================================================================
 
 Put another way, the radius of curvature must be at least four times the largest standoff, so a
-surface under a standoff of 32 pixels may bend no tighter than a radius of 128 pixels. Nodes above
-the surface take the straight water delay, which the bench holds to within 0.55/16 of the exact
-distance (0.522 at worst in the runs below).
+surface under a standoff of 32 pixels may bend no tighter than a radius of 128 pixels. The water
+delay limit costs nothing in use, because beyond it the echo from the deepest point of the surface
+comes back after the 512 samples of an A-scan and the surface pass cannot find it. The largest
+standoff, in pixels, is
+
+===============  ===============  ===============
+abs(z') up to    s_p <= s_w / 4   s_p <= s_w / 2
+===============  ===============  ===============
+0.1              64               48
+0.2              48               40
+0.3              32               32
+===============  ===============  ===============
+
+Nodes above the surface take the straight water delay, which the bench holds to within 0.55/16 of
+the exact distance (0.528 at worst in the runs below).
 
 The limits come from the start point and the six steps. The start lies inside the critical cone of
 a flat surface, at most standoff times s_p / s_w to the side of the element. On a sloped surface
 the refraction point of an element far to the side lies further out, about standoff times the
 tangent of the critical angle plus the slope angle, and six steps of at most 4 pixels, halved at
 each change of sign, must cover the difference. That gap grows with the standoff, the slope and
-s_p / s_w, which is why the largest standoff falls with the slope. A surface that bends with a
-radius not much larger than the water path focuses the rays, and T then has two minima, or a ridge
-between the start and the minimum.
+s_p / s_w, which is why the largest standoff falls with the slope and with s_p / s_w. The same
+shortfall in x costs more samples the larger s_w is, and the water delay limit bounds that. A
+surface that bends with a radius not much larger than the water path focuses the rays, and T then
+has two minima, or a ridge between the start and the minimum.
 
 Results
 ~~~~~~~
@@ -367,46 +380,54 @@ surface (probe z, s_w, s_p)                        pairs   worst  mean   near th
 =================================================  ======  =====  =====  =================  ========
 flat at 20.5 rows (10, 4, 1)                       2560    0.497  0.251  none               yes
 slope 7 degrees (5, 4, 1)                          2701    0.515  0.244  19, worst 0.497    yes
-slope 0.2, elements -20 to 100 (-10, 4, 1.5)       1942    0.509  0.244  26, worst 0.488    yes
+slope 0.2, elements -20 to 100 (-10, 4, 1.5)       1942    0.509  0.244  26, worst 0.488    no
 slope 0.3 (-20, 3.5, 1.75)                         2437    0.714  0.248  75, worst 0.498    no
 flat at 24, nodes on it (15, 4, 1)                 2530    0.504  0.243  30, worst 0.484    yes
 flat at 20, elements 0 to 60 (-40, 2, 0.5)         2692    0.499  0.235  124, worst 0.485   yes
 =================================================  ======  =====  =====  =================  ========
 
-The slope 0.3 surface has standoffs of 34 to 53 pixels, beyond the 32 allowed at that slope. It
-still meets the bound with its elements between 0 and 60, but planes of the same slope with the
+The slope 0.2 and slope 0.3 surfaces reach standoffs of 47.8 and 53.2 pixels, beyond the 40 and 32
+allowed for them. Both still meet the bound, but planes of slope 0.3 with s_p = s_w / 2 and the
 elements spread from -36 to 100 miss from a standoff of 40 pixels on (the last row of the table
 under Outside the range).
 
 The range sweep of tests/unit/solver_model_tb.sv checks the range itself. For each of the three
 slope rows it takes planes of either sign at the largest and at the least standoff, three tilted
-waves and two tilted bumps at the curvature limit, all with s_p = s_w / 2 or s_w / 4 and the
-elements spread from -36 to 100 in either order. Four more settings add a ripple of period 13.8
-pixels under a standoff of 2.2 to 3 pixels, a plane of slope 0.25 through a row of nodes, water of
-slowness 12 with D_MIN of 16, and water of slowness 1. Then come 24 settings drawn at random inside
-the range (plane, wave or bump, with every limit drawn). Every setting is checked against the range
-before it runs. Its reference uses a 1/4 pixel grid to keep the run short, and a run with
-RANGE_GRID set to 16 gave the same worst figure for every setting. In the run of ``make unit``
-(seed 1, 25 to 37 s) the bench prints::
+waves and two tilted bumps at the curvature limit. Each has s_w = 4, s_p = s_w / 2 or s_w / 4 with
+the standoff limit of that column, and the elements spread from -36 to 100 in either order. Four
+more settings add a ripple of period 13.8 pixels under a standoff of 2.2 to 3 pixels, a plane of
+slope 0.25 through a row of nodes, water of slowness 16 with D_MIN of 16 and a largest standoff of
+16 pixels, and water of slowness 1. Next, 54 settings put a near-flat surface 1 to 3 pixels above a
+node row at each largest standoff, with s_w at the water delay limit, D_MIN of 2 and of 18 and the
+elements from -36 to 100 in either order. The surface rises a quarter row across the image, so its
+knots fall on several 1/16 rows. Then come 24 settings drawn across the range (plane, wave or bump,
+with every limit drawn) and 240 drawn near its corners, with the largest standoff within 6 pixels of
+its limit, s_p = s_w / 2 in three draws of four and s_w / 4 in the others, s_w at 60 to 100% of the
+water delay limit, one end of the array within 6 pixels of -36 or 100, and D_MIN of 2 to 3 or of 16
+to 40 pixels. Every setting is checked against the range before it runs. Its reference uses a 1/4
+pixel grid to keep the run short, and a run with RANGE_GRID set to 16 gave the same worst figure for
+every setting. In the run of ``make unit`` (seed 1, 2 to 2.5 minutes) the bench prints::
 
-    FIGURE range sweep: 55 settings (31 corners, 24 drawn), refracted 124896 worst 0.651 mean 0.251;
-    part leg under D_MIN 4512 worst 0.523; water 95872 worst 0.522; deepest node 62.7 pixels;
-    over 0.75: 0 (lsb = 1/16 sample)
+    FIGURE range sweep: 349 settings (85 corners, 24 drawn, 240 drawn near the corners), refracted
+    797815 worst 0.546 mean 0.250; part leg under D_MIN 63305 worst 0.528; water 568384 worst 0.528;
+    deepest node 67.1 pixels; over 0.75: 0 (lsb = 1/16 sample)
 
-========================================  =====  =========  =====  =================  ===========
-settings                                  count  refracted  worst  under D_MIN        water worst
-========================================  =====  =========  =====  =================  ===========
-slope up to 0.1, standoff up to 64        9      21541      0.513  251, worst 0.502   0.508
-slope up to 0.2, standoff up to 48        9      21620      0.516  284, worst 0.502   0.508
-slope up to 0.3, standoff up to 32        9      21564      0.512  196, worst 0.494   0.508
-ripple, nodes on the surface, slownesses  4      10005      0.529  635, worst 0.514   0.522
-random draws                              24     50166      0.651  3146, worst 0.523  0.521
-whole sweep                               55     124896     0.651  4512, worst 0.523  0.522
-========================================  =====  =========  =====  =================  ===========
+==========================================  =====  =========  =====  ==================  ===========
+settings                                    count  refracted  worst  under D_MIN         water worst
+==========================================  =====  =========  =====  ==================  ===========
+slope up to 0.1, standoff up to 64 or 48    9      21685      0.513  283, worst 0.502    0.508
+slope up to 0.2, standoff up to 48 or 40    9      21655      0.514  201, worst 0.494    0.508
+slope up to 0.3, standoff up to 32          9      21564      0.512  196, worst 0.494    0.508
+ripple, nodes on the surface, slownesses    4      10251      0.546  389, worst 0.519    0.528
+near-flat at the largest standoff           54     167459     0.526  12253, worst 0.526  0.510
+drawn across the range                      24     46283      0.532  4405, worst 0.526   0.519
+drawn near the corners                      240    508918     0.528  45578, worst 0.528  0.519
+whole sweep                                 349    797815     0.546  63305, worst 0.528  0.528
+==========================================  =====  =========  =====  ==================  ===========
 
-The largest figure, 0.651, is a draw with slope 0.07, standoffs of 59 to 63 pixels and
-s_p = 0.48 s_w, near the corner of the first row. Four runs with ``+range_draws=150`` and
-``+range_seed`` of 11 to 14 drew 600 more settings, and their worst was 0.541.
+The largest figure, 0.546, is the setting with water of slowness 16. Eight runs with
+``+range_draws=100``, ``+range_corner_draws=750`` and ``+range_seed`` of 11 to 18 drew 6,800 more
+settings, 6,000 of them near the corners, and their worst was 0.611.
 
 Outside the range
 ~~~~~~~~~~~~~~~~~
@@ -415,19 +436,29 @@ Outside the range the arithmetic still works as specified and the delay is a fin
 steps no longer reach the least flight time. The delay then misses it, mostly on the long side, by
 a fraction of a sample just past a limit and by several samples further out:
 
-====================================================  =======================  ======================
-setting                                               limit broken             worst, pairs over 0.75
-====================================================  =======================  ======================
-28 + 4 sin(2 pi x / 48), standoff 24 to 32, D_MIN 1   slope, curvature, D_MIN  84.3 (5.3 samples), 75
-plane 0.3 at standoff 32, s_p = 0.75 s_w              slowness                 48.7 (3.0 samples), 83
-plane 0.25 through a row of nodes, D_MIN 0.5          D_MIN                    0.97, 1
-sweep with standoff and curvature limits 25 % larger  standoff                 1.53, 10
-====================================================  =======================  ======================
+======================================================  =====================  ======================
+setting                                                 limit broken           worst, pairs over 0.75
+======================================================  =====================  ======================
+28 + 4 sin(2 pi x / 48), standoff 24 to 32, D_MIN 1     slope, curvature,      84.3 (5.3 samples), 75
+                                                        D_MIN
+plane 0.3 at standoff 32, s_p = 0.75 s_w                slowness               48.7 (3.0 samples), 83
+plane 0.25 through a row of nodes, D_MIN 0.5            D_MIN                  0.97, 1
+sweep with standoff and curvature limits 25 % larger    standoff               1.53, 7
+flat at 7.4 rows, standoff 64, s_w 10.4, s_p = s_w / 2  standoff, water delay  0.99, 2
+dip to 13.8 rows, standoff 62, s_w 15.5, s_p = s_w / 2  standoff, water delay  2.58, 13
+======================================================  =====================  ======================
 
 On the curved surface the misses fall where T has two minima or the start lies on the far side of
-a ridge. The last row comes from a run with ``+range_stretch=1.25``, whose standoff rows are 80, 60
-and 40 pixels. Four of its 55 settings miss, the planes of slope 0.2 and of either sign at 0.3 and
-the plane of water slowness 12.
+a ridge. The sweep row comes from a run with ``+range_stretch=1.25``, whose largest standoffs are
+80, 60 and 40 pixels for s_p up to s_w / 4 and 60, 50 and 40 for s_p up to s_w / 2. Two of its
+349 settings miss, the planes of either sign at slope 0.3 and s_p = s_w / 2.
+
+The last two rows are given by their registers and knots in the bench, with the elements from -31
+to 100 and from 94 to -36 pixels and D_MIN of 2 and 18.6 pixels. In both, element 14 starts at the
+cone limit for a node 60 to 90 pixels to the side and 2 to 13 pixels under the surface, and its six
+steps stop short of the minimum. For node (1, 5) of the first they go from x = 59.37 to 56.02
+against a minimum at 54.56 (delay 16563 against 16562.006), and for node (9, 4) of the second from
+3.43 to 8.08 in steps that shrink early, against 9.99 (21088 against 21085.417).
 
 Users must keep the probe, the element positions, the slownesses and D_MIN inside the range. The
 surface must also be smoother than the extractor often makes it. A single knot one row off a
@@ -442,13 +473,17 @@ Verification
 tests/unit/solver_model_tb.sv runs the comparisons above and the saturation and step-limit checks.
 It fails when a refracted delay of one of the six plan surfaces or of the range sweep is more than
 0.75 off its reference, when a water delay is more than 0.55 off, or when a setting of the sweep
-lies outside the range. The curved surface and the two settings just outside the range are only
-reported. Two plusargs widen the sweep for a failing run: ``+range_bound=B`` judges the sweep
-against B instead of 0.75, and ``+range_stretch=F`` multiplies the standoff rows and the curvature
-limit by F, both in the range check and in the corner settings. With ``+range_bound=0.5`` all 55
-settings fail (901 delays over), because the rounding of the delay field alone reaches 0.5, and with
-``+range_stretch=1.25`` four settings fail (the table above). ``+range_draws`` and ``+range_seed``
-set the number of random settings (24) and their seed.
+lies outside the range. The curved surface and the four settings outside the range are only
+reported, and the bench fails if one of those settings falls inside it. Two plusargs widen the
+sweep for a failing run: ``+range_bound=B`` judges the sweep against B instead of 0.75, and
+``+range_stretch=F`` multiplies the largest standoffs and the curvature limit by F, both in the
+range check and in the corner settings. With ``+range_bound=0.5`` 347 of the 349 settings fail
+(5675 delays over), because the rounding of the delay field alone reaches 0.5, and with
+``+range_stretch=1.25`` two settings fail (the table above). ``+range_draws``,
+``+range_corner_draws`` and ``+range_seed`` set the numbers of settings drawn across the range
+(24) and near its corners (240), and their seed. A copy of the bench that put the near-flat
+settings with s_p = s_w / 2 at the largest standoffs for s_w / 4 failed with 12 settings outside the
+range, and one with s_w 20% over the water delay limit failed with 54.
 
 tests/unit/solver_tb.sv runs the sequencer with the real cores through a
 water fill and six refraction refills, compares all 256 node words with the model's table, checks

@@ -24,8 +24,7 @@ row ``surf_row_min``. Column x > 0 searches
     low = max(p - ``track_win``, ``surf_row_min``),  high = min(p + ``track_win``, T)
 
 where p is the peak row of column x - 1. The peak row p of a column is the lowest row of its
-window with the largest magnitude, so a tie goes to the row with the smaller number. A ``track_win`` of
-0 is taken as written and gives a window of the previous peak row alone.
+window with the largest magnitude, so a tie goes to the row with the smaller number.
 
 Sub-row refinement
 ------------------

@@ -394,10 +394,10 @@ run               refracted pairs  above 0.75       worst
 ================  ===============  ===============  =====
 
 doc/solver.rst bounds the error at 0.75 inside its operating range, where the knots lie on a smooth
-surface (0.651 at worst there, 0.714 on its slope 0.3 case). The knots here come from the extractor
-and step by up to a row between neighbours, and on them six iterations leave some pairs short of the
-minimum, and in the 7 degree case one pair below it (node (1, 5) on the surface, where the quadratic
-prediction undershoots). These figures are reported and not judged, apart from the two-sample bound.
+surface. The knots here come from the extractor and step by up to a row between neighbours, and on
+them six iterations leave some pairs short of the minimum, and in the 7 degree case one pair below
+it (node (1, 5) on the surface, where the quadratic prediction undershoots). These figures are
+reported and not judged, apart from the two-sample bound.
 
 The bench has been seen to fail on a bad design. A lane that rounds the interpolation's ties down
 instead of to even fails ``reset_apb`` with 4032 errors from pixel (0, 0) on, and a register file

@@ -303,8 +303,9 @@ Weaknesses that no check fails:
 - The solver spreads out of the east column, 32.7% of its cells to the west, and the placement
   stage's setup repair makes up for the long wires.
 - The solver's refracted delays are bit-exact with the model, but on the surfaces that the bench
-  extracts from its images the model lies up to 25/16 sample from a brute-force minimum; inside
-  the stated operating range it stays within 0.75/16.
+  extracts from its images the model lies up to 25/16 sample from a brute-force minimum. Inside
+  the stated operating range (`doc/solver.rst`) the range sweep finds it within 0.75/16, a sampled
+  figure and not a proof.
 - Figures that touch the SRAMs (their paths, power and the IR drop) rest on typical-only views and
   are estimates.
 - The hand-off SPEF and models come from the flow's own extraction, whose port slacks differ from
