@@ -21,6 +21,8 @@ CHECKS_DIR := $(shell realpath -m $(RESULTS_DIR))/checks
 SIGNOFF_CONFIG := signoff/tfm_engine_compact.toml
 CLOCK_PERIOD_PS := 889
 CLOCK_PERIOD_NS := 0.889
+# Outline and pins as in release 1.3
+export PINS_REFERENCE := flow/pins_release_1v3.txt
 else ifeq ($(CONFIG),fast)
 # FAST_RESULTS keeps a trial's stages apart from build/fast
 FAST_RESULTS ?= build/fast

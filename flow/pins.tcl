@@ -1,8 +1,8 @@
 # Pins by interface and edge
 
 # Pins of another layout
-# The speed grade must keep release 1.2's pins exactly, so it takes each signal pin's layer, shape
-# and place from that release's list instead of placing them anew.
+# A later layout of a released outline must keep its pins exactly, so it takes each signal pin's
+# layer, shape and place from that release's list instead of placing them anew.
 if {[info exists ::env(PINS_REFERENCE)] && $::env(PINS_REFERENCE) ne ""} {
   set block [ord::get_db_block]
   set pin_file [open $::env(PINS_REFERENCE)]
