@@ -1,8 +1,8 @@
 Checks beside sign-off
 ======================
 
-Five checks of our own sit beside the sign-off command, and three more guard the metal-only
-change of release 1.2 (see below). The equivalence job proves that each
+Five checks of our own sit beside the sign-off command, and ``make released`` rebuilds the
+released layouts (see below). The equivalence job proves that each
 netlist the flow makes still computes what the RTL does. The four-state reset check shows that
 the block comes out of reset with no unknown value on a port or a unit control. The scan shift
 simulation pushes a pattern through every scan chain of the stitched netlist. The power check runs
@@ -103,12 +103,11 @@ samples. With the kit's gate model alone the same copy passed, which is why both
 What it does not cover: only the idle state after a reset from power-up is checked. A reset in the
 middle of a frame and each reset on its own are left to the top-level testbench.
 
-Release 1.2's final netlist holds three spare flops that the metal-only change made into the
-STREAM_CAUSE registers, still under their spares' names. The checker's copy of the netlist gives
-each the name of the register that synthesis made (from ``registers.tsv``, which
-flow/eco_patch.py writes), so that the proof pairs them. Renaming changes nothing that is proved.
-Without it the proof was still searching after 14 minutes. With it the job ends equivalent in
-33 s.
+Where spare flops have been made into registers by a metal-only change, as in release 1.2, the
+checker's copy of the netlist gives each the name of the register that synthesis made
+(``REGISTER_NAMES``), so that the proof pairs them. Renaming changes nothing that is proved.
+Without it release 1.2's proof was still searching after 14 minutes. With it the job ended
+equivalent in 33 s.
 
 Scan shift simulation
 ---------------------
@@ -125,7 +124,7 @@ The chain lengths and their inversion come from ``tests/scan/scan_chains.py``, w
 chain in the netlist from its scan input port through the scan inputs and inverted outputs, and
 through any buffer or inverter on the way, to its scan output port. It fails if a chain forks or
 stops, if a scan flop is on no chain, if a plain flop is left, or if a length differs from the
-stitcher's report in the placement log (for release 1.2, in the log of the metal-only change).
+stitcher's report in the placement log.
 A spare flop is followed when an AO22 reads the chain on A2, with A1 on the scan enable's buffer
 tree, and drives the flop's D. The kit models only its regular threshold cells, so the
 low and super-low threshold names are copies of those models under ``build/checks/scan/cells/``.
@@ -144,45 +143,31 @@ delays, so hold on the chains rests on the timing of the shift mode in sign-off.
 gated and an ungated flop in the zero-delay simulation would show as a mismatch, so it cannot
 make a chain pass.
 
-Checks of the metal-only change
--------------------------------
-
-Release 1.2 is built from release 1.1's layout (doc/eco.rst), and three checks guard that path.
-
-* ``make base`` compares the SHA-256 hashes of the rebuilt release 1.1 synthesis, final DEF and
-  final netlist with flow/base_release_1v1.sha256 and fails on any difference. It failed on a copy
-  of the DEF with one cell moved by a site.
-* flow/eco_patch.py evaluates every net that the patch taps as a function of the registers it
-  names, over all their values, and stops if no net of the base computes it. It also stops if the
-  registers that the 1.2 synthesis adds to release 1.1's differ from the patch's, if a spare of
-  the needed kind is missing, if a spare flop's clock does not come from ``clk`` through buffers,
-  or if a tap would exceed the fanout limit. A patch asking for ``access_addr == 0x123`` stopped
-  with ``no net of the base computes``.
-* flow/eco_metal.tcl fails if any cell, fill included, changed its master, place or orientation,
-  if a moved pin was not on the net the patch expected, or if the router's report cannot be read.
-
 Released layouts
 ----------------
 
-A later release or a derivative must leave the released layouts as they are. ``make released``
-rebuilds release 1.1 (``make base``, with its hashes), release 1.2 and release 1.3 from the
-checkout. It compares release 1.2's final DEF with the SHA-256 hash in flow/release_1v2.sha256 and
-its GDS with the digest in flow/release_1v2_gds.sha256, both taken from the build of release 1.2's
-closure run. It then builds the compact derivative (``make CONFIG=compact gds``) and compares its
-final DEF and GDS digest with flow/release_1v3.sha256 and flow/release_1v3_gds.sha256, taken from a
-build of a clean clone of release 1.3's commit. ``scripts/gds_digest.py`` hashes the GDS stream
-with the dates of the library and of every structure set to zero, because the GDS writer stamps
-the time of each build. A copy of release 1.2's GDS with every date changed gave the recorded
+A later release must not change what an earlier one released, and every released layout must
+still build. ``make released`` takes release 1.4's commit (5bc0727) into ``build/released/1v4``
+with ``git archive`` and runs its own ``make released`` there, which rebuilds release 1.1, release
+1.2 (release 1.1's layout with the metal-only change of doc/eco.rst) and release 1.3 and checks
+them against the hashes kept in that commit. It then builds the speed grade of that commit
+(``make CONFIG=fast gds``) and compares its final DEF and GDS digest with flow/release_1v4.sha256
+and flow/release_1v4_gds.sha256, taken from a build of a clean clone of 5bc0727 whose layout
+picture is byte for byte release 1.4's ``runs/fast-layout.png``. The older tree is built with a
+clean environment, so that nothing the current Makefile exports reaches it.
+
+``scripts/gds_digest.py`` hashes the GDS stream with the dates of the library and of every
+structure set to zero, because the GDS writer stamps the time of each build. A copy of release 1.2's GDS with every date changed gave the recorded
 digest, and a copy with one coordinate of one shape changed by one database unit did not, so the
 check failed on it. The digest script also
 fails on a stream cut short or without its end record.
 
-The speed grade must keep release 1.2's outline and pins. ``scripts/def_pins.py`` writes a DEF's
-units, die area and pins, one pin a line, and fails on a PINS section it cannot read or whose count
-differs from the pins found (seen on a DEF with one pin's first line removed). Its list of release
-1.2's final DEF is flow/pins_release_1v2.txt, from which the speed grade's floorplan places every
-signal pin, and ``make CONFIG=fast views`` compares the final DEF's list with it and fails on any
-difference. It failed on the speed grade's first attempt, whose north pins the router had placed
+The block and the speed grade must keep release 1.2's outline and pins. ``scripts/def_pins.py``
+writes a DEF's units, die area and pins, one pin a line, and fails on a PINS section it cannot
+read or whose count differs from the pins found (seen on a DEF with one pin's first line removed).
+Its list of release 1.2's final DEF is flow/pins_release_1v2.txt, from which both floorplans place
+every signal pin, and ``make views`` and ``make CONFIG=fast views`` compare the final DEF's list
+with it and fail on any difference. It failed on the speed grade's first attempt, whose north pins the router had placed
 anew (21 pins up to 9.6 um away), and passes on every layout since.
 
 ``scripts/slack_classes.py`` sorts the endpoint tables that placement and ``make CONFIG=fast
@@ -237,6 +222,14 @@ gives its table. It was seen to fail on a
 model written with the SDC's driving cells kept (199 figures apart, the largest by 91.7 ps) and on a
 read-back log with a warning added. ``make views`` also fails when the west-edge pins of the layout
 differ from ``flow/pins_west.txt``, as it did on a copy of that file with two pins swapped.
+
+A top level reads the hand-off SDC without the build's environment, so the check does too. It runs
+without ``CLOCK_PERIOD_PS`` and fails when a mode's clock periods differ from the configuration's
+(``clk`` 889 ps, 800 ps in the speed grade, and ``pclk`` 5 ns in the functional mode, both 10 ns in
+shift). ``flow/views.tcl`` writes the period as a number and fails if a line of the hand-off SDC
+still reads the environment. Release 1.4's speed grade views, whose SDC took the period from that
+variable, failed the check with ``func constraints: clock clk has period 889.000000 ps, the
+configuration's is 800 ps``.
 
 Results
 -------

@@ -5,40 +5,34 @@ Integration notes
 probe port. Each instance takes the A-scan stream from its own capture block, which abuts its west
 edge, and sends the image to the display path from its east edge. APB, the interrupt, both clocks,
 both resets and the scan pins sit on the north edge. Supply comes in only through its M9 straps.
-Everything here holds for release 1.2, whose layout is release 1.1's with a change of the routing
-layers only, and for the compact derivative of release 1.3 and the speed grade of release 1.4 but
-for the figures of their own sections (`Compact derivative`_, `Speed grade`_). Each figure names
-the run that gave it, and all of them are collected at the end, so that a later run can replace
-them in one place.
+Everything here holds for release 1.5 of the block, and for its compact derivative and its speed
+grade but for the figures of their own sections (`Compact derivative`_, `Speed grade`_). Each
+figure names the run that gave it, and all of them are collected at the end, so that a later run
+can replace them in one place.
 
-Release 1.2
+Release 1.5
 -----------
 
-Release 1.2 adds one register and changes one value (doc/interface.rst):
+Release 1.5 lays out the block, the compact derivative and the speed grade again from synthesis,
+with two repairs of the register access and one of the hand-off SDC:
 
-* STREAM_CAUSE at 0x054 (RO, WC, reset 0) gives the framing rules that the misplaced beats of
-  abandoned frames broke: bit 0 a marker on a later beat, bit 1 an early ``ascan_tlast``, bit 2 a
-  missing one. A host that sees IRQ_STATUS bit 1 reads it beside STREAM_ERRS and clears it with any
-  write.
-* ID reads 0x54464D02. Its low byte is the revision, 0x01 in release 1.1.
+* A register read that the core performed before a core reset, and whose acknowledge the bridge
+  sees first, now completes with the value it read. It could complete with data 0 and no error
+  before. Every other access rule of doc/interface.rst stands.
+* The APB request payload is bounded to 1 ns from ``pclk`` to ``clk`` (see `Views`_ for the
+  constraints).
+* The hand-off SDC states the core clock's period as a number (see `Views`_).
 
-The change was made on release 1.1's spare cells (doc/eco.rst, runs/eco.rst). Every cell, fill
-included, has its master, place and orientation of release 1.1, so the base layers and their masks
-are release 1.1's. The routing layers M1 to M7 and the vias V1 to V6 change, and V7, M8, V8 and M9
-do not. The SoC sees no other difference:
+What the SoC sees:
 
-* Ports, pins, pin order and outline are unchanged (the sign-off's ``frozen`` check keeps them
-  against release 1.1's final DEF), and so is the clock tree with its sinks.
-* Port timing is unchanged to within 0.2 ps. Release 1.1's and release 1.2's views, read back
-  by ``make views-check`` on one machine, give every port figure within 0.1 ps of each other in
-  the models and 0.2 ps flat (the cause was not traced; the new wires beside old ones are the
-  likely one); the mean ``clk`` arrival at the registers (|clk_ss| at SS), the stream port
-  registers' mean (|pin_mean_ss|) and the port register spread are the same. The table below is
-  release 1.2's, and the runs that compared the two releases are in ``runs/eco.rst``.
-* Every view is renewed from the changed layout and must replace release 1.1's: the GDS, the
-  netlist and SPEF (new nets and wiring), the timing models (port figures within 0.1 ps), and the
-  spare list, which now marks the 48 spares in use.
-* Two scan chains are one flop longer (see Scan), since the three new registers are on them.
+* Ports, registers, function, ID (0x54464D02), outlines, pin layers, places and order are
+  unchanged. The block's and the speed grade's pins are release 1.2's and the compact
+  derivative's release 1.3's, and ``make views`` compares each layout's pins with that list.
+* Every mask changes, since each layout is built anew, and every view must be replaced: the GDS,
+  the netlist and SPEF, the timing models, the SDC and the spare list. The block's layout is its
+  own again, no longer release 1.1's with a change of the routing layers.
+* Clock latency, port timing, power and IR drop are those of the new layouts, given in the
+  figures at the end and in each configuration's section.
 
 Compact derivative
 ------------------
@@ -306,10 +300,14 @@ gives the fast model the slow clock-to-output. Times are in ps and capacitances 
 ``flow/pins_west.txt`` and fails on any difference. ``make views-check`` reads the views back as
 described under `Port timing`_.
 
-The constraints of each mode are the committed ones with one change. The committed SDC finds the
+The constraints of each mode are the committed ones with two changes. The committed SDC finds the
 mean clock arrival of the layout through a helper of the sign-off machine, which the SoC does not
 have, so the hand-off copy propagates the clocks itself and names the register that the helper
-chose as the reference pin of every port budget.
+chose as the reference pin of every port budget. The committed SDC also takes the core clock's
+period from the build (``CLOCK_PERIOD_PS``), and the hand-off copy states it as a number instead:
+``create_clock -name clk -period 889`` for the block and the compact derivative, ``-period 800``
+for the speed grade. A top-level session therefore needs no variable, and one of that name set for
+its own use does not change the block's clock.
 
 Two points matter when the models are used:
 
@@ -321,8 +319,8 @@ Two points matter when the models are used:
   the clock pin would otherwise be counted into every arc.
 
 The router warns, while it writes each model, that path exceptions with ``-to`` or ``-through``
-are left out. Those are the 2 ns bound on ``scan_out`` and the hold cuts between ``clk`` and
-``pclk``. None of them lies on a path between a stream port and a register, so the stream arcs are
+are left out. Those are the 2 ns bound on ``scan_out``, the 1 ns bound on the APB request payload
+and the hold cuts between ``clk`` and ``pclk``. None of them lies on a path between a stream port and a register, so the stream arcs are
 unaffected.
 
 Floorplan

@@ -158,7 +158,12 @@ Both resets are active low and asserted asynchronously by the SoC. Each is synch
 domain and used as a synchronous reset, and each domain's reset state is synchronized into the
 other. Every unit clock gate enable is ORed with its domain's synchronized reset, so an idle unit
 still sees the reset. The APB crossing is a four-phase level handshake whose request and
-acknowledge both reset to 0. :doc:`interface` states what each reset alone does.
+acknowledge both reset to 0. The address and write data are loaded with the request, and the
+register file samples them two ``clk`` cycles after its synchronizer first takes the request
+(1,600 ps at 800 ps), so their paths are bounded to 1 ns while every other path between the clocks
+is bounded to 2 ns. The read data is loaded with the acknowledge and is kept through a core reset,
+because the bridge may still take an acknowledge raised before the reset. :doc:`interface` states
+what each reset alone does.
 
 The ``clk`` tree targets at most 350 ps of insertion delay and 80 ps of skew at SS. The capture block
 and the display path exchange streams with this block without resynchronizers, on trees balanced to

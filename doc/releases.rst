@@ -8,8 +8,10 @@ with ``make signoff CONFIG=compact`` and passing ``signoff run signoff/tfm_engin
 --release``; its commit still builds releases 1.1 and 1.2 to their hashes (``make released``).
 Release 1.4 is a speed grade, ``tfm_engine_fast``, built with ``make signoff CONFIG=fast`` and
 passing ``signoff run signoff/tfm_engine_fast.toml --release``; its commit still builds releases
-1.1, 1.2 and 1.3 to their hashes.
-The layout and the figures of a release come from the whole sign-off run recorded in
+1.1, 1.2 and 1.3 to their hashes. Release 1.5 renews all three configurations, each built with
+its own ``make signoff`` from a clean checkout and passing its own ``--release`` run, and builds
+releases 1.1 to 1.4 from release 1.4's commit (``make released``).
+The layout and the figures of a release come from the whole sign-off runs recorded in
 ``runs/signoff.rst``.
 
 .. list-table::
@@ -98,3 +100,18 @@ The layout and the figures of a release come from the whole sign-off run recorde
      - closure run on 875adf1 (``make released``, then ``make signoff CONFIG=fast
        SIGNOFF_FLAGS=--record``, SIGNOFF PASS) and release run on 5bc0727 (``--release``,
        SIGNOFF PASS, figures equal)
+   * - 1.5
+     - the commit of its release runs in ``runs/signoff.rst``
+     - Repairs, in the block, the compact derivative and the speed grade alike. A register read
+       that the core had performed when ``rst_n`` fell could complete without an error and with
+       data 0, because the core reset cleared the read data; the read data now stays through a
+       core reset. The APB request payload, sampled two ``clk`` periods after the first edge that
+       can take the request, was bounded to 2 ns like every path between the clocks; its paths
+       are now bounded to 1 ns. The hand-off SDC read the core clock's period from the
+       environment, so the speed grade's views clocked ``clk`` at 889 ps without it; they now
+       state the period. The specification's limits add the clock-tree targets as goals. The
+       three layouts are built again from synthesis, with the released outlines and pins; the
+       block's replaces release 1.2's metal-only change.
+     - from the release runs, in ``runs/signoff.rst``
+     - release runs of the three configurations from clean checkouts (``make signoff
+       SIGNOFF_FLAGS="--release --record"``)

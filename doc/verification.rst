@@ -504,6 +504,38 @@ no output shows them:
   tests/unit/arith_tb.sv (seed 1) reports 18,813 wrong quotients of 2.8 million, the first on
   its 31st division, because small divisors often leave that remainder.
 
+Bridge and register file
+------------------------
+
+tests/unit/control_tb.sv drives ``apb_bridge``, ``tfm_regs`` and ``reset_sync`` with both clocks,
+the ``pclk`` phase drawn from the seed, and ``clk`` at 889 ps or at ``+core_period_ps``. Besides
+the accesses, registers, interrupts and resets of each domain, it runs two sweeps that a top-level
+run cannot aim finely enough:
+
+* ``rst_n`` falls at every sixteenth of a ``clk`` period from 5 to 30 ns after the ``pclk`` edge
+  that starts a read, across the request, the acknowledge and the completion, for ID, SLOW_WATER,
+  PROBE_Z and FLAW_GATE, each written first with a value that is neither 0 nor its reset value.
+  Each read must end with ``pslverr`` 1 and ``prdata`` 0, or without an error and with the value
+  the register held, and the register must read its reset value afterwards. Both outcomes must
+  occur. At 889 ps and seed 1 each register gave 296 to 298 reads with the held value and 157 to
+  159 errors. On a register file that clears its read data on the core reset the sweep failed at
+  164 to 166 offsets per register (from about 13.4 to 23 ns), each a read completed without an
+  error and with data 0.
+* The request reaches the register file ``+request_delay_ps`` (default 100) and the address, write
+  data and write flag ``+payload_delay_ps`` (default 1,000, the bound that constraints/func.sdc
+  sets on those paths) after the bridge loads them, every edge delayed alike. 96 writes to the
+  geometry registers, each followed by its read-back, must all be performed with their own address
+  and data. The bench reports when each request was taken and fails if none fell within a quarter
+  ``clk`` period of the worst phase. It passes with the default delays at 889 and 800 ps. With the
+  payload at 1,900 ps, inside the 2 ns that bounds the other paths between the clocks, it failed at
+  both periods (4 to 6 wrong accesses of 192 at 889 ps, about 50 at 800 ps), each a read-back that
+  returned 0 or an old value because the access was performed with the previous access's payload.
+  At 889 ps only 22 ps of each period exposes that, so another seed can miss it there; at 800 ps
+  the ``pclk`` edges fall on four ``clk`` phases and one of them always exposes it.
+
+``make unit-control`` runs the bench at 889 and at 800 ps, and CI runs it; ``make unit`` runs it
+with the other unit benches.
+
 Running
 -------
 
