@@ -37,7 +37,7 @@ What the SoC sees:
 Compact derivative
 ------------------
 
-``tfm_engine_compact`` (release 1.3) is release 1.2's design in a smaller hard macro of
+``tfm_engine_compact`` is release 1.5's design in the smaller hard macro of release 1.3,
 241.920 x 265.680 um (64,273 um2 against 80,610), for an SoC that wants the area. It has the same
 module name, ports, registers, ID (0x54464D02), function, port budgets and clocking rules as the
 block, and everything in this document holds for it but the figures that this section gives. Its
@@ -56,21 +56,21 @@ What the SoC sees differently:
 * The supply pins are 11 VDD and 11 VSS straps on M9, 1.6 um wide, VSS at x = 3.36 + 21.6 k um and
   VDD at x = 6.56 + 21.6 k um (k = 0 to 10), running from y = 2.151 um to the north edge of the
   core.
-* The clock tree is the derivative's own. The mean ``clk`` arrival at the registers is |c_clk_ss| at
-  SS and |c_clk_ff| at FF, the port registers lie within |c_port_skew| of it, and the stream port
-  registers see a mean of |c_pin_mean_ss| (SS) and |c_pin_mean_ff| (FF) from the pin, which is what a
-  top balances its capture and display trees to.
+* The clock tree is the derivative's own. The stream port registers see a mean of |c_pin_mean_ss|
+  (SS) and |c_pin_mean_ff| (FF) from the pin, which is what a top balances its capture and display
+  trees to. The mean ``clk`` arrival at the registers is |c_clk_ss| at SS and |c_clk_ff| at FF, and
+  the port registers lie within |c_port_skew| of it.
 * The scan chains hold the same flops in another order: 15 ``clk`` chains of 1,475 flops, one of
   1,464 and the ``pclk`` chain of 83. Patterns must be generated from the derivative's netlist.
-* The base layers carry their own spares: 1,455 cells in 121 clusters (1,210 gates, 124 flops,
-  121 tie cells), all free, listed in ``tfm_engine_spares.txt``.
+* The base layers carry their own spares: 1,392 cells in 116 clusters (1,160 gates, 116 flops,
+  116 tie cells), all free, listed in ``tfm_engine_spares.txt``.
 * The block's own IR drop is |c_ir_vdd| on VDD and |c_ir_vss| on VSS, so the SoC may lose at most
   |c_ir_left_vdd| and |c_ir_left_vss| at its straps. Power on the sustained workload is |c_power| per
   instance at TT (|c_power_macros| in the SRAMs, |c_power_clock| in the clock tree, |c_power_leak| of
   leakage).
 
-Port timing of the derivative's views, from ``make CONFIG=compact views-check`` on the closure
-layout, counted from the ``clk`` edge at the pin as in `Port timing`_:
+Port timing of the derivative's views, from ``make CONFIG=compact views-check`` on the release 1.5
+build of commit 56e020c, counted from the ``clk`` edge at the pin as in `Port timing`_:
 
 .. list-table::
    :header-rows: 1
@@ -81,80 +81,85 @@ layout, counted from the ``clk`` edge at the pin as in `Port timing`_:
      - FF model
      - FF flat
    * - A-scan inputs, setup (worst)
-     - -2.3
-     - -2.5
-     - -60.6
-     - -60.6
+     - -15.1
+     - -15.2
+     - -65.6
+     - -65.6
    * - A-scan inputs, hold (worst)
-     - 150.9
-     - 151.1
-     - 133.0
-     - 133.1
+     - 161.5
+     - 161.6
+     - 138.7
+     - 138.9
    * - image_tready, setup
-     - 75.4
-     - 75.0
-     - -7.6
-     - -7.8
+     - 77.0
+     - 76.5
+     - 5.2
+     - 4.9
    * - image_tready, hold
-     - 139.0
-     - 139.0
-     - 121.1
-     - 121.1
+     - 146.8
+     - 147.0
+     - 121.6
+     - 120.7
    * - ascan_tready, clock to output, latest
-     - 511.0
-     - 510.6
-     - 299.3
-     - 299.1
+     - 489.5
+     - 489.1
+     - 294.6
+     - 294.4
    * - ascan_tready, clock to output, earliest
-     - 425.8
-     - 426.1
-     - 257.2
-     - 257.3
+     - 409.9
+     - 410.1
+     - 253.5
+     - 253.4
    * - image outputs, clock to output, latest
-     - 487.7
-     - 487.4
-     - 290.5
-     - 290.3
+     - 552.3
+     - 552.0
+     - 327.3
+     - 327.1
    * - image outputs, clock to output, earliest
-     - 392.1
-     - 392.5
-     - 244.6
-     - 244.8
+     - 383.7
+     - 384.1
+     - 242.2
+     - 242.3
    * - clk insertion, earliest sink
-     - 230.0
-     - 230.1
-     - 161.8
-     - 161.8
+     - 216.1
+     - 216.2
+     - 150.7
+     - 150.7
    * - clk insertion, latest sink
-     - 293.5
-     - 293.7
-     - 206.7
-     - 206.8
+     - 301.2
+     - 301.3
+     - 213.5
+     - 213.5
    * - clk mean at the stream port registers
      -
-     - 266.6
+     - 260.6
      -
-     - 184.0
+     - 181.4
 
-The models agree with the flat block within 0.60 ps at SS and 0.30 ps at FF over all 210 figures
+The models agree with the flat block within 0.52 ps at SS and 0.87 ps at FF over all 210 figures
 of each corner, ``image_tready`` hold included, and the shift-mode SDC read back flat at SS gives
-+1,666.3 ps of setup and +29.7 ps of hold. Against the block, an A-scan beat may reach the pin
-3.6 ps later at SS, and ``ascan_tready`` changes 28.4 ps later. Its flop stands in the lane
-channel across A-scan bank 0 from the pins, as in the block, but its clock arrives 7.6 ps later and
-an INVx1 instead of an INVx2 drives the 6.1 fF wire to the pin's buffer, 21.8 ps slower from the
-flop to the pin (the flow's extraction of both layouts at SS). With the trees balanced, the capture block may spend
-889 - 25 + 2.3 - 266.6 = 599.7 ps on clock to output and wire, and ``ascan_tready`` changes
-511.0 - 266.6 = 244.4 ps after the capture block's own edge, which leaves it 889 - 25 - 244.4 =
-619.6 ps, both against the budget of 320 ps.
++1,476.5 ps of setup and +41.0 ps of hold. Against the block, an A-scan beat may reach the pin
+30.3 ps later at SS, ``ascan_tready`` changes 8.9 ps earlier and the image outputs up to 71.5 ps
+later. The latest of them is ``image_tvalid``. Its flop drives about 56 um of wire to an INVx1,
+which drives the rest to the pin's buffer, so the path takes 274 ps from the flop's clock pin to
+the port against 187 ps in the block, where an INVx3 beside the flop drives the whole wire (path
+reports by hand on each layout's hand-off netlist and SPEF at SS). With the trees balanced, the
+capture block may spend 889 - 25 + 15.1 - 260.6 = 618.5 ps on clock to output and wire, and
+``ascan_tready`` changes 489.5 - 260.6 = 228.9 ps after the capture block's own edge, which leaves
+it 889 - 25 - 228.9 = 635.1 ps, both against the budget of 320 ps. The image outputs change
+552.3 - 260.6 = 291.7 ps after the display path's own edge, which leaves it 572.3 ps against its
+budget of 445 ps.
 
-The derivative's figures come from its closure run (``runs/signoff.rst``, "Release 1.3") and the
-views check on the same layout, on commit |c_commit|.
+The derivative's port timing, pins, spares and scan chains come from the release 1.5 build of
+commit 56e020c (views, views check and scan shift check on that build). Its mean clock arrival at
+the registers, the port registers' spread from it, its IR drop and its power come from the closure
+run of the whole sign-off on the same build (``runs/signoff.rst``, "Release 1.5").
 
 Speed grade
 -----------
 
-``tfm_engine_fast`` (release 1.4) is release 1.2's design with ``clk`` at 800 ps (1.25 GHz) in the
-block's outline, for the instrument's high-end variant. It has the same module name, outline,
+``tfm_engine_fast`` is release 1.5's design with ``clk`` at 800 ps (1.25 GHz) in the block's
+outline, for the instrument's high-end variant. It has the same module name, outline,
 pins (each at release 1.2's coordinates, on the same edge and layer and in the same order), ports,
 registers, ID (0x54464D02), function, port budgets and clocking rules as the block, so an SoC
 floorplan built for the block takes it as it stands. Its layout, netlist, clock tree and timing are
@@ -169,24 +174,24 @@ What the SoC sees differently:
 * The SoC's ``clk`` is 800 ps at the block's pin. The port budgets stay as absolute delays
   (``ascan_*`` 320 ps, ``image_*`` 445 ps, the rest 2.0 ns), so a capture block and a display path
   built for the block keep their share and the block's side takes the whole cut of the period.
-* The clock tree is the speed grade's own. The mean ``clk`` arrival at the registers is 296.7 ps
-  at SS and 198.6 ps at FF in the sign-off's clocks check (280.4 and 189.8 ps in release 1.2), the
-  port registers lie within 4.3 ps of it at SS and 4.6 ps at FF, and the stream port registers
-  see a mean of 270.2 ps (SS) and 185.5 ps (FF) from the pin in the views check, which is what a
-  top balances its capture and display trees to. A top built to release 1.2's figures
-  must move its trees by the difference.
+* The clock tree is the speed grade's own. The stream port registers see a mean of 250.0 ps (SS)
+  and 172.5 ps (FF) from the pin in the views check, against the block's |pin_mean_ss| and
+  |pin_mean_ff|, which is what a top balances its capture and display trees to. A top built to the
+  block's figures must move its trees by the difference. The mean ``clk`` arrival at the registers
+  is 274.8 ps at SS and 185.7 ps at FF in the sign-off's clocks check (|clk_ss| and |clk_ff| in
+  the block), and the port registers lie within 9.4 ps of it at SS and 8.8 ps at FF.
 * The scan chains hold the same flops in another order: 15 ``clk`` chains of 1,475 flops, one of
   1,464 and the ``pclk`` chain of 83. Patterns must be generated from the speed grade's netlist.
-* The base layers carry their own spares, on release 1.1's grid: 2,027 cells in 169 clusters
-  (1,690 gates, 168 flops, 169 tie cells), all free, listed in ``tfm_engine_spares.txt``.
-* The speed grade's own static IR drop is 0.78% on VDD and 0.96% on VSS (estimate), against
-  0.76% and 0.85% in release 1.2, so the SoC may lose at most 1.22% and 1.04% up to the block's
-  supply pins. Power on the sustained workload is 80.51 mW per instance at TT (estimate: 63.33 mW
-  in the SRAMs with their fixed power, 6.85 mW in the clock tree, 1.63 mW of leakage), or 64.4 pJ
+* The base layers carry their own spares, on the block's grid: 2,108 cells in 176 clusters
+  (1,760 gates, 172 flops, 176 tie cells), all free, listed in ``tfm_engine_spares.txt``.
+* The speed grade's own static IR drop is 0.78% on VDD and 0.90% on VSS (estimate), against
+  the block's |ir_vdd| and |ir_vss|, so the SoC may lose at most 1.22% and 1.10% up to the block's
+  supply pins. Power on the sustained workload is 80.07 mW per instance at TT (estimate: 63.33 mW
+  in the SRAMs with their fixed power, 6.55 mW in the clock tree, 1.58 mW of leakage), or 64.1 pJ
   per cycle, against 86.6 mW allowed.
 
-Port timing of the speed grade's views, from ``make CONFIG=fast views-check`` on the closure
-layout, counted from the ``clk`` edge at the pin as in `Port timing`_:
+Port timing of the speed grade's views, from ``make CONFIG=fast views-check`` on the release 1.5
+build of commit 56e020c, counted from the ``clk`` edge at the pin as in `Port timing`_:
 
 .. list-table::
    :header-rows: 1
@@ -197,71 +202,77 @@ layout, counted from the ``clk`` edge at the pin as in `Port timing`_:
      - FF model
      - FF flat
    * - A-scan inputs, setup (worst)
-     - -13.1
-     - -13.2
-     - -64.8
-     - -64.8
+     - 0.1
+     - 0.0
+     - -53.6
+     - -53.6
    * - A-scan inputs, hold (worst)
-     - 161.4
-     - 161.6
-     - 135.4
-     - 135.6
+     - 157.7
+     - 157.8
+     - 129.0
+     - 129.1
    * - image_tready, setup
-     - -14.7
-     - -14.9
-     - -42.6
-     - -42.6
+     - -29.1
+     - -28.9
+     - -38.9
+     - -38.8
    * - image_tready, hold
-     - 196.0
-     - 195.8
-     - 144.8
-     - 144.8
+     - 192.7
+     - 187.4
+     - 138.8
+     - 138.9
    * - ascan_tready, clock to output, latest
-     - 470.1
-     - 469.8
-     - 284.5
-     - 284.3
+     - 437.6
+     - 437.3
+     - 269.5
+     - 269.3
    * - ascan_tready, clock to output, earliest
-     - 398.5
-     - 398.8
-     - 246.0
-     - 246.1
+     - 370.7
+     - 371.0
+     - 233.2
+     - 233.2
    * - image outputs, clock to output, latest
-     - 477.3
-     - 477.3
-     - 293.4
-     - 293.3
+     - 466.3
+     - 466.0
+     - 288.6
+     - 288.4
    * - image outputs, clock to output, earliest
-     - 374.9
-     - 375.2
-     - 241.2
-     - 241.5
+     - 357.0
+     - 357.5
+     - 230.0
+     - 230.3
    * - clk insertion, earliest sink
-     - 230.6
-     - 230.8
-     - 160.4
-     - 160.5
+     - 221.2
+     - 221.2
+     - 154.3
+     - 154.4
    * - clk insertion, latest sink
-     - 304.6
-     - 304.8
-     - 211.4
-     - 211.5
+     - 290.4
+     - 290.6
+     - 204.7
+     - 204.7
    * - clk mean at the stream port registers
      -
-     - 270.2
+     - 250.0
      -
-     - 185.5
+     - 172.5
 
-The models agree with the flat block within 0.70 ps at SS and 0.30 ps at FF over all 210 figures
-of each corner, and the shift-mode SDC read back flat at SS gives +1,620.7 ps of setup and
-+34.0 ps of hold. The stream paths inside the block are faster than release 1.2's, because the
-repair worked them to the shorter period. With the trees balanced, the capture block may spend
-800 - 25 + 13.1 - 270.2 = 517.9 ps on clock to output and wire, and ``ascan_tready`` changes
-470.1 - 270.2 = 199.9 ps after the capture block's own edge, which leaves it 800 - 25 - 199.9 =
-575.1 ps, both against the budget of 320 ps.
+The models agree with the flat block within 0.40 ps at FF over all 210 figures, and within
+0.50 ps at SS over 209 of them. The one figure beyond 2 ps is the hold of ``image_tready`` at SS,
+which the model asks 5.3 ps more of than the flat block needs (192.7 against 187.4 ps). That is on
+the safe side and within the check's 20 ps. Its worst flat path enters the skid buffer through
+the B1 input of an AO32 (a path report by hand at SS), a cell with conditional arcs of the kind
+described under `Port timing`_. The shift-mode SDC read back flat at SS gives +1,619.8 ps of setup
+and +45.1 ps of hold. The stream paths inside the block are faster than the block's, because every
+stage of the flow works them to the shorter period. With the trees balanced, the capture block may
+spend 800 - 25 - 0.1 - 250.0 = 524.9 ps on clock to output and wire, and ``ascan_tready`` changes
+437.6 - 250.0 = 187.6 ps after the capture block's own edge, which leaves it 800 - 25 - 187.6 =
+587.4 ps, both against the budget of 320 ps.
 
-The speed grade's figures come from its closure run (``runs/signoff.rst``, "Release 1.4") and the
-views check on the same layout, on commit 875adf1.
+The speed grade's port timing, pins, spares and scan chains come from the release 1.5 build of
+commit 56e020c (views, views check and scan shift check on that build). Its mean clock arrival at
+the registers, the port registers' spread from it, its IR drop and its power come from the closure
+run of the whole sign-off on the same build (``runs/signoff.rst``, "Release 1.5").
 
 Views
 -----
@@ -416,10 +427,9 @@ Since release 1.1 each SRAM is clocked through a clock gate of its own, enabled 
 enable, and corner fetch and image out sit behind unit gates. None of this shows at the ports.
 The SRAM gates hang on the block's own tree, which still presents one buffer at the ``clk`` pin,
 and the image stream's registers, now behind the out gate, are balanced with the rest. Every port
-budget is timed from the same mean arrival as before, and that mean moved from 295.6 ps to
-|clk_ss| at SS and from 198.8 ps to |clk_ff| at FF, so a top built to release 1.0's figures
-must take the new ones. The gating is functional only: with ``scan_en`` at 1 every SRAM and unit
-clock runs.
+budget is timed from that mean arrival, which differs from one layout to the next, so a top must
+be balanced to the figures of the release that it takes. The gating is functional only: with
+``scan_en`` at 1 every SRAM and unit clock runs.
 
 ``pclk`` reaches the APB registers at |pclk_ss| (SS) and |pclk_ff| (FF) in the sign-off run, within
 |pclk_skew_ss| and |pclk_skew_ff| of the mean. ``clk`` and ``pclk`` are asynchronous, and every
@@ -489,69 +499,67 @@ the output changes after it. The table shows the worst port of each group.
      - FF model
      - FF flat
    * - A-scan inputs, setup (worst)
-     - 1.3
-     - 1.3
-     - -60.1
-     - -60.1
+     - 15.2
+     - 15.1
+     - -52.4
+     - -52.4
    * - A-scan inputs, hold (worst)
-     - 171.1
-     - 171.1
-     - 139.0
-     - 139.1
+     - 142.0
+     - 142.0
+     - 128.7
+     - 128.8
    * - image_tready, setup
-     - 84.8
-     - 84.7
-     - -5.3
-     - -5.3
+     - 86.9
+     - 87.1
+     - 1.3
+     - 1.3
    * - image_tready, hold
-     - 134.9
-     - 119.8
-     - 122.4
-     - 114.5
+     - 150.3
+     - 149.6
+     - 124.5
+     - 124.5
    * - ascan_tready, clock to output, latest
-     - 482.6
-     - 482.2
-     - 286.4
-     - 286.2
+     - 498.4
+     - 498.0
+     - 299.8
+     - 299.6
    * - ascan_tready, clock to output, earliest
-     - 404.8
-     - 405.0
-     - 246.3
-     - 246.4
+     - 417.5
+     - 417.6
+     - 257.4
+     - 257.5
    * - image outputs, clock to output, latest
-     - 484.0
-     - 483.9
-     - 293.2
-     - 293.0
+     - 480.8
+     - 480.6
+     - 293.6
+     - 293.5
    * - image outputs, clock to output, earliest
-     - 386.5
-     - 386.8
-     - 245.3
-     - 245.4
+     - 382.5
+     - 382.9
+     - 243.1
+     - 243.2
    * - clk insertion, earliest sink
-     - 223.9
-     - 223.9
-     - 151.8
-     - 151.8
+     - 230.2
+     - 230.2
+     - 157.5
+     - 157.5
    * - clk insertion, latest sink
-     - 295.9
-     - 296.0
-     - 203.9
-     - 203.9
+     - 297.7
+     - 297.8
+     - 208.7
+     - 208.8
    * - clk mean at the stream port registers
      -
-     - 260.5
+     - 260.9
      -
-     - 181.9
+     - 182.5
 
 The model and the flat block agree to within |model_gap_ss| at SS and |model_gap_ff| at FF over
-209 of the 210 figures of each corner. The check fails beyond 2 ps, except on the safe side, where
-it allows 20 ps. The one figure beyond 2 ps is the hold of ``image_tready``, which the model asks
-|tready_hold_ss| more of at SS and |tready_hold_ff| at FF than the flat block needs, because the
-router that writes the model takes a faster conditional arc of one cell on that path than the
-sign-off's timer does. The model's clock insertion is
-given in the table with the top's derate applied (x 0.95 for the earliest sink, x 1.05 for the
-latest). Without the top's derate the model's clock to output would read 5% too narrow on each
+all 210 figures of each corner, so no figure of the block lies beyond 2 ps. The check fails beyond
+2 ps, except on the safe side, where it allows 20 ps, because the router that writes the model can
+take a faster conditional arc of a cell on a hold path than the sign-off's timer does, and so ask
+more hold than the block needs. The model's clock insertion is given in the table with the top's
+derate applied (x 0.95 for the earliest sink, x 1.05 for the latest). Without the top's derate the model's clock to output would read 5% too narrow on each
 side, about 27 ps at SS, which would hide hold misses at the capture block. The trial top's
 timer gave no warning while it read the views. The only warnings held back are those of the kit's
 own SIMPLE libraries, which put timing groups on output pins (STA-1212). The shift-mode SDC read
@@ -559,17 +567,18 @@ back flat at SS gives a worst setup slack of |shift_setup| and a worst hold slac
 against |so_shift_setup| and |so_shift_hold| in the sign-off run.
 
 As an example, with the trees balanced at SS the capture block's registers see ``clk``
-|pin_mean_ss| after the block's pin. An A-scan beat launched there must reach the pin 1.3 ps
-before the next edge at the pin, so the capture block may spend up to 889 - 25 - 1.3 - 260.5 =
-602.2 ps on clock to output and wire, against its budget of 320 ps, before the variation of its
-own tree. In the other direction ``ascan_tready`` changes 482.6 - 260.5 = 222.1 ps after the
-capture block's own edge, which leaves it 641.9 ps against the same budget.
+|pin_mean_ss| after the block's pin. An A-scan beat launched there must reach the pin 15.2 ps
+before the next edge at the pin, so the capture block may spend up to 889 - 25 - 15.2 - 260.9 =
+587.9 ps on clock to output and wire, against its budget of 320 ps, before the variation of its
+own tree. In the other direction ``ascan_tready`` changes 498.4 - 260.9 = 237.5 ps after the
+capture block's own edge, which leaves it 626.5 ps against the same budget.
 
 The flat figures come from the flow's own extraction, which is also the hand-off SPEF. The
 sign-off run extracts the layout again with its own via resistances, and its port slacks differ
-from those of the hand-off SPEF by up to 10 ps at SS and 7 ps at FF, in both directions (a
-comparison made by hand on the 80d5b0b views, not part of ``make views-check``). The worst port
-slacks of the sign-off run are the ones that count.
+from those of the hand-off SPEF by up to 10 ps at SS and 7 ps at FF, in both directions. That
+comparison was made by hand on the views of commit 80d5b0b, an earlier layout, and has not been
+repeated on release 1.5's. It is not part of ``make views-check``. The worst port slacks of the
+sign-off run are the ones that count.
 
 Resets
 ------
@@ -622,11 +631,9 @@ clears the bits by writing 1 to them.
 Scan
 ----
 
-Every register is a scan flop, or a spare flop with a scan multiplexer in front of it. The chains
-are stitched by location after placement, and ASAP7's flops have only an inverted output, so each
-chain inverts its data at every flop. The three STREAM_CAUSE registers of release 1.2 are spare
-flops whose multiplexers (an AO22 with ``scan_en`` and its inverse) take the chain, two of them on
-chain 2 and one on chain 3, between the registers that runs/eco.rst names.
+Every register is a scan flop. The chains are stitched by location after placement, and ASAP7's
+flops have only an inverted output, so each chain inverts its data at every flop. A chain of even
+length (chain 15) therefore passes its data through uninverted.
 
 .. list-table::
    :header-rows: 1
@@ -638,8 +645,7 @@ chain 2 and one on chain 3, between the registers that runs/eco.rst names.
    * - 16
      - ``clk``
      - ``scan_in[i]`` to ``scan_out[i]``
-     - |chain_long| flops (13 chains), |chain_2|, |chain_3| and |chain_short| (chains 2, 3
-       and 15)
+     - |chain_long| flops (chains 0 to 14) and |chain_short| (chain 15)
    * - 1
      - ``pclk``
      - ``scan_apb_in`` to ``scan_apb_out``
@@ -656,7 +662,7 @@ with chain data, so their contents are undefined after scan. In a capture cycle 
 enable bit is 1 is read, and the registers that load its read data (the corner registers of
 corner fetch, the lanes' A-scan words and the accumulator's read word) then hold a value that
 pattern generation cannot predict. Those registers must be masked on the chains after a capture.
-The spare flops that no change has used are not on the chains.
+The spare flops are not on the chains.
 
 Estimates
 ---------
@@ -710,43 +716,41 @@ Figures and their runs
      - |west_low|, |west_high|, |west_pitch|, |west_width| um
      - views
    * - scan chains
-     - 13 of |chain_long|, one each of |chain_2|, |chain_3| and |chain_short|, one of |chain_apb|
-       flops
+     - 15 of |chain_long|, one of |chain_short|, one of |chain_apb| flops
      - scan shift check
 
-The runs, all on the layout of the release 1.2 closure run on commit c73dee6:
+The runs:
 
-* sign-off: the closure run of the whole sign-off, which ended SIGNOFF PASS (``runs/signoff.rst``),
-* views: ``make views``,
-* views check: ``make views-check``, which also prints the port timing table,
-* scan shift check: ``make scanshift`` on the routed netlist (``runs/own-checks.rst``).
+* sign-off: the closure run of the whole sign-off on the release 1.5 build of commit 56e020c,
+  which ended SIGNOFF PASS (``runs/signoff.rst``, "Release 1.5"),
+* views: ``make views`` on the release 1.5 build of commit 56e020c,
+* views check: ``make views-check`` on the same build, which also prints the port timing table,
+* scan shift check: ``make scanshift`` on the routed netlist of the same build.
 
-.. |clk_ss| replace:: 280.4 ps
-.. |clk_ff| replace:: 189.8 ps
-.. |clk_skew_ss| replace:: 7.5 ps
-.. |clk_skew_ff| replace:: 6.5 ps
-.. |pclk_ss| replace:: 111.1 ps
-.. |pclk_ff| replace:: 72.7 ps
-.. |pclk_skew_ss| replace:: 2.0 ps
-.. |pclk_skew_ff| replace:: 1.5 ps
-.. |ir_vdd| replace:: 0.76% (5.3 mV)
+.. |clk_ss| replace:: 282.1 ps
+.. |clk_ff| replace:: 189.1 ps
+.. |clk_skew_ss| replace:: 5.7 ps
+.. |clk_skew_ff| replace:: 7.6 ps
+.. |pclk_ss| replace:: 95.4 ps
+.. |pclk_ff| replace:: 56.9 ps
+.. |pclk_skew_ss| replace:: 1.6 ps
+.. |pclk_skew_ff| replace:: 1.7 ps
+.. |ir_vdd| replace:: 0.74% (5.2 mV)
 .. |ir_vss| replace:: 0.85% (6.0 mV)
-.. |ir_left_vdd| replace:: 1.24%
+.. |ir_left_vdd| replace:: 1.26%
 .. |ir_left_vss| replace:: 1.15%
-.. |power| replace:: 76.6 mW
+.. |power| replace:: 76.4 mW
 .. |power_macros| replace:: 61.5 mW
-.. |power_clock| replace:: 6.0 mW
+.. |power_clock| replace:: 5.8 mW
 .. |power_leak| replace:: 1.5 mW
-.. |pin_mean_ss| replace:: 260.5 ps
-.. |pin_mean_ff| replace:: 181.9 ps
-.. |model_gap_ss| replace:: 0.50 ps
-.. |model_gap_ff| replace:: 0.30 ps
-.. |tready_hold_ss| replace:: 15.1 ps
-.. |tready_hold_ff| replace:: 7.9 ps
-.. |shift_setup| replace:: 1560.6 ps
-.. |shift_hold| replace:: 42.1 ps
-.. |so_shift_setup| replace:: 1558.1 ps
-.. |so_shift_hold| replace:: 25.2 ps
+.. |pin_mean_ss| replace:: 260.9 ps
+.. |pin_mean_ff| replace:: 182.5 ps
+.. |model_gap_ss| replace:: 0.75 ps
+.. |model_gap_ff| replace:: 0.20 ps
+.. |shift_setup| replace:: 1494.5 ps
+.. |shift_hold| replace:: 41.4 ps
+.. |so_shift_setup| replace:: 1497.7 ps
+.. |so_shift_hold| replace:: 20.8 ps
 .. |west_low| replace:: 136.956
 .. |west_high| replace:: 201.276
 .. |west_pitch| replace:: 0.960
@@ -756,9 +760,7 @@ The runs, all on the layout of the release 1.2 closure run on commit c73dee6:
 .. |north_low| replace:: 4.432
 .. |north_high| replace:: 262.864
 .. |chain_long| replace:: 1,475
-.. |chain_short| replace:: 1,461
-.. |chain_2| replace:: 1,477
-.. |chain_3| replace:: 1,476
+.. |chain_short| replace:: 1,464
 .. |chain_apb| replace:: 83
 .. |c_west_low| replace:: 104.556
 .. |c_west_high| replace:: 168.876
@@ -766,17 +768,16 @@ The runs, all on the layout of the release 1.2 closure run on commit c73dee6:
 .. |c_east_high| replace:: 194.268
 .. |c_north_low| replace:: 4.432
 .. |c_north_high| replace:: 234.064
-.. |c_clk_ss| replace:: 284.4 ps
-.. |c_clk_ff| replace:: 191.8 ps
-.. |c_port_skew| replace:: 5.6 ps (SS) and 5.0 ps (FF)
-.. |c_pin_mean_ss| replace:: 266.6 ps
-.. |c_pin_mean_ff| replace:: 184.0 ps
-.. |c_ir_vdd| replace:: 0.84% (5.8 mV)
-.. |c_ir_vss| replace:: 0.80% (5.6 mV)
-.. |c_ir_left_vdd| replace:: 1.16%
-.. |c_ir_left_vss| replace:: 1.20%
+.. |c_clk_ss| replace:: 281.3 ps
+.. |c_clk_ff| replace:: 190.3 ps
+.. |c_port_skew| replace:: 5.8 ps (SS) and 5.0 ps (FF)
+.. |c_pin_mean_ss| replace:: 260.6 ps
+.. |c_pin_mean_ff| replace:: 181.4 ps
+.. |c_ir_vdd| replace:: 0.87% (6.1 mV)
+.. |c_ir_vss| replace:: 0.87% (6.1 mV)
+.. |c_ir_left_vdd| replace:: 1.13%
+.. |c_ir_left_vss| replace:: 1.13%
 .. |c_power| replace:: 76.0 mW
 .. |c_power_macros| replace:: 61.5 mW
-.. |c_power_clock| replace:: 5.6 mW
+.. |c_power_clock| replace:: 5.5 mW
 .. |c_power_leak| replace:: 1.5 mW
-.. |c_commit| replace:: a1b3bea

@@ -112,6 +112,13 @@ The layout and the figures of a release come from the whole sign-off runs record
        state the period. The specification's limits add the clock-tree targets as goals. The
        three layouts are built again from synthesis, with the released outlines and pins; the
        block's replaces release 1.2's metal-only change.
-     - from the release runs, in ``runs/signoff.rst``
-     - release runs of the three configurations from clean checkouts (``make signoff
-       SIGNOFF_FLAGS="--release --record"``)
+     - against releases 1.2, 1.3 and 1.4 (block, compact, speed grade): setup +31.9 to +24.0 ps,
+       +33.5 to +28.4 ps, +21.8 to +31.5 ps; hold +9.7 to +9.7 ps, +7.6 to +8.8 ps, +9.2 to +8.9 ps;
+       ``clk`` mean 280.4 to 282.1 ps, 284.4 to 281.3 ps, 296.7 to 274.8 ps and skew 26.6 to 28.1 ps,
+       21.5 to 26.5 ps, 37.1 to 31.7 ps; power 76.63 to 76.44 mW, 76.02 to 76.00 mW, 80.51 to
+       80.07 mW; wire 684.1 to 697.0 mm, 663.5 to 652.9 mm, 683.9 to 704.1 mm; synthesized cells
+       110,025 to 111,487 (111,129 to 110,644 at 800 ps); exceptions 13 to 14 and excepted
+       endpoints 338 to 377; IR drop 0.74%/0.85%, 0.87%/0.87%, 0.78%/0.90%; frame and turnaround
+       unchanged
+     - closure runs on 56e020c (``signoff run ... --record`` on builds of fresh clones, SIGNOFF
+       PASS for each configuration) and release runs on the commit named here (``--release``)

@@ -519,7 +519,7 @@ run cannot aim finely enough:
   the register held, and the register must read its reset value afterwards. Both outcomes must
   occur. At 889 ps and seed 1 each register gave 296 to 298 reads with the held value and 157 to
   159 errors. On a register file that clears its read data on the core reset the sweep failed at
-  164 to 166 offsets per register (from about 13.4 to 23 ns), each a read completed without an
+  164 to 166 offsets per register (from 13.3 to 23.1 ns), each a read completed without an
   error and with data 0.
 * The request reaches the register file ``+request_delay_ps`` (default 100) and the address, write
   data and write flag ``+payload_delay_ps`` (default 1,000, the bound that constraints/func.sdc

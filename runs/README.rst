@@ -348,3 +348,33 @@ area without macros. The records beside this file give the paths, the causes and
      - pass (no class beyond a stock block's)
      - 19,060
      - ``signoff.rst``, ``fast.rst``
+   * - release 1.5, block: whole flow again, read data and payload repairs
+     - 56e020c
+     - sign-off (PASS, 76.44 mW)
+     - +24.0 (flow +17.5)
+     - 0
+     - +9.7
+     - 1 track on 1 edge
+     - pass (no class beyond a stock block's)
+     - 19,122
+     - ``release-1v5.rst``, ``signoff.rst``
+   * - release 1.5, compact derivative, release 1.3's pins
+     - 56e020c
+     - sign-off (PASS, 76.00 mW)
+     - +28.4 (flow +23.0)
+     - 0
+     - +8.8
+     - 7 tracks on 7 edges
+     - pass (no class beyond a stock block's)
+     - 18,941
+     - ``release-1v5.rst``, ``signoff.rst``
+   * - release 1.5, speed grade
+     - 56e020c
+     - sign-off (PASS, 80.07 mW at 800 ps)
+     - +31.5 (flow +21.0)
+     - 0
+     - +8.9
+     - 7 tracks on 7 edges
+     - pass (no class beyond a stock block's)
+     - 19,137
+     - ``release-1v5.rst``, ``signoff.rst``

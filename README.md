@@ -11,7 +11,8 @@ runs it at 1.25 GHz in the block's outline.
 
 ![Placed cells coloured by unit, with the SRAMs named](runs/units.png)
 
-The picture shows the final layout's cells by unit (`make unit-picture`). The A-scan and delay
+The picture shows the cells of release 1.5's block by unit (`make unit-picture` on the build of
+commit 56e020c). The A-scan and delay
 banks stand in two columns with a lane in each channel, the image banks at the east edge, and the
 refraction solver, two thirds of the logic, fills the east column and spreads into the channels.
 
@@ -58,26 +59,28 @@ views` (1.4).
 
 ## Targets
 
-Every target of the requirements and how it is judged. Release 1.5's figures for the three
-configurations come from its release runs (`runs/signoff.rst`).
+Every target of the requirements, how it is judged, and release 1.5's figures from the closure
+runs of its three configurations (`runs/signoff.rst`), each a whole sign-off on the build of a
+fresh clone of commit 56e020c with an empty build folder that ended **SIGNOFF PASS**.
 
-| Target | Limit | Judged by |
-|---|---|---|
-| setup at SS, 5% OCV, 25 ps uncertainty, both modes | no negative slack; `clk` 889 ps, the speed grade 800 ps | sign-off, slack check |
-| hold at FF, 8 ps uncertainty, both modes | no negative slack | sign-off, slack check |
-| `clk` insertion delay (mean arrival at the registers) at SS | at most 350 ps | sign-off, goals check (`clock_latency_ns`); `scripts/clock_report.tcl` prints it for each stage |
-| `clk` skew at SS | at most 80 ps | sign-off, goals check (`clock_skew_ns`); `scripts/clock_report.tcl` prints it for each stage |
-| A-scan stream, west edge | 320 ps in and out | sign-off, slack and clocks checks (port registers within 5% of the period of the mean) |
-| image stream, east edge | 445 ps in and out | sign-off, slack and clocks checks |
-| APB, clocks, resets, scan, `irq`, north edge | 2.0 ns | sign-off, slack check |
-| outline | about 1.1:1, taller than wide, 53% at the start, fixed at RTL freeze; the compact derivative at most 64,500 um2 | sign-off, goals and size checks; `scripts/check_floorplan.tcl` |
-| signal layers | M1 to M7, M8 and M9 for power | sign-off, routing check |
-| static IR drop per rail (estimate: typical-only SRAM views) | at most 2% | sign-off, ir check |
-| SLVT share of cells | at most 28% | `scripts/cell_counts.py` on the final DEF |
-| maximum fanout | 24 | sign-off, electrical check |
-| power on the sustained workload (estimate) | at most 78 mW; the speed grade 86.6 mW | sign-off, power and goals checks |
-| frame, sustained workload | at most 1,800,000 cycles | sign-off, bench `test=workload`, goals check |
-| surface turnaround | at most 28,000 cycles | sign-off, bench `test=workload`, goals check |
+| Target | Limit | Block | Compact | Speed grade | Judged by |
+|---|---|---|---|---|---|
+| `clk` period | 889 ps; the speed grade 800 ps | 889 ps | 889 ps | 800 ps | sign-off, sdc check |
+| setup at SS, 5% OCV, 25 ps uncertainty, both modes | no negative slack | +24.0 ps | +28.4 ps | +31.5 ps | sign-off, slack check |
+| hold at FF, 8 ps uncertainty, both modes | no negative slack | +9.7 ps | +8.8 ps | +8.9 ps | sign-off, slack check |
+| `clk` insertion delay (mean arrival at the registers) at SS | at most 350 ps | 282.1 ps | 281.3 ps | 274.8 ps | sign-off, goals check (`clock_latency_ns`); `scripts/clock_report.tcl` prints it for each stage |
+| `clk` skew at SS | at most 80 ps | 28.1 ps | 26.5 ps | 31.7 ps | sign-off, goals check (`clock_skew_ns`); `scripts/clock_report.tcl` prints it for each stage |
+| A-scan and image streams, west 320 ps and east 445 ps in and out | met, port registers within 5% of the period of the mean | 5.7 ps port skew | 5.8 ps | 9.4 ps | sign-off, slack and clocks checks |
+| APB, clocks, resets, scan, `irq`, north edge | 2.0 ns | met | met | met | sign-off, slack check |
+| outline | about 1.1:1, taller than wide, 53% at the start, fixed at RTL freeze; the compact derivative at most 64,500 um2 | 80,610 um2, 57.3% final | 64,273 um2, 71.8% final | 80,610 um2, 57.3% final | sign-off, goals and size checks; `scripts/check_floorplan.tcl` |
+| signal layers | M1 to M7, M8 and M9 for power | met | met | met | sign-off, routing check |
+| static IR drop per rail, VDD and VSS (estimate: typical-only SRAM views) | at most 2% | 0.74%, 0.85% | 0.87%, 0.87% | 0.78%, 0.90% | sign-off, ir check |
+| SLVT share of cells, final layout | at most 28% | 10.7% | 9.6% | 14.5% | `scripts/cell_counts.py` on the final DEF |
+| maximum fanout | 24 | met | met | met | sign-off, electrical check |
+| power on the sustained workload (estimate) | at most 78 mW; the speed grade 86.6 mW | 76.44 mW | 76.00 mW | 80.07 mW | sign-off, power and goals checks |
+| frame, sustained workload | at most 1,800,000 cycles | 1,149,253 cycles, 1,021.7 us | 1,149,253, 1,021.7 us | 1,149,253, 919.4 us | sign-off, bench `test=workload`, goals check |
+| surface turnaround | at most 28,000 cycles | 25,728 cycles, 22.9 us | 25,728, 22.9 us | 25,728, 20.6 us | sign-off, bench `test=workload`, goals check |
+| placed cells | about 120,000 (the plan's corrected size) | 125,088 | 122,946 | 125,200 | sign-off, placement check |
 
 ## State
 
@@ -88,9 +91,10 @@ Open, with nothing in `signoff/pending`:
   the design. `make powercheck` catches both (`doc/verification.rst`). A third survivor, in the
   step divider, is caught by the arithmetic unit bench, and a fourth, `words_written`, equals the
   design.
-- The timing model asks more hold at `image_tready` than the block needs, because the router that
-  writes it picks the fastest of a cell's conditional arcs. The views check allows that on the safe
-  side, up to 20 ps, and prints it (`doc/checks.rst`).
+- The speed grade's timing model asks 5.3 ps more hold at `image_tready` at SS than the flat
+  block (192.7 against 187.4 ps). The views check allows a model to err on the safe side by up to
+  20 ps and prints each such figure (`doc/checks.rst`); the block's and the compact derivative's
+  models lie within 2 ps of their flat blocks at every figure.
 - The sign-off's own mutant draw does not reach the STREAM_CAUSE logic. Three faults planted there
   by its faults check (`tests/faults/`) are caught by the bench in CI and in the whole run.
 - The 1 ns bound on the APB request payload rests on its written reason and on the unit bench's
@@ -111,8 +115,9 @@ Weaknesses that no check fails:
   placement stage's timing check as unclocked. They cost about 0.35 mW (estimate).
 - After a scan capture, the registers that load SRAM read data hold values that pattern
   generation cannot predict, and must be masked (`doc/integration.rst`, Scan).
-- The solver spreads out of the east column, and the placement stage's setup repair makes up for
-  the long wires.
+- The solver spreads out of its east column: 31.9% of its cells in the block, 2.6% in the compact
+  derivative and 58.4% in the speed grade, whose solver reaches into the A-scan lane channels
+  (`runs/release-1v5.rst`). The placement stage's setup repair makes up for the long wires.
 - The solver's refracted delays are bit-exact with the model, but on the surfaces that the bench
   extracts from its images the model lies up to 25/16 sample from a brute-force minimum. Inside
   the stated operating range (`doc/solver.rst`) the range sweep finds it within 0.75/16, a sampled
