@@ -101,7 +101,7 @@ The layout and the figures of a release come from the whole sign-off runs record
        SIGNOFF_FLAGS=--record``, SIGNOFF PASS) and release run on 5bc0727 (``--release``,
        SIGNOFF PASS, figures equal)
    * - 1.5
-     - the commit of its release runs in ``runs/signoff.rst``
+     - 0ea0632
      - Repairs, in the block, the compact derivative and the speed grade alike. A register read
        that the core had performed when ``rst_n`` fell could complete without an error and with
        data 0, because the core reset cleared the read data; the read data now stays through a
@@ -121,4 +121,5 @@ The layout and the figures of a release come from the whole sign-off runs record
        endpoints 338 to 377; IR drop 0.74%/0.85%, 0.87%/0.87%, 0.78%/0.90%; frame and turnaround
        unchanged
      - closure runs on 56e020c (``signoff run ... --record`` on builds of fresh clones, SIGNOFF
-       PASS for each configuration) and release runs on the commit named here (``--release``)
+       PASS for each configuration) and release runs on 0ea0632 (``--release``, SIGNOFF PASS for
+       each configuration, figures equal)

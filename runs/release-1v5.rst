@@ -106,7 +106,8 @@ The closure runs of the sign-off command on the three builds ended SIGNOFF PASS 
 passed each (``runs/signoff.rst``, "Release 1.5"): setup +24.0, +28.4 and +31.5 ps at SS, hold
 +9.7, +8.8 and +8.9 ps at FF, ``clk`` mean arrival 282.1, 281.3 and 274.8 ps and skew 28.1, 26.5
 and 31.7 ps against the new goals of 350 and 80 ps, power 76.44, 76.00 and 80.07 mW, for the
-block, the compact derivative and the speed grade.
+block, the compact derivative and the speed grade. The release runs on commit 0ea0632, on the
+same builds, ended SIGNOFF PASS with 30 checks passed each and every recorded figure equal.
 
 The pictures show the cells of each final layout by unit (``make unit-picture``, from the same
 DEFs): ``units.png`` the block's, ``compact-1v5-units.png`` and ``fast-1v5-units.png`` the

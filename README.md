@@ -18,7 +18,7 @@ refraction solver, two thirds of the logic, fills the east column and spreads in
 
 ## Release 1.5: repairs, laid out again in every configuration
 
-Release 1.5 is the commit of its release runs in `runs/signoff.rst`. It repairs two faults of the
+Release 1.5 is commit 0ea0632, whose release runs `runs/signoff.rst` records. It repairs two faults of the
 register access between the clocks and one of the hand-off views, and lays out the block, the
 compact derivative and the speed grade again from synthesis, because all three take the same RTL
 and constraints. Function, registers, ports, ID (0x54464D02), outlines and pins stay as released:
@@ -61,7 +61,11 @@ views` (1.4).
 
 Every target of the requirements, how it is judged, and release 1.5's figures from the closure
 runs of its three configurations (`runs/signoff.rst`), each a whole sign-off on the build of a
-fresh clone of commit 56e020c with an empty build folder that ended **SIGNOFF PASS**.
+fresh clone of commit 56e020c with an empty build folder that ended **SIGNOFF PASS** (29 checks
+passed). The release runs, `signoff run ... --release` from fresh clones of commit 0ea0632 on
+the same builds, ended **SIGNOFF PASS** with 30 checks passed each, `lock` and `record` among
+them, every figure equal to the closure runs'. CI passed all eight steps in a fresh clone of
+0ea0632 with an empty HOME (16 min 45 s). Later commits change only run records and documents.
 
 | Target | Limit | Block | Compact | Speed grade | Judged by |
 |---|---|---|---|---|---|
