@@ -315,7 +315,7 @@ it, and who ran the bench at 0.8 ns.
        under build/ would not give them in CI. ``REVISION = 1`` synthesizes to release 1.1's
        netlist byte for byte, and the 1.1 scripts run unchanged with the revision as their one
        new setting.
-     - ``make base``: the hash check of DR-32.
+     - ``make base``: the hash check of DR-32, which ran up to release 1.4 (commit 5bc0727).
    * - DR-32
      - Nothing ties ``build/base`` to the signed-off release 1.1 layout. A base that drifted (from
        the RTL edit, a script or a tool) would still be taken as the start of the change and of
@@ -323,8 +323,8 @@ it, and who ran the bench at 0.8 ns.
      - medium
      - ``make base`` checks the rebuilt synthesis, final DEF and final netlist against the SHA-256
        hashes of release 1.1's own build, and fails otherwise.
-     - ``make base`` in every ``make signoff``; runs/eco.rst records the DEF and GDS comparison
-       with a clean build of release 1.1.
+     - ``make base`` in every ``make signoff`` up to release 1.4 (commit 5bc0727); runs/eco.rst
+       records the DEF and GDS comparison with a clean build of release 1.1.
    * - DR-33
      - The scan tracers stop at a spare flop's multiplexer ("leads to nothing" at the AO22) and
        count a used spare flop as a flop without scan. A tracer that steps through any AO22 would
@@ -374,7 +374,7 @@ it, and who ran the bench at 0.8 ns.
      - ``clk`` is a port, tapped as the clock that the spare flops already have, and the file
        sets the default net type to none. The ECO stage checks that each used spare flop's clock
        comes from ``clk`` through buffers.
-     - flow/eco_patch.py, every ECO run.
+     - eco_patch.py (``eco/release_1v2/``), every ECO run up to release 1.4 (commit 5bc0727).
 
    * - DR-39
      - The requirements fix the outline at a starting utilization of 53%. The same cells and
@@ -597,7 +597,8 @@ them correct. Each is answered by a test or a run too.
      - Covered by
    * - The planned set gates equal the capture's ``misplaced`` terms, and the tap of
        ``stream_error``'s D equals ``~rst & misplaced`` over all 2^18 states of its inputs.
-     - The equivalence proofs of the final netlist, and flow/eco_patch.py's check of each tap.
+     - The equivalence proofs of the final netlist and eco_patch.py's check of each tap, which
+       ran up to release 1.4 (commit 5bc0727).
    * - Beats dropped during the hunt set nothing, ``tlast`` included. A marker that carries
        ``tlast`` sets bit 1 only, and ``tuser`` on a later beat sets bit 0.
      - Bench run ``stream_cause``.
@@ -618,7 +619,8 @@ them correct. Each is answered by a test or a run too.
        reset, and later reads give 0 at 0x054 and 0x54464D02 in ID.
      - Bench runs ``reset_core`` and ``stream_cause``.
    * - ID bits 0 and 1 are right in the gates, and with ``REVISION = 1`` a read of 0x054 returns 0.
-     - The equivalence proofs of both revisions' netlists, and ``make base``.
+     - The equivalence proofs of both revisions' netlists and ``make base``, which ran up to
+       release 1.4 (commit 5bc0727).
    * - In continuous mode, beats dropped in the next frame's hunt set nothing and several abandons
        OR their bits together.
      - Bench run ``stream_cause``.
@@ -630,5 +632,6 @@ them correct. Each is answered by a test or a run too.
        behaves as in the RTL.
      - ``make scanshift`` on the final netlist.
    * - 1,044 of the 1,266 scan enable leaves carry 20 loads, and 12 carry 23 or 24, the limit.
-     - flow/eco_patch.py taps only leaves with room under the limit; sign-off ``electrical``.
+     - eco_patch.py taps only leaves with room under the limit, and sign-off ``electrical``
+       checks them; both ran up to release 1.4 (commit 5bc0727).
 

@@ -6,16 +6,36 @@ without touching the base layers of release 1.1. Every cell keeps its master and
 included. The new logic is built from the spare cells that release 1.1 placed, and only the
 routing layers change. This page is the plan of that change. The results are in runs/eco.rst.
 
+The block's layout in releases 1.2 to 1.4 is this change. Since release 1.5 the block is laid out
+by the whole flow, and the change runs only in a checkout of release 1.4's commit 5bc0727: its
+``make base`` and its ECO stage, as ``make released`` runs them there. The change's files lie
+together in ``eco/release_1v2/``, unchanged from that commit, where they sit at the paths given
+here:
+
+=======================  ============================  ======================================
+file                     path at commit 5bc0727        what it is
+=======================  ============================  ======================================
+eco_stream_cause.v       flow/eco_stream_cause.v       the change in spare cell kinds
+eco_patch.py             flow/eco_patch.py             maps the change onto the spares
+eco_metal.tcl            flow/eco_metal.tcl            the ECO stage
+eco_picture.tcl          scripts/eco_picture.tcl       picture of the nets routed again
+base_release_1v1.sha256  flow/base_release_1v1.sha256  release 1.1's hashes for ``make base``
+=======================  ============================  ======================================
+
+No make target, CI step or sign-off configuration of this checkout reads them. Wherever this page
+says "the build", ``make base``, "the ECO stage" or "the sign-off configuration", it means those of
+commit 5bc0727.
+
 Two revisions
 -------------
 
-The RTL carries both designs. The parameter ``REVISION`` of ``tfm_engine`` is 2 by default and
-gives release 1.2. ``REVISION = 1`` removes STREAM_CAUSE and reads 0x01 in ID, and synthesizes to
-exactly the netlist of release 1.1, because the new logic sits in generate branches and in one
-``if`` that the parameter removes at elaboration. The build takes release 1.1 through the whole
-flow in ``build/base`` (``make base``), and the metal change starts from that final database.
+The RTL of that commit carries both designs. The parameter ``REVISION`` of ``tfm_engine`` is 2 by
+default and gives release 1.2. ``REVISION = 1`` removes STREAM_CAUSE and reads 0x01 in ID, and
+synthesizes to exactly the netlist of release 1.1, because the new logic sits in generate branches
+and in one ``if`` that the parameter removes at elaboration. The build takes release 1.1 through the
+whole flow in ``build/base`` (``make base``), and the metal change starts from that final database.
 ``make base`` fails unless the rebuilt synthesis, final DEF and final netlist have the SHA-256
-hashes of release 1.1's own build (flow/base_release_1v1.sha256), so a base that drifted from the
+hashes of release 1.1's own build (base_release_1v1.sha256), so a base that drifted from the
 released layout cannot be taken for it. The release 1.1 scripts are used unchanged, with the
 revision as their one new setting.
 
@@ -39,7 +59,7 @@ Gates of the change
 -------------------
 
 The change is written at gate level in the spare cells' kinds (NAND2x1, NOR2x1, INVx1, AO22x1,
-DFFHQNx1) in flow/eco_stream_cause.v, with its inputs taken from nets that release 1.1 already
+DFFHQNx1) in eco_stream_cause.v, with its inputs taken from nets that release 1.1 already
 has. The ECO stage checks each such net's function on the base netlist before it uses it, and
 stops if one differs.
 
@@ -93,7 +113,7 @@ chain lengths that the scan shift check expects come from the ECO stage's log.
 Routing and what stays
 ----------------------
 
-The ECO stage (flow/eco_metal.tcl) reads release 1.1's final database, makes the connections,
+The ECO stage (eco_metal.tcl) reads release 1.1's final database, makes the connections,
 removes the wires of every net whose pins changed, and routes those nets again incrementally,
 global route first and the detailed router after. No cell is added, moved, resized or removed.
 Timing repair, if the new paths need any, uses other spares or wiring only. The stage then writes
@@ -104,4 +124,4 @@ The sign-off configuration signs off the changed layout with a ``[frozen]`` tabl
 release 1.1's final DEF and keeps ports, base layers, pins, pin order, outline and clock tree.
 ``equiv`` compares the final netlist with the 1.2 RTL's synthesis, and ``rtl`` with the 1.2 RTL.
 runs/eco.rst lists the spares used, the nets rerouted, the new paths' timing at both corners, and
-the GDS layers that differ from release 1.1's, from flow/gds_compare.py.
+the GDS layers that differ from release 1.1's, from scripts/gds_compare.py.

@@ -7,7 +7,8 @@ added, the new paths' timing and the masks that change. Unless a line names anot
 figures come from the closure run of release 1.2: ``make signoff SIGNOFF_FLAGS=--record`` from a
 fresh clone of commit c73dee6 with an empty build folder, which built the base, applied the change
 and ran the whole sign-off (``runs/signoff.rst``). An earlier build of commit 1852e92, whose stage
-inputs are the same, gave every figure here alike.
+inputs are the same, gave every figure here alike. File paths are those of that commit;
+:doc:`../doc/eco` gives where the change's files lie now.
 
 The base is release 1.1
 -----------------------

@@ -41,9 +41,11 @@ and `make views` checks each list.
 - The specification's limits now hold the clock-tree targets, at most 350 ps of insertion delay
   and 80 ps of skew, as goals that the sign-off's goals check judges in every configuration.
 
-The block's own layout replaces release 1.2's metal-only change of release 1.1, whose flow stays in
-the commits of releases 1.2 to 1.4. `make released` rebuilds releases 1.1 to 1.4 from release
-1.4's commit and checks them against their hashes.
+The block's own layout replaces release 1.2's metal-only change of release 1.1. That change's
+scripts, patch and base hashes lie in `eco/release_1v2/`, outside the build and CI, and run at
+release 1.4's commit 5bc0727, where its `make base` and ECO stage take them from `flow/` and
+`scripts/` (`doc/eco.rst`). `make released` rebuilds releases 1.1 to 1.4 from that commit and
+checks them against their hashes.
 
 Release 1.5's three configurations build from its checkout:
 
