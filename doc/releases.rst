@@ -10,7 +10,8 @@ Release 1.4 is a speed grade, ``tfm_engine_fast``, built with ``make signoff CON
 passing ``signoff run signoff/tfm_engine_fast.toml --release``; its commit still builds releases
 1.1, 1.2 and 1.3 to their hashes. Release 1.5 renews all three configurations, each built with
 its own ``make signoff`` from a clean checkout and passing its own ``--release`` run, and builds
-releases 1.1 to 1.4 from release 1.4's commit (``make released``).
+releases 1.1 to 1.4 from release 1.4's commit (``make released``). Release 1.6 changes only files
+that no build reads and documents, and passes the three configurations' ``--release`` runs.
 The layout and the figures of a release come from the whole sign-off runs recorded in
 ``runs/signoff.rst``.
 
@@ -123,3 +124,12 @@ The layout and the figures of a release come from the whole sign-off runs record
      - closure runs on 56e020c (``signoff run ... --record`` on builds of fresh clones, SIGNOFF
        PASS for each configuration) and release runs on 0ea0632 (``--release``, SIGNOFF PASS for
        each configuration, figures equal)
+   * - 1.6
+     - the commit of its release runs in ``runs/signoff.rst``
+     - The scripts, patch and base hashes of release 1.2's metal-only change had left the tree with
+       release 1.5, while doc/eco.rst and the review table still named them. They lie again in
+       ``eco/release_1v2/``, unchanged from commit 5bc0727, outside the build and CI; doc/eco.rst,
+       the README and the review rows that cite ``make base`` or eco_patch.py say that they run at
+       that commit. No RTL, constraint, flow script or layout changed.
+     - none; every configuration's figures are release 1.5's
+     - release runs on this commit (``--release``, compared with release 1.5's closure runs)

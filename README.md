@@ -16,6 +16,14 @@ commit 56e020c). The A-scan and delay
 banks stand in two columns with a lane in each channel, the image banks at the east edge, and the
 refraction solver, two thirds of the logic, fills the east column and spreads into the channels.
 
+## Release 1.6: release 1.2's metal-only change kept in the tree
+
+Release 1.6 is the commit of its release runs in `runs/signoff.rst`. It keeps the scripts, patch
+and base hashes of release 1.2's metal-only change in `eco/release_1v2/`, outside the build and
+CI, and says in `doc/eco.rst`, the review table and below that they run at release 1.4's commit
+5bc0727. It changes no RTL, constraint, flow script or layout: the three configurations build as
+in release 1.5, and their layouts, pictures and figures are release 1.5's.
+
 ## Release 1.5: repairs, laid out again in every configuration
 
 Release 1.5 is commit 0ea0632, whose release runs `runs/signoff.rst` records. It repairs two faults of the
