@@ -125,11 +125,12 @@ The layout and the figures of a release come from the whole sign-off runs record
        PASS for each configuration) and release runs on 0ea0632 (``--release``, SIGNOFF PASS for
        each configuration, figures equal)
    * - 1.6
-     - the commit of its release runs in ``runs/signoff.rst``
+     - cd90789
      - The scripts, patch and base hashes of release 1.2's metal-only change had left the tree with
        release 1.5, while doc/eco.rst and the review table still named them. They lie again in
        ``eco/release_1v2/``, unchanged from commit 5bc0727, outside the build and CI; doc/eco.rst,
        the README and the review rows that cite ``make base`` or eco_patch.py say that they run at
        that commit. No RTL, constraint, flow script or layout changed.
      - none; every configuration's figures are release 1.5's
-     - release runs on this commit (``--release``, compared with release 1.5's closure runs)
+     - release runs on cd90789 (``--release`` on new builds from synthesis, SIGNOFF PASS for each
+       configuration, figures equal to release 1.5's closure runs)

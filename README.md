@@ -18,11 +18,11 @@ refraction solver, two thirds of the logic, fills the east column and spreads in
 
 ## Release 1.6: release 1.2's metal-only change kept in the tree
 
-Release 1.6 is the commit of its release runs in `runs/signoff.rst`. It keeps the scripts, patch
-and base hashes of release 1.2's metal-only change in `eco/release_1v2/`, outside the build and
-CI, and says in `doc/eco.rst`, the review table and below that they run at release 1.4's commit
-5bc0727. It changes no RTL, constraint, flow script or layout: the three configurations build as
-in release 1.5, and their layouts, pictures and figures are release 1.5's.
+Release 1.6 is commit cd90789, whose release runs `runs/signoff.rst` records. It keeps the scripts,
+patch and base hashes of release 1.2's metal-only change in `eco/release_1v2/`, outside the build
+and CI, and says in `doc/eco.rst`, the review table and below that they run at release 1.4's commit
+5bc0727. It changes no RTL, constraint, flow script or layout: the three configurations build as in
+release 1.5, and their layouts, pictures and figures are release 1.5's.
 
 ## Release 1.5: repairs, laid out again in every configuration
 
@@ -75,7 +75,10 @@ fresh clone of commit 56e020c with an empty build folder that ended **SIGNOFF PA
 passed). The release runs, `signoff run ... --release` from fresh clones of commit 0ea0632 on
 the same builds, ended **SIGNOFF PASS** with 30 checks passed each, `lock` and `record` among
 them, every figure equal to the closure runs'. CI passed all eight steps in a fresh clone of
-0ea0632 with an empty HOME (16 min 45 s). Later commits change only run records and documents.
+0ea0632 with an empty HOME (16 min 45 s). Release 1.6's release runs, from fresh clones of commit
+cd90789 on new builds from synthesis, ended **SIGNOFF PASS** with 30 checks passed each and every
+figure equal to these; CI passed all eight steps on cd90789 (14 min 35 s). Later commits change
+only run records and documents.
 
 | Target | Limit | Block | Compact | Speed grade | Judged by |
 |---|---|---|---|---|---|
