@@ -16,12 +16,24 @@ module surface_tb;
   end
 
   initial begin
-    #(64'd4_000_000_000);
+    #(64'd20_000_000_000);
     $error("BENCH FAIL watchdog at cycle %0d", cycle);
     $finish;
   end
 
+  // While a reset sweep checks one offset, its failures are collected and reported as one.
+  bit    collecting = 1'b0;
+  int    problems;
+  string first_problem;
+
   task automatic fail(input string text);
+    if (collecting) begin
+      if (problems == 0) begin
+        first_problem = text;
+      end
+      problems++;
+      return;
+    end
     errors++;
     if (errors <= 20) begin
       $display("ERROR cycle %0d: %s", cycle, text);
@@ -282,9 +294,11 @@ module surface_tb;
   // one extraction and fit, checked against the model
   int worst_cycles = 0;
   int saturated = 0;
+  int scene_cycles;
 
+  // Without reload the banks keep the last image and start is asserted at the current negedge.
   task automatic run_scene(input string name, input int low, input int high, input int window,
-                           input bit smooth);
+                           input bit smooth, input bit quiet = 1'b0, input bit reload = 1'b1);
     int peak_row [64];
     surface_depth_t expected_depth;
     logic [17*16-1:0] expected_knots;
@@ -295,11 +309,15 @@ module surface_tb;
     int errors_before;
     int reads;
     errors_before = errors;
-    load_image();
+    if (reload) begin
+      load_image();
+    end
     extract_surface(image, low, high, window, peak_row, expected_depth);
     fit_spline(expected_depth, expected_knots, expected_coef, second);
     seen_count = 0;
-    @(negedge clk);
+    if (reload) begin
+      @(negedge clk);
+    end
     row_min = 6'(low);
     row_max = 6'(high);
     track_win = 3'(window);
@@ -312,6 +330,7 @@ module surface_tb;
       @(negedge clk);
     end
     cycles = cycle - begin_cycle;
+    scene_cycles = cycles;
     reads = 0;
     for (int x = 0; x < 64; x++) begin
       reads += column_reads(x, peak_row, low, high, window);
@@ -350,12 +369,67 @@ module surface_tb;
                        expected_coef[96 * k +: 96]));
       end
     end
-    $display("%s: window %0d..%0d track %0d, %0d cycles, knot 8 = %h, knot 16 = %h, %s", name, low,
-             high, window, cycles, knot_y[16 * 8 +: 16], knot_y[16 * 16 +: 16],
-             errors == errors_before ? "match" : "MISMATCH");
+    if (!quiet) begin
+      $display("%s: window %0d..%0d track %0d, %0d cycles, knot 8 = %h, knot 16 = %h, %s", name, low,
+               high, window, cycles, knot_y[16 * 8 +: 16], knot_y[16 * 16 +: 16],
+               errors == errors_before ? "match" : "MISMATCH");
+    end
     if (smooth) begin
       compare_real_spline(expected_knots, expected_coef, name);
     end
+  endtask
+
+  // core reset across an extraction
+  task automatic reset_sweep(input string name, input int low, input int high, input int window,
+                             input int hold, input bit reload);
+    int length;
+    int tried;
+    int failed;
+    int first_failed;
+    string first_text;
+    run_scene(name, low, high, window, 1'b0);
+    length = scene_cycles;
+    tried = 0;
+    failed = 0;
+    first_failed = -1;
+
+    // Offset k puts the first reset edge k edges after the edge that takes start, so offset 0
+    // meets start itself and the last offset falls just after both units went idle.
+    for (int offset = 0; offset <= length; offset++) begin
+      problems = 0;
+      collecting = 1'b1;
+      seen_count = 0;
+      @(negedge clk);
+      row_min = 6'(low);
+      row_max = 6'(high);
+      track_win = 3'(window);
+      start = 1'b1;
+      for (int k = 0; k < offset; k++) begin
+        @(negedge clk);
+        start = 1'b0;
+      end
+      rst = 1'b1;
+      start = 1'b0;
+      repeat (hold) @(negedge clk);
+      rst = 1'b0;
+
+      run_scene("run after reset", low, high, window, 1'b0, 1'b1, reload);
+      collecting = 1'b0;
+      tried++;
+      if (problems != 0) begin
+        failed++;
+        if (first_failed < 0) begin
+          first_failed = offset;
+          first_text = first_problem;
+        end
+        fail($sformatf("%s, reset at offset %0d for %0d cycle%s: %0d problems, first %s", name,
+                       offset, hold, hold == 1 ? "" : "s", problems, first_problem));
+      end
+    end
+
+    $display("reset sweep %s: reset length %0d, %s, offsets 0..%0d, %0d tried, %0d failed%s", name,
+             hold, reload ? "image reloaded" : "restart in the first cycle after", length, tried,
+             failed, failed == 0 ? "" : $sformatf(", first at %0d (%s)", first_failed, first_text));
   endtask
 
   function automatic void set_line(input real depth, input real slope);
@@ -501,6 +575,17 @@ module surface_tb;
     end
     draw_random();
     run_scene("random full window", 0, 63, 7, 1'b0);
+
+    // core resets across the extraction
+    set_line(6.0, 0.45);
+    draw_surface(1048576.0, 2000.0);
+    reset_sweep("slope 0.45 track 1", 2, 50, 1, 1, 1'b0);
+    reset_sweep("slope 0.45 track 1", 2, 50, 1, 2, 1'b0);
+    reset_sweep("slope 0.45 track 1", 2, 50, 1, 5, 1'b1);
+    set_line(44.0, -0.4);
+    draw_surface(1048576.0, 2000.0);
+    reset_sweep("slope -0.4 track 5", 0, 63, 5, 1, 1'b0);
+    reset_sweep("slope -0.4 track 5", 0, 63, 5, 3, 1'b1);
 
     $display("FIGURE surface_cycles %0d", worst_cycles);
     $display("saturated coefficients over all scenes: %0d", saturated);
