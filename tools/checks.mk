@@ -136,6 +136,27 @@ unit:
 	  if [ $$status -ne 0 ]; then failed=$$((failed + 1)); tail -5 $(UNIT_DIR)/$$bench.log; fi; \
 	done; [ $$failed -eq 0 ]
 
+# The surface unit's bench alone, with its core resets across the extraction
+.PHONY: unit-surface
+unit-surface:
+	@mkdir -p $(UNIT_DIR)
+	@$(SIM_TOOL) -f tests/unit/surface_tb.f --top surface_tb --seed 1 +seed=1 --threads $(CHECK_THREADS) \
+	  > $(UNIT_DIR)/surface_tb.log 2>&1; status=$$?; \
+	grep -E '^reset sweep|^ERROR|BENCH' $(UNIT_DIR)/surface_tb.log; \
+	echo "unit surface_tb: exit $$status"; \
+	[ $$status -eq 0 ] && tail -1 $(UNIT_DIR)/surface_tb.log | grep -qx 'BENCH PASS'
+
+# Core resets in phase 3 of a frame at the ports of the top, at the configuration's core period
+RESET_DIR = $(CHECKS_DIR)/reset
+.PHONY: reset-phase3
+reset-phase3:
+	@mkdir -p $(RESET_DIR)
+	@$(SIM_TOOL) -f tests/reset/core_reset_tb.f --top core_reset_tb --seed 1 --threads $(CHECK_THREADS) \
+	  +period_ns=$(CLOCK_PERIOD_NS) > $(RESET_DIR)/core_reset_$(CLOCK_PERIOD_PS).log 2>&1; status=$$?; \
+	grep -E '^(phase 3|reference|sweep|offset|summary|BENCH)' $(RESET_DIR)/core_reset_$(CLOCK_PERIOD_PS).log; \
+	echo "reset-phase3 at $(CLOCK_PERIOD_PS) ps: exit $$status"; \
+	[ $$status -eq 0 ] && tail -1 $(RESET_DIR)/core_reset_$(CLOCK_PERIOD_PS).log | grep -qx 'BENCH PASS'
+
 # The bridge and register file's bench at the block's and the speed grade's core period
 .PHONY: unit-control
 unit-control:
