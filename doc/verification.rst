@@ -536,6 +536,61 @@ run cannot aim finely enough:
 ``make unit-control`` runs the bench at 889 and at 800 ps, and CI runs it; ``make unit`` runs it
 with the other unit benches.
 
+Core resets during surface extraction
+-------------------------------------
+
+The sign-off bench resets the core only in phase 2, while the surface extractor is idle. A core
+reset in phase 3 must leave nothing behind either: the next extraction has to give the same
+depths, knots and timing as one after power-up. Two benches of our own show this, one at the
+surface unit and one at the ports of the top.
+
+tests/unit/surface_tb.sv ends with five sweeps over two scenes. Each sweep starts an extraction,
+asserts the reset that the extractor and the spline fit share k cycles after the start pulse, for
+every k from 0 to the cycle after both units go idle, and then runs the scene again, checked against
+the model in depths, knots, coefficients and cycle count. The bench times the reset from the
+start pulse alone.
+
+=====================================  ======  =============  ==================================
+scene                                  cycles  reset length   restart
+=====================================  ======  =============  ==================================
+slope 0.45, rows 2 to 50, track 1      788     1 and 2        in the first cycle after the reset
+slope 0.45, rows 2 to 50, track 1      788     5              after the image is loaded again
+slope -0.4, rows 0 to 63, track 5      1,305   1              in the first cycle after the reset
+slope -0.4, rows 0 to 63, track 5      1,305   3              after the image is loaded again
+=====================================  ======  =============  ==================================
+
+That makes 4,979 resets, one in every read, drain and spline cycle of both scenes. ``make
+unit-surface`` runs the bench alone in about 7 s, and CI runs it.
+
+tests/reset/core_reset_tb.sv drives and watches only the ports of ``tfm_engine``. After power-up
+it runs a frame on a 0.17 slope with TRACK_WIN 1 and checks the knots and all 4,096 image beats
+against the model. It records these together with FRAME_CYCLES, TURNAROUND, and the cycles from the
+frame's first A-scan beat to its last surface beat, its first flaw beat and its first image beat.
+During that frame STATUS is read back to back from the last surface beat on, which places phase 3
+between 32,772 and 33,599 cycles after that beat at 889 ps. Frames then run back to back. In each
+one ``rst_n`` falls one cycle later in phase 3, from 200 to 219 cycles after phase 3 was first
+seen, and stays low for 44 ns, a little over the pin's minimum of 8 ``pclk`` cycles.
+The bench then programs the registers again and starts a new frame on the same A-scans. Every
+recorded figure and image beat must equal those of the first frame, and no image beat or ``irq``
+may come between the reset and the new frame's image. The A-scan source drops its beat during the
+reset and starts again at the frame's marker. ``make reset-phase3`` runs the bench at the
+configuration's period, in about 40 s at 889 ps and 50 s at 800 ps (``CONFIG=fast``), and CI runs
+it at both.
+
+Both benches fail when the extractor's first read stage keeps its valid bit through a core reset
+(tests/faults/extract_valid_no_reset.patch, which the sign-off's faults check plants in a copy
+and runs both targets on). The unit bench failed at 72 to 82 offsets of each sweep. The top bench
+failed at 10 of its 20 offsets at 889 ps (204 to 208 and 214 to 218 cycles after phase 3 was
+first seen) and at 8 of 20 at 800 ps. A reset that falls while the extractor reads leaves a stale
+sample in its read pipeline, and the next extraction takes it. Depending on the cycle, that sample either ends every
+column a few cycles early, so phase 3 is 130 cycles shorter (TURNAROUND 25,472 against 25,602) and
+the knots are wrong from knot 0 on, or it enters column 0 as a false first peak. Nothing shows this
+from a zero start without a reset in phase 3, so the sign-off bench and its mutation check do not.
+
+The top bench resets the core in 20 consecutive cycles of one extraction on one scene, placed
+through STATUS reads about 45 cycles apart, so its range moves by 20 cycles between the two
+periods. The unit sweeps always reset both units together, as the design does.
+
 Running
 -------
 
@@ -561,7 +616,8 @@ Not covered
 * Four lanes. The bench cannot override ``LANES``, and the unit bench of the imaging datapath
   covers LANES = 4. The same bench with its lane count at 4 passed all five runs on the
   four-lane design (commit 2ed4ac7, runs/signoff.rst of that commit).
-* A core reset during image out, and a reset of both domains together.
+* A core reset in phases 1 and 4 to 6, and a reset of both domains together. The bench resets the
+  core in phase 2 only, and tests/reset/core_reset_tb.sv does so in phase 3.
 * An IRQ_STATUS write meeting a new event in the same cycle, a counter write meeting an
   increment, a geometry write in the cycle of a frame start, and START in the cycle after a frame
   ends. The bench cannot aim an APB access at one core cycle.

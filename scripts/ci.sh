@@ -1,11 +1,13 @@
 #!/usr/bin/env bash
-# CI checks: sign-off's function group with the faults planted in the STREAM_CAUSE logic, the
-# flow through placement with its own checks, equivalence of the synthesized and placed netlists,
-# the bench with its chip-enable and clock-gate checks, the bridge and register file's unit bench at
-# both core periods, and early sign-off on the placed DEF. The
+# CI checks: sign-off's function group with the faults planted in the STREAM_CAUSE logic and in the
+# extractor's reset, the flow through placement with its own checks, equivalence of the synthesized
+# and placed netlists, the bench with its chip-enable and clock-gate checks, the bridge and register
+# file's unit bench at both core periods, the surface unit bench and the core resets in phase 3, and
+# early sign-off on the placed DEF. The
 # compact derivative joins with its own flow through placement, its floorplan check and its early
 # sign-off; the speed grade with its bench at 800 ps, its flow through placement, its floorplan
-# check, equivalence of its own synthesized and placed netlists and its early sign-off.
+# check, equivalence of its own synthesized and placed netlists, the core resets in phase 3 at
+# 800 ps and its early sign-off.
 set -uo pipefail
 passed=0
 failed=0
@@ -32,6 +34,7 @@ fast() {
   signoff run signoff/tfm_engine_fast.toml --only lock,design,bench --out build/ci/fast-function \
     && make CONFIG=fast place report check \
     && make CONFIG=fast equiv \
+    && make CONFIG=fast reset-phase3 \
     && signoff run signoff/tfm_engine_fast.toml --early build/fast/3_place.def --out build/ci/fast-early
 }
 mkdir -p build/ci
@@ -51,6 +54,7 @@ step flow make place report check
 step equiv make equiv
 step power make powercheck
 step control make unit-control
+step reset make unit-surface reset-phase3
 step early signoff run signoff/tfm_engine.toml --early build/flow/3_place.def --out build/ci/early
 step compact finish "$compact_job" build/ci/compact.log
 step fast finish "$fast_job" build/ci/fast.log

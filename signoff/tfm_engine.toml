@@ -49,6 +49,20 @@ fails = "bench"
 patch = "tests/faults/cause_no_core_reset.patch"
 fails = "bench"
 
+# The extractor's first read stage kept through a core reset, which shows only after a core reset
+# in the extraction and which the sign-off bench never makes
+[[fault]]
+name = "extract_valid_no_reset_unit"
+patch = "tests/faults/extract_valid_no_reset.patch"
+command = "make unit-surface"
+says = "reset at offset"
+
+[[fault]]
+name = "extract_valid_no_reset_top"
+patch = "tests/faults/extract_valid_no_reset.patch"
+command = "make reset-phase3"
+says = "BENCH FAIL"
+
 # Clock-domain crossings
 [[crossing]]
 scheme = "reset"

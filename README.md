@@ -114,6 +114,13 @@ Open, with nothing in `signoff/pending`:
   models lie within 2 ps of their flat blocks at every figure.
 - The sign-off's own mutant draw does not reach the STREAM_CAUSE logic. Three faults planted there
   by its faults check (`tests/faults/`) are caught by the bench in CI and in the whole run.
+- The sign-off bench resets the core only in phase 2. A register that must be cleared by a core
+  reset in phase 3 is checked by our own benches: the surface unit bench resets the extractor and
+  spline fit in every cycle of two extractions (`make unit-surface`), and a bench at the top's ports
+  resets the core in 20 consecutive cycles of phase 3 and compares the next frame with a clean one
+  (`make reset-phase3`). Both catch the extractor's first read stage kept through a core reset,
+  which the faults check plants (`doc/verification.rst`). Core resets in phases 1 and 4 to 6 are
+  still untested.
 - The 1 ns bound on the APB request payload rests on its written reason and on the unit bench's
   delayed payload, not on a proof. At 889 ps the bench exposes a late payload in only 22 ps of each
   `clk` period, so it catches a payload of 1,900 ps at some seeds; at 800 ps it always does.
@@ -162,9 +169,10 @@ It runs the sign-off command's function checks (lock, design, bench, coverage, m
 the flow through placement with the floorplan and scan check, the equivalence proofs of the synthesized
 and placed netlists, the bench with its chip-enable and clock-gate checks, and early sign-off on
 the placed DEF, the unit bench of the bridge and register file at 889 and 800 ps (`make
-unit-control`), and beside them the compact derivative's flow through placement, floorplan check
-and early sign-off, and the speed grade's bench at 800 ps, flow through placement, floorplan
-check, equivalence proofs and early sign-off. `make cts-power ACTIVITY=FILE` prices the tree stage on a workload's activity.
+unit-control`), the surface unit bench (`make unit-surface`), the core resets in phase 3 at the
+top's ports (`make reset-phase3`), and beside them the compact derivative's flow through
+placement, floorplan check and early sign-off, and the speed grade's bench at 800 ps, flow through
+placement, floorplan check, equivalence proofs, core resets in phase 3 and early sign-off. `make cts-power ACTIVITY=FILE` prices the tree stage on a workload's activity.
 `make signoff` rebuilds every stage from a clean checkout, runs the project's own
 checks and then the whole sign-off (`SIGNOFF_FLAGS=--record` or `--release`); `make signoff
 CONFIG=compact` and `make signoff CONFIG=fast` do so for the derivative and the speed grade. `make unit` runs each
