@@ -11,7 +11,8 @@ passing ``signoff run signoff/tfm_engine_fast.toml --release``; its commit still
 1.1, 1.2 and 1.3 to their hashes. Release 1.5 renews all three configurations, each built with
 its own ``make signoff`` from a clean checkout and passing its own ``--release`` run, and builds
 releases 1.1 to 1.4 from release 1.4's commit (``make released``). Release 1.6 changes only files
-that no build reads and documents, and passes the three configurations' ``--release`` runs.
+that no build reads and documents, and release 1.7 only tests, CI and documents; each passes the
+three configurations' ``--release`` runs.
 The layout and the figures of a release come from the whole sign-off runs recorded in
 ``runs/signoff.rst``.
 
@@ -133,4 +134,15 @@ The layout and the figures of a release come from the whole sign-off runs record
        that commit. No RTL, constraint, flow script or layout changed.
      - none; every configuration's figures are release 1.5's
      - release runs on cd90789 (``--release`` on new builds from synthesis, SIGNOFF PASS for each
+       configuration, figures equal to release 1.5's closure runs)
+   * - 1.7
+     - the commit of its release runs
+     - A fault that kept the surface extractor's first read stage through a core reset passed every
+       test, because the sign-off bench resets the core only in phase 2. The surface unit bench now
+       resets the extractor and spline fit in every cycle of two extractions, and
+       tests/reset/core_reset_tb.sv resets the core at the top's ports in 20 cycles of phase 3 and
+       compares the next frame with a clean one. CI runs both, and the faults check plants the fault
+       and expects both to fail. No RTL, constraint, flow script or layout changed.
+     - none; every configuration's figures are release 1.5's
+     - release runs (``--release`` on new builds from synthesis, SIGNOFF PASS for each
        configuration, figures equal to release 1.5's closure runs)

@@ -16,6 +16,17 @@ commit 56e020c). The A-scan and delay
 banks stand in two columns with a lane in each channel, the image banks at the east edge, and the
 refraction solver, two thirds of the logic, fills the east column and spreads into the channels.
 
+## Release 1.7: tests of a core reset during surface extraction
+
+Release 1.7 is the commit of its release runs, which `runs/signoff.rst` records. It adds two tests
+that a core reset in phase 3 leaves nothing behind, because a fault that kept the extractor's first
+read stage through such a reset passed every test before: the surface unit bench now resets the
+extractor and spline fit in every cycle of two extractions, and a new bench resets the core at the
+top's ports during phase 3 and compares the next frame with a clean one. CI runs both, and the
+sign-off's faults check plants that fault and expects both to fail (`doc/verification.rst`). It
+changes no RTL, constraint, flow script or layout: the three configurations build as in release
+1.5, and their layouts, pictures and figures are release 1.5's.
+
 ## Release 1.6: release 1.2's metal-only change kept in the tree
 
 Release 1.6 is commit cd90789, whose release runs `runs/signoff.rst` records. It keeps the scripts,
@@ -77,8 +88,8 @@ the same builds, ended **SIGNOFF PASS** with 30 checks passed each, `lock` and `
 them, every figure equal to the closure runs'. CI passed all eight steps in a fresh clone of
 0ea0632 with an empty HOME (16 min 45 s). Release 1.6's release runs, from fresh clones of commit
 cd90789 on new builds from synthesis, ended **SIGNOFF PASS** with 30 checks passed each and every
-figure equal to these; CI passed all eight steps on cd90789 (14 min 35 s). Later commits change
-only run records and documents.
+figure equal to these; CI passed all eight steps on cd90789 (14 min 35 s). Release 1.7 changes
+only tests, CI and documents, and its release runs are recorded in `runs/signoff.rst`.
 
 | Target | Limit | Block | Compact | Speed grade | Judged by |
 |---|---|---|---|---|---|
