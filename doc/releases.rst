@@ -136,7 +136,7 @@ The layout and the figures of a release come from the whole sign-off runs record
      - release runs on cd90789 (``--release`` on new builds from synthesis, SIGNOFF PASS for each
        configuration, figures equal to release 1.5's closure runs)
    * - 1.7
-     - the commit of its release runs
+     - 0d3e05a
      - A fault that kept the surface extractor's first read stage through a core reset passed every
        test, because the sign-off bench resets the core only in phase 2. The surface unit bench now
        resets the extractor and spline fit in every cycle of two extractions, and
@@ -144,5 +144,5 @@ The layout and the figures of a release come from the whole sign-off runs record
        compares the next frame with a clean one. CI runs both, and the faults check plants the fault
        and expects both to fail. No RTL, constraint, flow script or layout changed.
      - none; every configuration's figures are release 1.5's
-     - release runs (``--release`` on new builds from synthesis, SIGNOFF PASS for each
+     - release runs on 0d3e05a (``--release`` on new builds from synthesis, SIGNOFF PASS for each
        configuration, figures equal to release 1.5's closure runs)

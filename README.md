@@ -18,7 +18,7 @@ refraction solver, two thirds of the logic, fills the east column and spreads in
 
 ## Release 1.7: tests of a core reset during surface extraction
 
-Release 1.7 is the commit of its release runs, which `runs/signoff.rst` records. It adds two tests
+Release 1.7 is commit 0d3e05a, whose release runs `runs/signoff.rst` records. It adds two tests
 that a core reset in phase 3 leaves nothing behind, because a fault that kept the extractor's first
 read stage through such a reset passed every test before: the surface unit bench now resets the
 extractor and spline fit in every cycle of two extractions, and a new bench resets the core at the
@@ -88,8 +88,10 @@ the same builds, ended **SIGNOFF PASS** with 30 checks passed each, `lock` and `
 them, every figure equal to the closure runs'. CI passed all eight steps in a fresh clone of
 0ea0632 with an empty HOME (16 min 45 s). Release 1.6's release runs, from fresh clones of commit
 cd90789 on new builds from synthesis, ended **SIGNOFF PASS** with 30 checks passed each and every
-figure equal to these; CI passed all eight steps on cd90789 (14 min 35 s). Release 1.7 changes
-only tests, CI and documents, and its release runs are recorded in `runs/signoff.rst`.
+figure equal to these; CI passed all eight steps on cd90789 (14 min 35 s). Release 1.7, which
+changes only tests, CI and documents, did the same from fresh clones of commit 0d3e05a, with 30
+checks passed each and every figure equal to these; CI passed all nine steps on 0d3e05a (22 min
+41 s). Later commits change only run records and documents.
 
 | Target | Limit | Block | Compact | Speed grade | Judged by |
 |---|---|---|---|---|---|
@@ -135,6 +137,7 @@ Open, with nothing in `signoff/pending`:
 - The 1 ns bound on the APB request payload rests on its written reason and on the unit bench's
   delayed payload, not on a proof. At 889 ps the bench exposes a late payload in only 22 ps of each
   `clk` period, so it catches a payload of 1,900 ps at some seeds; at 800 ps it always does.
+- CI took 22 min 41 s on release 1.7's commit, over the 20 minutes it aims at (`runs/signoff.rst`).
 - `signoff/tfm_engine.toml` repeats what the derivatives share in `signoff/derivatives.toml`; a
   change to one must be made in both.
 - The timing models' suffixes `_slow` and `_fast` name the corner, so the speed grade's FF model
